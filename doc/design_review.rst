@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each row gives a case that
+failed on the plan as first written, its severity, the fix now in the
+specification (``doc/plan.rst``, ``doc/interface.rst``), and the test or run that
+covers it. A second set of cases (S1 to S5) came from a later reading of the
+plan and the requirements.
+
+Bench runs are named as in ``tb/fallow_fac_tb.sv`` (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Replica lines of 34 positions, each lane passing on its last one, leave
+       no tap at delays 32, 33, 66, 67, 100 and 101, and the filter centre
+       (about 66) falls in a hole.
+     - medium
+     - Lane ``l+1`` loads position 0 from lane ``l`` position 31 through a
+       boundary register on the free-running clock. Positions 32 and 33 are a
+       local copy of the next lane's 0 and 1. Taps are contiguous,
+       ``32 * NUM_LANES`` of them.
+     - Bit-exact comparison with the model in every model-driven run. The
+       workload channel puts the neighbors' second path on a lane boundary.
+       The same check at ``NUM_LANES`` 2 and 5 is a project test outside the
+       sign-off bench.
+   * - R2
+     - An ``axil_aresetn`` edge just before a core edge clears strobe, address
+       and data flops at different times, so a partly cleared write lands.
+       ``fe_aresetn`` clearing the FIFO read side mid-cycle can put the delay
+       and neighbor paths a sample apart, and a Gray pointer can jump.
+     - high
+     - A reset clears asynchronously only flops of its own domain. Write
+       request, address and data have no asynchronous clear. Another domain
+       sees a reset through a two-flop synchronizer. The read side flushes by
+       copying the synchronized write pointer.
+     - ``reset_phases`` (each reset in each phase of a write and of a FIFO
+       transfer) and ``reset_fe``. The netlist script for reset-domain
+       crossings is not written yet.
+   * - R3
+     - The delay SRAM holds X after core reset, every coefficient update takes
+       an X operand in slot 2, and every soft symbol after it is X.
+     - high
+     - The initialization sweep clears the delay SRAM with the others, in the
+       same 512 cycles.
+     - ``reset_core`` from a random start state, and the four-state
+       simulation in ``tests/xcheck``.
+   * - R4
+     - A one-cycle AXI4-Lite strobe is taken on two core edges, so a clear can
+       act twice, and a short core pulse can be missed by the slower clock.
+     - medium
+     - Each write toggles a request bit and the core makes one strobe from the
+       change. Core events are sticky levels. The cycle on which a write acts
+       and the outcome of a clear against an event are in
+       ``doc/interface.rst``.
+     - ``axil_collisions``.
+   * - R5
+     - A 20,000-cycle run is 117 samples, too short to show whether a reset
+       kept or cleared the coefficients, since the first soft symbol after it
+       leaves about 382,000 cycles later.
+     - medium
+     - Coefficient and estimate read-back over AXI4-Lite lets a short run tell
+       kept from cleared. One long run per reset compares soft symbols with the
+       model. A symbol is 2,160 x 171.33 = 370,080 core cycles.
+     - ``reset_phases`` (read-back), ``reset_core``, ``reset_fe``,
+       ``reset_both``. Run times are in ``runs/``.
+   * - R6
+     - Clocking an SRAM 0.6 ns early spends the whole skew limit once OCV is
+       applied, and setup does not need it. Hold into the SRAM pins does: 0.85
+       to 1.06 ns against about 0.4 ns of clock-to-output.
+     - high
+     - Each SRAM is clocked from the leaf level of its own pin registers with
+       no offset. Hold into SRAM pins is padded with delay cells in the pin
+       band. ``A_BM`` is tied high.
+     - Insertion and skew script over all sinks, and sign-off hold slack at
+       both corners on the SRAM pins, on the first routed database (not yet
+       run).
+   * - R7
+     - With 40 um halos the SRAMs take 2.14 mm2 of a 2,850 x 1,900 um core,
+       the cells come to 74 to 77% after the tree and repairs, and the lane
+       field sits at 92% while the east column is at 16%.
+     - high
+     - 62% utilization is held on the routed database, giving a core of about
+       3,120 x 2,080 um. EQ0 and EQ1 move to a third macro row, so the lanes
+       get the full width. The floorplan script reports region densities
+       (at most 70%).
+     - Floorplan-target script in CI on every placed run.
+   * - R8
+     - Without a full-adder cell a 16 x 16 product is 900 to 1,200 cells, so
+       the FFT and an equalizer that combines a carrier a cycle are 6,000 to
+       16,000 cells over their budgets.
+     - medium
+     - The equalizer takes one carrier every four cycles with one complex
+       multiplier and one squarer. Budgets are 13,000 cells for the FFT and
+       6,000 for the equalizer. The first synthesis sets ``NUM_LANES``.
+     - Per-unit counts of the first synthesis in ``runs/``, and
+       ``FIGURE fft_busy_cycles`` in the workload.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At step sizes that keep misadjustment below 1% (2^-14), an update
+       ``mu e x`` is below half an LSB of a 16-bit coefficient, so rounding
+       leaves every coefficient at zero and truncation drifts. A bit-exact
+       model does the same, so comparison alone cannot show it.
+     - high
+     - Stochastic rounding with a per-lane LFSR dither, identical in the
+       model. The depth is checked against a floating-point LMS.
+     - ``scripts/check_cancellation.py`` and bit-exact comparison in every
+       model-driven run.
+   * - S2
+     - After an odd number of writes a core-only reset clears the core's copy
+       of the request bit but not the bit itself, so the last write is
+       replayed after release. An axil reset that clears the request bit does
+       the same.
+     - medium
+     - During either reset, and until both domains have left it, the core's
+       copy follows the request bit with the strobe suppressed.
+     - ``axil_collisions`` (each reset after an odd and an even number of
+       writes).
+   * - S3
+     - With collection ending exactly at the next boundary, a boundary one
+       sample early either cuts the collection short or restarts it, and a
+       symbol is lost about every 23 symbols at 20 ppm.
+     - medium
+     - A started collection always takes 2,048 samples. A separate counter
+       times the next guard interval.
+     - ``boundaries`` (spacings of 2,159 and 2,161 samples, a missing and a
+       too-early boundary).
+   * - S4
+     - A ring of 245 words cannot hold two symbols of 126 words, and nothing
+       said whether the equalizer overwrites unread soft symbols or stalls the
+       FFT.
+     - medium
+     - Room for a whole symbol is checked before each readout. A symbol that
+       does not fit is dropped whole, estimates are still updated, and the
+       loss is reported in ``STATUS``, ``DROP_COUNT`` and ``sym_tuser``.
+     - ``backpressure``.
+   * - S5
+     - ``core_rst_n`` reaches the other domains through synchronizers, so
+       ``fe_tready`` and the AXI4-Lite readies stay high for two or three
+       cycles after the core is already in reset, and a transfer can be
+       accepted and lost.
+     - medium
+     - ``core_rst_n`` first closes the ports, and the core's own reset asserts
+       only when their closed state has come back. The minimum reset length
+       covers that handshake.
+     - ``reset_phases``, with an assertion that no handshake completes while
+       the logic behind the port is in reset.

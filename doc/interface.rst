@@ -1,0 +1,182 @@
+Fallow-FAC interface
+====================
+
+This is what is seen at the ports and registers of ``fallow_fac``. Arithmetic
+and timing behind the ports are in ``doc/plan.rst``.
+
+Ports
+-----
+
+=================== ===== ======== =================================================
+port                width dir      function
+=================== ===== ======== =================================================
+``core_clk``        1     in       core clock, 127.5 MHz
+``core_rst_n``      1     in       core reset, active low
+``axil_aclk``       1     in       AXI4-Lite clock, 63.75 MHz, edge-aligned to ``core_clk``
+``axil_aresetn``    1     in       AXI4-Lite reset, active low
+``fe_aclk``         1     in       front-end clock, 47.628 MHz, asynchronous
+``fe_aresetn``      1     in       front-end reset, active low
+``fe_tdata``        64    in       one sample of both antennas
+``fe_tuser``        17    in       boundary flag and acquisition offset
+``fe_tvalid``       1     in
+``fe_tready``       1     out
+``sym_tdata``       32    out      soft symbol and weight
+``sym_tuser``       1     out      symbols were lost before this one (first beat only)
+``sym_tlast``       1     out      last beat of a symbol
+``sym_tvalid``      1     out
+``sym_tready``      1     in
+``axil_awaddr``     12    in
+``axil_awvalid``    1     in
+``axil_awready``    1     out
+``axil_wdata``      32    in
+``axil_wstrb``      4     in       byte enables
+``axil_wvalid``     1     in
+``axil_wready``     1     out
+``axil_bresp``      2     out      always OKAY
+``axil_bvalid``     1     out
+``axil_bready``     1     in
+``axil_araddr``     12    in
+``axil_arvalid``    1     in
+``axil_arready``    1     out
+``axil_rdata``      32    out
+``axil_rresp``      2     out      always OKAY
+``axil_rvalid``     1     out
+``axil_rready``     1     in
+``scan_en``         1     in       scan shift enable
+``scan_mode``       1     in       test mode: bypasses reset synchronizers
+``scan_in``         16    in       chain inputs
+``scan_out``        16    out      chain outputs
+=================== ===== ======== =================================================
+
+Ingress stream
+--------------
+
+One beat carries one sample of both antennas, 16-bit two's complement each.
+``fe_aclk`` runs at 64 times the sample rate, so a beat comes every 64 cycles
+in normal use, and the stream may run faster or stall at any time. A beat is
+taken when ``fe_tvalid`` and ``fe_tready`` are both high.
+
+============= ====================== =============================================
+field         bits                   meaning
+============= ====================== =============================================
+ant0 I        ``fe_tdata[15:0]``
+ant0 Q        ``fe_tdata[31:16]``
+ant1 I        ``fe_tdata[47:32]``
+ant1 Q        ``fe_tdata[63:48]``
+boundary      ``fe_tuser[0]``        this sample is the first of a symbol (start of
+                                     its guard interval)
+offset        ``fe_tuser[16:1]``     NCO increment in units of 2^-16 turn per
+                                     sample, taken from boundary beats only and
+                                     in force from that sample on
+============= ====================== =============================================
+
+``fe_tready`` is low while ``fe_aresetn`` or the core is in reset, during the
+initialization sweep, during a FIFO flush, and while the FIFO is full. The core
+takes one sample every 171 core cycles at most (``FIGURE cycles_per_sample``).
+
+Egress stream
+-------------
+
+============= ====================== =============================================
+field         bits                   meaning
+============= ====================== =============================================
+weight        ``sym_tdata[7:0]``     channel-state weight, unsigned, saturated
+soft Q        ``sym_tdata[19:8]``    12-bit two's complement, saturated
+soft I        ``sym_tdata[31:20]``   12-bit two's complement, saturated
+============= ====================== =============================================
+
+A symbol is 504 beats: for each data carrier ``d`` in order, the lower
+sideband's soft symbol and then the upper one's. ``sym_tlast`` is high on the
+504th. ``sym_tuser`` is high on the first beat of a symbol when one or more
+symbols were lost (skipped by the collector or dropped for lack of ring room)
+since the previous symbol was sent. The stream obeys AXI4-Stream: once
+``sym_tvalid`` is high, the beat holds until ``sym_tready``. The decoder may hold
+``sym_tready`` low for any time. The rings then fill, and whole symbols are
+dropped as ``doc/plan.rst`` describes, never parts of one.
+
+AXI4-Lite
+---------
+
+The slave has a 12-bit byte address and 32-bit data. Registers are word
+aligned, and address bits 1:0 are ignored. A write needs ``axil_awvalid`` and
+``axil_wvalid`` together and is taken with ``axil_awready`` and ``axil_wready``
+high in the same cycle. One write and one read may be outstanding. Every
+response is OKAY. Reads of unmapped addresses return 0, and writes to them and
+to read-only registers are ignored. ``axil_wstrb`` enables each byte of a
+read-write register.
+
+Register map
+~~~~~~~~~~~~
+
+========= ================= ====== ============ ==========================================
+address   name              access reset        fields
+========= ================= ====== ============ ==========================================
+0x000     ``ID``            RO     0xFAC101LL   ``LL`` is ``NUM_LANES``
+0x004     ``CONTROL``       RW     0x0000000B   [0] ``nb0_enable`` (upper, +200 kHz),
+                                                [1] ``nb1_enable`` (lower, -200 kHz),
+                                                [2] ``nb_source`` (0: antenna 0, 1: antenna 1),
+                                                [3] ``adapt_enable``
+0x008     ``STEP``          RW     0x00000C0C   [3:0] ``shift0``, [11:8] ``shift1``; step
+                                                size of neighbor k is 2^-shiftk
+0x00C     ``ALIGN``         RW     0x00000050   [8:0] ``delay`` D in samples
+0x010     ``EQUALIZER``     RW     0x00090602   [2:0] ``smoothing``, [12:8] ``soft_shift``,
+                                                [20:16] ``weight_shift``
+0x014     ``COUNTER_CLEAR`` WO     --           [0] write 1 to clear every counter
+0x020     ``STATUS``        mixed  0            [0] ``symbol_dropped`` W1C, [1]
+                                                ``symbol_skipped`` W1C, [8] ``aligned`` RO,
+                                                [9] ``initializing`` RO, [10]
+                                                ``readback_done`` RO
+0x024     ``SAMPLE_COUNT``  RO     0            samples taken from the FIFO
+0x028     ``SYMBOL_COUNT``  RO     0            symbols written to the rings
+0x02C     ``DROP_COUNT``    RO     0            symbols skipped or dropped
+0x030     ``FFT_BUSY``      RO     0            [15:0] core cycles from the last
+                                                collected sample to the end of readout,
+                                                for the last symbol
+0x040+4l  ``LANE_UPDATES``  RO     0            coefficient updates made by lane ``l``
+0x080     ``READBACK_SEL``  RW     0            [8:0] ``word``, [15:12] ``memory``: lane
+                                                0 to ``NUM_LANES``-1 (coefficients),
+                                                8 (EQ0), 9 (EQ1); a write starts a read-back
+0x084     ``READBACK_LO``   RO     0            bits 31:0 of the word read back
+0x088     ``READBACK_HI``   RO     0            bits 63:32 of the word read back
+========= ================= ====== ============ ==========================================
+
+``aligned`` is high from an accepted boundary until alignment is dropped.
+Counters are 32 bits and wrap. ``LANE_UPDATES`` counts coefficient visits made
+with ``adapt_enable`` high, 128 a slot. ``COUNTER_CLEAR`` clears
+``SAMPLE_COUNT``, ``SYMBOL_COUNT``, ``DROP_COUNT`` and every ``LANE_UPDATES``.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+- A write is taken at an ``axil_aclk`` edge E. The register holds the new value
+  from the second ``core_clk`` edge after E, which is the next ``axil_aclk``
+  edge. ``axil_bvalid`` rises after that edge, so any read issued after the
+  response sees the new value. A read taken at the same edge as a write to the
+  same register returns the old value.
+- A datapath unit uses the configuration present at the start of the slot in
+  which it handles a sample. The neighbors, the delay and the derotator handle
+  sample ``n`` in slot ``n``. The lanes and the error unit handle sample ``n`` in
+  slot ``n + 1``, so a new ``STEP`` or ``adapt_enable`` written while the block
+  is idle applies from the sample before the next one taken.
+- Clear against event: a W1C write that meets the event setting the same
+  ``STATUS`` bit leaves the bit set. ``COUNTER_CLEAR`` that meets an increment
+  leaves the counter at that increment.
+- Read-back: the word is read from the SRAM in its first idle cycle after the
+  request reaches the core. A lane's SRAM is idle on cycles 128 to 170 of a slot
+  and between slots, an equalizer SRAM whenever the equalizer and egress leave it
+  free, so a read-back completes within one slot. ``readback_done`` falls on a new
+  ``READBACK_SEL`` write and rises when ``READBACK_LO`` and ``READBACK_HI`` hold the
+  word. A read-back never changes the memory or the datapath.
+- Ring full against a new symbol: the check is made once, before readout, for a
+  whole symbol. A symbol either enters both rings whole or is dropped.
+- A symbol boundary during collection never cuts it short (``doc/plan.rst``).
+
+Resets at the ports
+-------------------
+
+Each reset must be held low for at least 336 ns (16 ``fe_aclk`` cycles) with
+every clock running. A transfer is never accepted while the logic behind its
+port is in reset or in the initialization sweep. After ``core_rst_n`` rises,
+``STATUS.initializing`` is high for the sweep, and the ports open within 600
+core cycles. Registers read their reset values after ``core_rst_n``, and keep
+their values through ``fe_aresetn`` and ``axil_aresetn``.
