@@ -98,12 +98,14 @@ AXI4-Lite
 ---------
 
 The slave has a 12-bit byte address and 32-bit data. Registers are word
-aligned, and address bits 1:0 are ignored. A write needs ``axil_awvalid`` and
-``axil_wvalid`` together and is taken with ``axil_awready`` and ``axil_wready``
-high in the same cycle. One write and one read may be outstanding. Every
+aligned, and address bits 1:0 are ignored. Address and data of a write are
+accepted independently, and the write is taken at the edge that holds both.
+One write and one read may be outstanding. Every
 response is OKAY. Reads of unmapped addresses return 0, and writes to them and
 to read-only registers are ignored. ``axil_wstrb`` enables each byte of a
-read-write register.
+read-write register. A W1C clear and ``COUNTER_CLEAR`` act only with
+``axil_wstrb[0]`` set, and a ``READBACK_SEL`` write starts a read-back whatever
+its strobes.
 
 Register map
 ~~~~~~~~~~~~
@@ -118,7 +120,8 @@ address   name              access reset        fields
                                                 [3] ``adapt_enable``
 0x008     ``STEP``          RW     0x00000C0C   [3:0] ``shift0``, [11:8] ``shift1``; step
                                                 size of neighbor k is 2^-shiftk
-0x00C     ``ALIGN``         RW     0x00000050   [8:0] ``delay`` D in samples
+0x00C     ``ALIGN``         RW     see note     [8:0] ``delay`` D in samples,
+                                                reset ``16 * NUM_LANES + 16``
 0x010     ``EQUALIZER``     RW     0x00090602   [2:0] ``smoothing``, [12:8] ``soft_shift``,
                                                 [20:16] ``weight_shift``
 0x014     ``COUNTER_CLEAR`` WO     --           [0] write 1 to clear every counter
@@ -140,7 +143,12 @@ address   name              access reset        fields
 0x088     ``READBACK_HI``   RO     0            bits 63:32 of the word read back
 ========= ================= ====== ============ ==========================================
 
-``aligned`` is high from an accepted boundary until alignment is dropped.
+``aligned`` is high from the moment a boundary reaches the collector until
+alignment is dropped. The AXI4-Lite port is closed during the sweep, so
+``initializing`` reads as 0 and serves the register file's own handshake.
+Reserved bits read 0. A read-back of a memory that does not exist leaves
+``readback_done`` low and the data registers unchanged. ``DROP_COUNT`` counts a
+skip and a drop in the same cycle as two.
 Counters are 32 bits and wrap. ``LANE_UPDATES`` counts coefficient visits made
 with ``adapt_enable`` high, 128 a slot. ``COUNTER_CLEAR`` clears
 ``SAMPLE_COUNT``, ``SYMBOL_COUNT``, ``DROP_COUNT`` and every ``LANE_UPDATES``.

@@ -1,0 +1,104 @@
+{
+  "top": "fallow_fac",
+  "files": [
+    "rtl/fac_sync.v",
+    "rtl/fac_reset_sync.v",
+    "rtl/fac_clock_gate.v",
+    "rtl/fac_sram_512x64.v",
+    "rtl/fac_sram_64x64.v",
+    "rtl/fac_sincos_rom.v",
+    "rtl/fac_twiddle_rom.v",
+    "rtl/fac_ingress.v",
+    "rtl/fac_derotator.v",
+    "rtl/fac_neighbor.v",
+    "rtl/fac_delay.v",
+    "rtl/fac_lane.v",
+    "rtl/fac_canceller.v",
+    "rtl/fac_fft_multiplier.v",
+    "rtl/fac_fft_collector.v",
+    "rtl/fac_fft.v",
+    "rtl/fac_equalizer.v",
+    "rtl/fac_egress.v",
+    "rtl/fac_axil_regs.v",
+    "rtl/fallow_fac.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "axil_aclk",
+      "period_ns": 15.686,
+      "target_ns": 15.686
+    },
+    {
+      "port": "fe_aclk",
+      "period_ns": 20.996,
+      "target_ns": 20.996
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fallow_fac_tb",
+    "files": [
+      "tb/fallow_fac_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_both",
+      "+test=reset_phases",
+      "+test=axil_collisions",
+      "+test=backpressure",
+      "+test=config_changes",
+      "+test=boundaries"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fallow_fac_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fallow_fac_func.sdc",
+      "constraints/fallow_fac_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
