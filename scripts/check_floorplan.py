@@ -136,9 +136,11 @@ def main():
         orient = comp["place"][2]
         keep_out = [box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01]
         rows_in = [r for r in design["rows"] if overlap(keep_out, [r[0], r[1], r[0] + r[2], r[1] + ROW_HEIGHT]) > 0]
+        inside = core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and \
+            core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
         check(orient in ORIENTATIONS and comp["halo"] is not None and min(comp["halo"]) >= halo - 1e-6
-              and not rows_in,
-              f"{name} stands {ORIENTATIONS.get(orient, orient)}, with a {halo:g} um halo clear of rows")
+              and not rows_in and inside,
+              f"{name} stands {ORIENTATIONS.get(orient, orient)} in the core, with a {halo:g} um halo clear of rows")
     facing = float(settings.get("pin_channel_min", 80))
     for name_a, comp_a, a in srams:
         above = [(b[1] - a[3], name_b) for name_b, comp_b, b in srams
@@ -147,10 +149,6 @@ def main():
         if above:
             gap, name_b = min(above)
             check(gap >= facing - 1e-6, f"pin edges of {name_a} and {name_b} are {gap:.1f} um apart (at least {facing:g})")
-    for name, comp, box in srams:
-        inside = core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and \
-            core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
-        check(inside, f"{name} lies inside the core")
 
     # PINS
     corner_pins = settings["corner_pins"].split()

@@ -1,0 +1,285 @@
+source flow/settings.tcl
+source $env(SETUP_DIR)/kit.tcl
+
+# DESIGN
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $liberty(slow) {
+    read_liberty $lib
+}
+read_verilog $env(NETLIST)
+link_design $top
+read_sdc $env(SDC)
+source $env(SETUP_DIR)/layer_rc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# SRAMS BY ROLE
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+proc index_of {inst} {
+    regexp {(\d+)[^0-9]*$} [regsub -all {_macro|_sram} [$inst getName] {}] -> index
+    return [expr {[info exists index] ? $index : 0}]
+}
+foreach role {delay fft equalizer lane} {
+    set found($role) {}
+    foreach inst $srams {
+        if {[string match $sram_pattern($role) [$inst getName]]} {
+            lappend found($role) $inst
+        }
+    }
+    set found($role) [lsort -command {apply {{a b} {expr {[index_of $a] - [index_of $b]}}}} $found($role)]
+    puts "floorplan: $role SRAMs: [lmap inst $found($role) {$inst getName}]"
+}
+set num_lanes [llength $found(lane)]
+if {[llength $found(delay)] != 1 || [llength $found(fft)] != 4 || [llength $found(equalizer)] != 2 || $num_lanes < 2} {
+    error "floorplan: expected 1 delay, 4 FFT, 2 equalizer and 2 to 5 lane SRAMs"
+}
+if {[llength $srams] != 7 + $num_lanes} {
+    error "floorplan: [llength $srams] SRAMs, of which [expr {7 + $num_lanes}] have a role"
+}
+
+# The equalizer SRAMs sort lower before upper by name.
+if {![string match *lower* [[lindex $found(equalizer) 0] getName]]} {
+    set found(equalizer) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found(equalizer)]
+}
+
+# CELL AREA
+# Each lane's cells share the path of its SRAM down to the lane instance.
+set cell_area 0.0
+set macro_area 0.0
+foreach l [lsearch -all $found(lane) *] {
+    regexp {^(.*lane[^.]*)\.} [[lindex $found(lane) $l] getName] -> lane_path($l)
+    set lane_area($l) 0.0
+    set lane_insts($l) {}
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    foreach l [array names lane_path] {
+        if {[string first "$lane_path($l)." [$inst getName]] == 0} {
+            set lane_area($l) [expr {$lane_area($l) + $area}]
+            lappend lane_insts($l) $inst
+            break
+        }
+    }
+}
+puts [format "floorplan: cell area %.0f um2, SRAM area %.0f um2" $cell_area $macro_area]
+
+# CORE SIZE
+# The core holds the cells grown by the tree and repairs plus the SRAMs at the
+# target utilization, as a 3:2 rectangle. It grows further where the SRAM
+# stack and the lane field do not fit one above the other.
+set big [[lindex $found(delay) 0] getMaster]
+set big_width [um [$big getWidth]]
+set big_height [um [$big getHeight]]
+set small [[lindex $found(lane) 0] getMaster]
+set small_width [um [$small getWidth]]
+set small_height [um [$small getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found_site [$lib findSite $site]] ne "NULL"} {
+        set row_height [um [$found_site getHeight]]
+        set site_width [um [$found_site getWidth]]
+    }
+}
+
+set lanes_across [expr {($num_lanes + 1) / 2}]
+set lane_max 0.0
+foreach l [array names lane_area] {
+    set lane_max [expr {max($lane_max, $lane_area($l))}]
+}
+set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel + $error_channel}]
+while 1 {
+    set core_width [expr {$core_height * $aspect}]
+    set region_width [expr {$core_width / $lanes_across}]
+    set region_height [expr {($lane_max * (1 + $growth) / $lane_density
+                              + ($small_width + 2 * $halo) * ($small_height + $halo)) / $region_width}]
+    set region_height [expr {ceil($region_height / $row_height) * $row_height}]
+    set needed [expr {$stack + 2 * $region_height}]
+    if {$needed <= $core_height && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
+        break
+    }
+    set core_height [expr {max($needed, (3 * $big_width + 2 * $halo + $register_gap) / $aspect) + $row_height}]
+}
+set core_width [snap $core_width $site_width]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set region_width [expr {$core_width / $lanes_across}]
+lassign $core_margin margin_x margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2), planned utilization %.1f%%" \
+          $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
+          [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $env(SETUP_DIR)/tracks.tcl
+
+# SRAM PLACEMENT
+# R0 faces the pins south, MX north. x goes on the site grid and y on the rows.
+proc put {inst x y orientation} {
+    set x [expr {$::margin_x + [snap $x $::site_width]}]
+    set y [expr {$::margin_y + [snap $y $::row_height]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set halo_dbu [expr {round($::halo * $::dbu)}]
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+set top_row [expr {$core_height - $big_height}]
+set fft_east [expr {$core_width - $big_width}]
+set fft_west [expr {$fft_east - 2 * $halo - $big_width}]
+set mirrored_row [expr {$top_row - $pin_channel - $big_height}]
+set equalizer_row [expr {$mirrored_row - $back_gap - $big_height}]
+
+put [lindex $found(delay) 0] 0 $top_row R0
+put [lindex $found(fft) 0] $fft_west $top_row R0
+put [lindex $found(fft) 1] $fft_east $top_row R0
+put [lindex $found(fft) 2] $fft_west $mirrored_row MX
+put [lindex $found(fft) 3] $fft_east $mirrored_row MX
+put [lindex $found(equalizer) 0] $fft_west $equalizer_row R0
+put [lindex $found(equalizer) 1] $fft_east $equalizer_row R0
+
+# LANE SRAMS
+# The lanes run in chain order as a U: east along the upper row, back west
+# along the lower one. Each SRAM sits on its region's outer edge with the pins
+# facing the lane logic, so the error unit between the rows is near both ends
+# of the chain.
+set upper_row [expr {$region_height + $error_channel}]
+foreach l [lsort -integer [array names lane_path]] {
+    if {$l < $lanes_across} {
+        set column $l
+        set y0 $upper_row
+        set sram_y [expr {$upper_row + $region_height - $small_height}]
+        set orientation R0
+    } else {
+        set column [expr {2 * $lanes_across - 1 - $l}]
+        set y0 0.0
+        set sram_y 0.0
+        set orientation MX
+    }
+    set x0 [snap [expr {$column * $region_width}] $site_width]
+    set x1 [snap [expr {($column + 1) * $region_width}] $site_width]
+    put [lindex $found(lane) $l] [expr {($x0 + $x1 - $small_width) / 2}] $sram_y $orientation
+    set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
+                                      [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $region_height}]] {
+        expr {round($value * $dbu)}
+    }]
+}
+
+proc make_region {name boxes insts} {
+    set region [odb::dbRegion_create $::block $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+}
+
+# The parts of a box that a hole inside it leaves.
+proc carve {box hole} {
+    lassign $box x0 y0 x1 y1
+    lassign $hole hx0 hy0 hx1 hy1
+    set parts [list [list $x0 $y0 $x1 $hy0] [list $x0 $hy1 $x1 $y1] \
+                   [list $x0 $hy0 $hx0 $hy1] [list $hx1 $hy0 $x1 $hy1]]
+    return [lsearch -all -inline -not [lmap part $parts {
+        lassign $part a b c d
+        expr {$c > $a && $d > $b ? $part : ""}
+    }] {}]
+}
+
+# PIN BANDS
+# The registers that an SRAM pin reads or drives stand in a band along its pin
+# edge, between the halo and pin_reach, which keeps the read path and the pin
+# loads short. Tie nets and nets of more than eight pins are left out, since
+# they reach far beyond the SRAM.
+set reach [expr {round($pin_reach * $dbu)}]
+set keep [expr {round($halo * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set origin_y [expr {round($margin_y * $dbu)}]
+foreach role {delay fft equalizer lane} {
+    foreach sram $found($role) index [lsearch -all $found($role) *] {
+        set members {}
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
+            set others [lsearch -all -inline -not -exact [lmap other [$net getITerms] {$other getInst}] $sram]
+            if {[lsearch -glob [lmap inst $others {[$inst getMaster] getName}] sg13g2_tie*] >= 0} continue
+            foreach inst $others {
+                if {[[$inst getMaster] isSequential] && [lsearch -exact $members $inst] < 0} {
+                    lappend members $inst
+                }
+            }
+        }
+        set box [$sram getBBox]
+        if {[$sram getOrient] eq "R0"} {
+            set low [expr {[$box yMin] - $reach}]
+            set high [expr {[$box yMin] - $keep}]
+        } else {
+            set low [expr {[$box yMax] + $keep}]
+            set high [expr {[$box yMax] + $reach}]
+        }
+        set low [expr {$origin_y + ($low - $origin_y) / $row_dbu * $row_dbu}]
+        set high [expr {$origin_y + ($high - $origin_y + $row_dbu - 1) / $row_dbu * $row_dbu}]
+        set band($role$index) [list [$box xMin] $low [$box xMax] $high]
+        make_region ${role}${index}_pins [list $band($role$index)] $members
+        foreach inst $members {
+            set in_band([$inst getName]) 1
+        }
+        set area 0.0
+        foreach inst $members {
+            set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        }
+        puts [format "floorplan: region %s_pins %d registers, planned density %.1f%%" $role$index \
+                  [llength $members] [expr {100 * $area / ([um [$box dx]] * [um [expr {$high - $low}]])}]]
+    }
+}
+
+# LANE REGIONS
+# The lane's SRAM joins its group too: buffers that repair puts on a net take
+# the group of its driver, and those on the SRAM outputs would else be pushed
+# out of the lane.
+foreach l [lsort -integer [array names lane_path]] {
+    set insts [lmap inst $lane_insts($l) {expr {[info exists in_band([$inst getName])] ? "" : $inst}}]
+    lappend insts [lindex $found(lane) $l]
+    make_region lane$l [carve $lane_box($l) $band(lane$l)] [lsearch -all -inline -not $insts {}]
+    lassign $lane_box($l) x0 y0 x1 y1
+    set width [um [expr {$x1 - $x0}]]
+    set free [expr {$width * $region_height - ($small_width + 2 * $halo) * ($small_height + $halo)}]
+    puts [format "floorplan: region lane%d (%s) %.0f x %.0f um, %d cells, planned density %.1f%% with growth" \
+              $l $lane_path($l) $width $region_height [llength $lane_insts($l)] \
+              [expr {100 * $lane_area($l) * (1 + $growth) / $free}]]
+}
+
+# KEEP-OUTS
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# CHECKPOINT
+write_db $env(FLOW_DIR)/1_floorplan.odb
+write_def $env(FLOW_DIR)/1_floorplan.def

@@ -1,0 +1,107 @@
+TOP := fallow_fac
+SETUP_DIR := $(BUILD)/setup
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+SIGNOFF_DIR := $(BUILD)/signoff
+SDC := constraints/fallow_fac_func.sdc
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+                || echo rtl/*.v)
+
+# Units kept whole in synthesis, so that their cells can be counted. The
+# ingress stays flat, since the constraints name its cells by their flat path.
+UNITS := fac_derotator fac_neighbor fac_delay fac_lane fac_canceller fac_fft fac_equalizer fac_egress \
+         fac_axil_regs
+
+export SETUP_DIR SYNTH_DIR FLOW_DIR SDC TOP NUM_LANES RTL_FILES UNITS THREADS
+
+# A stage runs again only when the content of its inputs changes. Each .sum
+# file holds their hashes and is rewritten only when these differ.
+define inputs_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: setup synth floorplan place picture early FORCE
+
+# SETUP
+SETUP_INPUTS := flow/setup/kit.py flow/setup/layer_rc.csv flow/setup/margins.csv \
+                $(shell python3 flow/setup/kit.py --inputs)
+SETUP_FILES := $(SETUP_DIR)/kit.tcl $(SETUP_DIR)/margins.tcl $(SETUP_DIR)/layer_rc.tcl \
+               $(SETUP_DIR)/tracks.tcl $(SETUP_DIR)/scan_flops.txt $(SETUP_DIR)/cell_area.csv
+
+setup: $(SETUP_DIR)/kit.tcl
+
+$(SETUP_DIR)/setup.sum: $(SETUP_INPUTS) FORCE
+	$(call inputs_sum,$(SETUP_INPUTS))
+
+$(SETUP_DIR)/kit.tcl: $(SETUP_DIR)/setup.sum
+	python3 flow/setup/kit.py --out $(SETUP_DIR)
+
+$(filter-out $(SETUP_DIR)/kit.tcl,$(SETUP_FILES)): $(SETUP_DIR)/kit.tcl
+
+# SYNTHESIS
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) \
+                flow/scan_swap.py flow/unit_counts.py
+
+synth: $(NETLIST) $(SYNTH_DIR)/unit_counts.md
+
+$(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call inputs_sum,$(SYNTH_INPUTS),$(TOP) $(NUM_LANES) $(UNITS))
+
+$(NETLIST) $(SYNTH_DIR)/unit_counts.md &: $(SYNTH_DIR)/synth.sum
+	rm -f $(SYNTH_DIR)/run_record.json
+	$(call synthesize,tools/synth.tcl,$(SYNTH_DIR)/run_record.json,$(SYNTH_DIR)/synth.log)
+	python3 flow/scan_swap.py $(SYNTH_DIR)/$(TOP).mapped.v $(SETUP_DIR)/scan_flops.txt -o $(NETLIST)
+	python3 flow/unit_counts.py $(SYNTH_DIR)/$(TOP).hier.v $(SETUP_DIR)/cell_area.csv --top $(TOP) \
+	    --macros $$(sed -n 's/^set macro_cells {\(.*\)}/\1/p' $(SETUP_DIR)/kit.tcl) -o $(SYNTH_DIR)/unit_counts.md
+
+# FLOORPLAN, PINS AND POWER GRID
+export NETLIST
+STAGE_COMMON := flow/settings.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES)
+
+floorplan: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/1_floorplan.sum: flow/floorplan.tcl $(NETLIST) $(STAGE_COMMON) FORCE
+	$(call inputs_sum,flow/floorplan.tcl $(NETLIST) $(STAGE_COMMON))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sum
+	$(call place_and_route,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_pins.sum: flow/pins.tcl flow/open_stage.tcl $(FLOW_DIR)/1_floorplan.odb $(STAGE_COMMON) FORCE
+	$(call inputs_sum,flow/pins.tcl flow/open_stage.tcl $(FLOW_DIR)/1_floorplan.odb $(STAGE_COMMON))
+
+$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/2_pins.sum
+	$(call place_and_route,flow/pins.tcl,$(FLOW_DIR)/2_pins.log)
+
+$(FLOW_DIR)/3_pdn.sum: flow/pdn.tcl flow/open_stage.tcl $(FLOW_DIR)/2_pins.odb $(STAGE_COMMON) FORCE
+	$(call inputs_sum,flow/pdn.tcl flow/open_stage.tcl $(FLOW_DIR)/2_pins.odb $(STAGE_COMMON))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sum
+	$(call place_and_route,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
+
+# PLACEMENT
+PLACED := $(FLOW_DIR)/4_place
+
+place: $(PLACED).odb
+	python3 scripts/check_floorplan.py $(PLACED).def --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
+
+$(PLACED).sum: flow/place.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON) FORCE
+	$(call inputs_sum,flow/place.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON))
+
+$(PLACED).odb: $(PLACED).sum
+	$(call place_and_route,flow/place.tcl,$(PLACED).log)
+
+# PICTURE
+picture: $(PLACED).png
+
+$(PLACED).png: $(PLACED).odb flow/picture.tcl
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	    > $(PLACED).picture.log 2>&1
+
+# EARLY SIGN-OFF
+early: $(PLACED).odb
+	signoff run signoff/$(TOP).toml --early $(PLACED).def --out $(SIGNOFF_DIR)/early

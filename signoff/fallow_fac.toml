@@ -1,0 +1,62 @@
+include = "signoff/fallow_fac.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axil_aclk"]]
+
+[files]
+synth = "build/synth/fallow_fac.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fallow_fac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fallow_fac_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_ingress.flush_request", "u_ingress.fe_open"]
+reason = "Gray write pointer, flush request and front-end state into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_gray", "u_ingress.flush_ack", "core_open"]
+reason = "Gray read pointer, flush answer and core state into fe_aclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+reason = "FIFO words, read on core_clk only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_open"]
+modes = ["func"]
+reason = "core_rst_n clears core_open at once, so the ports start closing; its release meets core_open while the core reset still holds the sweep, so the flop does not change on that edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every clear from the pins"

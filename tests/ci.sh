@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Each step is a check. A failing step whose key stands in signoff/pending is
+# a listed miss; any other failure fails the run.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+listed=0
+
+listed_miss() {
+    grep -qE "^$1([[:space:]]|$)" signoff/pending 2> /dev/null
+}
+
+step() {
+    local key=$1
+    shift
+    local log=build/ci/$key.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%-14s pass  %5d s\n' "$key" $((SECONDS - start))
+    elif listed_miss "$key"; then
+        listed=$((listed + 1))
+        printf '%-14s miss  %5d s  (listed in signoff/pending)\n' "$key" $((SECONDS - start))
+        tail -n 5 "$log" | sed 's/^/    /'
+    else
+        failed=$((failed + 1))
+        printf '%-14s FAIL  %5d s\n' "$key" $((SECONDS - start))
+        tail -n 20 "$log" | sed 's/^/    /'
+    fi
+}
+
+# GENERATED FILES
+step generated bash -c 'python3 scripts/gen_tables.py --write && python3 scripts/gen_cases.py && git diff --exit-code -- rtl tests/cases'
+
+# MODEL
+step model python3 model/test_model.py
+step cancellation python3 scripts/check_cancellation.py
+
+# FUNCTION
+step function signoff run signoff/fallow_fac.toml --only lock,design,bench,mutants --out build/signoff/function
+step xcheck tools/xcheck.sh
+
+# LAYOUT
+step place make place
+step placed_wns python3 scripts/check_placed_timing.py build/flow/4_place.log
+step early make early
+step equivalence make equivalence
+
+echo "$passed passed, $failed failed"
+[ "$listed" -eq 0 ] || echo "$listed listed misses"
+[ "$failed" -eq 0 ]
