@@ -36,7 +36,8 @@ read_sdc -read_dir /opt/signoff $env(SDC)
 set_clock_uncertainty -setup [expr {0.235 + $margin(synth,setup)}] [all_clocks]
 
 # BUILD
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
