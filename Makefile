@@ -11,3 +11,4 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equivalence.mk
