@@ -66,10 +66,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_fe",
       "+test=reset_both",
       "+test=reset_phases",

@@ -73,8 +73,12 @@ First review
      - Coefficient and estimate read-back over AXI4-Lite lets a short run tell
        kept from cleared. One long run per reset compares soft symbols with the
        model. A symbol is 2,160 x 171.33 = 370,080 core cycles.
-     - ``reset_phases`` (read-back), ``reset_core``, ``reset_fe``,
-       ``reset_both``. Run times are in ``runs/``.
+     - ``reset_phases`` (read-back), ``reset_core`` (from a random start
+       state), ``reset_fe``, ``reset_both``: each runs one symbol after its
+       reset and reads back coefficient, estimate and reference words. After
+       a core reset that symbol's soft output is zero, since the estimates
+       start cleared, so the read-back carries the check there. Run times
+       are in ``runs/bench.rst``.
    * - R6
      - Clocking an SRAM 0.6 ns early spends the whole skew limit once OCV is
        applied, and setup does not need it. Hold into the SRAM pins does: 0.85
@@ -146,8 +150,9 @@ Second reading
      - medium
      - A started collection always takes 2,048 samples. A separate counter
        times the next guard interval.
-     - ``boundaries`` (spacings of 2,159 and 2,161 samples, a missing and a
-       too-early boundary).
+     - ``boundaries`` (spacing of 2,159 samples, a too-early boundary, a
+       guard restart and a missing boundary) and ``backpressure`` (spacing of
+       2,161 samples).
    * - S4
      - A ring of 245 words cannot hold two symbols of 126 words, and nothing
        said whether the equalizer overwrites unread soft symbols or stalls the

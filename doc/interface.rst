@@ -170,7 +170,7 @@ When requests meet
   ``STATUS`` bit leaves the bit set. ``COUNTER_CLEAR`` that meets an increment
   leaves the counter at that increment.
 - Read-back: the word is read from the SRAM in its first idle cycle after the
-  request reaches the core. A lane's SRAM is idle on cycles 128 to 170 of a slot
+  request reaches the core. A lane's SRAM is idle after its 128 visits in a slot
   and between slots, an equalizer SRAM whenever the equalizer and egress leave it
   free, so a read-back completes within one slot. ``readback_done`` falls on a new
   ``READBACK_SEL`` write and rises when ``READBACK_LO`` and ``READBACK_HI`` hold the
@@ -188,3 +188,9 @@ port is in reset or in the initialization sweep. After ``core_rst_n`` rises,
 ``STATUS.initializing`` is high for the sweep, and the ports open within 600
 core cycles. Registers read their reset values after ``core_rst_n``, and keep
 their values through ``fe_aresetn`` and ``axil_aresetn``.
+
+Each reset leaves through a two-flop synchronizer, and the port's own view of
+the core passes a second one, so after ``axil_aresetn`` or ``fe_aresetn``
+rises the ready outputs of that port stay low for at least the first four edges
+of its clock. After ``core_rst_n`` rises the same four edges follow the two
+``core_clk`` edges of the core's synchronizer and the 512-cycle sweep.

@@ -59,12 +59,13 @@ def align_reset(lanes):
     return LANE_TAPS * lanes // 2 + 16
 FIELD_MASKS = {CONTROL: 0x0000000F, STEP: 0x00000F0F, ALIGN: 0x000001FF, EQUALIZER: 0x001F1F07, READBACK_SEL: 0x0000F1FF}
 
-# FFT and equalizer timing, in core cycles after the slot that delivers the last collected
-# sample. The FFT is planned to be busy for about 13,600 cycles, so its buffer is free again
-# 80 samples after the last collected one at full rate. Any busy time from 12,000 cycles up
-# to the 19,100-cycle goal is accepted here, and an outcome that would depend on where in
-# these windows an event falls raises TimingAmbiguity instead of guessing.
-READOUT_WINDOW = (10000, 17000)
+# FFT and equalizer timing, in core cycles after the start of the slot that hands the last
+# collected sample to the FFT. The readout window is narrowed to the RTL as measured: first
+# carrier at 11,442 and last at 13,574 (FFT_BUSY reads 13,433, counted from the collected
+# sample 140 cycles into that slot), estimates updated by 20,616. The buffer may be free
+# anywhere from 12,000 cycles up to the 19,100-cycle goal. An outcome that would depend on
+# where in a window an event falls raises TimingAmbiguity instead of guessing.
+READOUT_WINDOW = (11300, 11600)
 BUSY_WINDOW = (12000, 19100)
 COMMIT_AFTER = 21000
 EGRESS_CYCLES = 1200
@@ -457,6 +458,7 @@ class Job:
         self.imag = imag
         self.lost = lost
         self.elapsed = Elapsed()
+        self.config = None  # EQUALIZER as taken at the first carrier, once it may differ
         self.applied = False
         self.written = False
 
@@ -597,7 +599,8 @@ class FallowFac:
         if room_low != room_high:
             raise TimingAmbiguity("ring room depends on egress timing")
 
-        beats = self.equalizer.readout(job.real, job.imag, self.registers[EQUALIZER])
+        config = self.registers[EQUALIZER] if job.config is None else job.config
+        beats = self.equalizer.readout(job.real, job.imag, config)
         if room_low:
             if job.lost or self.drop_pending:
                 beats[0] |= 1 << 32
@@ -764,7 +767,12 @@ class FallowFac:
                 raise TimingAmbiguity("configuration written while beats are in flight")
             self.registers[address] = data & FIELD_MASKS[address]
         elif address == EQUALIZER:
-            self.check_readout_quiet("EQUALIZER write")
+            job = self.job
+            if job is not None and not job.applied and job.may_have_started():
+                if job.elapsed.low < READOUT_WINDOW[1]:
+                    raise TimingAmbiguity("EQUALIZER written as a readout may be starting")
+                if job.config is None:
+                    job.config = self.registers[EQUALIZER]
             self.registers[address] = data & FIELD_MASKS[address]
         elif address == COUNTER_CLEAR:
             if data & 1:

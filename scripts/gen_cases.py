@@ -121,6 +121,14 @@ def quantize(signal):
     return real, imag
 
 
+def full_scale(sign):
+    return 32767 if sign > 0 else -32768
+
+
+def signum(value):
+    return 1 if value > 0 else -1
+
+
 def pack_beats(signal):
     real, imag = quantize(signal)
     fields = [real[0], imag[0], real[1], imag[1]]
@@ -193,6 +201,35 @@ class Case:
                 user = (offset if idle_offset is None else idle_offset) << 1
             self.beat(words[n], user)
 
+    def saturate(self, targets):
+        """One full-scale beat at a 45 degree NCO phase that drives a part of each antenna past
+        a limit, targets giving (part, sign) per antenna. It must come straight after a reset,
+        with step size 1 and no delay, so that its error makes the only coefficient update."""
+        self.beat(0, 1 | 0x2000 << 1)
+        c, s = model.SINCOS[self.model.derotator.phase >> 6]
+        fields = []
+        for part, sign in targets:
+            if part == 0:
+                real, imag = full_scale(sign * signum(c)), full_scale(sign * signum(s))
+                raw = real * c + imag * s
+            else:
+                real, imag = full_scale(-sign * signum(s)), full_scale(sign * signum(c))
+                raw = imag * c - real * s
+            assert (raw + (1 << 14)) >> 15 not in range(-32768, 32768)
+            fields += [real, imag]
+        word = 0
+        for position, field in enumerate(fields):
+            word |= (field & 0xFFFF) << (16 * position)
+        self.beat(word, 0)
+
+        # Its error updates the coefficients in the slot of the third beat after it. Later
+        # updates would take errors of the updated filter, so the stream stops there.
+        for _ in range(3):
+            self.beat(0, 0)
+        self.drain()
+        for word in (0, 16, 32, 48):
+            self.readback(0, word)
+
     def symbol_end(self, boundary):
         """Last beat needed before a symbol flagged at boundary is fully collected."""
         return boundary + self.delay + model.SYMBOL_SAMPLES
@@ -204,6 +241,11 @@ class Case:
             self.expect(address)
         for lane in range(self.lanes):
             self.expect(model.LANE_UPDATES + 4 * lane)
+
+    def estimates(self):
+        for memory in (8, 9):
+            for word in (10, 67, 124, 181, 238, 266, 267, 281):
+                self.readback(memory, word)
 
     def counters(self):
         for address in (model.SAMPLE_COUNT, model.SYMBOL_COUNT, model.DROP_COUNT, model.STATUS,
@@ -254,39 +296,44 @@ def workload(case, seed):
 
 
 def reset_core(case, seed):
-    first = signal_words(400, 100, seed, case.lanes)
     case.reset(7)
     case.sink(1)
+
+    # derotator saturation, negative real and positive imaginary
     case.write(model.CONTROL, 0x0F)
-    case.write(model.STEP, 0x0E0D)
-    case.write(model.ALIGN, case.delay - 16)
+    case.write(model.STEP, 0x0000)
+    case.write(model.ALIGN, 0)
     case.write(model.EQUALIZER, 0x000A0503)
-    case.stream(first, 0, 399, {100: OFFSET})
-    case.drain()
+    case.saturate([(0, -1), (1, 1)])
     case.counters()
-    case.readback(1, 0)
 
     case.reset(1)
     case.registers_at_reset()
-    case.readback(1, 0)
+    case.readback(0, 0)
+    case.readback(0, 32)
 
-    boundaries = [100, 2260]
-    last = case.symbol_end(boundaries[-1])
-    words = signal_words(last + 1, boundaries[0], seed + 1000, case.lanes)
-    case.stream(words, 0, last, {b: OFFSET for b in boundaries})
+    boundary = 4
+    last = case.symbol_end(boundary)
+    words = signal_words(last + 1, boundary, seed + 1000, case.lanes)
+    case.stream(words, 0, last, {boundary: OFFSET})
     case.drain()
     case.counters()
+    case.wait_symbols(1)
+    case.idle(12000)
+    case.counters()
+    case.estimates()
 
 
 def reset_fe(case, seed):
-    boundaries = [1000, 3160]
-    last = case.symbol_end(boundaries[-1])
-    words = signal_words(last + 1, boundaries[0], seed, case.lanes)
+    abandon = 2 + case.delay + model.GUARD_SAMPLES + 12
+    boundary = abandon + 8
+    last = case.symbol_end(boundary)
+    words = signal_words(last + 1, boundary, seed, case.lanes)
     case.reset(7)
     case.sink(1)
 
     # false lock first, so the collection it starts is abandoned
-    case.stream(words, 0, 599, {100: OFFSET + 4})
+    case.stream(words, 0, abandon - 1, {2: OFFSET + 4})
     case.drain()
     case.counters()
     case.readback(case.lanes // 2, 0)
@@ -296,33 +343,42 @@ def reset_fe(case, seed):
     case.readback(case.lanes // 2, 0)
     case.expect(model.CONTROL)
 
-    case.stream(words, 600, last, {b: OFFSET for b in boundaries})
+    case.stream(words, abandon, last, {boundary: OFFSET})
     case.drain()
     case.counters()
+    case.wait_symbols(1)
+    case.idle(12000)
+    case.counters()
+    case.estimates()
 
 
 def reset_both(case, seed):
-    first = signal_words(400, 100, seed, case.lanes)
     case.reset(7)
     case.sink(1)
-    case.write(model.STEP, 0x0D0D)
-    case.stream(first, 0, 399, {100: OFFSET})
-    case.drain()
+
+    # derotator saturation, positive real and negative imaginary
+    case.write(model.STEP, 0x0000)
+    case.write(model.ALIGN, 0)
+    case.saturate([(0, 1), (1, -1)])
 
     case.reset(3)
     case.registers_at_reset()
 
-    last = case.symbol_end(100)
-    words = signal_words(last + 1, 100, seed + 1000, case.lanes)
-    case.stream(words, 0, last, {100: OFFSET})
+    boundary = 4
+    last = case.symbol_end(boundary)
+    words = signal_words(last + 1, boundary, seed + 1000, case.lanes)
+    case.stream(words, 0, last, {boundary: OFFSET})
     case.drain()
     case.counters()
     case.readback(0, 40)
     case.readback(case.lanes - 1, 31)
+    case.wait_symbols(1)
+    case.idle(12000)
+    case.estimates()
 
 
 def backpressure(case, seed):
-    boundaries = [100, 2260, 4420]
+    boundaries = [20, 2180, 4341]
     last = case.symbol_end(boundaries[-1])
     words = signal_words(last + 1, boundaries[0], seed, case.lanes)
     case.reset(7)
@@ -334,39 +390,46 @@ def backpressure(case, seed):
     case.drain(25000)
     case.counters()
 
+    # third symbol after a spacing of 2161, with new equalizer fields
+    case.write(model.EQUALIZER, 0x000A0503)
     case.sink(1)
     case.wait_symbols(1)
     case.stream(words, middle + 1, last, {})
-    case.drain()
+
+    # Written in the middle of the third readout, so the symbol and its estimate update
+    # must keep the fields taken at its first carrier.
+    case.drain(12250)
+    case.write(model.EQUALIZER, 0x000C0706)
     case.wait_symbols(2)
     case.idle(12000)
     case.counters()
+    case.expect(model.EQUALIZER)
+    case.estimates()
     case.write(model.STATUS, 0x1)
     case.expect(model.STATUS)
 
 
 def config_changes(case, seed):
-    boundaries = [100, 2260]
-    last = case.symbol_end(boundaries[-1])
-    words = signal_words(last + 1, boundaries[0], seed, case.lanes)
-    flags = {b: OFFSET for b in boundaries}
+    boundary = 20
+    last = case.symbol_end(boundary)
+    words = signal_words(last + 1, boundary, seed, case.lanes)
+    flags = {boundary: OFFSET}
     case.reset(7)
     case.sink(1)
-    case.stream(words, 0, 999, flags)
+    case.stream(words, 0, 699, flags)
 
     # lower neighbor off, slower steps
     case.drain()
     case.write(model.CONTROL, 0x9)
     case.write(model.STEP, 0x0D0E)
     case.counters()
-    case.stream(words, 1000, 2699, flags)
+    case.stream(words, 700, 1299, flags)
 
     # upper neighbor off, replicas from antenna 1, adaptation held
     case.drain()
     case.write(model.CONTROL, 0x6)
-    case.write(model.EQUALIZER, 0x000A0503)
     case.counters()
-    case.stream(words, 2700, 3599, flags)
+    case.stream(words, 1300, 1799, flags)
 
     case.drain()
     case.readback(case.lanes // 2, 16)
@@ -374,29 +437,35 @@ def config_changes(case, seed):
     case.write(model.STEP, 0x0C0C)
     case.expect(model.CONTROL)
     case.expect(model.STEP)
-    case.stream(words, 3600, last, flags)
+    case.stream(words, 1800, last, flags)
 
     case.drain()
     case.counters()
-    case.wait_symbols(2)
+    case.readback(0, 20)
+    case.readback(case.lanes - 1, 60)
+    case.wait_symbols(1)
     case.idle(12000)
     case.counters()
+    case.estimates()
     case.write(model.COUNTER_CLEAR, 1)
     case.counters()
 
 
 def boundaries(case, seed):
-    # spacing 2159, a false boundary inside a collection, spacing 2161, then one missing
-    flags = {100: OFFSET, 2259: OFFSET, 3459: OFFSET, 4420: OFFSET + 2}
-    last = case.symbol_end(6580)
-    words = signal_words(last + 1, 100, seed, case.lanes)
+    # a boundary that restarts the guard, a false one inside the collection, spacing 2159,
+    # then none where the next is due and a late one, which a collection started without a
+    # boundary would make a skip
+    late = 4419
+    flags = {8: OFFSET, 40: OFFSET, 1200: OFFSET, 2199: OFFSET + 2, late: OFFSET}
+    last = late + case.delay + model.GUARD_SAMPLES + 8
+    words = signal_words(last + 1, 40, seed, case.lanes)
     case.reset(7)
     case.sink(1)
     case.stream(words, 0, last, flags, idle_offset=OFFSET + 5)
-    case.drain(25000)
-    case.wait_symbols(3)
-    case.idle(12000)
+    case.drain()
     case.counters()
+    case.wait_symbols(2)
+    case.estimates()
 
 
 CASES = [workload, reset_core, reset_fe, reset_both, backpressure, config_changes, boundaries]

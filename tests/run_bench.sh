@@ -3,21 +3,28 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 jobs=${JOBS:-2}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
-runs=(workload reset_core reset_fe reset_both backpressure config_changes boundaries
-      axil_collisions reset_phases)
-if [ $# -gt 0 ]; then
-    runs=("$@")
+# SOURCES AND RUNS
+# Each run is one plusargs entry of design.json, named after its +test.
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t entries < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#sources[@]} -eq 0 ] || [ ${#entries[@]} -eq 0 ]; then
+    echo "no sources or runs in design.json"
+    exit 1
 fi
-
-# SOURCES
-if [ -f design.json ]; then
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-else
-    sources=(rtl/*.v)
+selected=()
+for entry in "${entries[@]}"; do
+    name=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$entry")
+    if [ $# -eq 0 ] || [[ " $* " == *" $name "* ]]; then
+        selected+=("$entry")
+    fi
+done
+if [ ${#selected[@]} -eq 0 ]; then
+    echo "no run of design.json matches: $*"
+    exit 1
 fi
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -44,10 +51,11 @@ printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 passed=0
 failed=0
 total=0
-for run in "${runs[@]}"; do
+for entry in "${selected[@]}"; do
+    run=$(sed 's/^+test=//; s/ +/,/g' <<< "$entry")
     log="$build/$run.log"
     start=$(date +%s.%N)
-    "$build/fallow_fac_tb" "+test=$run" +period_ns=7.843 > "$log" 2>&1
+    "$build/fallow_fac_tb" $entry +period_ns=7.843 > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
