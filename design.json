@@ -89,8 +89,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fallow_fac_func.sdc",
-      "constraints/fallow_fac_shift.sdc"
+      "constraints/fallow_fac_func.sdc"
     ]
   },
   "goal": {

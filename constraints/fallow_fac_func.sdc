@@ -63,20 +63,10 @@ set_output_delay {*}$outside -max 3.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESETS
-# Each reset is budgeted against its own domain's clock.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 3.9 [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
-set outside [at_mean_arrival fe_aclk]
-set_input_delay {*}$outside -max 3.9 [get_ports fe_aresetn]
-set_input_delay {*}$outside -min 0.0 [get_ports fe_aresetn]
-set outside [at_mean_arrival axil_aclk]
-set_input_delay {*}$outside -max 3.9 [get_ports axil_aresetn]
-set_input_delay {*}$outside -min 0.0 [get_ports axil_aresetn]
-
 # The resets are asynchronous: each asserts at once and is released through
-# a two-flop synchronizer. Bound every path from the pins to one core period
-# and drop their hold and removal checks.
+# a two-flop synchronizer. They carry no input delay, since no clock launches
+# them. Every path from the pins is bounded to one core period, and their
+# hold and removal checks are dropped.
 set_max_delay 7.843 -ignore_clock_latency -from [get_ports {core_rst_n fe_aresetn axil_aresetn}]
 set_false_path -hold -from [get_ports {core_rst_n fe_aresetn axil_aresetn}]
 
@@ -102,3 +92,15 @@ set into_front_end [get_cells {u_ingress.g_read_sync*.u_sync.first_stage* u_ingr
                                u_ingress.u_open_sync.first_stage*}]
 set_max_delay 7.843 -ignore_clock_latency -from [get_clocks core_clk] -to $into_front_end
 set_false_path -hold -from [get_clocks core_clk] -to $into_front_end
+
+# SCAN CHAINS
+# The Liberty checks a scan flop's SCD whatever SCE holds, so in func the
+# link where a chain passes from one clock to another is a crossing. Each
+# such link leaves a lockup latch, which exists only once the layout has
+# stitched the chains.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    # scan links between clocks, bounded like the crossings above
+    set_max_delay 7.843 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
+}

@@ -173,3 +173,79 @@ Second reading
        covers that handshake.
      - ``reset_phases``, with an assertion that no handshake completes while
        the logic behind the port is in reset.
+
+Review of the three-lane plan
+-----------------------------
+
+The first synthesis moved the plan to three lanes, a filter span of 96 taps
+and one row of lanes along the south edge. That plan was reviewed in the same
+way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Worked from the area per cell, the east column (three macro rows, the
+       FFT and equalizer channels, the error strip and lane 2) comes out 120
+       to 180 um taller than a 3:2 core at 62%, while the west column has
+       about 0.5 mm2 unused.
+     - high
+     - The floorplan script sizes the core from the measured cell area and
+       grows it until the stack and the lane row fit. At three lanes it gave
+       a 2,959 x 1,973 um core (6.05 mm2 die) and placed with every region
+       under 70%.
+     - ``scripts/check_floorplan.py`` in CI (utilization window and region
+       densities). Column heights are not checked on their own.
+   * - T2
+     - ``axil_collisions`` and ``reset_phases`` ran with no samples, so no
+       counter met a clear, the lane SRAMs were never busy for a read-back,
+       and coefficient read-back after an fe or axil reset read zero whether
+       kept or cleared.
+     - medium
+     - Both runs stream samples before the meetings and resets they check.
+     - ``axil_collisions``, ``reset_phases``.
+   * - T3
+     - ``config_changes`` compared one symbol after its core reset, whose soft
+       output is all zero, so a wrong step size or source went unseen.
+     - medium
+     - The changes land during a second symbol's collection, and coefficient
+       and reference words are read back after each.
+     - ``config_changes``.
+   * - T4
+     - A second ``READBACK_SEL`` write while a lane read-back waits for its
+       SRAM left open whether the first request could still overwrite the
+       data later.
+     - medium
+     - A ``READBACK_SEL`` write cancels a read-back still pending, so only
+       the memory named last answers.
+     - ``axil_collisions``.
+   * - T5
+     - The delay unit hands ``r(n)`` over in slot ``n`` but the error unit
+       uses it in slot ``n + 1``, after ``r(n + 1)`` has arrived, which invites
+       a one-register error unit that is one sample off.
+     - low
+     - The unit boundary table says the error unit keeps ``r(n)`` until it is
+       used. The RTL keeps it.
+     - Bit-exact comparison in every model-driven run.
+   * - T6
+     - The clock-tree stage's setup margin (0.15 ns) cannot cover the 0.6 ns
+       that the synthesis row says is lost between the tree and global route.
+     - low
+     - None yet. The first routed and extracted run sets every stage margin
+       from measured losses.
+     - Open, listed in ``signoff/pending``.
+   * - T7
+     - The core centre, where the planned H-tree would start, falls on an
+       equalizer SRAM, and the east arm runs over macros.
+     - low
+     - The tree is a placed trunk of drive-16 buffers from the southwest
+       corner to the core centre's nearest free row, with the tree builder
+       below it bounded in skew. An H-tree was tried and gave more spread.
+     - The clock script of the own checks, on the routed database (not yet
+       run).

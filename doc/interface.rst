@@ -174,7 +174,9 @@ When requests meet
   and between slots, an equalizer SRAM whenever the equalizer and egress leave it
   free, so a read-back completes within one slot. ``readback_done`` falls on a new
   ``READBACK_SEL`` write and rises when ``READBACK_LO`` and ``READBACK_HI`` hold the
-  word. A read-back never changes the memory or the datapath.
+  word. A ``READBACK_SEL`` write cancels a read-back that is still pending, so
+  only the memory named last answers. A read-back never changes the memory or
+  the datapath.
 - Ring full against a new symbol: the check is made once, before readout, for a
   whole symbol. A symbol either enters both rings whole or is dropped.
 - A symbol boundary during collection never cuts it short (``doc/plan.rst``).

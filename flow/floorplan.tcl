@@ -90,7 +90,8 @@ puts [format "floorplan: cell area %.0f um2, SRAM area %.0f um2" $cell_area $mac
 # CORE SIZE
 # The core holds the cells grown by the tree and repairs plus the SRAMs at the
 # target utilization, as a 3:2 rectangle. It grows further where the SRAM
-# stack and the lane field do not fit one above the other.
+# stack and the row of lanes do not fit one above the other. The lanes take
+# all the height that the stack leaves.
 set big [[lindex $found(delay) 0] getMaster]
 set big_width [um [$big getWidth]]
 set big_height [um [$big getHeight]]
@@ -104,29 +105,28 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-set lanes_across [expr {($num_lanes + 1) / 2}]
 set lane_max 0.0
 foreach l [array names lane_area] {
     set lane_max [expr {max($lane_max, $lane_area($l))}]
 }
+set lane_room [expr {$lane_max * (1 + $growth) / $lane_density + ($small_width + 2 * $halo) * ($small_height + $halo)}]
+set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel + $error_channel}]
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
-set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel + $error_channel}]
 while 1 {
     set core_width [expr {$core_height * $aspect}]
-    set region_width [expr {$core_width / $lanes_across}]
-    set region_height [expr {($lane_max * (1 + $growth) / $lane_density
-                              + ($small_width + 2 * $halo) * ($small_height + $halo)) / $region_width}]
-    set region_height [expr {ceil($region_height / $row_height) * $row_height}]
-    set needed [expr {$stack + 2 * $region_height}]
-    if {$needed <= $core_height && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
+    set region_width [expr {$core_width / $num_lanes}]
+    if {$stack + $lane_room / $region_width <= $core_height
+        && $region_width >= $small_width + $halo + $lane_gap
+        && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
         break
     }
-    set core_height [expr {max($needed, (3 * $big_width + 2 * $halo + $register_gap) / $aspect) + $row_height}]
+    set core_height [expr {$core_height + $row_height}]
 }
 set core_width [snap $core_width $site_width]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set region_width [expr {$core_width / $lanes_across}]
+set region_width [expr {$core_width / $num_lanes}]
+set region_height [expr {floor(($core_height - $stack) / $row_height) * $row_height}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -165,28 +165,19 @@ put [lindex $found(equalizer) 0] $fft_west $equalizer_row R0
 put [lindex $found(equalizer) 1] $fft_east $equalizer_row R0
 
 # LANE SRAMS
-# The lanes run in chain order as a U: east along the upper row, back west
-# along the lower one. Each SRAM sits on its region's outer edge with the pins
-# facing the lane logic, so the error unit between the rows is near both ends
-# of the chain.
-set upper_row [expr {$region_height + $error_channel}]
+# One row of lanes along the south edge, in chain order from west to east.
+# Lane 0 then lies under the neighbors that feed it the replicas, and the
+# last lane, which the error unit reads and writes back, under the equalizer
+# and next to the FFT that takes the cancelled samples. Of the wide buses only
+# the received samples cross the die, from the delay SRAM. Each SRAM stands
+# at the east end of its region, pins north, which leaves a gap on the south
+# edge for the pins and the clock entry.
 foreach l [lsort -integer [array names lane_path]] {
-    if {$l < $lanes_across} {
-        set column $l
-        set y0 $upper_row
-        set sram_y [expr {$upper_row + $region_height - $small_height}]
-        set orientation R0
-    } else {
-        set column [expr {2 * $lanes_across - 1 - $l}]
-        set y0 0.0
-        set sram_y 0.0
-        set orientation MX
-    }
-    set x0 [snap [expr {$column * $region_width}] $site_width]
-    set x1 [snap [expr {($column + 1) * $region_width}] $site_width]
-    put [lindex $found(lane) $l] [expr {($x0 + $x1 - $small_width) / 2}] $sram_y $orientation
-    set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
-                                      [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $region_height}]] {
+    set x0 [snap [expr {$l * $region_width}] $site_width]
+    set x1 [snap [expr {($l + 1) * $region_width}] $site_width]
+    put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] 0.0 MX
+    set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] $margin_y \
+                                      [expr {$margin_x + $x1}] [expr {$margin_y + $region_height}]] {
         expr {round($value * $dbu)}
     }]
 }

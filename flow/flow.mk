@@ -24,7 +24,7 @@ define inputs_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: setup synth floorplan place picture early FORCE
+.PHONY: setup synth floorplan place picture early scan-sim FORCE
 
 # SETUP
 SETUP_INPUTS := flow/setup/kit.py flow/setup/layer_rc.csv flow/setup/margins.csv \
@@ -89,11 +89,84 @@ PLACED := $(FLOW_DIR)/4_place
 place: $(PLACED).odb
 	python3 scripts/check_floorplan.py $(PLACED).def --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
 
-$(PLACED).sum: flow/place.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON) FORCE
-	$(call inputs_sum,flow/place.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON))
+$(PLACED).sum: flow/place.tcl flow/scan_stitch.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON) FORCE
+	$(call inputs_sum,flow/place.tcl flow/scan_stitch.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON))
 
 $(PLACED).odb: $(PLACED).sum
 	$(call place_and_route,flow/place.tcl,$(PLACED).log)
+
+# CLOCK TREE
+.PHONY: cts
+CTS := $(FLOW_DIR)/5_cts
+LAYOUT_COMMON := flow/open_stage.tcl flow/reports.tcl $(STAGE_COMMON)
+
+cts: $(CTS).odb
+
+$(CTS).sum: flow/cts.tcl $(PLACED).odb $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/cts.tcl $(PLACED).odb $(LAYOUT_COMMON))
+
+$(CTS).odb: $(CTS).sum
+	$(call place_and_route,flow/cts.tcl,$(CTS).log)
+
+# GLOBAL ROUTE
+.PHONY: groute
+GROUTE := $(FLOW_DIR)/6_groute
+
+groute: $(GROUTE).odb
+
+$(GROUTE).sum: flow/groute.tcl $(CTS).odb $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/groute.tcl $(CTS).odb $(LAYOUT_COMMON))
+
+$(GROUTE).odb: $(GROUTE).sum
+	$(call place_and_route,flow/groute.tcl,$(GROUTE).log)
+
+# DETAILED ROUTE
+.PHONY: route
+ROUTED := $(FLOW_DIR)/7_route
+
+route: $(ROUTED).odb
+
+$(ROUTED).sum: flow/droute.tcl $(GROUTE).odb $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/droute.tcl $(GROUTE).odb $(GROUTE).guide $(LAYOUT_COMMON))
+
+$(ROUTED).odb: $(ROUTED).sum
+	$(call place_and_route,flow/droute.tcl,$(ROUTED).log)
+
+# FINAL DATABASE AND GDS
+.PHONY: gds
+FINAL := $(FLOW_DIR)/final
+
+gds: $(FINAL).gds
+
+$(FINAL).sum: flow/finish.tcl flow/gds.py $(ROUTED).odb $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/finish.tcl flow/gds.py $(ROUTED).odb $(LAYOUT_COMMON))
+
+$(FINAL).gds: $(FINAL).sum
+	$(call place_and_route,flow/finish.tcl,$(FINAL).log)
+	klayout -zz -r flow/gds.py -rd kit_file=$(SETUP_DIR)/kit.tcl -rd def_file=$(FINAL).def -rd gds_file=$@ \
+	    2>&1 | tee $(FINAL).gds.log
+
+# HAND-OFF VIEWS
+# A timing model a corner, each from a session of its own and from the
+# constraints without their driving cells.
+.PHONY: views
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.sum: flow/views.tcl $(FINAL).gds $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/views.tcl $(FINAL).gds $(FINAL).odb $(LAYOUT_COMMON))
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sum
+	grep -v set_driving_cell $(SDC) > $(VIEWS_DIR)/$(TOP).views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/$(TOP).views.sdc \
+	        $(call place_and_route,flow/views.tcl,$(VIEWS_DIR)/$$corner.log) || exit 1; \
+	done
+	cp $(FINAL).gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL).v $(VIEWS_DIR)/$(TOP).v
+	touch $@
 
 # PICTURE
 picture: $(PLACED).png
@@ -105,3 +178,11 @@ $(PLACED).png: $(PLACED).odb flow/picture.tcl
 # EARLY SIGN-OFF
 early: $(PLACED).odb
 	signoff run signoff/$(TOP).toml --early $(PLACED).def --out $(SIGNOFF_DIR)/early
+
+# SCAN SHIFT SIMULATION
+# Name a later netlist of the layout flow, such as the routed one, to shift
+# it instead.
+SCAN_NETLIST ?= $(PLACED).v
+
+scan-sim: $(PLACED).odb
+	tests/scan/run.sh $(SCAN_NETLIST) $(PLACED).scan.rpt $(BUILD)/scan_sim

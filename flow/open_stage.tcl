@@ -2,8 +2,18 @@ source flow/settings.tcl
 source $env(SETUP_DIR)/kit.tcl
 source $env(SETUP_DIR)/margins.tcl
 
-foreach lib $liberty(slow) {
-    read_liberty $lib
+# A stage that repairs hold names its corners first.
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $liberty($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $liberty(slow) {
+        read_liberty $lib
+    }
 }
 read_db $env(FLOW_DIR)/$previous.odb
 read_sdc $env(SDC)
@@ -11,3 +21,129 @@ source $env(SETUP_DIR)/layer_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# New buffers join no group, so the legalizer keeps them out of the regions,
+# and one on a lane SRAM's output then lands beyond the far side of the SRAM.
+# A buffer or inverter whose loads all lie in one group joins it, if its
+# driver lies there too or is an SRAM. A chain of them behind an SRAM output joins the
+# group of the loads at its end, and one in front of an SRAM input the group
+# of its driver.
+proc is_buffer {inst} {
+    return [expr {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]}]
+}
+
+proc loads_of {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend loads [$other getInst]
+            }
+        }
+    }
+    return $loads
+}
+
+proc adopt_buffers {} {
+    set adopted 0
+    foreach inst [$::block getInsts] {
+        if {![is_buffer $inst]} continue
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock]} {
+                    lappend drivers [[$other getInst] getGroup]
+                }
+            }
+        }
+        set group [lsort -unique [lmap load [loads_of $inst] {$load getGroup}]]
+        if {[llength $group] == 1 && $group ne "NULL" && [lsearch -not -exact $drivers $group] < 0} {
+            $group addInst $inst
+            incr adopted
+        }
+    }
+    foreach sram [$::block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        foreach start [loads_of $sram] {
+            set chain {}
+            set ends {}
+            set pending [list $start]
+            while {[llength $pending]} {
+                set pending [lassign $pending inst]
+                if {[is_buffer $inst] && [lsearch -exact $chain $inst] < 0} {
+                    lappend chain $inst
+                    lappend pending {*}[loads_of $inst]
+                } elseif {![is_buffer $inst]} {
+                    lappend ends [$inst getGroup]
+                }
+            }
+            set group [lsort -unique $ends]
+            if {[llength $chain] && [llength $group] == 1 && $group ne "NULL"} {
+                foreach inst $chain {
+                    $group addInst $inst
+                    incr adopted
+                }
+            }
+        }
+        foreach iterm [$sram getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"
+                || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set chain {}
+            set net [$iterm getNet]
+            while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+                set buffer [$driver getInst]
+                lappend chain $buffer
+                foreach input [$buffer getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set net [$input getNet]
+                    }
+                }
+            }
+            if {[llength $chain] && $driver ne "NULL" && [set group [[$driver getInst] getGroup]] ne "NULL"} {
+                foreach inst $chain {
+                    $group addInst $inst
+                    incr adopted
+                }
+            }
+        }
+    }
+    puts "adopt_buffers: $adopted buffers joined the group of their loads"
+}
+
+# Hold is padded with delay cells alone, which the other repairs may not use.
+proc repair_hold {margin} {
+    set buffers [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
+    set_dont_use $buffers
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+    unset_dont_use $buffers
+    set_dont_use $::dont_use_cells
+    adopt_buffers
+    detailed_placement
+}
+
+# repair_design also buffers every net into reset pins against crosstalk,
+# which no limit asks for, and slows the reset tree by a nanosecond. The few
+# slew and load misses that hold repair leaves, behind weak delay cells, get
+# a strong buffer at the driver instead.
+proc buffer_weak_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [llength [set pin [get_pins -quiet $name]]]} {
+            lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        set box [[sta::sta_to_db_inst [get_property $driver instance]] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+            -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+    }
+    puts "buffer_weak_drivers: [llength [lsort -unique $nets]] nets"
+    adopt_buffers
+    detailed_placement
+}

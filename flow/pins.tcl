@@ -57,7 +57,16 @@ set_io_pin_constraint -pin_names [dict get $sides top] -region top:$north_from-$
 set_io_pin_constraint -pin_names $corner -region bottom:$core_x-[expr {$core_x + $corner_span}]
 set_io_pin_constraint -pin_names [dict get $sides bottom] \
     -region bottom:[expr {$core_x + $corner_span}]-[expr {[$core xMax] / double($dbu)}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_x
+
+# The lane SRAMs stand on the south edge, and no pin goes under them.
+set under_srams {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box yMin] <= [$core yMin]} {
+        lappend under_srams -exclude bottom:[expr {[$box xMin] / double($dbu)}]-[expr {[$box xMax] / double($dbu)}]
+    }
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_x {*}$under_srams
 
 # CHECKPOINT
 write_db $env(FLOW_DIR)/2_pins.odb

@@ -5,39 +5,13 @@ set reports $env(FLOW_DIR)/4_place
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# New buffers join no group, so the legalizer keeps them out of the regions,
-# and one on a lane SRAM's output then lands beyond the far side of the SRAM.
-# A buffer or inverter whose loads all lie in one group joins it, if its
-# driver lies there too or is an SRAM.
-proc adopt_buffers {} {
-    set adopted 0
-    foreach inst [$::block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
-        set loads {}
-        set drivers {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-            foreach other [[$iterm getNet] getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                if {[$iterm isOutputSignal]} {
-                    lappend loads [$neighbour getGroup]
-                } elseif {![[$neighbour getMaster] isBlock]} {
-                    lappend drivers [$neighbour getGroup]
-                }
-            }
-        }
-        set group [lsort -unique $loads]
-        if {[llength $group] == 1 && $group ne "NULL" && [lsearch -not -exact $drivers $group] < 0} {
-            $group addInst $inst
-            incr adopted
-        }
-    }
-    puts "place: $adopted buffers joined the group of their loads"
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Stitched by location on the first global placement, ahead of the repairs,
+# so that scan_en and the chain nets get their buffers below.
+source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZE
 # The test controls are freed for the electrical repair alone, because a net

@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.write_gray", "u_ingress.flush_request", "u_ingress.fe_open"]

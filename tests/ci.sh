@@ -41,12 +41,14 @@ step cancellation python3 scripts/check_cancellation.py
 # FUNCTION
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench,mutants --out build/signoff/function
 step xcheck tools/xcheck.sh
+step lanes tests/lanes/run.sh
 
 # LAYOUT
 step place make place
 step placed_wns python3 scripts/check_placed_timing.py build/flow/4_place.log
+step scan make scan-sim
 step early make early
-step equivalence make equivalence
+step equivalence make equivalence EQUIV_NETLIST=build/flow/4_place.v
 
 echo "$passed passed, $failed failed"
 [ "$listed" -eq 0 ] || echo "$listed listed misses"

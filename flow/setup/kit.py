@@ -19,6 +19,9 @@ TECH_LEF = VIEWS / "lef/sg13g2_tech.lef"
 CELL_LEF = VIEWS / "lef/sg13g2_stdcell.lef"
 FITTED_RC = KIT / "libs.tech/librelane/config.tcl"
 TRACKS = KIT / "libs.tech/librelane/sg13g2_stdcell/tracks.info"
+RCX_RULES = VIEWS / "IHP_rcx_patterns.rules"
+LAYER_MAP = VIEWS / "sg13g2.map"
+CELL_GDS = STDCELL / "gds/sg13g2_stdcell.gds"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
@@ -247,13 +250,14 @@ def main():
     macro_libs = {corner: [SRAM / f"lib/{m}_{suffix}.lib" for m in MACROS]
                   for corner, suffix in SRAM_CORNERS.items()}
     macro_lefs = [VIEWS / f"lef/{m}.lef" for m in MACROS]
-    for path in [TECH_LEF, CELL_LEF, FITTED_RC, TRACKS, *libs.values(), *macro_lefs,
-                 *[p for paths in macro_libs.values() for p in paths]]:
+    macro_gds = [SRAM / f"gds/{m}.gds" for m in MACROS]
+    kit_files = [TECH_LEF, CELL_LEF, FITTED_RC, TRACKS, RCX_RULES, LAYER_MAP, CELL_GDS, *libs.values(),
+                 *macro_lefs, *macro_gds, *[p for paths in macro_libs.values() for p in paths]]
+    for path in kit_files:
         if not path.is_file():
             sys.exit(f"kit.py: missing kit file {path}")
     if args.inputs:
-        print(" ".join(str(p) for p in [TECH_LEF, CELL_LEF, FITTED_RC, TRACKS, *libs.values(), *macro_lefs,
-                                        *[p for paths in macro_libs.values() for p in paths]]))
+        print(" ".join(str(p) for p in kit_files))
         return
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -278,6 +282,10 @@ def main():
         f"set tech_lef {TECH_LEF}",
         f"set cell_lef {CELL_LEF}",
         f"set macro_lefs {tcl_list(map(str, macro_lefs))}",
+        f"set cell_gds {CELL_GDS}",
+        f"set macro_gds {tcl_list(map(str, macro_gds))}",
+        f"set layer_map {LAYER_MAP}",
+        f"set rcx_rules {RCX_RULES}",
         *[f"set liberty({corner}) {tcl_list([str(libs[corner]), *map(str, macro_libs[corner])])}"
           for corner in CORNERS],
         f"set dont_use_cells {tcl_list(dont_use)}",

@@ -1,0 +1,174 @@
+set previous 4_place
+set corners {slow fast}
+source flow/open_stage.tcl
+source flow/reports.tcl
+set reports $env(FLOW_DIR)/5_cts
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# REGIONS OFF
+# The tree builder keeps its cells out of every region, and would put the
+# lanes' clock buffers outside the lane row. The regions come off for the
+# tree and go back after it, where each new cell joins the region it stands in.
+set saved_regions {}
+foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set group [lindex [$region getGroups] 0]
+    $region removeGroup $group
+    lappend saved_regions [list [$region getName] $boxes [$group getName]]
+    odb::dbRegion_destroy $region
+}
+
+# TRUNKS
+# core_clk and axil_aclk enter side by side at the southwest corner. Each runs
+# up the west edge of the lane row, west of lane 0's SRAM, and along the top
+# of the row to the core centre, on buffers placed by script, at double width
+# and spacing. The buffers and the nets into them are held, so the tree
+# builder starts at the centre.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set held {}
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+foreach port {core_clk axil_aclk} offset [list 0.0 $trunk_offset] {
+    set x0 [expr {[$core xMin] / double($dbu) + 20.0 + $offset}]
+    set y0 [expr {[$core yMin] / double($dbu) + 40.0}]
+    set y1 [expr {$centre_y + $offset}]
+    set length [expr {($y1 - $y0) + abs($centre_x - $x0)}]
+    set count [expr {int(ceil($length / $trunk_step))}]
+    set loads [[$block findBTerm $port] getNet]
+    set trunk {}
+    for {set i 0} {$i <= $count} {incr i} {
+        set along [expr {$length * $i / $count}]
+        if {$along <= $y1 - $y0} {
+            set point [list $x0 [expr {$y0 + $along}]]
+        } else {
+            set point [list [expr {$x0 + ($centre_x > $x0 ? 1 : -1) * ($along - ($y1 - $y0))}] $y1]
+        }
+        set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $trunk_cell -net [$loads getName] \
+            -location $point -buffer_name ${port}_trunk_ -net_name ${port}_trunk_]]]
+        lappend trunk $buffer
+        set loads [[$buffer findITerm X] getNet]
+    }
+    set trunk_end($port) [lindex $trunk end]
+    foreach buffer $trunk {
+        set input [[$buffer findITerm A] getNet]
+        lappend held [$buffer getName] [$input getName]
+        assign_ndr -ndr clock_trunk -net [$input getName]
+    }
+    puts "cts: $port trunk of [expr {$count + 1}] buffers over [format %.0f $length] um"
+}
+set_dont_touch $held
+
+# TREE
+# The front-end clock enters on the west edge and gets a tree of its own.
+clock_tree_synthesis -buf_list [concat $clock_buffers $clock_inverters] -sink_clustering_size $clock_cluster \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file $reports.tree.rpt
+
+# REGIONS BACK
+# The tree builder gives its buffers the group of most of their sinks, also
+# to one that it has placed far outside that group's region, which the
+# legalizer would then pull across the die. Each clock buffer joins the
+# region that it stands in, or none.
+set clock_cells [concat $clock_buffers $clock_inverters]
+set boxes_of {}
+foreach entry $saved_regions {
+    lassign $entry name boxes group
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+        lappend boxes_of [concat $box $group]
+    }
+    $region addGroup [$block findGroup $group]
+}
+set regrouped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_cells} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found NULL
+    foreach entry $boxes_of {
+        lassign $entry x0 y0 x1 y1 group
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set found [$block findGroup $group]
+            break
+        }
+    }
+    set group [$inst getGroup]
+    if {$group ne $found} {
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        if {$found ne "NULL"} {
+            $found addInst $inst
+        }
+        incr regrouped
+    }
+}
+puts "cts: $regrouped clock buffers changed group to the region they stand in"
+adopt_buffers
+detailed_placement
+
+# CLOCK BALANCE
+# axil_aclk's few registers get a shallow tree, which ends well before
+# core_clk's. Paths between the two are timed as synchronous, so buffers go
+# in at its root, beside the trunk's end, until its mean arrival meets
+# core_clk's. Buffer delay scales alike at every corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {clock} {
+    set times [dict values [sink_arrivals $clock slow]]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set target [mean_arrival core_clk]
+set root $trunk_end(axil_aclk)
+set location [list [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu) + 10.0}]]
+unset_dont_touch [get_cells [$root getName]]
+set padding 0
+while {[set lag [expr {$target - [mean_arrival axil_aclk]}]] > 0.05} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$root findITerm X] getNet] -location $location \
+        -buffer_name axil_aclk_balance_ -net_name axil_aclk_balance_
+    estimate_parasitics -placement
+    incr padding
+}
+set_dont_touch [get_cells [$root getName]]
+puts "cts: $padding buffers at the root of axil_aclk, [format %.3f $lag] ns from core_clk's mean arrival"
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the clocks are propagated.
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc $env(SDC)
+report_clock_spread {core_clk axil_aclk} $reports.tree.clocks.rpt
+report_stage $reports.tree
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -setup_margin $margin(cts,setup)
+adopt_buffers
+detailed_placement
+
+# HOLD REPAIR
+# The margin covers the SRAM inputs, which need 0.85 to 1.06 ns of hold at
+# the slow corner.
+estimate_parasitics -placement
+repair_hold $margin(cts,hold)
+estimate_parasitics -placement
+buffer_weak_drivers
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_stage $reports
+report_clock_spread {core_clk axil_aclk} $reports.clocks.rpt
+report_clock_spread fe_aclk $reports.fe_clock.rpt
+
+# CHECKPOINT
+write_db $env(FLOW_DIR)/5_cts.odb
+write_def $env(FLOW_DIR)/5_cts.def

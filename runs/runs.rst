@@ -1,0 +1,25 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty. Before the
+clock tree the clocks are ideal. Area is the die.
+
+============================== ============ ========= ========= ========== ========== ======= ==========
+run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC     area (mm2)
+============================== ============ ========= ========= ========== ========== ======= ==========
+``first_placement``, 4 lanes   placement    +0.424    0         -0.661     --         --      6.88
+three lanes, 2 + 1 lane rows   placement    +0.326    0         --         --         --      7.00
+============================== ============ ========= ========= ========== ========== ======= ==========
+
+Records:
+
+- ``runs/synthesis.rst``: cell counts and the choice of three lanes.
+- ``runs/first_placement.rst``: the first placement, and the pin bands that
+  cured the SRAM pin limit misses.
+- ``runs/bench.rst``: bench run time and the first mutant survivors.
+
+The three-lane run with two rows of lanes came out at 49.6% utilization at
+placement, under the check's 52% floor, because the core had grown until the
+SRAM stack and two lane rows fit one above the other (die 7.00 mm2). The
+lanes then went into one row along the south edge (``runs/placement.rst``).
