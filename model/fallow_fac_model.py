@@ -62,11 +62,13 @@ FIELD_MASKS = {CONTROL: 0x0000000F, STEP: 0x00000F0F, ALIGN: 0x000001FF, EQUALIZ
 # FFT and equalizer timing, in core cycles after the start of the slot that hands the last
 # collected sample to the FFT. The readout window is narrowed to the RTL as measured: first
 # carrier at 11,442 and last at 13,574 (FFT_BUSY reads 13,433, counted from the collected
-# sample 140 cycles into that slot), estimates updated by 20,616. The buffer may be free
-# anywhere from 12,000 cycles up to the 19,100-cycle goal. An outcome that would depend on
-# where in a window an event falls raises TimingAmbiguity instead of guessing.
+# sample 140 cycles into that slot), estimates updated by 20,616. The readout reads the
+# buffer, so it is busy up to 13,400 at least and may be free anywhere from there up to the
+# 19,100-cycle goal. An outcome that would depend on where in a window an event falls
+# raises TimingAmbiguity instead of guessing.
 READOUT_WINDOW = (11300, 11600)
-BUSY_WINDOW = (12000, 19100)
+READOUT_CYCLES = 2136
+BUSY_WINDOW = (13400, 19100)
 COMMIT_AFTER = 21000
 EGRESS_CYCLES = 1200
 READBACK_CYCLES = 400
@@ -323,8 +325,9 @@ TWIDDLE_REAL = np.array([w[0] for w in TWIDDLE], dtype=np.int64)
 TWIDDLE_IMAG = np.array([w[1] for w in TWIDDLE], dtype=np.int64)
 
 
-def fft(real, imag):
-    """Fixed-point transform of int64 arrays (..., 2048); returns bins in natural order."""
+def fft(real, imag, clips=None):
+    """Fixed-point transform of int64 arrays (..., 2048); returns bins in natural order.
+    clips, a list [high, low], counts the radix-4 outputs that saturate."""
     real = np.array(real, dtype=np.int64)
     imag = np.array(imag, dtype=np.int64)
     lead = real.shape[:-1]
@@ -348,8 +351,14 @@ def fft(real, imag):
         for m, (ar, ai) in enumerate(sums):
             index = (m * j * 512 // span) % FFT_SIZE
             wr, wi = TWIDDLE_REAL[index], TWIDDLE_IMAG[index]
-            out_real[..., m, :] = np.clip((ar * wr - ai * wi + (1 << 16)) >> 17, -32768, 32767)
-            out_imag[..., m, :] = np.clip((ar * wi + ai * wr + (1 << 16)) >> 17, -32768, 32767)
+            product_real = (ar * wr - ai * wi + (1 << 16)) >> 17
+            product_imag = (ar * wi + ai * wr + (1 << 16)) >> 17
+            if clips is not None:
+                for product in (product_real, product_imag):
+                    clips[0] += int((product > 32767).sum())
+                    clips[1] += int((product < -32768).sum())
+            out_real[..., m, :] = np.clip(product_real, -32768, 32767)
+            out_imag[..., m, :] = np.clip(product_imag, -32768, 32767)
         real = out_real.reshape(lead + (FFT_SIZE,))
         imag = out_imag.reshape(lead + (FFT_SIZE,))
 
@@ -486,6 +495,8 @@ class FallowFac:
         self.expected = []  # RingSymbol objects in egress order
         self.sink_ready = True
         self.trackers = []
+        self.fft_clips = [0, 0]       # radix-4 outputs saturated high and low, whole case
+        self.readout_skips = 0        # skips that surely fell inside a readout
         self.core_reset()
 
     # RESETS
@@ -669,7 +680,7 @@ class FallowFac:
                 real = np.array([[e[a][0] for e in self.collection] for a in range(2)], dtype=np.int64)
                 imag = np.array([[e[a][1] for e in self.collection] for a in range(2)], dtype=np.int64)
                 self.collection = None
-                real, imag = fft(real, imag)
+                real, imag = fft(real, imag, self.fft_clips)
                 self.job = Job(real, imag, self.collection_lost)
                 self.trackers.append(self.job.elapsed)
 
@@ -683,6 +694,10 @@ class FallowFac:
                 self.symbol_skipped = True
                 self.drop_count += 1
                 self.lost_before_collection = True
+                job = self.job
+                if (job is not None and job.elapsed.low >= READOUT_WINDOW[1]
+                        and job.elapsed.high + SLOT_CYCLES <= READOUT_WINDOW[0] + READOUT_CYCLES):
+                    self.readout_skips += 1
 
     def buffer_free(self):
         if self.collection is not None:

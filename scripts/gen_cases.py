@@ -242,6 +242,13 @@ class Case:
         for lane in range(self.lanes):
             self.expect(model.LANE_UPDATES + 4 * lane)
 
+    def config_words(self):
+        """Coefficient words of every lane and a few reference words, after a change."""
+        for lane in range(self.lanes):
+            self.readback(lane, (20 + 13 * lane) % 64)
+        for memory, word in ((8, 267), (9, 274), (8, 281)):
+            self.readback(memory, word)
+
     def estimates(self):
         for memory in (8, 9):
             for word in (10, 67, 124, 181, 238, 266, 267, 281):
@@ -268,6 +275,16 @@ class Case:
 def signal_words(count, first_start, seed, lanes):
     wanted, neighbors = synthesize(count, first_start, seed, lanes)
     return pack_beats(wanted + neighbors)
+
+
+def overdriven_words(count, first_start, seed, lanes):
+    """Antenna 0 as signal_words with no offset, antenna 1 a complex square wave at full
+    scale, five periods in the FFT window from first_start."""
+    wanted, neighbors = synthesize(count, first_start, seed, lanes, offset=0)
+    signal = wanted + neighbors
+    theta = 2 * np.pi * 5 * (np.arange(count) - first_start - model.GUARD_SAMPLES + 0.5) / model.FFT_SIZE
+    signal[1] = 32767 * (np.sign(np.cos(theta)) + 1j * np.sign(np.sin(theta)))
+    return pack_beats(signal)
 
 
 # CASES
@@ -364,10 +381,12 @@ def reset_both(case, seed):
     case.reset(3)
     case.registers_at_reset()
 
+    # Antenna 1 carries a full-scale square wave, which saturates the FFT's radix-4 stages
+    # both ways. The offset stays zero, so the derotator passes it unrotated.
     boundary = 4
     last = case.symbol_end(boundary)
-    words = signal_words(last + 1, boundary, seed + 1000, case.lanes)
-    case.stream(words, 0, last, {boundary: OFFSET})
+    words = overdriven_words(last + 1, boundary, seed + 1000, case.lanes)
+    case.stream(words, 0, last, {boundary: 0}, offset=0)
     case.drain()
     case.counters()
     case.readback(0, 40)
@@ -375,6 +394,8 @@ def reset_both(case, seed):
     case.wait_symbols(1)
     case.idle(12000)
     case.estimates()
+    high, low = case.model.fft_clips
+    assert high > 0 and low > 0, f"FFT saturated {high} times high and {low} low"
 
 
 def backpressure(case, seed):
@@ -410,45 +431,56 @@ def backpressure(case, seed):
 
 
 def config_changes(case, seed):
-    boundary = 20
-    last = case.symbol_end(boundary)
-    words = signal_words(last + 1, boundary, seed, case.lanes)
-    flags = {boundary: OFFSET}
+    # A boundary 2,119 samples after the first ends its guard while the first symbol is
+    # read out, so the skip must mark the second symbol and no later one. The OFDM symbols
+    # line up with the second boundary, and the first window takes its symbol 72 samples early.
+    first = 20
+    skipped = first + 2119
+    second = skipped + 113
+    last = case.symbol_end(second)
+    words = signal_words(last + 1, second - model.SYMBOL_SAMPLES, seed, case.lanes)
+    flags = {first: OFFSET, skipped: OFFSET, second: OFFSET}
+    collection = second + case.delay + model.GUARD_SAMPLES
     case.reset(7)
     case.sink(1)
-    case.stream(words, 0, 699, flags)
+    case.stream(words, 0, collection + 400, flags)
 
     # lower neighbor off, slower steps
     case.drain()
+    case.counters()
     case.write(model.CONTROL, 0x9)
     case.write(model.STEP, 0x0D0E)
-    case.counters()
-    case.stream(words, 700, 1299, flags)
+    case.stream(words, collection + 401, collection + 1000, flags)
 
     # upper neighbor off, replicas from antenna 1, adaptation held
     case.drain()
+    case.config_words()
     case.write(model.CONTROL, 0x6)
     case.counters()
-    case.stream(words, 1300, 1799, flags)
+    case.stream(words, collection + 1001, collection + 1500, flags)
 
     case.drain()
-    case.readback(case.lanes // 2, 16)
+    case.config_words()
     case.write(model.CONTROL, 0xB)
     case.write(model.STEP, 0x0C0C)
     case.expect(model.CONTROL)
     case.expect(model.STEP)
-    case.stream(words, 1800, last, flags)
+    case.stream(words, collection + 1501, last, flags)
 
     case.drain()
     case.counters()
-    case.readback(0, 20)
-    case.readback(case.lanes - 1, 60)
-    case.wait_symbols(1)
+    case.config_words()
+    case.wait_symbols(2)
     case.idle(12000)
     case.counters()
     case.estimates()
     case.write(model.COUNTER_CLEAR, 1)
     case.counters()
+    assert case.model.readout_skips == 1, "the skip does not fall inside the first readout"
+    second_symbol = case.model.expected[1].beats
+    assert second_symbol[0] >> 32 & 1, "the second symbol carries no loss mark"
+    soft = sum(1 for beat in second_symbol if beat & 0xFFFFFF00)
+    assert soft > 400, f"only {soft} soft symbols of the second symbol are not zero"
 
 
 def boundaries(case, seed):
