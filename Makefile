@@ -12,3 +12,4 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include scripts/checks.mk

@@ -8,6 +8,7 @@ PIN_SIDES = [("fe_*", "west"), ("sym_*", "east"), ("scan_*", "south")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
 ROW_HEIGHT = 3.78
+FILLER = re.compile(r"_(fill|decap|tap)")
 
 
 def read_settings(path):
@@ -87,6 +88,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--kit", default="build/setup/kit.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="judge utilization against the routed target, and report region densities only")
     args = parser.parse_args()
 
     for path in (args.def_file, args.settings, args.kit):
@@ -123,12 +126,14 @@ def main():
         (srams if comp["master"].startswith("RM_") else cells).append(entry)
     check(bool(cells) and bool(srams), f"{len(cells)} cells and {len(srams)} SRAMs placed")
 
-    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, c, b in cells if "fill" not in c["master"])
+    cells = [entry for entry in cells if not FILLER.search(entry[1]["master"])]
+    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, c, b in cells)
     sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in srams)
     utilization = (cell_area + sram_area) / core_area
     target = float(settings["utilization"])
-    check(target - 0.10 <= utilization <= target + 0.02,
-          f"utilization {100 * utilization:.1f}% within {100 * (target - 0.10):.0f}% to {100 * (target + 0.02):.0f}%")
+    low, high = (target - 0.05, target + 0.02) if args.routed else (target - 0.10, target + 0.02)
+    check(low <= utilization <= high,
+          f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}%")
 
     # SRAM ORIENTATION, HALOS, PIN EDGES
     halo = float(settings["halo"])
@@ -197,7 +202,10 @@ def main():
                 area += (box[2] - box[0]) * (box[3] - box[1])
         rows = sum(overlap(b, [r[0], r[1], r[0] + r[2], r[1] + ROW_HEIGHT * r[3]]) for b in boxes for r in design["rows"])
         density = area / rows if rows else 1.0
-        check(density <= limit, f"region {region} density {100 * density:.1f}% (at most {100 * limit:.0f}%)")
+        if args.routed:
+            print(f"     region {region} density {100 * density:.1f}%")
+        else:
+            check(density <= limit, f"region {region} density {100 * density:.1f}% (at most {100 * limit:.0f}%)")
 
     print(f"check_floorplan: {'PASS' if not misses else 'FAIL, ' + str(len(misses)) + ' misses'}")
     sys.exit(1 if misses else 0)

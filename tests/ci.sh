@@ -39,7 +39,7 @@ step model python3 model/test_model.py
 step cancellation python3 scripts/check_cancellation.py
 
 # FUNCTION
-step function signoff run signoff/fallow_fac.toml --only lock,design,bench,mutants --out build/signoff/function
+step function signoff run signoff/fallow_fac.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 step xcheck tools/xcheck.sh
 step lanes tests/lanes/run.sh
 
