@@ -13,3 +13,18 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+
+# SIGN-OFF
+# The whole sign-off, then the project's own checks on the same layout. A
+# check that misses goes on to the next, and the target fails at the end if
+# any missed.
+OWN_CHECKS := check-clocks check-correlation fit-layer-rc check-utilization scan-sim equivalence
+
+.PHONY: signoff
+signoff: gds views
+	signoff run signoff/$(TOP).toml; status=$$?; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
+	        || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status

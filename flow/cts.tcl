@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # REGIONS OFF
 # The tree builder keeps its cells out of every region, and would put the
 # lanes' clock buffers outside the lane row. The regions come off for the
-# tree and go back after it, where each new cell joins the region it stands in.
+# tree and go back after it.
 set saved_regions {}
 foreach region [$block getRegions] {
     set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
@@ -114,29 +114,37 @@ adopt_buffers
 detailed_placement
 
 # CLOCK BALANCE
-# axil_aclk's few registers get a shallow tree, which ends well before
-# core_clk's. Paths between the two are timed as synchronous, so buffers go
-# in at its root, beside the trunk's end, until its mean arrival meets
-# core_clk's. Buffer delay scales alike at every corner.
+# The trees of axil_aclk and fe_aclk are shallow and end well before
+# core_clk's. Paths between axil_aclk and core_clk are timed as synchronous,
+# and in shift all three clocks run in step, so buffers go in at the root of
+# each until its mean arrival meets core_clk's. Buffer delay scales alike at
+# every corner.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc mean_arrival {clock} {
     set times [dict values [sink_arrivals $clock slow]]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+proc pad_root {clock net location target} {
+    set padding 0
+    while {[set lag [expr {$target - [mean_arrival $clock]}]] > 0.05} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+            -buffer_name ${clock}_balance_ -net_name ${clock}_balance_
+        estimate_parasitics -placement
+        incr padding
+    }
+    puts "cts: $padding buffers at the root of $clock, [format %.3f $lag] ns from core_clk's mean arrival"
+}
+
 set target [mean_arrival core_clk]
 set root $trunk_end(axil_aclk)
-set location [list [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu) + 10.0}]]
 unset_dont_touch [get_cells [$root getName]]
-set padding 0
-while {[set lag [expr {$target - [mean_arrival axil_aclk]}]] > 0.05} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$root findITerm X] getNet] -location $location \
-        -buffer_name axil_aclk_balance_ -net_name axil_aclk_balance_
-    estimate_parasitics -placement
-    incr padding
-}
+pad_root axil_aclk [[[$root findITerm X] getNet] getName] \
+    [list [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu) + 10.0}]] $target
 set_dont_touch [get_cells [$root getName]]
-puts "cts: $padding buffers at the root of axil_aclk, [format %.3f $lag] ns from core_clk's mean arrival"
+set pin [[$block findBTerm fe_aclk] getBBox]
+pad_root fe_aclk fe_aclk [list [expr {[$core xMin] / double($dbu) + 20.0}] [expr {[$pin yMin] / double($dbu)}]] $target
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
@@ -161,6 +169,23 @@ estimate_parasitics -placement
 repair_hold $margin(cts,hold)
 estimate_parasitics -placement
 buffer_weak_drivers
+
+# RESET PINS IN SHIFT
+# In shift the reset pins reach the clears past the synchronizers, and their
+# removal check counts from the mean clock arrival. The func constraints drop
+# that check, so hold repair never sees it: a held delay cell behind each
+# reset pin's buffer keeps it.
+foreach port {core_rst_n fe_aresetn axil_aresetn} {
+    set net [[$block findBTerm $port] getNet]
+    set first [lindex [$net getITerms] 0]
+    if {[llength [$net getITerms]] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
+        set net [[[$first getInst] findITerm X] getNet]
+    }
+    set_dont_touch [insert_buffer -buffer_cell [lindex $hold_cells end] -net [$net getName] \
+        -buffer_name ${port}_removal_ -net_name ${port}_removal_]
+}
+adopt_buffers
+detailed_placement
 check_placement
 
 # REPORTS

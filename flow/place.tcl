@@ -13,6 +13,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # so that scan_en and the chain nets get their buffers below.
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Each switching port gets a buffer of its own, which the repairs keep.
+buffer_ports
+
 # REPAIR AND LEGALIZE
 # The test controls are freed for the electrical repair alone, because a net
 # held constant keeps all its loads and scan_en reaches every scan flop. The

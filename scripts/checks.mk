@@ -58,4 +58,4 @@ fit-layer-rc: $(CORNER_SPEFS)
 
 # UTILIZATION
 check-utilization:
-	python3 scripts/check_floorplan.py $(CHECK_LAYOUT) --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
+	python3 scripts/check_floorplan.py $(CHECK_LAYOUT) --routed --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl

@@ -65,3 +65,13 @@ scheme = "other"
 from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every clear from the pins"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no register field lies above bit 20, so those data bits and the top byte's strobe have nothing to write"

@@ -46,9 +46,15 @@ step lanes tests/lanes/run.sh
 # LAYOUT
 step place make place
 step placed_wns python3 scripts/check_placed_timing.py build/flow/4_place.log
-step scan make scan-sim
 step early make early
-step equivalence make equivalence EQUIV_NETLIST=build/flow/4_place.v
+step route make gds views
+step routed python3 scripts/check_routed.py build/flow/7_route
+step scan make scan-sim SCAN_NETLIST=build/flow/final.v
+step equivalence make equivalence EQUIV_NETLIST=build/flow/final.v
+step clocks make check-clocks
+step utilization make check-utilization
+step correlation make check-correlation
+step layer_rc make fit-layer-rc
 
 echo "$passed passed, $failed failed"
 [ "$listed" -eq 0 ] || echo "$listed listed misses"
