@@ -1,0 +1,93 @@
+Clock tree, routing and GDS
+===========================
+
+This run took the three-lane placement through the clock tree, global and
+detailed routing, fill and the GDS merge. It was repeated three times, each
+time on a cause read from the reports.
+
+Iterations
+----------
+
+1. The core was sized with 17.5% growth for the tree and repairs, which would
+   have left the routed utilization at 58.6%. On this block the tree, hold
+   cells and repairs add only about 2% of cell area after placement, so the
+   growth is now 8%.
+2. With the core at 5.53 mm2, global routing overflowed at the west mouth of
+   the FFT channel (2,236 gcell edges, the tightest at 124%), where the FFT
+   logic west of the SRAM stack crowds in. Setup read -0.72 ns and the clock
+   spread 0.72 ns. The FFT channel went from 160 to 240 um.
+3. With the wider channel global routing left no overflow against the tracks
+   and detailed routing no violation.
+
+Other causes fixed on the way:
+
+- The router's repair buffers every net into a reset pin against crosstalk,
+  about 8,000 buffers, which made the reset tree 1 ns slower. After the tree
+  the flow only buffers weak drivers.
+- Shift-mode hold failed by 1.24 ns on 87 FIFO pointer crossings, since the
+  three clocks run in step in ``shift`` and ``fe_aclk`` arrived 1.7 ns before
+  the core clock. ``axil_aclk`` and ``fe_aclk`` are now padded at their roots
+  to the core clock's mean arrival.
+- Sign-off's ``port_buffers`` failed on 109 ports with no buffer. Placement
+  now buffers the ports.
+
+Clock tree
+----------
+
+Each of ``core_clk`` and ``axil_aclk`` has a placed trunk of seven
+``sg13g2_buf_16`` with double width and spacing from the southwest pins to the
+core centre, with the tree builder below it. An H-tree to four quadrant taps
+was tried and gave 0.49 ns of spread and 2.77 ns of insertion at the slow
+corner, against 0.27 and 2.45 ns for the trunk.
+
+=========================================== ====================== ======================
+``core_clk`` and ``axil_aclk``, every sink  slow                   fast
+=========================================== ====================== ======================
+after the tree, placement wires             2.150 to 2.418 ns      1.037 to 1.217 ns
+routed, extracted                           2.027 to 2.355 ns      0.902 to 1.053 ns
+spread, routed                              0.327 ns               0.151 ns
+=========================================== ====================== ======================
+
+SRAM clock pins hang on leaf buffers of their own at the level of their pin
+registers' leaves and arrive 0.1 to 0.25 ns before those registers' mean at
+the slow corner. No offset was added.
+
+Timing by stage
+---------------
+
+========================== ================== ==================== ===================
+stage                      setup WNS, slow    hold WNS, slow       hold WNS, fast
+========================== ================== ==================== ===================
+placement, ideal clocks    +0.44 ns           --                   --
+clock tree                 +0.324 ns          +0.215 ns            +0.088 ns
+global route, estimate     +0.412 ns          +0.212 ns            +0.060 ns
+routed, router extraction  +0.207 ns          +0.178 ns            +0.067 ns
+========================== ================== ==================== ===================
+
+TNS is zero at every stage. The hold repair used delay cells only: 1,854 of
+them in the final netlist, most on SRAM address and data pins.
+
+Routing
+-------
+
+Global routing used adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
+above, with tracks at 0.48 and 0.42 um, and ended with no overflow against the
+tracks. Detailed routing left no DRC and no antenna violation, 8.8 m of wire
+and 1.09 million vias on Metal2 to Metal5. Fill uses plain fill cells only.
+The routed design is at 62% utilization (cells and SRAM over the core)::
+
+    Design area 3417108 um^2 62% utilization.
+    slow: setup WNS 0.207 TNS 0.000, hold WNS 0.178 TNS 0.000
+    fast: setup WNS 2.710 TNS 0.000, hold WNS 0.067 TNS 0.000
+
+Not done or not checked
+-----------------------
+
+- The router's own extraction reads the slow corner at nominal capacitance.
+  Extracted as sign-off does it (capacitance times 1.12), the worst setup
+  slack is +0.064 ns (``runs/signoff.rst``).
+- On the 500 worst setup endpoints, 19 of 591 differ by more than 0.39 ns
+  between global-route and extracted slack, so the correlation target is
+  missed. The layer RC table still holds the kit's values.
+- The pin bands around the SRAMs reach 72 to 84% after the tree and hold
+  cells, against 70% at placement.
