@@ -10,6 +10,11 @@ run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overf
 ============================== ============ ========= ========= ========== ========== ======= ==========
 ``first_placement``, 4 lanes   placement    +0.424    0         -0.661     --         --      6.88
 three lanes, 2 + 1 lane rows   placement    +0.326    0         --         --         --      7.00
+three lanes, one row, 5.53     global route -0.72     --        --         2,236      --      5.74
+mm2 core, 160 um FFT channel
+three lanes, one row, 240 um   routed       +0.207    0         +0.067     0          0       5.74
+FFT channel
+same layout, sign-off          extracted    +0.062    0         +0.044     --         --      5.74
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 Records:
@@ -18,8 +23,14 @@ Records:
 - ``runs/first_placement.rst``: the first placement, and the pin bands that
   cured the SRAM pin limit misses.
 - ``runs/bench.rst``: bench run time and the first mutant survivors.
+- ``runs/placement.rst``: the one-row floorplan at three lanes.
+- ``runs/routing.rst``: clock tree, global and detailed routing, the FFT
+  channel and the shift-mode hold fix.
+- ``runs/signoff.rst``: the first whole sign-off run.
 
 The three-lane run with two rows of lanes came out at 49.6% utilization at
 placement, under the check's 52% floor, because the core had grown until the
 SRAM stack and two lane rows fit one above the other (die 7.00 mm2). The
 lanes then went into one row along the south edge (``runs/placement.rst``).
+The hold column is the fast corner from the routed stage onwards. The
+sign-off row's DRC deck had not finished (``runs/signoff.rst``).
