@@ -171,8 +171,10 @@ Second reading
      - ``core_rst_n`` first closes the ports, and the core's own reset asserts
        only when their closed state has come back. The minimum reset length
        covers that handshake.
-     - ``reset_phases``, with an assertion that no handshake completes while
-       the logic behind the port is in reset.
+     - Not shown by a kept test. ``reset_phases`` checks at the ports that no
+       handshake completes while a port's own logic is in reset, but a beat
+       taken in the window before the fix would be cleared by the same reset,
+       so no port-level run can tell the two apart. Open.
 
 Review of the three-lane plan
 -----------------------------
