@@ -9,3 +9,9 @@ place_and_route = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 # SIMULATION AND EQUIVALENCE
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
+
+# HOOKS
+# Stage scripts source these for steps that only this router has.
+TOOL_HOOKS := tools/hooks
+HOOK_FILES := $(wildcard $(TOOL_HOOKS)/*.tcl)
+export TOOL_HOOKS
