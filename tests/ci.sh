@@ -41,6 +41,7 @@ step cancellation python3 scripts/check_cancellation.py
 # FUNCTION
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 step xcheck tools/xcheck.sh
+step reset_order tools/reset_order.sh
 step lanes tests/lanes/run.sh
 
 # LAYOUT
