@@ -19,7 +19,7 @@ detailed_route -output_drc $reports.drc.rpt -verbose 1
 set buffers [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
 set_dont_use $buffers
 unset_dont_use $hold_cells
-repair_routed_timing -skip_design -hold_margin $margin(grt,hold) -extract_args [list -ext_model_file $rcx_rules]
+source $env(TOOL_HOOKS)/routed_repair.tcl
 set_dont_use $hold_cells
 unset_dont_use $buffers
 set_dont_use $dont_use_cells

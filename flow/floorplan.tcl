@@ -14,6 +14,7 @@ read_verilog $env(NETLIST)
 link_design $top
 read_sdc $env(SDC)
 source $env(SETUP_DIR)/layer_rc.tcl
+source $env(TOOL_HOOKS)/estimates.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

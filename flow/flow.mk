@@ -61,7 +61,7 @@ $(NETLIST) $(SYNTH_DIR)/unit_counts.md &: $(SYNTH_DIR)/synth.sum
 
 # FLOORPLAN, PINS AND POWER GRID
 export NETLIST
-STAGE_COMMON := flow/settings.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES)
+STAGE_COMMON := flow/settings.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) $(HOOK_FILES)
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 

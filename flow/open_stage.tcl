@@ -18,6 +18,7 @@ if {[info exists corners]} {
 read_db $env(FLOW_DIR)/$previous.odb
 read_sdc $env(SDC)
 source $env(SETUP_DIR)/layer_rc.tcl
+source $env(TOOL_HOOKS)/estimates.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

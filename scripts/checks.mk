@@ -9,7 +9,7 @@ CLOCK_PARASITICS ?= $(PARASITICS)
 CHECK_MODES := func shift
 CORNER_SPEFS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PARASITICS)/$(corner).spef)
 
-.PHONY: extract check-clocks check-correlation fit-layer-rc check-utilization
+.PHONY: extract check-clocks check-correlation stage-losses fit-layer-rc check-utilization
 
 # EXTRACTION
 # OpenRCX with the kit's rules, as sign-off runs it. The router's own
@@ -38,7 +38,7 @@ check-clocks: $(if $(filter placement global_routing,$(CLOCK_PARASITICS)),,$(COR
 # CORRELATION
 # Setup slack of the global-route database under the flow's estimate against
 # that of the routed layout under extraction, at the slow corner.
-$(CHECKS_DIR)/estimate.txt: $(GLOBAL_ROUTE) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC) \
+$(CHECKS_DIR)/estimate.txt: $(GLOBAL_ROUTE) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC) $(HOOK_FILES) \
                             $(SETUP_DIR)/layer_rc.tcl
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DESIGN=$(GLOBAL_ROUTE) CHECK_SDC=$(SDC) CHECK_PARASITICS=global_routing CHECK_ENDPOINTS=$@ \
@@ -48,6 +48,26 @@ check-correlation: $(CHECKS_DIR)/estimate.txt $(CORNER_SPEFS)
 	CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(SDC) CHECK_PARASITICS=$(PARASITICS) \
 	    CHECK_ENDPOINTS=$(CHECKS_DIR)/extracted.txt CHECK_AGAINST=$(CHECKS_DIR)/estimate.txt \
 	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/correlation.log)
+
+# STAGE LOSSES
+# Endpoint slack after the clock tree, under the placement estimate, then at
+# global route and under extraction. The margins in flow/setup/margins.csv
+# follow from the losses printed.
+CLOCK_TREE ?= $(CTS).odb
+
+$(CHECKS_DIR)/clock_tree.txt: $(CLOCK_TREE) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC) $(HOOK_FILES) \
+                              $(SETUP_DIR)/layer_rc.tcl
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DESIGN=$(CLOCK_TREE) CHECK_SDC=$(SDC) CHECK_PARASITICS=placement CHECK_ENDPOINTS=$@ \
+	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/clock_tree.log)
+
+$(CHECKS_DIR)/extracted_endpoints.txt: $(CORNER_SPEFS) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC)
+	CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(SDC) CHECK_PARASITICS=$(PARASITICS) CHECK_ENDPOINTS=$@ \
+	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/extracted_endpoints.log)
+
+stage-losses: $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/estimate.txt $(CHECKS_DIR)/extracted_endpoints.txt
+	python3 scripts/stage_losses.py clock_tree=$(CHECKS_DIR)/clock_tree.txt global_route=$(CHECKS_DIR)/estimate.txt \
+	    extracted=$(CHECKS_DIR)/extracted_endpoints.txt
 
 # WIRE RC
 # The typical file holds the rules' nominal capacitance. The proposed table is

@@ -1,6 +1,9 @@
 if {![info exists env(SETUP_DIR)]} {
     set env(SETUP_DIR) build/setup
 }
+if {![info exists env(TOOL_HOOKS)]} {
+    set env(TOOL_HOOKS) tools/hooks
+}
 source $env(SETUP_DIR)/kit.tcl
 
 # CORNERS
@@ -40,6 +43,7 @@ proc read_parasitics {} {
     set parasitics $env(CHECK_PARASITICS)
     if {$parasitics in {placement global_routing}} {
         source $env(SETUP_DIR)/layer_rc.tcl
+        source $env(TOOL_HOOKS)/estimates.tcl
         estimate_parasitics -$parasitics
         return
     }

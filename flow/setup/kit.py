@@ -11,9 +11,11 @@ STDCELL = KIT / "libs.ref/sg13g2_stdcell"
 SRAM = KIT / "libs.ref/sg13g2_sram"
 # Sign-off reads the layout with the open flow's copy of the kit's LEF, whose
 # technology LEF names its via rules and sets the TopMetal1 pitch otherwise
-# than the kit's own, so the layout is made with that copy. Liberty stays the
-# kit's: the copy gives the SRAM outputs a load limit of 6.4e-14 pF, where the
-# kit and sign-off have 0.064.
+# than the kit's own, so the layout is made with that copy. It also times the
+# standard cells with that copy's Liberty (revision 0.1.3), which reads 1 to 2%
+# faster than the kit's 0.1.4, so the flow takes the same files. SRAM Liberty
+# stays the kit's: the copy gives the SRAM outputs a load limit of 6.4e-14 pF,
+# where the kit and sign-off have 0.064.
 VIEWS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 TECH_LEF = VIEWS / "lef/sg13g2_tech.lef"
 CELL_LEF = VIEWS / "lef/sg13g2_stdcell.lef"
@@ -178,8 +180,15 @@ def read_table(path):
     return list(csv.DictReader(lines))
 
 
+# Capacitance of each corner against the table's nominal figures. The kit's
+# extraction rules are nominal only, and sign-off scales their capacitance by
+# these factors, so the estimates do the same. A session without corners has
+# read the slow Liberty alone and takes the slow factor.
+CAP_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+
 def layer_rc_tcl(table, layers):
-    out = []
+    values = []
     signal = []
     clock = []
     for row in table:
@@ -188,17 +197,34 @@ def layer_rc_tcl(table, layers):
             sys.exit(f"kit.py: layer {name} of layer_rc.csv is not in the technology LEF")
         res = float(row["res_ohm"]) / 1e3
         if layers[name]["type"] == "CUT":
-            out.append(f"set_layer_rc -via {name} -resistance {res:.6g}")
+            values.append(f"    set_layer_rc -via {name} -resistance {res:.6g} {{*}}$args")
             continue
         cap = float(row["cap_ff_per_um"]) / 1e3
-        out.append(f"set_layer_rc -layer {name} -resistance {res:.6g} -capacitance {cap:.6g}")
+        values.append(f"    set_layer_rc -layer {name} -resistance {res:.6g} "
+                      f"-capacitance [expr {{{cap:.6g} * $scale}}] {{*}}$args")
         if "signal" in row["use"]:
             signal.append(name)
         if "clock" in row["use"]:
             clock.append(name)
-    out.append(f"set_wire_rc -signal -layers {{{' '.join(signal)}}}")
-    out.append(f"set_wire_rc -clock -layers {{{' '.join(clock)}}}")
-    return out
+    scales = " ".join(f"{corner} {scale}" for corner, scale in CAP_SCALE.items())
+    return [
+        "# Written by flow/setup/kit.py from flow/setup/layer_rc.csv.",
+        "proc set_table_rc {scale args} {",
+        *values,
+        "}",
+        f"set cap_scale {{{scales}}}",
+        "if {[info exists ::corners]} {",
+        "    foreach corner $::corners {",
+        "        set_table_rc [dict get $cap_scale $corner] -corner $corner",
+        f"        set_wire_rc -signal -layers {{{' '.join(signal)}}} -corner $corner",
+        f"        set_wire_rc -clock -layers {{{' '.join(clock)}}} -corner $corner",
+        "    }",
+        "} else {",
+        "    set_table_rc [dict get $cap_scale slow]",
+        f"    set_wire_rc -signal -layers {{{' '.join(signal)}}}",
+        f"    set_wire_rc -clock -layers {{{' '.join(clock)}}}",
+        "}",
+    ]
 
 
 # TRACKS
@@ -246,7 +272,7 @@ def main():
     parser.add_argument("--inputs", action="store_true", help="list the kit files read, and stop")
     args = parser.parse_args()
 
-    libs = {corner: STDCELL / f"lib/sg13g2_stdcell_{suffix}.lib" for corner, suffix in CORNERS.items()}
+    libs = {corner: VIEWS / f"lib/sg13g2_stdcell_{suffix}.lib" for corner, suffix in CORNERS.items()}
     macro_libs = {corner: [SRAM / f"lib/{m}_{suffix}.lib" for m in MACROS]
                   for corner, suffix in SRAM_CORNERS.items()}
     macro_lefs = [VIEWS / f"lef/{m}.lef" for m in MACROS]

@@ -1,0 +1,110 @@
+Wire table, estimates and stage margins
+=======================================
+
+We set the layer RC table and the stage margins from the routed layout of
+commit 1b00f19 (the layout of the first whole sign-off), and checked the
+result on the next full run. All slack here is setup slack at the slow corner
+in ``func``.
+
+Extraction against sign-off
+---------------------------
+
+Our extraction (``make extract``) wrote the same SPEF as sign-off, byte for
+byte but the date. Yet our own timing of it read the worst endpoint
+(``u_fft.bank[2].write_word[39]``) at -0.123 ns where sign-off read +0.062 ns.
+The cause was the Liberty. Sign-off times the standard cells with the open
+flow's copy of the kit's Liberty (revision 0.1.3), and the flow read the
+kit's own (0.1.4), whose cells are 1 to 2% slower at this corner. Every stage
+now reads the same copy as sign-off (``flow/setup/kit.py``). With it, our
+extracted slack equals sign-off's within 9 ps on all 500 worst endpoints.
+
+Layer table
+-----------
+
+``make fit-layer-rc`` fitted each layer to the OpenRCX extraction of 132,802
+nets (8.76 m of signal wire, 1.06 million cuts)::
+
+    layer          wire   R table     R fit   C table     C fit
+    Metal2      1713 mm     2.535    0.4372    0.1691    0.1243
+    Metal3      2615 mm     1.543    0.4425    0.1828    0.1955
+    Metal4      2516 mm    0.6314    0.4364    0.1665    0.1481
+    Metal5      1916 mm    0.6841    0.4403   0.08574    0.1554
+    Via1         479118         2      20.1
+    Via2         450947         2     20.05
+    Via3          89308         2     20.07
+    Via4          44846         2     20.06
+    capacitance (R squared of the fit 0.965), resistance (R squared 1.000)
+
+The kit's table had the metals 1.4 to 5.8 times too resistive and the cuts
+ten times too light, and cuts carry most of the resistance here. The fitted
+rows went into ``flow/setup/layer_rc.csv``. The table holds nominal
+capacitance, and the slow and fast corners now scale it by 1.12 and 0.88 as
+sign-off scales the rules.
+
+Global-route estimate against extraction
+----------------------------------------
+
+Each row re-times the same global-route database (``6_groute.odb``) under one
+estimate and compares it with the extracted layout, over the union of the 500
+worst endpoints of each side (extracted minus estimated slack).
+
+=============================== ========= ======== ======= ======= =========== ========== ==========
+estimate                        Liberty   compared mean    spread  over 0.39   WNS est.   WNS extr.
+=============================== ========= ======== ======= ======= =========== ========== ==========
+kit table, nominal C (CI)       0.1.4     668      --      --      129         --         -0.123
+kit table, C x 1.12             0.1.4     653      -0.048  0.217   68          +0.239     -0.123
+fitted table, C x 1.12          0.1.4     653      +0.152  0.156   57          -0.340     -0.123
+fitted table, C x 1.12          0.1.3     576      +0.097  0.143   35          -0.147     +0.062
+fitted table and rules forecast 0.1.3     539      -0.020  0.093   7           +0.128     +0.062
+=============================== ========= ======== ======= ======= =========== ========== ==========
+
+The fitted table turned the estimate pessimistic, mostly through the clock
+tree. Global routes price the trunk and the tree's upper levels as plain
+single-width wires, where they are routed at double width with few cuts, so
+the clock arrived 0.4 ns later under the table than under extraction, and
+branches behind the FFT's clock gates were hit unevenly. The router's own
+forecast from the kit's extraction rules (a hook in ``tools/``) reads the
+wires as they will be drawn, and left 7 endpoints over 0.39 ns, all in the
+FFT's bank write words and the equalizer's slope registers. The flow now
+uses the fitted table with the forecast on top.
+
+Stage losses
+------------
+
+``make stage-losses`` re-timed the clock-tree database under the placement
+estimate and the global-route database under its estimate, both with the new
+set-up, against the extracted layout. Losses are the earlier stage's slack
+minus the later one's over the later stage's 500 worst endpoints::
+
+    from           to              WNS from    WNS to  WNS loss   median      95%      max  compared
+    cts            groute            +0.050    +0.128    -0.078   -0.040   +0.018   +0.367       500
+    groute         extracted         +0.128    +0.062    +0.066   +0.013   +0.183   +0.447       500
+
+The stages before the tree come from the flow's own reports of that run.
+Placement ended at +0.44 ns and the tree, before its repair, read +0.32 ns.
+Synthesis estimated +0.101 ns with its 0.40 ns margin in the uncertainty
+(+0.501 ns against the constraints), and placement, after the scan stitch
+and electrical repair, started at -2.585 ns. Its repair recovered that in one
+pass.
+
+=============== ============ ============= =============================================
+stage           old setup    new setup     from
+=============== ============ ============= =============================================
+synthesis       0.40 ns      0.40 ns       not set from its loss (3.1 ns)
+placement       0.20 ns      0.15 ns       0.12 ns lost to the clock tree
+clock tree      0.15 ns      0.05 ns       0.02 ns at the 95th percentile, a gain on WNS
+global route    0.05 ns      0.20 ns       0.18 ns at the 95th percentile to extraction
+=============== ============ ============= =============================================
+
+Hold margins stay at 0.10 ns after the tree and 0.03 ns at global route,
+with which sign-off passed hold at every corner and mode.
+
+Not done or not checked
+-----------------------
+
+- The synthesis margin is not set from its loss. A 3.1 ns margin would ask
+  synthesis for a 4.7 ns clock on every path, while placement's first repair
+  pass closes the loss (its area change was -0.6%). It stays listed in
+  ``signoff/pending``.
+- Placement's loss is from the flow's reports under the old table and
+  Liberty, since the placed database has no clock tree to time with.
