@@ -46,8 +46,9 @@ First review
        sees a reset through a two-flop synchronizer. The read side flushes by
        copying the synchronized write pointer.
      - ``reset_phases`` (each reset in each phase of a write and of a FIFO
-       transfer) and ``reset_fe``. The netlist script for reset-domain
-       crossings is not written yet.
+       transfer) and ``reset_fe``. Sign-off's ``crossings`` check on the
+       routed netlist traces each reset through its synchronizer
+       (``runs/signoff.rst``).
    * - R3
      - The delay SRAM holds X after core reset, every coefficient update takes
        an X operand in slot 2, and every soft symbol after it is X.
@@ -87,9 +88,10 @@ First review
      - Each SRAM is clocked from the leaf level of its own pin registers with
        no offset. Hold into SRAM pins is padded with delay cells in the pin
        band. ``A_BM`` is tied high.
-     - Insertion and skew script over all sinks, and sign-off hold slack at
-       both corners on the SRAM pins, on the first routed database (not yet
-       run).
+     - ``make check-clocks`` (insertion and skew over every sink, SRAM clock
+       pins included, both modes and all corners) on the routed database in
+       CI, and sign-off's hold slack on the SRAM pins at every corner
+       (``runs/routing.rst``, ``runs/signoff.rst``).
    * - R7
      - With 40 um halos the SRAMs take 2.14 mm2 of a 2,850 x 1,900 um core,
        the cells come to 74 to 77% after the tree and repairs, and the lane
@@ -99,7 +101,9 @@ First review
        3,120 x 2,080 um. EQ0 and EQ1 move to a third macro row, so the lanes
        get the full width. The floorplan script reports region densities
        (at most 70%).
-     - Floorplan-target script in CI on every placed run.
+     - Floorplan-target script in CI on every placed run, and again on the
+       routed database (``make check-utilization``). The later three-lane
+       floorplan replaced the third macro row (T1).
    * - R8
      - Without a full-adder cell a 16 x 16 product is 900 to 1,200 cells, so
        the FFT and an equalizer that combines a carrier a cycle are 6,000 to
@@ -171,10 +175,14 @@ Second reading
      - ``core_rst_n`` first closes the ports, and the core's own reset asserts
        only when their closed state has come back. The minimum reset length
        covers that handshake.
-     - Not shown by a kept test. ``reset_phases`` checks at the ports that no
-       handshake completes while a port's own logic is in reset, but a beat
-       taken in the window before the fix would be cleared by the same reset,
-       so no port-level run can tell the two apart. Open.
+     - ``tests/reset_order`` (``tools/reset_order.sh``, in CI), a bench that
+       looks inside the block, since a beat taken in the window would be
+       cleared by the same reset and no port-level run can tell the two
+       apart. It pulses ``core_rst_n`` 120 times at stepped phases against
+       both port clocks while both ports are busy, and checks that no
+       handshake completes with the core reset asserted and that both ports
+       read closed before it asserts. With the wait for the ports taken out
+       of the RTL it fails.
 
 Review of the three-lane plan
 -----------------------------
@@ -239,9 +247,14 @@ way, from the requirements and the plan alone.
      - The clock-tree stage's setup margin (0.15 ns) cannot cover the 0.6 ns
        that the synthesis row says is lost between the tree and global route.
      - low
-     - None yet. The first routed and extracted run sets every stage margin
-       from measured losses.
-     - Open, listed in ``signoff/pending``.
+     - Each margin is set from the slack that the first routed layout lost
+       between that stage and the next. On this block the tree to global
+       route gained slack, and global route to extraction lost 0.18 ns at
+       the 95th percentile, so the clock tree takes 0.05 ns and global route
+       0.20 ns.
+     - ``scripts/stage_losses.py`` and ``runs/margins.rst``. The synthesis
+       margin is not set from its loss and stays listed in
+       ``signoff/pending``.
    * - T7
      - The core centre, where the planned H-tree would start, falls on an
        equalizer SRAM, and the east arm runs over macros.
@@ -249,5 +262,5 @@ way, from the requirements and the plan alone.
      - The tree is a placed trunk of drive-16 buffers from the southwest
        corner to the core centre's nearest free row, with the tree builder
        below it bounded in skew. An H-tree was tried and gave more spread.
-     - The clock script of the own checks, on the routed database (not yet
-       run).
+     - ``make check-clocks`` on the routed database in CI
+       (``runs/routing.rst``).
