@@ -13,6 +13,64 @@ global_placement -timing_driven -routability_driven -density $place_density
 # so that scan_en and the chain nets get their buffers below.
 source flow/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis ties the reset pins of the flops without a reset to one cell and
+# buffers that net into trees of weak cells, whose slew sign-off checks while
+# the flow's timer, which skips constant nets, does not. Each buffer or
+# inverter that a tie cell drives goes, its loads move to a tie net of the
+# value they had, and every load then gets a tie cell of its own.
+proc tie_value {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [expr {[[$driver getMTerm] getName] eq "L_HI"}]
+}
+
+set constant_net(1) ""
+set constant_net(0) ""
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [set value [tie_value [$iterm getNet]]] ne ""} {
+            set constant_net($value) [$iterm getNet]
+        }
+    }
+}
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master kind] || [$inst isDoNotTouch]} continue
+        set input [$inst findITerm A]
+        if {[$input getNet] eq "NULL" || [set value [tie_value [$input getNet]]] eq ""} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+        if {[string match *inv* $master]} {
+            set value [expr {!$value}]
+        }
+        if {$constant_net($value) eq ""} continue
+        if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {$load ne $output} {
+                    $load disconnect
+                    $load connect $constant_net($value)
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "tie cells: $removed buffers and inverters on tie nets removed"
+repair_tie_fanout -separation 1.0
+
 # PORT BUFFERS
 # Each switching port gets a buffer of its own, which the repairs keep.
 buffer_ports
