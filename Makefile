@@ -18,11 +18,11 @@ include scripts/checks.mk
 # The whole sign-off, then the project's own checks on the same layout. A
 # check that misses goes on to the next, and the target fails at the end if
 # any missed.
-OWN_CHECKS := check-clocks check-correlation fit-layer-rc check-utilization scan-sim equivalence
+OWN_CHECKS := check-clocks check-correlation stage-losses fit-layer-rc check-utilization scan-sim equivalence
 
 .PHONY: signoff
 signoff: gds views
-	signoff run signoff/$(TOP).toml; status=$$?; \
+	signoff run signoff/$(TOP).toml --record; status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \

@@ -24,7 +24,7 @@ define inputs_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: setup synth floorplan place picture early scan-sim FORCE
+.PHONY: setup synth floorplan place picture routed-picture early scan-sim FORCE
 
 # SETUP
 SETUP_INPUTS := flow/setup/kit.py flow/setup/layer_rc.csv flow/setup/margins.csv \
@@ -170,10 +170,11 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sum
 
 # PICTURE
 picture: $(PLACED).png
+routed-picture: $(FINAL).png
 
-$(PLACED).png: $(PLACED).odb flow/picture.tcl
-	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-	    > $(PLACED).picture.log 2>&1
+$(PLACED).png $(FINAL).png: %.png: %.odb flow/picture.tcl
+	PICTURE_DEF=$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	    > $*.picture.log 2>&1
 
 # EARLY SIGN-OFF
 early: $(PLACED).odb

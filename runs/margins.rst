@@ -99,6 +99,48 @@ global route    0.05 ns      0.20 ns       0.18 ns at the 95th percentile to ext
 Hold margins stay at 0.10 ns after the tree and 0.03 ns at global route,
 with which sign-off passed hold at every corner and mode.
 
+The next run
+------------
+
+The flow then ran from synthesis with the new Liberty, table, forecast and
+margins (the layout of this commit). Setup slack at the slow corner, by
+stage:
+
+=============================== ============== ==============
+stage                           layout 1b00f19 this layout
+=============================== ============== ==============
+placement, end                  +0.44 ns       +0.337 ns
+clock tree, before its repair   +0.32 ns       +0.037 ns
+clock tree, end                 +0.32 ns       +0.437 ns
+global route, before repair     +0.41 ns       +0.129 ns
+global route, end               +0.41 ns       +0.418 ns
+routed, router's extraction     +0.21 ns       +0.435 ns
+extracted as sign-off does      +0.062 ns      +0.423 ns
+=============================== ============== ==============
+
+``make stage-losses`` on this layout::
+
+    from           to              WNS from    WNS to  WNS loss   median      95%      max  compared
+    clock_tree     global_route      +0.192    +0.418    -0.226   +0.001   +0.025   +0.055       500
+    global_route   extracted         +0.418    +0.423    -0.005   +0.019   +0.059   +0.177       500
+
+Global route now forecasts the extracted slack within 5 ps at the worst
+endpoint. ``make check-correlation`` compared 532 endpoints (mean -0.002 ns,
+deviation 0.067 ns) and found 2 over 0.39 ns, both FFT bank write words that
+extraction reads 0.46 and 0.49 ns better than global route::
+
+    u_fft.bank[1].write_word[30]$_DFFE_PP_/D                       0.423   0.910 +0.487
+    u_fft.bank[3].write_word[14]$_DFFE_PP_/D                       0.622   1.078 +0.455
+
+The fit on this layout moved Metal5 capacitance from 0.1554 to 0.1359 fF/um,
+14% off, and the other layers by under 7%. Capacitance depends on the
+neighbours, so the table now holds the mean of the two fits (Metal2 0.1201,
+Metal3 0.1889, Metal4 0.1493, Metal5 0.1457 fF/um), within 7% of each.
+Under the forecast, timing by estimate does not read the table: the
+clock-tree and global-route databases of this layout timed the same to the
+picosecond with either table. The placer does read it, and a run with the
+mean table placed differently from the first cell on.
+
 Not done or not checked
 -----------------------
 
@@ -108,3 +150,8 @@ Not done or not checked
   ``signoff/pending``.
 - Placement's loss is from the flow's reports under the old table and
   Liberty, since the placed database has no clock tree to time with.
+- The margins were not measured again on this layout. Its losses are
+  smaller (global route to extraction 0.06 ns at the 95th percentile), so
+  the margins now leave more than they need.
+- The correlation target is still missed by 2 endpoints and stays listed in
+  ``signoff/pending``.

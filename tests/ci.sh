@@ -55,6 +55,7 @@ step equivalence make equivalence EQUIV_NETLIST=build/flow/final.v
 step clocks make check-clocks
 step utilization make check-utilization
 step correlation make check-correlation
+step stage_losses make stage-losses
 step layer_rc make fit-layer-rc
 
 echo "$passed passed, $failed failed"
