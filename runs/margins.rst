@@ -141,6 +141,13 @@ clock-tree and global-route databases of this layout timed the same to the
 picosecond with either table. The placer does read it, and a run with the
 mean table placed differently from the first cell on.
 
+The signed-off layout of commit 78f24a6 (tie cells per load, mean table)
+lost little past global route as well::
+
+    from           to              WNS from    WNS to  WNS loss   median      95%      max  compared
+    clock_tree     global_route      +0.002    +0.487    -0.485   +0.005   +0.021   +0.180       500
+    global_route   extracted         +0.487    +0.456    +0.031   +0.005   +0.041   +0.119       500
+
 Not done or not checked
 -----------------------
 
@@ -153,5 +160,5 @@ Not done or not checked
 - The margins were not measured again on this layout. Its losses are
   smaller (global route to extraction 0.06 ns at the 95th percentile), so
   the margins now leave more than they need.
-- The correlation target is still missed by 2 endpoints and stays listed in
-  ``signoff/pending``.
+- The correlation target is still missed, by 3 of 540 endpoints on the
+  signed-off layout, and stays listed in ``signoff/pending``.

@@ -15,6 +15,13 @@ mm2 core, 160 um FFT channel
 three lanes, one row, 240 um   routed       +0.207    0         +0.067     0          0       5.74
 FFT channel
 same layout, sign-off          extracted    +0.062    0         +0.044     --         --      5.74
+sign-off's Liberty, fitted     routed       +0.435    0         +0.076     0          0       5.75
+table, forecast, new margins
+(ed235c9)
+same layout, sign-off          extracted    +0.429    0         +0.044     --         0       5.75
+a tie cell for each constant   routed       +0.471    0         +0.084     0          0       5.75
+load (78f24a6)
+same layout, sign-off          extracted    +0.463     0         +0.033        --         0       5.75
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 Records:
@@ -26,11 +33,15 @@ Records:
 - ``runs/placement.rst``: the one-row floorplan at three lanes.
 - ``runs/routing.rst``: clock tree, global and detailed routing, the FFT
   channel and the shift-mode hold fix.
-- ``runs/signoff.rst``: the first whole sign-off run.
+- ``runs/margins.rst``: the layer table fit, the router's forecast, the
+  sign-off Liberty and the stage margins.
+- ``runs/signoff.rst``: the whole sign-off runs.
 
 The three-lane run with two rows of lanes came out at 49.6% utilization at
 placement, under the check's 52% floor, because the core had grown until the
 SRAM stack and two lane rows fit one above the other (die 7.00 mm2). The
 lanes then went into one row along the south edge (``runs/placement.rst``).
-The hold column is the fast corner from the routed stage onwards. The
-sign-off row's DRC deck had not finished (``runs/signoff.rst``).
+The hold column is the fast corner from the routed stage onwards. The first
+sign-off row's DRC deck had not finished (``runs/signoff.rst``). Routed rows
+give the router's own extraction, and sign-off rows the least slack over
+both modes.

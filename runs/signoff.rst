@@ -1,5 +1,135 @@
+Sign-off runs
+=============
+
+Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
+the flow, in both modes at the three corners, the latest first.
+
+Third whole sign-off
+--------------------
+
+``make signoff`` ran on the layout of commit 78f24a6, where every constant
+load has a tie cell of its own, and ended in ``SIGNOFF PASS`` after 45
+minutes (``runs/signoff.csv`` holds its figures, written by ``--record``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 2140 of 56392 compare points rest on 20000 random cycles
+    PASS  power        5 of 5 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 25 pin shapes on TopMetal2; VSS over its 26 pin shapes on TopMetal2
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          11 of 11 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fallow_fac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (``runs/worst_paths.rst`` has the two binding
+paths):
+
+======== ==================== ============== ==============
+mode     corner               setup (ns)     hold (ns)
+======== ==================== ============== ==============
+func     slow_1p08V_125C      +0.463         +0.179
+func     typ_1p20V_25C        +2.022         +0.120
+func     fast_1p32V_m40C      +2.623         +0.073
+shift    slow_1p08V_125C      +23.495        +0.179
+shift    typ_1p20V_25C        +23.940        +0.111
+shift    fast_1p32V_m40C      +24.213        +0.033
+======== ==================== ============== ==============
+
+Other figures of the run:
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+synthesized cells               114,819
+placed cells, without fill      133,768
+utilization                     61.8%
+die                             2,920.8 x 1,969.4 um (5.75 mm2)
+wire                            9.04 m, 1.07 million vias
+static IR drop                  0.12% (1.45 mV)
+power, bench workload           87.9 mW
+line and branch coverage        99.8%, 99.5%
+clock skew (sign-off)           0.34 ns
+=============================== ==========================================
+
+The project's own checks ran after it in the same ``make signoff``. The clock
+script read insertion of 2.06 to 2.44 ns and skew of 0.38 ns over all 17,176
+sinks of ``core_clk`` and ``axil_aclk`` at the slow corner (0.03 ns over the
+677 of ``fe_aclk``), under the 3.0 and 0.6 ns limits at every corner and in
+both modes. Utilization was 61.8% with the SRAM pin bands at 76 to 80% and
+the lane regions at 56 to 57%. The scan shift simulation passed all 16
+chains, and the routed netlist proved equal to the RTL. The layer table was
+within 10% of the fit on this layout. The correlation check missed on 3 of
+540 endpoints, listed in ``signoff/pending``::
+
+    540 endpoints, extracted minus estimated slack: mean +0.005 ns, deviation 0.065
+      min -0.119, 5% -0.040, median -0.003, 95% +0.133, max +0.528 ns
+      u_fft.antenna[1].diff13_real[15]$_DFF_P_/D                     0.581   1.109 +0.528
+      u_fft.antenna[1].diff13_real[16]$_DFF_P_/D                     0.599   1.118 +0.519
+      u_fft.bank[0].write_word[44]$_DFFE_PP_/D                       0.512   1.022 +0.510
+    check_correlation: FAIL, 3 of 540 endpoints differ by more than 0.39 ns
+
+Hold in ``shift`` at the fast corner (+0.033 ns, a Gray pointer bit into its
+synchronizer) is the smallest margin of the run. The SRAM pin bands sit at
+up to 80% against the 70% held at placement, and were not checked again
+after the tree.
+
+Second whole sign-off
+---------------------
+
+``make signoff`` ran on the layout of commit ed235c9, the first built with
+sign-off's Liberty, the fitted layer table, the router's forecast and the new
+margins, and with the structure allowances and ``[decks] extra_rules =
+false``. It took 65 minutes, DRC included. Every check passed but
+``electrical`` (and ``record``, since ``runs/signoff.csv`` had no row yet)::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 27 pins over; worst u_fft.antenna[1].a_sum[2]$_DFF_P_/RESET_B 3.287 ns (at most 2.507)
+            fail slew/shift/slow_1p08V_125C: 27 pins over; worst u_fft.antenna[1].a_sum[2]$_DFF_P_/RESET_B 3.287 ns (at most 2.507)
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+
+Setup slack at the slow corner was +0.429 ns and the least hold slack
++0.044 ns (``shift``, fast corner). IR drop was 0.12%.
+
+The 27 pins are reset pins of flops that have no reset in the RTL, which
+synthesis ties high. The tie net had been buffered by synthesis and then by
+the repairs into a chain of 16 weak buffers and inverters ending on
+``sg13g2_buf_1`` cells that each drove eight pins. The router's timer leaves
+constant nets out, so neither its reports nor the routed check saw the slew.
+Placement now removes every buffer on a tie net and gives each load a tie
+cell of its own (commit 78f24a6). The same DRC deck also passed on the
+layout of commit 1b00f19, in 36 minutes.
+
 First whole sign-off
-====================
+--------------------
 
 The first whole ``signoff run signoff/fallow_fac.toml`` ran on the routed
 layout of the flow at commit 1b00f19 (``build/flow/final.def`` and
