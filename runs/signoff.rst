@@ -94,6 +94,11 @@ within 10% of the fit on this layout. The correlation check missed on 3 of
       u_fft.bank[0].write_word[44]$_DFFE_PP_/D                       0.512   1.022 +0.510
     check_correlation: FAIL, 3 of 540 endpoints differ by more than 0.39 ns
 
+On the worst of them most of the difference lies on one net driven by an
+``sg13g2_o21ai_1``: its global route prices 0.064 pF, the routed wire
+extracts to 0.046 pF, and the weak gate turns that into 0.19 ns. The
+estimate errs on the safe side there, and no fix was tried.
+
 Hold in ``shift`` at the fast corner (+0.033 ns, a Gray pointer bit into its
 synchronizer) is the smallest margin of the run. The SRAM pin bands sit at
 up to 80% against the 70% held at placement, and were not checked again
