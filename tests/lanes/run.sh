@@ -3,17 +3,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-jobs=${JOBS:-2}
 run=${RUN:-workload}
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+out=${LANES_BUILD:-build/lanes}
 
 mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-models=(
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-)
-cells=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 
 passed=0
 failed=0
@@ -24,7 +17,7 @@ fail() {
 }
 
 for lanes in ${LANES:-2 5}; do
-    work=build/lanes/$lanes
+    work=$out/$lanes
     mkdir -p "$work"
 
     # TOP LEVEL COPY
@@ -50,19 +43,16 @@ for lanes in ${LANES:-2 5}; do
         continue
     fi
 
-    # BUILD
-    if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-            --timescale 1ns/1ps +define+FUNCTIONAL --top-module fallow_fac_tb \
-            -Mdir "$work/obj" -o fallow_fac_tb \
-            tb/fallow_fac_tb.sv "${copied[@]}" "${models[@]}" "${cells[@]}" > "$work/build.log" 2>&1; then
-        fail "$lanes" "build, see $work/build.log"
+    # ELABORATION
+    if ! tools/bench_sim.sh elaborate "$work/elaborate.log" "${copied[@]}"; then
+        fail "$lanes" "elaboration, see $work/elaborate.log"
         continue
     fi
 
     # RUN
     log=$work/$run.log
     start=$SECONDS
-    "$work/obj/fallow_fac_tb" "+test=$run" "+cases=$work/cases" +period_ns=7.843 > "$log" 2>&1
+    timeout 1200 tools/bench_sim.sh run "$log" "${copied[@]}" "+test=$run" "+cases=$work/cases" +period_ns=7.843
     status=$?
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
@@ -70,7 +60,7 @@ for lanes in ${LANES:-2 5}; do
         printf 'lanes %s  pass  %s, %d s\n' "$lanes" "$run" $((SECONDS - start))
         grep '^FIGURE' "$log" | sed 's/^/    /'
     else
-        fail "$lanes" "$(grep -m 1 -E 'ERROR|MISMATCH|BENCH FAIL|%Error' "$log")"
+        fail "$lanes" "$(grep -m 1 -iE 'error|mismatch|fail' "$log")"
     fi
 done
 
