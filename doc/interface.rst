@@ -174,9 +174,28 @@ When requests meet
   and between slots, an equalizer SRAM whenever the equalizer and egress leave it
   free, so a read-back completes within one slot. ``readback_done`` falls on a new
   ``READBACK_SEL`` write and rises when ``READBACK_LO`` and ``READBACK_HI`` hold the
-  word. A ``READBACK_SEL`` write cancels a read-back that is still pending, so
-  only the memory named last answers. A read-back never changes the memory or
-  the datapath.
+  word. A read-back never changes the memory or the datapath.
+- Read-back against a new selection: a ``READBACK_SEL`` write taken at
+  ``axil_aclk`` edge E clears ``readback_done`` on ``core_clk`` edge E + 2 and
+  reaches the read-back logic on edge E + 3. A lane read-back that still waits
+  for its SRAM then is cancelled. A word that has already left its SRAM is not.
+  If it arrives on edge E + 3 or E + 4 it sets ``readback_done`` again, and
+  ``READBACK_LO`` and ``READBACK_HI`` hold that older word until the memory
+  named last answers, which for a missing memory is never. A word that arrives
+  on edge E + 2 is loaded with ``readback_done`` low.
+- An idle lane answers on the ninth ``core_clk`` edge after its write is taken.
+  Two writes at the slave's smallest spacing of three ``axil_aclk`` cycles
+  therefore give the older lane word, and so does a write that lands as a
+  waiting lane read-back ends with its pass. At four cycles the idle lane's
+  word arrives first and the rule above holds.
+- The equalizer does not cancel its own read-back. It answers on the sixth
+  edge after its write is taken when its SRAMs are free. Carriers, ring writes,
+  the update pass and egress reads hold a side for at most three cycles in a
+  row, so a later write at the smallest spacing meets the older equalizer word
+  only after a hold of three cycles, and a later write at any larger spacing
+  never does.
+- Software that needs the word of the memory named last must wait for
+  ``readback_done`` before it writes ``READBACK_SEL`` again.
 - Ring full against a new symbol: the check is made once, before readout, for a
   whole symbol. A symbol either enters both rings whole or is dropped.
 - A symbol boundary during collection never cuts it short (``doc/plan.rst``).
