@@ -36,6 +36,8 @@ Records:
 - ``runs/margins.rst``: the layer table fit, the router's forecast, the
   sign-off Liberty and the stage margins.
 - ``runs/signoff.rst``: the whole sign-off runs.
+- ``runs/equivalence.rst``: the compare points that sign-off's ``rtl`` check
+  leaves to random cycles, and the synthesis settings tried on them.
 
 The three-lane run with two rows of lanes came out at 49.6% utilization at
 placement, under the check's 52% floor, because the core had grown until the
