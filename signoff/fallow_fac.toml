@@ -81,3 +81,76 @@ reason = "registers are word aligned, so address bits 1:0 are ignored, and no re
 # run here (the run prints that it does).
 [decks]
 extra_rules = false
+
+# PLANTED FAULTS
+[[fault]]
+name = "pin_on_wrong_side"
+build = "python3 tests/faults/move_pin.py build/flow/4_place.def fe_tvalid east"
+command = "python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --kit build/setup/kit.tcl"
+says = "pins on their sides: fe_tvalid"
+needs = ["build/flow/4_place.def"]
+
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/turn_sram.py build/flow/4_place.def u_delay.samples.u_macro"
+command = "python3 scripts/check_floorplan.py build/flow/4_place.def --settings flow/settings.tcl --kit build/setup/kit.tcl"
+says = "u_delay.samples.u_macro stands S"
+needs = ["build/flow/4_place.def"]
+
+[[fault]]
+name = "placed_slack_short"
+build = "sed -i 's/^worst slack max .*/worst slack max -1.250/; s/^tns max .*/tns max -412.800/' build/flow/4_place.log"
+command = "python3 scripts/check_placed_timing.py build/flow/4_place.log"
+says = "check_placed_timing: FAIL, WNS -1.250"
+
+[[fault]]
+name = "routed_setup_short"
+build = "sed -i 's/^slow: setup WNS [^ ]* TNS [^,]*,/slow: setup WNS -0.215 TNS -6.930,/' build/flow/7_route.log"
+command = "python3 scripts/check_routed.py build/flow/7_route"
+says = "miss routed_setup_slow"
+
+[[fault]]
+name = "routed_drc_short"
+build = "printf 'violation type: Short\\n\\tsrcs: net u_fft._01234_ net u_fft._01235_\\n\\tbbox = ( 812.16, 640.26 ) - ( 812.36, 640.47 ) on Layer Metal2\\n' >> build/flow/7_route.drc.rpt"
+command = "python3 scripts/check_routed.py build/flow/7_route"
+says = "miss routed_drc"
+
+# The clock and wire faults reuse the extraction in build/checks. Make would
+# extract again wherever its script or the DEF is newer than the SPEF files,
+# so the clock check names them as old files.
+[[fault]]
+name = "clock_driver_weakened"
+build = "python3 tests/faults/weaken_clock_driver.py build/flow/final.def clkbuf_2_0_0_fe_aclk"
+command = "make check-clocks CHECK_MODES=func -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
+says = "MISS fe_aclk func slow_1p08V_125C"
+needs = ["build/flow/final.def", "build/checks/parasitics/slow_1p08V_125C.spef",
+         "build/checks/parasitics/typ_1p20V_25C.spef", "build/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "layer_capacitance_off"
+build = "python3 tests/faults/scale_layer_rc.py flow/setup/layer_rc.csv Metal3 cap_ff_per_um 2"
+command = "python3 scripts/fit_layer_rc.py build/flow/final.def build/checks/parasitics/typ_1p20V_25C.spef --kit build/setup/kit.tcl --table flow/setup/layer_rc.csv"
+says = "Metal3 capacitance"
+needs = ["build/flow/final.def", "build/checks/parasitics/typ_1p20V_25C.spef"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/flow/final.v build/flow/4_place.scan.rpt 5"
+command = "tests/scan/run.sh build/flow/final.v build/flow/4_place.scan.rpt build/scan_sim"
+says = "SCAN chain 5 is broken"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+patch = "tests/faults/reset_without_port_wait.patch"
+command = "tools/reset_order.sh"
+says = "RESET_ORDER FAIL"
+
+[[fault]]
+patch = "tests/faults/ready_without_reset.patch"
+command = "tools/xcheck.sh"
+says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/update_without_dither.patch"
+command = "python3 scripts/check_cancellation.py"
+says = "FAIL: fixed point more than 3 dB short"
