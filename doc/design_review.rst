@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each row gives a case that
-failed on the plan as first written, its severity, the fix now in the
+The plan was reviewed against the requirements before design work. Each row
+gives a case that failed on the plan as first written, its severity, the fix
+now in the
 specification (``doc/plan.rst``, ``doc/interface.rst``), and the test or run that
 covers it. A second set of cases (S1 to S5) came from a later reading of the
 plan and the requirements.
@@ -233,8 +233,13 @@ way, from the requirements and the plan alone.
        data later.
      - medium
      - A ``READBACK_SEL`` write cancels a read-back still pending, so only
-       the memory named last answers.
-     - ``axil_collisions``.
+       the memory named last answers, when it comes at least four
+       ``axil_aclk`` cycles after the one before. At the slave's least spacing
+       of three cycles an idle lane's answer still lands, and the equalizer
+       never cancels its own. The interface specification states this as a
+       known limitation, and software waits for ``readback_done``.
+     - ``axil_collisions`` (three back-to-back cases at three and four
+       cycles).
    * - T5
      - The delay unit hands ``r(n)`` over in slot ``n`` but the error unit
        uses it in slot ``n + 1``, after ``r(n + 1)`` has arrived, which invites
