@@ -46,6 +46,27 @@ report_estimate > $out/estimate.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_check_types -violators > $out/violators.rpt
 
+# ENDPOINT SLACK
+# Each endpoint's worst setup slack against the constraints alone, the stage
+# margin given back, under flat names as the layout has them, for the stage
+# losses. Kept modules print their cells with a slash.
+report_checks -group_path_count 1000000 -format end > $out/endpoints.rpt
+set report [open $out/endpoints.rpt]
+set handle [open $out/endpoint_slack.txt w]
+set count 0
+while {[gets $report line] >= 0} {
+    if {![regexp {^Endpoint (\S+), slack (\S+),} $line -> name value]} continue
+    set pin [string range $name [expr {[string last / $name] + 1}] end]
+    set cell [string map {/ .} [string range $name 0 [expr {[string last / $name] - 1}]]]
+    puts $handle [format "%s/%s %.4f" $cell $pin [expr {$value + $margin(synth,setup)}]]
+    incr count
+}
+close $report
+close $handle
+if {!$count} {
+    error "synthesis: no endpoint slack read from report_checks"
+}
+
 # NETLISTS
 write_netlist $out/$env(TOP).hier.v
 write_netlist -flat -paths $out/$env(TOP).mapped.v
