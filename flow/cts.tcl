@@ -117,34 +117,45 @@ detailed_placement
 # The trees of axil_aclk and fe_aclk are shallow and end well before
 # core_clk's. Paths between axil_aclk and core_clk are timed as synchronous,
 # and in shift all three clocks run in step, so buffers go in at the root of
-# each until its mean arrival meets core_clk's. Buffer delay scales alike at
-# every corner.
+# each until its arrival meets core_clk's, within half a padding buffer.
+#
+# fe_aclk meets core_clk only at the ingress FIFO, and only in shift, where
+# hold binds at the fast corner. Its padding is matched there, to core_clk's
+# mean arrival at the ingress registers. The small padding buffers speed up
+# more from slow to fast than core_clk's trunk, so a match to core_clk's mean
+# at the slow corner left fe_aclk 0.06 ns early at the ingress at the fast one.
+# The target is taken fe_clock_lead early, because the placement estimate puts
+# core_clk's ingress leaves about 0.04 ns late against extraction, relative to
+# fe_aclk's, and legalization and the repairs below move them 0.02 ns further.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc mean_arrival {clock} {
-    set times [dict values [sink_arrivals $clock slow]]
+proc mean_arrival {clock corner {sinks *}} {
+    set times [dict values [dict filter [sink_arrivals $clock $corner] key $sinks]]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc pad_root {clock net location target} {
+proc pad_root {clock net location corner target tolerance} {
     set padding 0
-    while {[set lag [expr {$target - [mean_arrival $clock]}]] > 0.05} {
+    while {[set lag [expr {$target - [mean_arrival $clock $corner]}]] > $tolerance} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
             -buffer_name ${clock}_balance_ -net_name ${clock}_balance_
         estimate_parasitics -placement
         incr padding
     }
-    puts "cts: $padding buffers at the root of $clock, [format %.3f $lag] ns from core_clk's mean arrival"
+    puts "cts: $padding buffers at the root of $clock, [format %.3f $lag] ns from core_clk's arrival at the $corner corner"
 }
 
-set target [mean_arrival core_clk]
 set root $trunk_end(axil_aclk)
 unset_dont_touch [get_cells [$root getName]]
 pad_root axil_aclk [[[$root findITerm X] getNet] getName] \
-    [list [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu) + 10.0}]] $target
+    [list [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu) + 10.0}]] \
+    slow [mean_arrival core_clk slow] 0.05
 set_dont_touch [get_cells [$root getName]]
+
+set fe_clock_lead 0.05 ;# ns
 set pin [[$block findBTerm fe_aclk] getBBox]
-pad_root fe_aclk fe_aclk [list [expr {[$core xMin] / double($dbu) + 20.0}] [expr {[$pin yMin] / double($dbu)}]] $target
+pad_root fe_aclk fe_aclk [list [expr {[$core xMin] / double($dbu) + 20.0}] [expr {[$pin yMin] / double($dbu)}]] \
+    fast [expr {[mean_arrival core_clk fast u_ingress.*] - $fe_clock_lead}] 0.025
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
@@ -155,6 +166,7 @@ set clock_tree_built 1
 read_sdc $env(SDC)
 report_clock_spread {core_clk axil_aclk} $reports.tree.clocks.rpt
 report_stage $reports.tree
+write_endpoint_slack $reports.start.slack
 
 # SETUP REPAIR
 repair_design
@@ -193,6 +205,7 @@ estimate_parasitics -placement
 report_stage $reports
 report_clock_spread {core_clk axil_aclk} $reports.clocks.rpt
 report_clock_spread fe_aclk $reports.fe_clock.rpt
+write_endpoint_slack $reports.end.slack
 
 # CHECKPOINT
 write_db $env(FLOW_DIR)/5_cts.odb

@@ -90,9 +90,10 @@ puts [format "floorplan: cell area %.0f um2, SRAM area %.0f um2" $cell_area $mac
 
 # CORE SIZE
 # The core holds the cells grown by the tree and repairs plus the SRAMs at the
-# target utilization, as a 3:2 rectangle. It grows further where the SRAM
-# stack and the row of lanes do not fit one above the other. The lanes take
-# all the height that the stack leaves.
+# target utilization. The die, margins included, is a 3:2 rectangle to within
+# one site, so the core's own ratio follows from the margins. The core grows
+# by rows where the SRAM stack and the row of lanes do not fit one above the
+# other. The lanes take all the height that the stack leaves.
 set big [[lindex $found(delay) 0] getMaster]
 set big_width [um [$big getWidth]]
 set big_height [um [$big getHeight]]
@@ -113,24 +114,23 @@ foreach l [array names lane_area] {
 set lane_room [expr {$lane_max * (1 + $growth) / $lane_density + ($small_width + 2 * $halo) * ($small_height + $halo)}]
 set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel + $error_channel}]
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
+lassign $core_margin margin_x margin_y
+set rows [expr {int(sqrt($core_area / $aspect) / $row_height)}]
 while 1 {
-    set core_width [expr {$core_height * $aspect}]
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
     set region_width [expr {$core_width / $num_lanes}]
-    if {$stack + $lane_room / $region_width <= $core_height
+    if {$core_width * $core_height >= $core_area
+        && $stack + $lane_room / $region_width <= $core_height
         && $region_width >= $small_width + $halo + $lane_gap
         && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
         break
     }
-    set core_height [expr {$core_height + $row_height}]
+    incr rows
 }
-set core_width [snap $core_width $site_width]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set region_width [expr {$core_width / $num_lanes}]
 set region_height [expr {floor(($core_height - $stack) / $row_height) * $row_height}]
-lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2), planned utilization %.1f%%" \
           $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
           [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]]

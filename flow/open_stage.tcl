@@ -28,7 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 # A buffer or inverter whose loads all lie in one group joins it, if its
 # driver lies there too or is an SRAM. A chain of them behind an SRAM output joins the
 # group of the loads at its end, and one in front of an SRAM input the group
-# of its driver.
+# of its driver, or the group around its driver's pin band.
 proc is_buffer {inst} {
     return [expr {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]}]
 }
@@ -102,7 +102,15 @@ proc adopt_buffers {} {
                     }
                 }
             }
-            if {[llength $chain] && $driver ne "NULL" && [set group [[$driver getInst] getGroup]] ne "NULL"} {
+            if {![llength $chain] || $driver eq "NULL" || [set group [[$driver getInst] getGroup]] eq "NULL"} continue
+
+            # Hold cells in front of an SRAM stay out of its pin band, which
+            # would pass its planned density after the tree with them. In a
+            # lane they join the lane around the band, elsewhere no group.
+            if {[regexp {^(.*)_pins$} [$group getName] -> outer]} {
+                set group [$::block findGroup $outer]
+            }
+            if {$group ne "NULL"} {
                 foreach inst $chain {
                     $group addInst $inst
                     incr adopted
@@ -147,4 +155,23 @@ proc buffer_weak_drivers {} {
     puts "buffer_weak_drivers: [llength [lsort -unique $nets]] nets"
     adopt_buffers
     detailed_placement
+}
+
+# Worst setup slack of every endpoint at the slow corner, one line each, for
+# the stage losses.
+proc write_endpoint_slack {file} {
+    set slack {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set value [get_property $path slack]
+        if {![dict exists $slack $name] || $value < [dict get $slack $name]} {
+            dict set slack $name $value
+        }
+    }
+    set handle [open $file w]
+    dict for {name value} $slack {
+        puts $handle "$name $value"
+    }
+    close $handle
+    puts "write_endpoint_slack: [dict size $slack] endpoints in $file"
 }

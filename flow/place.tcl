@@ -85,6 +85,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 adopt_buffers
 detailed_placement
+estimate_parasitics -placement
+write_endpoint_slack $reports.start.slack
 repair_timing -setup -setup_margin $margin(place,setup)
 adopt_buffers
 detailed_placement
@@ -99,6 +101,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format summar
 report_checks -path_delay max -group_path_count 10 -format end > $reports.endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+write_endpoint_slack $reports.end.slack
 
 # Each region's density counts every cell whose middle lies in it, over the
 # room that its rows leave.

@@ -8,6 +8,7 @@ PIN_SIDES = [("fe_*", "west"), ("sym_*", "east"), ("scan_*", "south")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
 ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 FILLER = re.compile(r"_(fill|decap|tap)")
 
 
@@ -89,7 +90,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--kit", default="build/setup/kit.tcl")
     parser.add_argument("--routed", action="store_true",
-                        help="judge utilization against the routed target, and report region densities only")
+                        help="judge utilization against the routed target")
     args = parser.parse_args()
 
     for path in (args.def_file, args.settings, args.kit):
@@ -134,6 +135,13 @@ def main():
     low, high = (target - 0.05, target + 0.02) if args.routed else (target - 0.10, target + 0.02)
     check(low <= utilization <= high,
           f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}%")
+
+    # OUTLINE
+    # A 3:2 die to within one site, since its width is snapped to the site grid.
+    aspect = float(settings["aspect"])
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width - aspect * die_height) <= SITE_WIDTH / 2 + 1e-6,
+          f"die {die_width:.2f} x {die_height:.2f} um, width over height {die_width / die_height:.4f} ({aspect:g} wanted)")
 
     # SRAM ORIENTATION, HALOS, PIN EDGES
     halo = float(settings["halo"])
@@ -202,10 +210,7 @@ def main():
                 area += (box[2] - box[0]) * (box[3] - box[1])
         rows = sum(overlap(b, [r[0], r[1], r[0] + r[2], r[1] + ROW_HEIGHT * r[3]]) for b in boxes for r in design["rows"])
         density = area / rows if rows else 1.0
-        if args.routed:
-            print(f"     region {region} density {100 * density:.1f}%")
-        else:
-            check(density <= limit, f"region {region} density {100 * density:.1f}% (at most {100 * limit:.0f}%)")
+        check(density <= limit, f"region {region} density {100 * density:.1f}% (at most {100 * limit:.0f}%)")
 
     print(f"check_floorplan: {'PASS' if not misses else 'FAIL, ' + str(len(misses)) + ' misses'}")
     sys.exit(1 if misses else 0)

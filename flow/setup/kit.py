@@ -11,11 +11,12 @@ STDCELL = KIT / "libs.ref/sg13g2_stdcell"
 SRAM = KIT / "libs.ref/sg13g2_sram"
 # Sign-off reads the layout with the open flow's copy of the kit's LEF, whose
 # technology LEF names its via rules and sets the TopMetal1 pitch otherwise
-# than the kit's own, so the layout is made with that copy. It also times the
-# standard cells with that copy's Liberty (revision 0.1.3), which reads 1 to 2%
-# faster than the kit's 0.1.4, so the flow takes the same files. SRAM Liberty
-# stays the kit's: the copy gives the SRAM outputs a load limit of 6.4e-14 pF,
-# where the kit and sign-off have 0.064.
+# than the kit's own, so the layout is made with that copy. Liberty is the
+# installed kit's own (standard cells revision 0.1.4), and sign-off is pointed
+# at the same files by its corners. The open flow's copy (0.1.3) reads 1 to 2%
+# faster at the slow corner and hid hold misses of up to 24 ps at the fast one.
+# The copy also gives the SRAM outputs a load limit of 6.4e-14 pF, where the
+# kit has 0.064.
 VIEWS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 TECH_LEF = VIEWS / "lef/sg13g2_tech.lef"
 CELL_LEF = VIEWS / "lef/sg13g2_stdcell.lef"
@@ -272,7 +273,7 @@ def main():
     parser.add_argument("--inputs", action="store_true", help="list the kit files read, and stop")
     args = parser.parse_args()
 
-    libs = {corner: VIEWS / f"lib/sg13g2_stdcell_{suffix}.lib" for corner, suffix in CORNERS.items()}
+    libs = {corner: STDCELL / f"lib/sg13g2_stdcell_{suffix}.lib" for corner, suffix in CORNERS.items()}
     macro_libs = {corner: [SRAM / f"lib/{m}_{suffix}.lib" for m in MACROS]
                   for corner, suffix in SRAM_CORNERS.items()}
     macro_lefs = [VIEWS / f"lef/{m}.lef" for m in MACROS]
