@@ -18,7 +18,8 @@ include scripts/checks.mk
 # The whole sign-off, then the project's own checks on the same layout. A
 # check that misses goes on to the next, and the target fails at the end if
 # any missed.
-OWN_CHECKS := check-clocks check-correlation stage-losses fit-layer-rc check-utilization scan-sim equivalence
+OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
+              equivalence
 
 .PHONY: signoff
 signoff: gds views

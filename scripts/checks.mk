@@ -50,24 +50,23 @@ check-correlation: $(CHECKS_DIR)/estimate.txt $(CORNER_SPEFS)
 	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/correlation.log)
 
 # STAGE LOSSES
-# Endpoint slack after the clock tree, under the placement estimate, then at
-# global route and under extraction. The margins in flow/setup/margins.csv
-# follow from the losses printed.
-CLOCK_TREE ?= $(CTS).odb
-
-$(CHECKS_DIR)/clock_tree.txt: $(CLOCK_TREE) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC) $(HOOK_FILES) \
-                              $(SETUP_DIR)/layer_rc.tcl
-	mkdir -p $(CHECKS_DIR)
-	CHECK_DESIGN=$(CLOCK_TREE) CHECK_SDC=$(SDC) CHECK_PARASITICS=placement CHECK_ENDPOINTS=$@ \
-	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/clock_tree.log)
-
+# Each stage writes its endpoint slack at its end and, for the stage before
+# it, at its first timing ahead of its own timing repair. Global route is
+# followed by the extracted layout. The check fails where a margin of
+# flow/setup/margins.csv is under the loss that it stands for. Recovery checks
+# at the flops' reset pins are left out: placement builds the reset tree, and
+# synthesis reads those pins with the whole period to spare, so no margin of
+# an earlier stage acts on them. Sign-off times them.
 $(CHECKS_DIR)/extracted_endpoints.txt: $(CORNER_SPEFS) scripts/check_correlation.tcl scripts/open_layout.tcl $(SDC)
 	CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(SDC) CHECK_PARASITICS=$(PARASITICS) CHECK_ENDPOINTS=$@ \
 	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/extracted_endpoints.log)
 
-stage-losses: $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/estimate.txt $(CHECKS_DIR)/extracted_endpoints.txt
-	python3 scripts/stage_losses.py clock_tree=$(CHECKS_DIR)/clock_tree.txt global_route=$(CHECKS_DIR)/estimate.txt \
-	    extracted=$(CHECKS_DIR)/extracted_endpoints.txt
+stage-losses: $(CHECKS_DIR)/extracted_endpoints.txt
+	python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B \
+	    synth=$(SYNTH_DIR)/endpoint_slack.txt:$(PLACED).start.slack \
+	    place=$(PLACED).end.slack:$(CTS).start.slack \
+	    cts=$(CTS).end.slack:$(GROUTE).start.slack \
+	    grt=$(GROUTE).end.slack:$(CHECKS_DIR)/extracted_endpoints.txt
 
 # WIRE RC
 # The typical file holds the rules' nominal capacitance. The proposed table is
@@ -79,3 +78,51 @@ fit-layer-rc: $(CORNER_SPEFS)
 # UTILIZATION
 check-utilization:
 	python3 scripts/check_floorplan.py $(CHECK_LAYOUT) --routed --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
+
+# KIT LIBERTY
+# Both modes at the slow and fast corners, one corner a session, with the
+# installed kit's own standard-cell Liberty. It fails where the set-up names
+# another revision, such as the open flow's older copy, which sign-off reads
+# unless its corners say otherwise. CHECK_LIBERTY_DIR times another folder
+# under the same file names.
+# The sessions run in OpenROAD, side by side, because the router's timer
+# gives the SRAM outputs a slower slew than sign-off does (6 ps on the worst
+# setup path at the slow corner).
+CHECK_LIBERTY_DIR ?=
+KIT_LIBERTY_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: check-kit-liberty
+check-kit-liberty: $(CORNER_SPEFS) $(SETUP_DIR)/kit.tcl
+	mkdir -p $(CHECKS_DIR)/kit_liberty
+	for run in $(KIT_LIBERTY_RUNS); do \
+	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=constraints/$(TOP)_$${run%_*}.sdc CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_CORNER=$${run#*_} CHECK_LIBERTY_DIR=$(CHECK_LIBERTY_DIR) \
+	        openroad -threads $(THREADS) -no_splash -exit scripts/check_kit_liberty.tcl \
+	        > $(CHECKS_DIR)/kit_liberty/$$run.log 2>&1 & \
+	done; \
+	status=0; \
+	for run in $(KIT_LIBERTY_RUNS); do \
+	    wait -n || status=1; \
+	done; \
+	for run in $(KIT_LIBERTY_RUNS); do \
+	    grep -h -E '^check_kit_liberty:|Error' $(CHECKS_DIR)/kit_liberty/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# VIEW BUDGETS
+# Each corner's timing view against the port budgets, with the mean insertion
+# at the registers that make check-clocks measured at that corner.
+.PHONY: view-budgets
+view-budgets: $(VIEWS_DIR)/views.done
+	status=0; \
+	for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do \
+	    name=$${corner%:*}; \
+	    core=$$(sed -n "s/^ok   core_clk+axil_aclk func $$name: .* mean \([0-9.]*\),.*/\1/p" $(CHECKS_DIR)/clocks_func.log); \
+	    front=$$(sed -n "s/^ok   fe_aclk func $$name: .* mean \([0-9.]*\),.*/\1/p" $(CHECKS_DIR)/clocks_func.log); \
+	    if [ -z "$$core" ] || [ -z "$$front" ]; then \
+	        echo "view-budgets: FAIL, no $$name insertion in $(CHECKS_DIR)/clocks_func.log"; status=1; continue; \
+	    fi; \
+	    python3 scripts/view_budgets.py $(VIEWS_DIR)/$(TOP)_$${corner#*:}.lib \
+	        --insertion core_clk=$$core axil_aclk=$$core fe_aclk=$$front || status=1; \
+	done; \
+	exit $$status

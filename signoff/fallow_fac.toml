@@ -15,6 +15,27 @@ sdc = ["constraints/fallow_fac_func.sdc"]
 name = "shift"
 sdc = ["constraints/fallow_fac_shift.sdc"]
 
+# The standard cells are timed with the installed kit's own Liberty
+# (revision 0.1.4), as the flow times them. The open flow's copy (0.1.3),
+# which sign-off reads by default, is 1 to 2% faster at the slow corner.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -154,3 +175,42 @@ says = "XCHECK FAIL"
 patch = "tests/faults/update_without_dither.patch"
 command = "python3 scripts/check_cancellation.py"
 says = "FAIL: fixed point more than 3 dB short"
+
+[[fault]]
+name = "band_crowded"
+build = "python3 tests/faults/crowd_region.py build/flow/final.def lane2_pins 300"
+command = "python3 scripts/check_floorplan.py build/flow/final.def --routed --settings flow/settings.tcl --kit build/setup/kit.tcl"
+says = "MISS region lane2_pins density"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "estimate_half_a_nanosecond_short"
+build = "awk '{ printf \"%s %.4f\\n\", $1, $2 - 0.5 }' build/checks/estimate.txt > build/checks/estimate.short && mv build/checks/estimate.short build/checks/estimate.txt"
+command = "make check-correlation -o build/checks/estimate.txt -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
+says = "differ by more than 0.39 ns"
+needs = ["build/flow/final.def", "build/checks/estimate.txt", "build/checks/parasitics/slow_1p08V_125C.spef",
+         "build/checks/parasitics/typ_1p20V_25C.spef", "build/checks/parasitics/fast_1p32V_m40C.spef"]
+
+# The stage-loss fault judges placement alone, since it lowers only that
+# stage's margin.
+[[fault]]
+name = "placement_margin_under_loss"
+build = "sed -i 's/^place,0.15,/place,0.05,/' flow/setup/margins.csv"
+command = "python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B place=build/flow/4_place.end.slack:build/flow/5_cts.start.slack"
+says = "MISS place margin 0.05 ns"
+needs = ["build/flow/4_place.end.slack", "build/flow/5_cts.start.slack"]
+
+[[fault]]
+name = "older_cell_liberty"
+command = "make check-kit-liberty KIT_LIBERTY_RUNS=func_slow CHECK_LIBERTY_DIR=/opt/orfs/flow/platforms/ihp-sg13g2/lib -o build/setup/kit.tcl -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
+says = "standard cells are revision 0.1.3"
+needs = ["build/flow/final.def", "build/checks/parasitics/slow_1p08V_125C.spef",
+         "build/checks/parasitics/typ_1p20V_25C.spef", "build/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "front_end_clock_late"
+build = "sed -i 's/^\\(ok   fe_aclk func slow_1p08V_125C: .* mean \\)[0-9.]*,/\\114.000,/' build/checks/clocks_func.log"
+command = "make view-budgets -o build/views/views.done"
+says = "view_budgets: FAIL"
+needs = ["build/checks/clocks_func.log", "build/views/fallow_fac_slow.lib", "build/views/fallow_fac_typ.lib",
+         "build/views/fallow_fac_fast.lib"]
