@@ -162,3 +162,73 @@ Not done or not checked
   the margins now leave more than they need.
 - The correlation target is still missed, by 3 of 540 endpoints on the
   signed-off layout, and stays listed in ``signoff/pending``.
+
+One measure for all four stages
+-------------------------------
+
+The table above mixed two measures: the stages before the tree were read
+from the flow's reports, the later ones by re-timing a database. Every stage
+now writes each endpoint's setup slack at two points, at its first timing
+(after its electrical repair and before its timing repair) and at its end
+(after its own repair, under its own estimate). Synthesis writes its end
+slack with its margin given back, so that all four stages are read against
+the constraints alone. A stage's loss at an endpoint is its end slack minus
+the next stage's first slack, and extraction follows global route. The loss
+is read before the next stage's own repair, because that repair is what the
+margin has to leave room for. The margin is the 95th percentile over the
+next stage's 500 worst endpoints, rounded up to 0.05 ns. Recovery checks at
+the flops' reset pins are left out, because placement builds the reset tree
+and synthesis reads them with the whole period to spare (their synthesis
+loss alone was 6.5 ns). ``make stage-losses`` applies it and fails where a
+margin of ``flow/setup/margins.csv`` is under its loss.
+
+The outline run (3:2 die, hold chains out of the bands) measured the margins
+that the release layout was built with. The release layout then measured
+them again::
+
+    outline run, margins 0.40 / 0.15 / 0.05 / 0.20 ns
+    stage     WNS end  WNS next   median      95%      max  compared
+    synth      -1.434    -2.831   +0.132   +1.033   +2.171       497
+    place      +0.301    +0.229   -0.007   +0.139   +0.352       500
+    cts        +0.411    -0.128   +0.003   +0.398   +0.634       500
+    grt        -0.097    +0.146   -0.004   +0.067   +0.123       500
+
+    release layout, margins 1.05 / 0.15 / 0.40 / 0.10 ns
+    stage     WNS end  WNS next   median      95%      max  compared  margin from loss
+    synth      -1.001    -2.974   +0.131   +2.692   +3.472       500    1.05      2.70
+    place      +0.463    +0.284   +0.053   +0.124   +0.322       500    0.15      0.15
+    cts        +0.368    +0.131   +0.015   +0.078   +0.397       500    0.40      0.10
+    grt        +0.327    +0.323   +0.009   +0.052   +0.253       500    0.10      0.10
+    MISS synth margin 1.05 ns is under its loss of 2.692 ns
+
+Placement, the tree and global route are within their margins. The tree's
+0.40 ns is four times its loss on the release layout, and we left it there
+rather than build another layout for it.
+
+Synthesis is not. Placement's 500 worst endpoints at its first timing are
+SRAM read paths that cross the die: FFT bank words into the lanes'
+coefficient writes, and the equalizer's capture registers. Synthesis has no
+wires and sees them at +0.5 to +0.7 ns, placement's electrical repair leaves
+them at -2.6 to -3.0 ns, and placement's own timing repair brings them all
+to +0.463 ns in one pass. Raising the margin from 0.40 to 1.05 ns raised
+the loss from 1.03 to 2.69 ns, since the margin adds to synthesis's end
+slack on exactly these paths and the wires stay as they were. No synthesis
+margin meets its own loss under this measure, and the row stays open in
+``signoff/pending``. Over all 18,590 endpoints that both stages time, the
+median loss was 0.20 ns and the 95th percentile 1.05 ns. The larger margin
+cost 0.8% more cells (115,715 against 114,773 at 0.40 ns).
+
+With this table the release layout ended with these setup slacks at the
+slow corner:
+
+=============================== ==============
+stage                           release layout
+=============================== ==============
+placement, end                  +0.463 ns
+clock tree, before its repair   +0.284 ns
+clock tree, end                 +0.368 ns
+global route, before repair     +0.131 ns
+global route, end               +0.327 ns
+routed, router's extraction     +0.347 ns
+extracted as sign-off does      +0.323 ns
+=============================== ==============

@@ -97,6 +97,25 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register field lies above bit 20, so those data bits and the top byte's strobe have nothing to write"
 
+# HAND-OFF VIEWS
+# The abstract and the timing models that make views writes, committed for
+# chip integration.
+[[rebuilt]]
+committed = "views/fallow_fac.lef"
+built = "build/views/fallow_fac.lef"
+
+[[rebuilt]]
+committed = "views/fallow_fac_slow.lib"
+built = "build/views/fallow_fac_slow.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_typ.lib"
+built = "build/views/fallow_fac_typ.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_fast.lib"
+built = "build/views/fallow_fac_fast.lib"
+
 # The kit's extra DRC rules ran for over 100 minutes on this die without a
 # verdict; a release of over 10,000 cells leaves them out, and so does every
 # run here (the run prints that it does).
