@@ -43,6 +43,8 @@ proc revision {lib} {
 
 lassign [revision $cell_lib] cell_revision cell_date
 lassign [revision $kit_cell_dir/[file tail $cell_lib]] kit_revision kit_date
+set setup_lib [lindex $liberty($corner) 0]
+lassign [revision $setup_lib] setup_revision setup_date
 set sram_revisions [lsort -unique [lmap lib $sram_libs {lindex [revision $lib] 0}]]
 puts "check_kit_liberty: $cell_lib, revision $cell_revision of $cell_date; SRAM revision [join $sram_revisions {, }]"
 
@@ -144,6 +146,10 @@ foreach {side check} {max setup min hold} {
 }
 
 # VERDICT
+if {$setup_revision ne $kit_revision || $setup_date ne $kit_date} {
+    lappend failures "the set-up names revision $setup_revision of $setup_date ($setup_lib), the installed kit's is\
+                      $kit_revision of $kit_date"
+}
 if {$cell_revision ne $kit_revision || $cell_date ne $kit_date} {
     lappend failures "standard cells are revision $cell_revision of $cell_date, the installed kit's are\
                       $kit_revision of $kit_date"

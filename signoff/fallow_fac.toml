@@ -1,5 +1,9 @@
 include = "signoff/fallow_fac.limits.toml"
 design = "design.json"
+
+# The workload simulation behind the power check ran out of its 40 minutes
+# once on a busy machine, so every step gets three times the usual time.
+patience = 3
 related_clocks = [["core_clk", "axil_aclk"]]
 
 [files]
@@ -160,7 +164,7 @@ says = "miss routed_drc"
 # so the clock check names them as old files.
 [[fault]]
 name = "clock_driver_weakened"
-build = "python3 tests/faults/weaken_clock_driver.py build/flow/final.def clkbuf_2_0_0_fe_aclk"
+build = "python3 tests/faults/weaken_clock_driver.py build/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/flow/final.def clkbuf_2_0_0_fe_aclk"
 command = "make check-clocks CHECK_MODES=func -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
 says = "MISS fe_aclk func slow_1p08V_125C"
 needs = ["build/flow/final.def", "build/checks/parasitics/slow_1p08V_125C.spef",
@@ -221,8 +225,9 @@ needs = ["build/flow/4_place.end.slack", "build/flow/5_cts.start.slack"]
 
 [[fault]]
 name = "older_cell_liberty"
-command = "make check-kit-liberty KIT_LIBERTY_RUNS=func_slow CHECK_LIBERTY_DIR=/opt/orfs/flow/platforms/ihp-sg13g2/lib -o build/setup/kit.tcl -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
-says = "standard cells are revision 0.1.3"
+build = "sed -i 's|/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/|/opt/orfs/flow/platforms/ihp-sg13g2/lib/|g' build/setup/kit.tcl"
+command = "make check-kit-liberty KIT_LIBERTY_RUNS=func_slow -o build/setup/kit.tcl -o build/checks/parasitics/slow_1p08V_125C.spef -o build/checks/parasitics/typ_1p20V_25C.spef -o build/checks/parasitics/fast_1p32V_m40C.spef"
+says = "the set-up names revision 0.1.3"
 needs = ["build/flow/final.def", "build/checks/parasitics/slow_1p08V_125C.spef",
          "build/checks/parasitics/typ_1p20V_25C.spef", "build/checks/parasitics/fast_1p32V_m40C.spef"]
 

@@ -53,10 +53,12 @@ step routed python3 scripts/check_routed.py build/flow/7_route
 step scan make scan-sim SCAN_NETLIST=build/flow/final.v
 step equivalence make equivalence EQUIV_NETLIST=build/flow/final.v
 step clocks make check-clocks
+step view_budgets make view-budgets
 step utilization make check-utilization
 step correlation make check-correlation
 step stage_losses make stage-losses
 step layer_rc make fit-layer-rc
+step kit_liberty make check-kit-liberty
 
 echo "$passed passed, $failed failed"
 [ "$listed" -eq 0 ] || echo "$listed listed misses"
