@@ -252,13 +252,13 @@ way, from the requirements and the plan alone.
      - The clock-tree stage's setup margin (0.15 ns) cannot cover the 0.6 ns
        that the synthesis row says is lost between the tree and global route.
      - low
-     - Each margin is set from the slack that the first routed layout lost
-       between that stage and the next. On this block the tree to global
-       route gained slack, and global route to extraction lost 0.18 ns at
-       the 95th percentile, so the clock tree takes 0.05 ns and global route
-       0.20 ns.
-     - ``scripts/stage_losses.py`` and ``runs/margins.rst``. The synthesis
-       margin is not set from its loss and stays listed in
+     - Each margin is set from the slack that the stage loses to the next
+       stage's first timing, read the same way for all four stages, before
+       the next stage's own repair. On the release layout the tree lost
+       0.08 ns at the 95th percentile to global route and global route
+       0.05 ns to extraction, against margins of 0.40 and 0.10 ns.
+     - ``make stage-losses`` and ``runs/margins.rst``. The synthesis margin
+       is under its loss, which grows with the margin, and stays listed in
        ``signoff/pending``.
    * - T7
      - The core centre, where the planned H-tree would start, falls on an

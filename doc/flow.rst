@@ -1,0 +1,214 @@
+Fallow-FAC layout flow
+======================
+
+The flow takes a block on IHP SG13G2 from RTL to a signed-off GDS and its
+hand-off views. It was built for ``fallow_fac`` and is meant to carry the
+next SG13G2 block with the files listed below changed. It is a chain of make
+targets, one checkpoint a stage, run from the repository's root with the
+build in ``build/``. The layout scripts keep to OpenROAD's commands, which the
+router takes. Which tool runs each step is given in the Tools notes, section
+Steps (``tools/README.rst``).
+
+Stages
+------
+
+============================ ================== =================================== ===========================================
+stage                        target             scripts                             checkpoint in ``build/``
+============================ ================== =================================== ===========================================
+kit set-up                   ``make setup``     ``flow/setup/kit.py``               ``setup/kit.tcl`` and the tables beside it
+synthesis, scan swap, counts ``make synth``     ``tools/synth.tcl``,                ``synth/fallow_fac.v``,
+                                                ``flow/scan_swap.py``               ``synth/unit_counts.md``
+floorplan, pins, power grid  ``make floorplan`` ``flow/floorplan.tcl``,             ``flow/1_floorplan``, ``flow/2_pins``,
+                                                ``flow/pins.tcl``, ``flow/pdn.tcl`` ``flow/3_pdn``
+placement, scan chains       ``make place``     ``flow/place.tcl``,                 ``flow/4_place``, ``4_place.scan.rpt``
+                                                ``flow/scan_stitch.tcl``
+clock tree, hold repair      ``make cts``       ``flow/cts.tcl``                    ``flow/5_cts``
+global route, antennas       ``make groute``    ``flow/groute.tcl``                 ``flow/6_groute``, ``6_groute.guide``
+fill, detailed route         ``make route``     ``flow/droute.tcl``                 ``flow/7_route``
+final database, GDS          ``make gds``       ``flow/finish.tcl``,                ``flow/final`` (``.odb``, ``.def``, ``.v``,
+                                                ``flow/gds.py``                     ``.gds``)
+hand-off views               ``make views``     ``flow/views.tcl``                  ``views/``
+early sign-off               ``make early``     the sign-off with ``--early``       ``signoff/early/``
+sign-off and own checks      ``make signoff``   the sign-off, then                  ``signoff/fallow_fac/``, ``checks/``
+                                                ``scripts/checks.mk``
+============================ ================== =================================== ===========================================
+
+Each layout checkpoint is a database and a DEF (``.odb``, ``.def``), with the
+stage's reports beside it (worst paths, hold paths, electrical misses). The
+placement stage also writes its netlist and the scan stitch report. The
+stages from placement to global route write each endpoint's setup slack at
+their first timing and at their end (``.start.slack``, ``.end.slack``), and
+synthesis writes its own (``synth/endpoint_slack.txt``), for the stage
+losses. The views stage writes the abstract and the three timing models that
+are committed under ``views/``; sign-off fails when they differ from the
+rebuilt ones, so a layout change is committed together with its views. A stage runs again only when the content of its inputs
+changes. Each keeps a hash of them in a ``.sum`` file beside its checkpoint.
+
+``make place`` ends with the floorplan check, and ``make signoff`` runs the
+whole sign-off on the final layout and then every own check, each on the same
+layout. ``tests/ci.sh`` runs the function tests and the whole flow with its
+checks, and prints each step's time.
+
+What a new block supplies
+-------------------------
+
+- RTL, with its file list, clocks and resets in ``design.json``.
+- Constraints, ``constraints/<top>_func.sdc`` and ``<top>_shift.sdc``,
+  arranged by clock and interface. Port budgets count from the mean clock
+  arrival through sign-off's helper, so they stay valid after the tree.
+- ``flow/settings.tcl``, arranged by stage: utilization, growth, aspect,
+  margins, halo and channel widths for the floorplan, pin layers and corner
+  pins, grid pitches, placement density, clock trunk and skew bound, routing
+  adjustments and fill cells.
+- SRAM placement. The roles, positions and regions in ``flow/floorplan.tcl``
+  (sections SRAMS BY ROLE, SRAM PLACEMENT, LANE SRAMS, LANE REGIONS), the
+  pin sides in ``flow/pins.tcl``, and ``PIN_SIDES`` in
+  ``scripts/check_floorplan.py`` are this block's and are rewritten. The
+  core sizing, the pin bands and the keep-outs carry over.
+- The clock entry in ``flow/cts.tcl`` (trunk ports and root padding), if the
+  new block's clocks differ.
+- ``TOP``, ``SDC`` and ``UNITS`` in ``flow/flow.mk``, and the SRAM names in
+  ``MACROS`` of ``flow/setup/kit.py``.
+- A sign-off configuration ``signoff/<top>.toml`` that includes the block's
+  locked limits.
+
+What comes from the kit set-up
+------------------------------
+
+``flow/setup/kit.py`` reads the installed kit and writes ``build/setup/``.
+The technology and standard-cell LEF are the open flow's copy of the kit's,
+which sign-off loads the layout with. Standard-cell and SRAM Liberty are the
+installed kit's own (standard cells revision 0.1.4), and sign-off's corners
+in ``signoff/fallow_fac.toml`` name the same files. The open flow's copy of
+the standard-cell Liberty is an older revision (0.1.3), 1 to 2% faster at
+the slow corner, and ``make check-kit-liberty`` fails on it.
+
+======================== =================================================================================
+file                     contents
+======================== =================================================================================
+``kit.tcl``              kit paths, the barred cells, hold cells, clock buffers and inverters, clock gate,
+                         lockup latch and SRAM names
+``dont_use.txt``         plain flops, latches, plain clock gates, tri-states, delay cells and the
+                         library's own barred cells, so synthesis maps to scan flops only
+``hold_cells.txt``       the delay cells, freed only for hold repair
+``clock_cells.txt``      buffers and inverters of drive 4 and up, and ``sg13g2_slgcp_1``
+``scan_flops.txt``       the scan flops that the scan swap maps to
+``cell_area.csv``        each cell's area, for the unit counts
+``tracks.tcl``           the routing tracks
+``layer_rc.tcl``         estimates from ``flow/setup/layer_rc.csv``, capacitance 1.12 times at the slow
+                         corner and 0.88 times at the fast one, as sign-off scales the kit's rules
+``margins.tcl``          each stage's setup and hold margin from ``flow/setup/margins.csv``
+``kit_rc.csv``           the kit's own layer figures, for comparison with the fit
+======================== =================================================================================
+
+The cell lists come from the Liberty by function, so a new kit release needs
+no edit. The layer table and the margins in ``flow/setup/`` are this block's
+measurements and serve the next block as its starting values.
+
+The set-up is regenerated by ``make setup``, or by any stage target. Its
+hash covers ``kit.py``, both tables and every kit file that ``kit.py``
+reads (``python3 flow/setup/kit.py --inputs`` lists them), so a new kit or a
+changed table rebuilds the set-up and every stage after it. ``kit.py`` stops
+when a kit file is missing or a cell class comes out empty.
+
+Fitting the set-up to a new block
+---------------------------------
+
+The first routed layout of a new block refits the layer table and the
+margins.
+
+1. Build through ``make gds`` with the tables as they stand.
+2. ``make fit-layer-rc`` extracts the routed layout with the kit's rules and
+   fits each signal layer's resistance and capacitance and each cut's
+   resistance over all nets. It writes the proposed table to
+   ``build/checks/layer_rc_fit.csv`` and never over
+   ``flow/setup/layer_rc.csv``, and fails where a table value is more than
+   10% off the fit (layers with at least 2% of the signal wire).
+3. The fitted rows go into ``flow/setup/layer_rc.csv`` by hand, with a run
+   record. On this block the Metal5 capacitance moved 14% between two
+   layouts, so the table holds the mean of two fits (Wire table, estimates
+   and stage margins, section The next run).
+4. ``make stage-losses`` compares each stage's slack at its end (after its
+   own repair, synthesis with its margin given back) with the next stage's
+   first timing (before that stage's timing repair), over the next stage's
+   500 worst endpoints with reset pins left out. It prints the median, the
+   95th percentile and the margin that the 95th percentile gives, rounded up
+   to 0.05 ns, and fails where a margin of ``flow/setup/margins.csv`` is
+   under its loss. On this block the synthesis row fails: its loss is wire
+   delay on SRAM read paths that placement's repair recovers, and it grew
+   with the margin (Wire table, estimates and stage margins, section One
+   measure for all four stages).
+5. The margins go into ``flow/setup/margins.csv`` with their reasons, and the
+   block is built again from synthesis. Both checks then run on the second
+   layout, as ``make signoff`` does.
+
+Own checks
+----------
+
+============== ================================== ====================================================
+check          target                             holds
+============== ================================== ====================================================
+floorplan      ``make place``                     utilization 52% to 64%, a 3:2 die within one site,
+                                                  SRAMs in R0 or MX with 40 um halos clear of rows,
+                                                  facing pin edges at least 80 um apart, pins on their
+                                                  sides and on Metal1 to Metal5, signal wires on
+                                                  Metal1 to Metal5, region densities at most 70%
+placed timing  ``scripts/check_placed_timing.py`` placement's setup slack at least -5% of the period
+early sign-off ``make early``                     sign-off's constraint checks on the placed design
+routed         ``scripts/check_routed.py``        no negative setup or hold slack at any corner of
+                                                  the router's extraction, no router DRC and no
+                                                  antenna violation
+scan shift     ``make scan-sim``                  a pattern through all 16 chains at 20 MHz, each
+                                                  chain as long as stitched
+equivalence    ``make equivalence``               the netlist equal to the RTL, with ``scan_en`` at 0
+clocks         ``make check-clocks``              insertion at most 3.0 ns and skew at most 0.6 ns
+                                                  over every sink, SRAM clock pins included, both
+                                                  modes, three corners, extracted
+utilization    ``make check-utilization``         the floorplan check on the routed layout, with
+                                                  utilization 57% to 64% and every region, pin
+                                                  bands included, at most 70%
+correlation    ``make check-correlation``         global-route against extracted setup slack within
+                                                  0.39 ns (5% of the period) on the 500 endpoints
+                                                  with the least extracted slack (slow corner,
+                                                  ``func``), every one timed at global route
+stage losses   ``make stage-losses``              each setup margin at least its stage's measured loss
+layer table    ``make fit-layer-rc``              every table value within 10% of the fit on the
+                                                  routed layout
+kit Liberty    ``make check-kit-liberty``         no negative setup or hold slack with the installed
+                                                  kit's standard-cell Liberty, both modes, slow and
+                                                  fast corners, one corner a session, and the set-up
+                                                  naming that revision
+view budgets   ``make view-budgets``              each timing view's worst setup and clock-to-output
+                                                  per interface within the port budget, with the
+                                                  insertion measured by ``make check-clocks``
+============== ================================== ====================================================
+
+Each own check has a planted fault in ``signoff/fallow_fac.toml``, a bad
+input that it must catch, and sign-off's ``faults`` check runs them all. The
+function tests (model, bench, four-state run, reset order, lane counts) run
+ahead of the layout in ``tests/ci.sh`` and are not part of the flow.
+
+Run time on this block
+----------------------
+
+Wall time of each stage in the build of commit 78f24a6 (114,819 synthesized
+cells, 10 SRAMs), made at the Makefile's ``THREADS=4`` (Sign-off runs, section
+Third whole sign-off). A stage's time runs from the writing of its ``.sum``
+file to that of its log. The step times are those that the stage logs print.
+
+============================ ======== =====================================================
+stage                        wall     longest steps
+============================ ======== =====================================================
+synthesis, scan swap, counts 48 s     synthesis 43 s
+floorplan, pins, power grid  7 s      pin placement 4 s
+placement, scan chains       86 s     global placement 48 s, timing repair 24 s
+clock tree, hold repair      261 s    timing repair 69 s, tree 66 s, electrical repair 42 s
+global route, antennas       54 s     timing repair 17 s, global route 6 s
+fill, detailed route         71 s     detailed route 27 s
+final database, GDS          41 s     GDS merge 25 s
+hand-off views               105 s    slow corner with LEF, SDC and SPEF 46 s
+synthesis to views           11.2 min
+whole sign-off               45 min   ``make signoff``, before the own checks
+============================ ======== =====================================================
+
+The own checks after the sign-off were not timed in a run record.

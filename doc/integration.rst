@@ -1,0 +1,373 @@
+Fallow-FAC chip integration
+===========================
+
+``fallow_fac`` goes to the chip as one flat hard block in IHP SG13G2, with
+its own clock trees, scan chains, supply grid and 10 SRAMs. These notes give
+what the chip must provide at its edges and what the views stand for. The
+figures come from the release layout and the ``make signoff`` run on it
+(Sign-off runs, section Release layout), unless a table names another run. Ports, registers and reset behaviour are specified in the
+Fallow-FAC interface document, and clocking and the timing plan in the
+Fallow-FAC design plan.
+
+Outline and pins
+----------------
+
+The die is 2,948.16 x 1,965.60 um (5.79 mm2), a 3:2 rectangle to within one
+site, placed at R0 with its origin at the lower left. The core sits 20.16 um inside the east and west edges and
+22.68 um inside the north and south ones. Every signal pin is a 0.2 x 0.72 um
+shape on the die edge. Supply pins are described under Power.
+
+========== ======= ============================================== ====== ========================
+edge       layer   ports                                          pins   position (um)
+========== ======= ============================================== ====== ========================
+west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 1,000.0 to 1,518.3
+east       Metal3  ``sym_*``                                      36     y 911.0 to 1,017.7
+north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,237.9
+south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 96.5, 163.7, 164.6
+south      Metal2  ``scan_*``                                     34     x 949.9 to 2,927.5
+========== ======= ============================================== ====== ========================
+
+No pin stands under the three lane SRAMs on the south edge.
+
+Routing over the block
+----------------------
+
+The block's signals use Metal1 to Metal5, and its supply uses the two top
+metals. The chip routes no signal over the block.
+
+- Metal1 to Metal5 belong to the block. The abstract LEF obstructs only the
+  shapes that are drawn, so free tracks inside the outline look open to a
+  chip router. A routing blockage over the whole outline on these layers is
+  needed.
+- TopMetal1 carries the block's vertical straps, 2.2 um wide, VDD and VSS in
+  turn every 37.8 um (77 straps). The abstract blocks TopMetal1 over
+  32.7 to 2,907.7 um in x and 22.1 to 1,943.6 um in y.
+- TopMetal2 carries the horizontal straps, which are the block's supply pins.
+  The abstract blocks TopMetal2 over the whole core. The chip's grid ties
+  onto these straps and nothing else of the chip crosses them.
+- The 20 um margin between core and die edge is free on both top metals, so
+  the chip's supply can reach the ends of the TopMetal2 straps there.
+
+Clocks
+------
+
+=============== ============= ================== ===============================================
+clock           frequency     pin                delivery
+=============== ============= ================== ===============================================
+``core_clk``    127.5 MHz     south, x 96.5 um   the core clock, 7.843 ns
+``axil_aclk``   63.75 MHz     south, x 163.7 um  the chip's divide-by-two of ``core_clk``, rising
+                                                 edges aligned with ``core_clk`` at the pins
+``fe_aclk``     47.628 MHz    west, y 1,255.4 um asynchronous to both, any phase
+=============== ============= ================== ===============================================
+
+``core_clk`` and ``axil_aclk`` enter side by side at the southwest corner.
+Inside, each runs on a placed trunk of seven drive-16 buffers to the core
+centre, and the tree below it is balanced over every sink of both clocks.
+``axil_aclk`` and ``fe_aclk`` are padded at their roots to ``core_clk``'s
+mean arrival.
+
+Paths between ``axil_aclk`` and ``core_clk`` are timed as synchronous, one
+core period, with both clocks ideal at their pins. Any skew between the two
+pins therefore comes straight off those paths. The least slack of any path in
+``func`` was +0.332 ns for setup (slow corner) and +0.029 ns for hold (fast
+corner), so a skew of up to 25 ps either way needs no new timing of the
+block. A larger skew must be timed with the views.
+
+``fe_aclk`` reaches the core only through the 8-entry asynchronous FIFO and
+the reset synchronizers, so it may take any phase and drift freely.
+
+In ``shift`` all three clocks run at 20 MHz and are timed in step. The
+least hold slack between two clocks in ``shift`` was +0.055 ns (a Gray
+pointer bit from ``core_clk`` into its ``fe_aclk`` synchronizer, fast
+corner), and the least of any path +0.029 ns. The chip's test clock must
+therefore reach the three pins within 25 ps of each other, or the chip must
+time ``shift`` with its own skew.
+
+Insertion delay from each pin to its sinks, extracted, in ``func`` (the same
+figures hold in ``shift``):
+
+======= ================= ================== ================ ==================================== ========
+corner  ``core_clk`` mean ``axil_aclk`` mean ``fe_aclk`` mean both, earliest to latest             skew
+======= ================= ================== ================ ==================================== ========
+slow    2.364 ns          2.358 ns           2.396 ns         2.182 to 2.470 ns                    0.288 ns
+typical 1.520 ns          1.493 ns           1.493 ns         1.390 to 1.602 ns                    0.213 ns
+fast    1.048 ns          1.022 ns           1.014 ns         0.954 to 1.116 ns                    0.162 ns
+======= ================= ================== ================ ==================================== ========
+
+The means are from sign-off's ``clocks`` check. The last two columns take
+``core_clk`` and ``axil_aclk`` together and come from ``make check-clocks`` in
+the same ``make signoff``. Sinks include the SRAM clock pins. The port budgets
+below count from the mean arrival, so the chip's registers on each interface
+should see their clock at the block's mean insertion delay of that clock.
+
+Resets
+------
+
+=================== ============= ================================================================
+reset               domain        effect alone
+=================== ============= ================================================================
+``core_rst_n``      ``core_clk``  Closes both ports first, then clears the datapath and the
+                                  configuration and flushes the FIFO. The 512-cycle sweep
+                                  clears every SRAM after release.
+``fe_aresetn``      ``fe_aclk``   Flushes the FIFO and drops symbol alignment. Coefficients,
+                                  estimates and configuration are kept.
+``axil_aresetn``    ``axil_aclk`` Clears the AXI4-Lite interface state only.
+=================== ============= ================================================================
+
+- Each reset is active low, asserts asynchronously and is released through a
+  two-flop synchronizer in its own domain. A glitch on a reset pin asserts it,
+  so the chip must deliver clean edges.
+- Each must stay low for at least 336 ns (16 ``fe_aclk`` cycles) with every
+  clock running. That covers the port-closing handshake of ``core_rst_n``
+  (under 120 ns) and every synchronizer.
+- No order between them is required. They may overlap and be released in any
+  order and at any phase. At power-up all three are held low until every
+  clock runs, and then for at least 336 ns more.
+- After any reset ends the ports open within 600 core cycles (4.7 us).
+- The reset pins carry no input delay. Inside, each path from a reset pin is
+  bounded to one core period, with no hold or removal check in ``func``.
+
+Port budgets
+------------
+
+Each budget is the share of the period taken outside the block, counted from
+the mean clock arrival at the block's registers. Minimum delays are 0.
+Inputs were timed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
+load.
+
+======================================= ============== =========================== ===============
+ports                                   clock          ``func``, in and out        ``shift``
+======================================= ============== =========================== ===============
+``fe_tdata``, ``fe_tuser``,             ``fe_aclk``    8.4 ns (40% of 20.996 ns)   12.5 ns
+``fe_tvalid``, ``fe_tready``
+``sym_*``                               ``core_clk``   3.5 ns (45% of 7.843 ns)    12.5 ns
+``axil_*``                              ``axil_aclk``  7.8 ns (50% of 15.686 ns)   12.5 ns
+``scan_*``                              ``core_clk``   3.9 ns                      12.5 ns
+``core_rst_n``, ``fe_aresetn``,         own clock      bounded inside, see Resets  12.5 ns
+``axil_aresetn``
+======================================= ============== =========================== ===============
+
+Scan
+----
+
+The 17,831 flops are all scan flops, in 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, stitched by location after the first global placement.
+An ``sg13g2_dllrq_1`` lockup latch sits wherever a chain changes clock, 12 in
+all, and no chain ends on a synchronizer's first stage.
+
+======= ======= ========= ===============================
+chain   flops   lockups   clocks
+======= ======= ========= ===============================
+0       1,114   0         ``core_clk``
+1       1,114   2         ``core_clk``, ``fe_aclk``
+2       1,114   2         ``axil_aclk``, ``core_clk``
+3       1,114   0         ``core_clk``
+4       1,115   0         ``core_clk``
+5       1,114   0         ``core_clk``
+6       1,115   0         ``core_clk``
+7       1,114   0         ``core_clk``
+8       1,115   0         ``core_clk``
+9       1,114   0         ``core_clk``
+10      1,115   2         ``core_clk``, ``fe_aclk``
+11      1,115   2         ``axil_aclk``, ``core_clk``
+12      1,114   0         ``core_clk``
+13      1,115   0         ``core_clk``
+14      1,114   2         ``axil_aclk``, ``core_clk``
+15      1,115   2         ``axil_aclk``, ``core_clk``
+======= ======= ========= ===============================
+
+The chains come from the placement stage's stitch report of this layout. A
+lockup latch adds no shift cycle.
+
+In shift the tester must hold:
+
+- ``scan_mode`` at 1 for the whole test. It bypasses the reset
+  synchronizers, so each reset pin then drives its clears directly.
+- ``scan_en`` at 1 while shifting. Every scan flop then takes its scan input
+  and the 11 clock gates are open through their scan enable.
+- ``core_rst_n``, ``fe_aresetn`` and ``axil_aresetn`` high, since with
+  ``scan_mode`` at 1 a low reset clears the chains.
+- All three clocks at 20 MHz, in step within 25 ps (see Clocks).
+
+The SRAM enables come from flops in the chains, so the SRAMs read and write
+while the chains shift and their contents do not survive a scan load. The
+``scan_en`` and ``core_rst_n`` pins are heavy (0.168 and 0.122 pF in the slow
+Liberty view).
+
+A shift simulation of the routed netlist at 20 MHz passed all 16 chains with
+each length as stitched (``make scan-sim`` in the same ``make signoff``).
+No test patterns were generated and no fault coverage was measured. Capture
+with ``scan_mode`` at 1 and ``scan_en`` at 0 was not timed as a mode of its
+own, and the equivalence check holds ``scan_en`` at 0, so the chains are
+covered only by the shift simulation.
+
+SRAMs
+-----
+
+===================================================== =================================== ========
+instance                                              macro                               role
+===================================================== =================================== ========
+``u_delay.samples.u_macro``                           ``RM_IHPSG13_1P_512x64_c2_bm_bist`` delay
+``u_fft.bank[0..3].u_sram.u_macro``                   ``RM_IHPSG13_1P_512x64_c2_bm_bist`` FFT
+``u_equalizer.u_eq0.u_macro``, ``u_eq1.u_macro``      ``RM_IHPSG13_1P_512x64_c2_bm_bist`` EQ0, EQ1
+``u_canceller.lanes[0..2].lane.coefficients.u_macro`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``  lanes
+===================================================== =================================== ========
+
+The SRAMs have no test access from the block's pins. Their BIST port is tied
+off inside the block and their arrays are not in the scan chains.
+
+=================================================== ============ ========================================
+SRAM pins                                           tied to      reason
+=================================================== ============ ========================================
+``A_BIST_EN``, ``A_BIST_CLK``                       0            BIST port unused
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``      0            BIST port unused
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``      all 0        BIST port unused
+``A_BM``                                            all 1        every write is a whole word
+``A_DLY``                                           1            as the SRAM datasheet asks
+=================================================== ============ ========================================
+
+A test of the arrays can only go through the design itself. After
+``core_rst_n`` the sweep writes zero to every word of every SRAM, and a
+``READBACK_SEL`` write reads back any word of a lane SRAM or of EQ0 and EQ1
+(Fallow-FAC interface, section Register map). The FFT and delay SRAMs have no
+read-back and are seen only through the soft symbols.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner),
+and ground VSS. Both pins are the TopMetal2 straps.
+
+=============== ============ ============ ============ =========================================
+shapes          layer        width (um)   count        position (um)
+=============== ============ ============ ============ =========================================
+VDD pins        TopMetal2    2.2          25           x 20.16 to 2,928.00, lower edges at
+                                                       y 72.98 + 75.6 k
+VSS pins        TopMetal2    2.2          26           x 20.16 to 2,928.00, lower edges at
+                                                       y 35.18 + 75.6 k
+straps          TopMetal1    2.2          77           vertical, VDD and VSS in turn every 37.8
+rails           Metal1       0.44         every row    joined to TopMetal1 by stacked vias
+SRAM straps     Metal5       2.0          every 20.0   across each SRAM's Metal4 supply pins
+=============== ============ ============ ============ =========================================
+
+Power at the bench workload (sign-off's ``power`` check, ``func``, typical
+corner, 1.2 V and 25 C):
+
+================================ ==========
+part                             mW
+================================ ==========
+total                            91.0
+clock network                    15.2
+sequential                       40.3
+combinational                    23.3
+SRAMs                            12.2
+of the total, leakage            0.03
+================================ ==========
+
+The workload is the bench run ``workload``, three symbols at full rate
+(9.15 ms), run on the final netlist with extracted parasitics. Activity
+comes from a run without cell delays, so glitch power is left out. The total
+is 76 mA at 1.2 V. Power at the slow and fast corners and in ``shift`` was
+not computed.
+
+Static IR drop at that power, against the specification's 3% per rail
+(36 mV):
+
+================================== =============== =============== =======================================
+supplies                           VDD             VSS             run
+================================== =============== =============== =======================================
+ideal on every TopMetal2 pin shape 0.111%, 1.34 mV 0.153%, 1.83 mV sign-off's ``ir`` check
+ideal only at both ends of each    0.676%, 8.11 mV 0.631%, 7.58 mV ``signoff run`` below, layout of 78f24a6
+TopMetal2 strap
+================================== =============== =============== =======================================
+
+Sign-off feeds each rail over the full length of every pin shape, which reads
+low unless the chip's grid lies on every strap along all of its 2.91 mm. The
+second case bounds the drop from above. There the chip's grid reaches each
+strap only at its two ends, at the core's west and east edges, so all the
+current runs along the straps. It was run with its own configuration, which
+differs from the sign-off's only by its feed points (50 for VDD, 52 for
+VSS)::
+
+    signoff run signoff/fallow_fac_edge_supply.toml --only power,ir -j 4 --out build/signoff/edge_supply
+
+On that layout the power came out the same as in sign-off (87.9 mW). The worst drop on both rails lies
+near the middle of the south edge (x 1,450 to 1,461 um, y 136 to 140 um),
+farthest from both ends of the straps, and stays under a quarter of the
+specification's limit.
+
+The chip must tie every TopMetal2 strap at both ends at least, and add its
+own grid's drop to these figures. Dynamic drop and current density were not
+judged.
+
+Views
+-----
+
+``make views`` writes the views of the routed layout into ``build/views/``.
+The abstract and the three timing models are committed under ``views/``, and
+sign-off's ``rebuilt`` check holds them equal to the ones that each run
+builds. GDS, netlist, SPEF and SDC are rebuilt by make and not committed.
+
+============================== ============================================== =============================================
+view                           models                                         leaves out
+============================== ============================================== =============================================
+``fallow_fac.gds``             the whole layout, with the kit's cell and      metal fill and density (fill cells only)
+                               SRAM layouts merged
+``fallow_fac.lef``             outline, pins with antenna data, supply pins   a full blockage on Metal1 to Metal5 (only
+                               on TopMetal2, obstructions                     drawn shapes are obstructed)
+``fallow_fac_slow.lib``,       per corner, setup and hold at inputs, clock    ``shift``, power and leakage, and path
+``_typ.lib``, ``_fast.lib``    to output, insertion delay, pin capacitance,   exceptions given with ``-through`` or
+                               minimum period and pulse width                 ``-to``, which can make the model tighter
+``fallow_fac.v``               the routed netlist with SRAMs, lockup          fill cells and supply pins
+                               latches and tie cells
+``fallow_fac.spef``            every net, with coupling                       corner scaling (see below)
+``fallow_fac.sdc``             the ``func`` constraints with propagated       driving cells and ``shift``
+                               clocks
+============================== ============================================== =============================================
+
+Each Liberty view is written in a session of its own from the ``func``
+constraints without their driving cells, so that no input's driver is
+counted twice. The views are extracted with the kit's nominal rules at every
+corner, where sign-off takes the capacitance 1.12 times at the slow corner and
+0.88 times at the fast one. The ``shift`` constraints are those of
+``constraints/fallow_fac_shift.sdc``.
+
+Each timing model was read once against the port budgets (``make
+view-budgets``, in the same ``make signoff``). The model counts from the
+clock pin and the SDC from the mean arrival at the registers, so the budget
+for a setup time is the period less the outside delay and the insertion
+delay, and for a clock-to-output time the period less the outside delay plus
+the insertion delay. The figures are the worst pin of each interface, at an
+input slew of 0.1 ns and a load of 20 fF:
+
+========= =============== ================= ========= ======== =========
+interface figure          worst pin         slow (ns) typ (ns) fast (ns)
+========= =============== ================= ========= ======== =========
+front end setup           ``fe_tvalid``     0.405     0.276    0.156
+          budget                            10.199    11.102   11.582
+front end clock to output ``fe_tready``     3.160     2.004    1.368
+          budget                            14.993    14.090   13.610
+symbols   setup           ``sym_tready``    0.820     0.448    0.235
+          budget                            1.980     2.823    3.295
+symbols   clock to output ``sym_tuser``     4.518     2.923    1.984
+          budget                            6.706     5.863    5.391
+AXI4-Lite setup           ``axil_bready``   -0.179    -0.146   -0.181
+          budget                            5.523     6.366    6.838
+AXI4-Lite clock to output ``axil_rdata[5]`` 3.657     2.349    1.603
+          budget                            10.249    9.406    8.934
+========= =============== ================= ========= ======== =========
+
+Every figure is within its budget. The tightest is the symbol interface at
+the slow corner, with 1.16 ns to spare on ``sym_tready``'s setup and 2.19 ns
+on ``sym_tuser``'s clock-to-output.
+
+Not done or not checked
+-----------------------
+
+- The views were not read into a chip-level flow, and the LEF abstract was
+  not tried against a chip router.
+- Test patterns, fault coverage and SRAM tests at chip level.
+- The kit's density rules. The extra DRC rules are left out of the sign-off
+  and run with ``signoff/fallow_fac_extra_drc.toml`` (Sign-off runs, section
+  Extra DRC rules).
+- Power at the slow and fast corners, dynamic IR drop and current density.
