@@ -80,6 +80,49 @@ The routed design is at 62% utilization (cells and SRAM over the core)::
     slow: setup WNS 0.207 TNS 0.000, hold WNS 0.178 TNS 0.000
     fast: setup WNS 2.710 TNS 0.000, hold WNS 0.067 TNS 0.000
 
+Die outline and pin bands
+-------------------------
+
+The layout of commit 78f24a6 had a 3:2 core, so its die with the margins was
+2,920.8 x 1,969.4 um (1.483), and its SRAM pin bands, at most 70% at
+placement, reached 76 to 80% once the tree and hold repair had added their
+cells. Four runs followed, each judged at global route before routing:
+
+=================================== ======== ========= =========== ============ ==============
+run                                 die      overflow  GR wire     bands after  routed setup
+                                    (mm2)    (tracks)  (m)         the tree     (slow)
+=================================== ======== ========= =========== ============ ==============
+78f24a6, 3:2 core                   5.75     46        11.74       76 to 80%    +0.471 ns
+3:2 die, bands reaching 70 um       5.79     1,013     12.93       --           +0.356 ns
+3:2 die only                        5.79     17        11.65       --           not routed
+3:2 die, hold chains out of bands   5.79     52        11.99       63 to 67%    +0.220 ns
+release layout                      5.79     46        11.72       65 to 68%    +0.347 ns
+=================================== ======== ========= =========== ============ ==============
+
+The die is now sized as 3:2 and the core follows from the margins. Widening
+the bands (pin registers allowed 70 um from the pin edge, against 60) spread
+their cells into the channels beside the SRAMs, and global route overflowed
+there, so that run was dropped. The bands' growth came from the hold chains
+in front of each SRAM's address, data and control pins. Buffers that the
+tree and the repairs add join the placement group of their loads, and these
+chains joined the pin band. They now join the enclosing lane region, or no
+group, and stay just outside the band. The bands then ended at 63 to 67%
+after the tree on the first run with the change.
+
+That run also showed a cost of the global-route repair. Its last pass sizes
+every cell together, also on paths that met, and added 8,316 buffers (3.3%
+of the cell area), which took the recovery slack of the reset tree to
+-0.10 ns at global route. The release layout repairs with few new cells
+(see the Tools notes) and ends at 61.7% utilization, with every region at
+most 67.8% on the routed database::
+
+    ok   utilization 61.7% within 57% to 64%
+    ok   region delay0_pins density 65.4% (at most 70%)
+    ok   region fft0_pins density 64.5% (at most 70%)
+    ok   region lane2_pins density 67.8% (at most 70%)
+    ok   region lane2 density 57.4% (at most 70%)
+    check_floorplan: PASS
+
 Not done or not checked
 -----------------------
 

@@ -21,7 +21,15 @@ table, forecast, new margins
 same layout, sign-off          extracted    +0.429    0         +0.044     --         0       5.75
 a tie cell for each constant   routed       +0.471    0         +0.084     0          0       5.75
 load (78f24a6)
-same layout, sign-off          extracted    +0.463     0         +0.033        --         0       5.75
+same layout, sign-off          extracted    +0.463    0         +0.033     --         0       5.75
+3:2 die, pin bands 70% deep    global route --        --        --         1,013      --      5.79
+3:2 die, outline change only   global route --        --        --         17         --      5.79
+3:2 die, hold chains out of    routed       +0.220    0         +0.092     52         0       5.79
+the pin bands
+release layout: kit Liberty,   routed       +0.347    0         +0.072     46         0       5.79
+margin table, long-net
+drivers, fe_aclk padding
+same layout, sign-off          extracted    +0.332    0         +0.029     --         0       5.79
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 Records:
@@ -38,12 +46,21 @@ Records:
 - ``runs/signoff.rst``: the whole sign-off runs.
 - ``runs/equivalence.rst``: the compare points that sign-off's ``rtl`` check
   leaves to random cycles, and the synthesis settings tried on them.
+- ``runs/correlation.rst``: which endpoints the correlation compares, the
+  weak drivers on long nets behind its misses, and the distribution before
+  and after.
 
 The three-lane run with two rows of lanes came out at 49.6% utilization at
 placement, under the check's 52% floor, because the core had grown until the
 SRAM stack and two lane rows fit one above the other (die 7.00 mm2). The
 lanes then went into one row along the south edge (``runs/placement.rst``).
-The hold column is the fast corner from the routed stage onwards. The first
+The three 3:2 runs are described in ``runs/routing.rst``, section Die
+outline. The pin bands at 70% deep crowded the channels around the SRAM pin
+edges, and the outline alone, with the bands as planned, routed with 17
+tracks of overflow. Keeping the SRAM hold chains out of the bands held them
+at 63 to 67% after the tree, where they had reached 76 to 80%. The hold
+column is the fast corner from the routed stage onwards. The overflow is
+what global route leaves for the detailed router. The first
 sign-off row's DRC deck had not finished (``runs/signoff.rst``). Routed rows
 give the router's own extraction, and sign-off rows the least slack over
 both modes.

@@ -4,6 +4,143 @@ Sign-off runs
 Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
 the flow, in both modes at the three corners, the latest first.
 
+Release layout
+--------------
+
+``make signoff`` ran on the layout that the flow of commit 17c23b9 builds:
+the 3:2 die, the hold chains out of the pin bands, the kit's own Liberty in
+every stage and in sign-off, the new margin table, the weak-driver step at
+global route and the fe_aclk padding matched at the fast corner. A rebuild of
+placement to GDS from the same files gave the same DEF and netlist, byte for
+byte. The run took 80 minutes, on a machine shared with two other sign-off
+runs::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 2148 of 56392 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  lvs          11 of 11 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 25 pin shapes on TopMetal2; VSS over its 26 pin shapes on TopMetal2
+    PASS  goals        4 of 4 items passed
+    FAIL  faults       14 of 16 items passed
+            error older_cell_liberty: a fault needs a patch or a build (or both), and one of fails and command
+            fail clock_driver_weakened: the command exited with 0 and did not print 'MISS fe_aclk func slow_1p08V_125C'
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fallow_fac (not signed off): 30 passed; failed: faults
+
+Both faults were ours. The Liberty fault named the older Liberty's folder in
+its command and planted nothing, so it now copies that file into the build
+first. The clock fault weakened one drive-16 buffer of the fe_aclk tree to
+drive 1, which took that tree past 0.6 ns of skew on the old layout but not
+on this one, whose tree carries 15 padding buffers at its root. It now also
+weakens the root, and then the tree reaches 3.37 ns at the slow corner. The
+Liberty fault then failed on the clean copy, since the folder it named
+exists only where the fault is planted. The check now also holds the
+set-up's own standard-cell Liberty to the installed kit's revision, and the
+fault points the set-up at the open flow's older copy. ``signoff run
+signoff/fallow_fac.toml --only faults`` then passed 16 of 16 in 11 minutes.
+
+Worst slack by mode and corner:
+
+======== ==================== ============== ==============
+mode     corner               setup (ns)     hold (ns)
+======== ==================== ============== ==============
+func     slow_1p08V_125C      +0.332         +0.244
+func     typ_1p20V_25C        +2.078         +0.103
+func     fast_1p32V_m40C      +2.774         +0.029
+shift    slow_1p08V_125C      +23.415        +0.190
+shift    typ_1p20V_25C        +23.969        +0.103
+shift    fast_1p32V_m40C      +24.249        +0.029
+======== ==================== ============== ==============
+
+Setup binds on an FFT bank's read data (``u_fft.bank[3].u_sram.u_macro``
+``A_DOUT[6]`` to ``read_word[6]``). The least hold in both modes is now
+``scan_in[12]`` into the scan input of ``u_canceller.lanes[0].lane.write_word[13]``,
+an input with a minimum delay of 0. The Gray pointer bits into their
+synchronizers, which held the least hold slack (+0.033 ns) on the layout of
+78f24a6, read +0.059 ns (write pointer into ``core_clk``) and +0.055 ns (read
+pointer into ``fe_aclk``) in ``shift`` at the fast corner.
+
+Other figures of the run:
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+synthesized cells               115,705 (111,117 logic cells)
+placed cells, without fill      135,292
+utilization                     61.7%
+die                             2,948.16 x 1,965.60 um (5.79 mm2)
+wire                            9.02 m, 1.07 million vias
+static IR drop                  0.11% VDD (1.34 mV), 0.15% VSS (1.83 mV)
+power, bench workload           91.0 mW
+line and branch coverage        99.8%, 99.5%
+mutants caught                  29 of 30, control 18 of 20
+=============================== ==========================================
+
+The project's own checks ran after it in the same ``make signoff``. All but
+one passed: ``check-clocks``, ``view-budgets``, ``check-correlation`` (every
+one of the 500 endpoints within 0.39 ns, the largest difference 0.254 ns),
+``fit-layer-rc``, ``check-utilization`` (61.7%, every region at most 67.8%),
+``check-kit-liberty``, ``scan-sim`` (16 chains, 2,486 shift cycles at
+20 MHz) and ``equivalence`` (equivalent with ``scan_en`` at 0).
+``stage-losses`` failed on the synthesis row alone, as listed in
+``signoff/pending`` (Wire table, estimates and stage margins, section One
+measure for all four stages), so the target ended with an error.
+
+The kit's own Liberty, timed one corner a session by ``check-kit-liberty``:
+
+======== ==================== ============== ==============
+mode     corner               setup (ns)     hold (ns)
+======== ==================== ============== ==============
+func     slow_1p08V_125C      +0.332         +0.244
+func     fast_1p32V_m40C      +2.774         +0.029
+shift    slow_1p08V_125C      +23.415        +0.190
+shift    fast_1p32V_m40C      +24.249        +0.029
+======== ==================== ============== ==============
+
+These equal sign-off's figures, since sign-off's corners now name the same
+files.
+
+Extra DRC rules
+---------------
+
+The whole sign-off leaves out the kit's extra DRC rules, as a release of
+over 10,000 cells does. They run on the release layout's GDS with a
+configuration of their own, which names only the layout, the SRAMs and
+``[decks] extra_rules = true``, with ten times the usual time::
+
+    signoff run signoff/fallow_fac_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
+
+The run started at 14:59 on the machine's clock. At the release commit it
+had run for 110 minutes with no verdict. The first attempt, on the layout
+of 1b00f19, had none after 100 minutes.
+
 Third whole sign-off
 --------------------
 

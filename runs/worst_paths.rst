@@ -2,132 +2,132 @@ Worst paths of the sign-off run
 ===============================
 
 The worst setup path and the least hold path of the whole sign-off run on
-the layout of commit 78f24a6 (``runs/signoff.rst``), as sign-off's timer
-reported them. Setup binds on the SRAM read at the slow corner, where the
-macro's clock-to-output is 6.84 ns. Hold binds on a Gray pointer bit into
-its synchronizer in ``shift`` at the fast corner, where all three clocks run
-in step.
+the release layout (``runs/signoff.rst``, section Release layout), as
+sign-off's timer reported them. Setup binds on an FFT bank's SRAM read at the
+slow corner, where the macro's clock-to-output is 6.85 ns. The bank's clock
+pin hangs on the register tree at 2.44 ns, and the read register, behind
+the FFT datapath's clock gate, is clocked at 2.21 ns, so the read loses
+0.22 ns of the period to the clock tree. Hold binds on ``scan_in[12]`` into a scan
+input at the fast corner, in both modes. Its input delay counts from the
+mean arrival at the registers (0.97 ns), and its capture register is clocked
+0.14 ns later than that.
 
 Setup, ``func``, slow corner::
 
-    Startpoint: u_fft.bank[0].u_sram.u_macro
+    Startpoint: u_fft.bank[3].u_sram.u_macro
                 (rising edge-triggered flip-flop clocked by core_clk)
-    Endpoint: u_fft.bank[0].read_word[33]$_DFF_P_
+    Endpoint: u_fft.bank[3].read_word[6]$_DFF_P_
               (rising edge-triggered flip-flop clocked by core_clk)
     Path Group: core_clk
     Path Type: max
-    
+
     Fanout       Cap      Slew     Delay      Time   Description
     -------------------------------------------------------------------------------------
                                   0.0000    0.0000   clock core_clk (rise edge)
                                   0.0000    0.0000   clock source latency
-         1   29.6747    0.0695    0.0423    0.0423 ^ core_clk (in)
-         1   59.8420    0.0441    0.1335    0.1759 ^ core_clk_trunk_34056/X (sg13g2_buf_16)
-         1   68.6767    0.0462    0.1352    0.3111 ^ core_clk_trunk_34057/X (sg13g2_buf_16)
-         1   53.6012    0.0416    0.1352    0.4463 ^ core_clk_trunk_34058/X (sg13g2_buf_16)
-         1   55.3974    0.0418    0.1285    0.5748 ^ core_clk_trunk_34059/X (sg13g2_buf_16)
-         1   67.1056    0.0455    0.1328    0.7075 ^ core_clk_trunk_34060/X (sg13g2_buf_16)
-         1   67.9763    0.0452    0.1370    0.8446 ^ core_clk_trunk_34061/X (sg13g2_buf_16)
-         5  554.0395    0.2174    0.2124    1.0570 ^ core_clk_trunk_34062/X (sg13g2_buf_16)
-         3  150.7947    0.0889    0.3894    1.4464 ^ clkbuf_1_0__f_core_clk_trunk_33792/X (sg13g2_buf_16)
-         1   10.5293    0.0321    0.1622    1.6085 ^ clkbuf_4_4_0_core_clk_trunk_33792/X (sg13g2_buf_8)
-         2   77.6602    0.0782    0.1419    1.7505 ^ clkbuf_5_5_0_core_clk_trunk_33792/X (sg13g2_buf_8)
-         2   82.1424    0.0834    0.1738    1.9243 ^ clkbuf_6_11__f_core_clk_trunk_33792/X (sg13g2_buf_8)
-         4  326.7098    0.1499    0.2125    2.1367 ^ clkbuf_leaf_11_core_clk_trunk_33792/X (sg13g2_buf_16)
-                        0.2117    0.0295    2.1663 ^ u_fft.bank[0].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
-         1   16.6574    0.0849    6.8400    9.0063 ^ u_fft.bank[0].u_sram.u_macro/A_DOUT[33] (RM_IHPSG13_1P_512x64_c2_bm_bist)
-         1   71.7300    0.0750    0.1556    9.1618 ^ rebuffer18435/X (sg13g2_buf_8)
-                        0.0773    0.0109    9.1727 ^ u_fft.bank[0].read_word[33]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                                            9.1727   data arrival time
-    
+         1   29.3951    0.0691    0.0413    0.0413 ^ core_clk (in)
+         1   61.3242    0.0446    0.1337    0.1749 ^ core_clk_trunk_31437/X (sg13g2_buf_16)
+         1   68.4159    0.0462    0.1357    0.3106 ^ core_clk_trunk_31438/X (sg13g2_buf_16)
+         1   64.1465    0.0447    0.1362    0.4468 ^ core_clk_trunk_31439/X (sg13g2_buf_16)
+         1   60.0052    0.0435    0.1354    0.5821 ^ core_clk_trunk_31440/X (sg13g2_buf_16)
+         1   56.5937    0.0422    0.1325    0.7146 ^ core_clk_trunk_31441/X (sg13g2_buf_16)
+         1   75.6370    0.0482    0.1367    0.8514 ^ core_clk_trunk_31442/X (sg13g2_buf_16)
+         7  655.5404    0.2460    0.2262    1.0776 ^ core_clk_trunk_31443/X (sg13g2_buf_16)
+         7  400.8883    0.1761    0.5538    1.6314 ^ clkbuf_1_1__f_core_clk_trunk_31308/X (sg13g2_buf_16)
+         1   10.2359    0.0368    0.2018    1.8332 ^ clkbuf_3_8_0_core_clk_trunk_31308/X (sg13g2_buf_8)
+         1   44.7861    0.0537    0.1240    1.9573 ^ clkbuf_4_14_0_core_clk_trunk_31308/X (sg13g2_buf_8)
+         6  272.3850    0.1278    0.1817    2.1389 ^ clkbuf_5_24__f_core_clk_trunk_31308/X (sg13g2_buf_16)
+         2  143.7493    0.1333    0.2451    2.3840 ^ clkbuf_leaf_65_core_clk_trunk_31308/X (sg13g2_buf_8)
+                        0.2204    0.0527    2.4367 ^ u_fft.bank[3].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+         1   19.3764    0.0870    6.8480    9.2847 ^ u_fft.bank[3].u_sram.u_macro/A_DOUT[6] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                        0.0653    0.0012    9.2859 ^ u_fft.bank[3].read_word[6]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+                                            9.2859   data arrival time
+
                                   7.8430    7.8430   clock core_clk (rise edge)
                                   0.0000    7.8430   clock source latency
-         1   29.6747    0.0695    0.0383    7.8813 ^ core_clk (in)
-         1   59.8420    0.0441    0.1208    8.0021 ^ core_clk_trunk_34056/X (sg13g2_buf_16)
-         1   68.6767    0.0462    0.1224    8.1245 ^ core_clk_trunk_34057/X (sg13g2_buf_16)
-         1   53.6012    0.0416    0.1223    8.2468 ^ core_clk_trunk_34058/X (sg13g2_buf_16)
-         1   55.3974    0.0418    0.1162    8.3630 ^ core_clk_trunk_34059/X (sg13g2_buf_16)
-         1   67.1056    0.0455    0.1201    8.4831 ^ core_clk_trunk_34060/X (sg13g2_buf_16)
-         1   67.9763    0.0452    0.1240    8.6071 ^ core_clk_trunk_34061/X (sg13g2_buf_16)
-         5  554.0395    0.2174    0.1922    8.7993 ^ core_clk_trunk_34062/X (sg13g2_buf_16)
-         1  119.6875    0.0746    0.3529    9.1522 ^ clkbuf_leaf_3_core_clk_trunk_33792/X (sg13g2_buf_16)
-         1   22.6908    0.1571    0.2705    9.4227 ^ u_fft.u_datapath_gate.u_gate/GCLK (sg13g2_slgcp_1)
-         2   35.5504    0.0532    0.0748    9.4975 v clkbuf_0_u_fft__00257_/Y (sg13g2_inv_8)
-         1  116.4583    0.0572    0.1282    9.6257 v clkbuf_2_1_0_u_fft__00257_/X (sg13g2_buf_16)
-         2   98.0341    0.0582    0.0908    9.7166 ^ clkbuf_3_1_0_u_fft__00257_/Y (sg13g2_inv_16)
-         5  194.0461    0.0955    0.1542    9.8707 ^ clkbuf_4_3_0_u_fft__00257_/X (sg13g2_buf_16)
-         6  117.5138    0.0991    0.1196    9.9904 v clkbuf_5_18__f_u_fft__00257_/Y (sg13g2_inv_8)
-         7   42.8217    0.0876    0.1014   10.0917 ^ clkbuf_leaf_122_u_fft__00257_/Y (sg13g2_inv_4)
-                        0.0877    0.0029   10.0947 ^ u_fft.bank[0].read_word[33]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-                                 -0.2350    9.8597   clock uncertainty
-                                  0.1007    9.9603   clock reconvergence pessimism
-                                 -0.3248    9.6355   library setup time
-                                            9.6355   data required time
+         1   27.0719    0.0657    0.0344    7.8774 ^ core_clk (in)
+         1   59.0011    0.0438    0.1187    7.9961 ^ core_clk_trunk_31437/X (sg13g2_buf_16)
+         1   66.0927    0.0455    0.1209    8.1170 ^ core_clk_trunk_31438/X (sg13g2_buf_16)
+         1   61.8233    0.0440    0.1215    8.2385 ^ core_clk_trunk_31439/X (sg13g2_buf_16)
+         1   57.6820    0.0427    0.1207    8.3592 ^ core_clk_trunk_31440/X (sg13g2_buf_16)
+         1   54.2705    0.0415    0.1180    8.4772 ^ core_clk_trunk_31441/X (sg13g2_buf_16)
+         1   73.3138    0.0475    0.1218    8.5990 ^ core_clk_trunk_31442/X (sg13g2_buf_16)
+         7  642.4574    0.2418    0.2022    8.8013 ^ core_clk_trunk_31443/X (sg13g2_buf_16)
+         1    4.7546    0.0442    0.3843    9.1855 ^ clkbuf_leaf_4_core_clk_trunk_31308/X (sg13g2_buf_16)
+         1   10.2791    0.0827    0.1615    9.3471 ^ u_fft.u_datapath_gate.u_gate/GCLK (sg13g2_slgcp_1)
+         1   24.2140    0.0486    0.0646    9.4117 v clkbuf_0_u_fft__00257_/Y (sg13g2_inv_4)
+         6  363.3169    0.1466    0.1705    9.5822 v clkbuf_2_0_0_u_fft__00257_/X (sg13g2_buf_16)
+         6  180.7035    0.0847    0.2230    9.8053 v clkbuf_3_4_0_u_fft__00257_/X (sg13g2_buf_16)
+         5   71.4920    0.0671    0.1744    9.9796 v clkbuf_5_23__f_u_fft__00257_/X (sg13g2_buf_8)
+         8   35.2354    0.0705    0.0765   10.0561 ^ clkbuf_leaf_142_u_fft__00257_/Y (sg13g2_inv_4)
+                        0.0706    0.0016   10.0577 ^ u_fft.bank[3].read_word[6]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+                                 -0.2350    9.8227   clock uncertainty
+                                  0.1193    9.9420   clock reconvergence pessimism
+                                 -0.3237    9.6183   library setup time
+                                            9.6183   data required time
     -------------------------------------------------------------------------------------
-                                            9.6355   data required time
-                                           -9.1727   data arrival time
+                                            9.6183   data required time
+                                           -9.2859   data arrival time
     -------------------------------------------------------------------------------------
-                                            0.4628   slack (MET)
-Hold, ``shift``, fast corner::
+                                            0.3324   slack (MET)
 
-    Startpoint: u_ingress.write_gray[2]$_DFFE_PP_
-                (rising edge-triggered flip-flop clocked by fe_aclk)
-    Endpoint: u_ingress.g_write_sync[2].u_sync.first_stage$_DFF_PN0_
+Hold, ``func``, fast corner (``shift`` reads the same path and slack)::
+
+    Startpoint: scan_in[12] (input port clocked by core_clk)
+    Endpoint: u_canceller.lanes[0].lane.write_word[13]$_DFFE_PN0P_
               (rising edge-triggered flip-flop clocked by core_clk)
     Path Group: core_clk
     Path Type: min
-    
+
     Fanout       Cap      Slew     Delay      Time   Description
     -------------------------------------------------------------------------------------
-                                  0.0000    0.0000   clock fe_aclk (rise edge)
-                                  0.0000    0.0000   clock source latency
-         1    8.2204    0.0168    0.0049    0.0049 ^ fe_aclk (in)
-         1    6.4635    0.0166    0.0503    0.0551 ^ fe_aclk_balance_34091/X (sg13g2_buf_4)
-         1    4.9113    0.0157    0.0503    0.1055 ^ fe_aclk_balance_34090/X (sg13g2_buf_4)
-         1    5.4218    0.0159    0.0495    0.1550 ^ fe_aclk_balance_34089/X (sg13g2_buf_4)
-         1    5.4618    0.0160    0.0498    0.2048 ^ fe_aclk_balance_34088/X (sg13g2_buf_4)
-         1    4.3347    0.0153    0.0495    0.2544 ^ fe_aclk_balance_34087/X (sg13g2_buf_4)
-         1    5.6843    0.0161    0.0496    0.3040 ^ fe_aclk_balance_34086/X (sg13g2_buf_4)
-         1    4.2782    0.0153    0.0494    0.3534 ^ fe_aclk_balance_34085/X (sg13g2_buf_4)
-         1    4.8403    0.0156    0.0492    0.4026 ^ fe_aclk_balance_34084/X (sg13g2_buf_4)
-         1    6.6568    0.0166    0.0505    0.4530 ^ fe_aclk_balance_34083/X (sg13g2_buf_4)
-         1    4.3488    0.0153    0.0497    0.5027 ^ fe_aclk_balance_34082/X (sg13g2_buf_4)
-         1    4.2992    0.0153    0.0490    0.5517 ^ fe_aclk_balance_34081/X (sg13g2_buf_4)
-         1    6.2030    0.0164    0.0499    0.6015 ^ fe_aclk_balance_34080/X (sg13g2_buf_4)
-         1    4.9176    0.0157    0.0500    0.6515 ^ fe_aclk_balance_34079/X (sg13g2_buf_4)
-         1   67.9374    0.0563    0.0713    0.7229 ^ fe_aclk_balance_34078/X (sg13g2_buf_4)
-         4  243.2521    0.0534    0.0536    0.7765 v clkbuf_0_fe_aclk/Y (sg13g2_inv_16)
-         4  210.5523    0.0561    0.0745    0.8510 ^ clkbuf_2_3_0_fe_aclk/Y (sg13g2_inv_16)
-         6  164.2937    0.0373    0.0480    0.8989 v clkbuf_4_15__f_fe_aclk/Y (sg13g2_inv_16)
-         8   34.6913    0.0203    0.0282    0.9271 ^ clkbuf_leaf_106_fe_aclk/Y (sg13g2_inv_8)
-                        0.0207    0.0021    0.9293 ^ u_ingress.write_gray[2]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-         3   12.5558    0.0384    0.1394    1.0686 v u_ingress.write_gray[2]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
-                        0.0384    0.0004    1.0691 v u_ingress.g_write_sync[2].u_sync.first_stage$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
-                                            1.0691   data arrival time
-    
                                   0.0000    0.0000   clock core_clk (rise edge)
                                   0.0000    0.0000   clock source latency
-         1   29.1908    0.0290    0.0192    0.0192 ^ core_clk (in)
-         1   52.8938    0.0177    0.0523    0.0716 ^ core_clk_trunk_34056/X (sg13g2_buf_16)
-         1   59.8353    0.0182    0.0617    0.1332 ^ core_clk_trunk_34057/X (sg13g2_buf_16)
-         1   47.9902    0.0171    0.0626    0.1958 ^ core_clk_trunk_34058/X (sg13g2_buf_16)
-         1   49.4015    0.0169    0.0591    0.2549 ^ core_clk_trunk_34059/X (sg13g2_buf_16)
-         1   58.6008    0.0179    0.0608    0.3157 ^ core_clk_trunk_34060/X (sg13g2_buf_16)
-         1   59.2850    0.0174    0.0627    0.3783 ^ core_clk_trunk_34061/X (sg13g2_buf_16)
-         5  464.6919    0.0410    0.0785    0.4569 ^ core_clk_trunk_34062/X (sg13g2_buf_16)
-         5  220.7190    0.0505    0.2048    0.6616 ^ clkbuf_leaf_0_core_clk_trunk_33792/X (sg13g2_buf_16)
-         3   53.7372    0.0205    0.0947    0.7563 ^ clkbuf_leaf_4_core_clk_trunk_33792/X (sg13g2_buf_16)
-         4  238.6636    0.0358    0.0628    0.8191 ^ clkbuf_5_4_0_core_clk_trunk_33792/X (sg13g2_buf_16)
-         5  114.8477    0.0287    0.1076    0.9267 ^ clkbuf_6_7_0_core_clk_trunk_33792/X (sg13g2_buf_16)
-         7   54.0827    0.0266    0.0745    1.0011 ^ clkbuf_7_30__f_core_clk_trunk_33792/X (sg13g2_buf_8)
-         8   37.8030    0.0351    0.0804    1.0815 ^ clkbuf_leaf_183_core_clk_trunk_33792/X (sg13g2_buf_4)
-                        0.0352    0.0013    1.0828 ^ u_ingress.g_write_sync[2].u_sync.first_stage$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-                                  0.0500    1.1328   clock uncertainty
-                                  0.0000    1.1328   clock reconvergence pessimism
-                                 -0.0964    1.0364   library hold time
-                                            1.0364   data required time
+         1   26.3378    0.0272    0.0152    0.0152 ^ core_clk (in)
+         1   51.4250    0.0176    0.0465    0.0617 ^ core_clk_trunk_31437/X (sg13g2_buf_16)
+         1   56.9970    0.0180    0.0548    0.1164 ^ core_clk_trunk_31438/X (sg13g2_buf_16)
+         1   53.6425    0.0175    0.0549    0.1714 ^ core_clk_trunk_31439/X (sg13g2_buf_16)
+         1   50.3886    0.0172    0.0552    0.2266 ^ core_clk_trunk_31440/X (sg13g2_buf_16)
+         1   47.7081    0.0168    0.0542    0.2808 ^ core_clk_trunk_31441/X (sg13g2_buf_16)
+         1   62.6707    0.0184    0.0555    0.3363 ^ core_clk_trunk_31442/X (sg13g2_buf_16)
+         7  533.8097    0.0410    0.0706    0.4069 ^ core_clk_trunk_31443/X (sg13g2_buf_16)
+         2  127.4590    0.0333    0.1707    0.5776 ^ clkbuf_leaf_1_core_clk_trunk_31308/X (sg13g2_buf_16)
+         1   11.8444    0.0392    0.0983    0.6759 ^ u_canceller.lanes[1].lane.replica_gate.u_gate/GCLK (sg13g2_slgcp_1)
+         2  105.1782    0.0437    0.0645    0.7403 ^ clkbuf_0_u_canceller_lanes_1__lane__00079_/X (sg13g2_buf_8)
+         4  143.8465    0.0322    0.0455    0.7859 v clkbuf_2_0_0_u_canceller_lanes_1__lane__00079_/Y (sg13g2_inv_16)
+         7  112.6108    0.0257    0.0750    0.8609 v clkbuf_3_3_0_u_canceller_lanes_1__lane__00079_/X (sg13g2_buf_16)
+         7  100.1529    0.0371    0.0722    0.9331 v clkbuf_5_25__f_u_canceller_lanes_1__lane__00079_/X (sg13g2_buf_8)
+         8   32.4396    0.0298    0.0333    0.9664 ^ clkbuf_leaf_167_u_canceller_lanes_1__lane__00079_/Y (sg13g2_inv_4)
+                        0.0299    0.0017    0.9681 ^ u_canceller.lanes[1].lane.line0[131]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0000    0.9681 v input external delay
+         1   16.3391    0.0173    0.0079    0.9760 v scan_in[12] (in)
+         1   44.6451    0.0986    0.0953    1.0713 v input25667/X (sg13g2_buf_1)
+                        0.1000    0.0088    1.0801 v u_canceller.lanes[0].lane.write_word[13]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)
+                                            1.0801   data arrival time
+
+                                  0.0000    0.0000   clock core_clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1   29.5939    0.0293    0.0188    0.0188 ^ core_clk (in)
+         1   54.6811    0.0179    0.0524    0.0712 ^ core_clk_trunk_31437/X (sg13g2_buf_16)
+         1   60.2531    0.0183    0.0622    0.1334 ^ core_clk_trunk_31438/X (sg13g2_buf_16)
+         1   56.8986    0.0178    0.0622    0.1956 ^ core_clk_trunk_31439/X (sg13g2_buf_16)
+         1   53.6447    0.0175    0.0626    0.2582 ^ core_clk_trunk_31440/X (sg13g2_buf_16)
+         1   50.9642    0.0171    0.0615    0.3197 ^ core_clk_trunk_31441/X (sg13g2_buf_16)
+         1   65.9268    0.0187    0.0631    0.3828 ^ core_clk_trunk_31442/X (sg13g2_buf_16)
+         7  552.1475    0.0415    0.0799    0.4627 ^ core_clk_trunk_31443/X (sg13g2_buf_16)
+         3  216.4025    0.0763    0.2057    0.6683 ^ clkbuf_1_0__f_core_clk_trunk_31308/X (sg13g2_buf_8)
+         2   76.2926    0.0247    0.1232    0.7915 ^ clkbuf_3_3_0_core_clk_trunk_31308/X (sg13g2_buf_16)
+         1   14.1295    0.0216    0.0760    0.8675 ^ clkbuf_4_7_0_core_clk_trunk_31308/X (sg13g2_buf_4)
+         5  131.3176    0.0519    0.0733    0.9408 ^ clkbuf_5_11_0_core_clk_trunk_31308/X (sg13g2_buf_8)
+         6   51.7729    0.0267    0.0847    1.0256 ^ clkbuf_7_51__f_core_clk_trunk_31308/X (sg13g2_buf_8)
+         8   36.3816    0.0344    0.0800    1.1055 ^ clkbuf_leaf_357_core_clk_trunk_31308/X (sg13g2_buf_4)
+                        0.0345    0.0014    1.1069 ^ u_canceller.lanes[0].lane.write_word[13]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500    1.1569   clock uncertainty
+                                  0.0000    1.1569   clock reconvergence pessimism
+                                 -0.1060    1.0509   library hold time
+                                            1.0509   data required time
     -------------------------------------------------------------------------------------
-                                            1.0364   data required time
-                                           -1.0691   data arrival time
+                                            1.0509   data required time
+                                           -1.0801   data arrival time
     -------------------------------------------------------------------------------------
-                                            0.0326   slack (MET)
+                                            0.0292   slack (MET)
