@@ -277,7 +277,7 @@ Static IR drop at that power, against the specification's 3% per rail
 supplies                           VDD             VSS             run
 ================================== =============== =============== =======================================
 ideal on every TopMetal2 pin shape 0.111%, 1.34 mV 0.153%, 1.83 mV sign-off's ``ir`` check
-ideal only at both ends of each    0.676%, 8.11 mV 0.631%, 7.58 mV ``signoff run`` below, layout of 78f24a6
+ideal only at both ends of each    0.734%, 8.80 mV 0.688%, 8.26 mV ``signoff run`` below
 TopMetal2 strap
 ================================== =============== =============== =======================================
 
@@ -291,10 +291,11 @@ VSS)::
 
     signoff run signoff/fallow_fac_edge_supply.toml --only power,ir -j 4 --out build/signoff/edge_supply
 
-On that layout the power came out the same as in sign-off (87.9 mW). The worst drop on both rails lies
-near the middle of the south edge (x 1,450 to 1,461 um, y 136 to 140 um),
+The power came out the same as in sign-off (91.0 mW). The worst drop on both rails lies
+near the middle of the south edge (x 1,495 to 1,523 um, y 144 to 148 um),
 farthest from both ends of the straps, and stays under a quarter of the
-specification's limit.
+specification's limit. The run took 73 minutes, most of it in the workload
+simulation behind the power.
 
 The chip must tie every TopMetal2 strap at both ends at least, and add its
 own grid's drop to these figures. Dynamic drop and current density were not
