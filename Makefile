@@ -15,17 +15,19 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks on the same layout. A
-# check that misses goes on to the next, and the target fails at the end if
-# any missed.
+# The project's own checks on the layout, then the whole sign-off. The own
+# checks go first because sign-off's planted faults reuse what they build
+# (extraction, the global-route estimate, the clock report). A check that
+# misses goes on to the next, and the target fails at the end if any missed.
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
               equivalence
 
 .PHONY: signoff
 signoff: gds views
-	signoff run signoff/$(TOP).toml --record; status=$$?; \
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
 	exit $$status
