@@ -191,24 +191,25 @@ ahead of the layout in ``tests/ci.sh`` and are not part of the flow.
 Run time on this block
 ----------------------
 
-Wall time of each stage in the build of commit 78f24a6 (114,819 synthesized
-cells, 10 SRAMs), made at the Makefile's ``THREADS=4`` (Sign-off runs, section
-Third whole sign-off). A stage's time runs from the writing of its ``.sum``
-file to that of its log. The step times are those that the stage logs print.
+Wall time of each stage in the release run, a clean checkout of the commit
+tagged ``v1.0`` built by ``make signoff`` at the Makefile's ``THREADS=4``
+(115,705 synthesized cells, 10 SRAMs; Sign-off runs, section Release run).
+The machine ran two other sign-off runs at the same time. A stage's time
+runs from the writing of its ``.sum`` file to that of its log (to the GDS
+for the last stage). The step times are those that the stage logs print.
 
 ============================ ======== =====================================================
 stage                        wall     longest steps
 ============================ ======== =====================================================
-synthesis, scan swap, counts 48 s     synthesis 43 s
-floorplan, pins, power grid  7 s      pin placement 4 s
-placement, scan chains       86 s     global placement 48 s, timing repair 24 s
-clock tree, hold repair      261 s    timing repair 69 s, tree 66 s, electrical repair 42 s
-global route, antennas       54 s     timing repair 17 s, global route 6 s
-fill, detailed route         71 s     detailed route 27 s
-final database, GDS          41 s     GDS merge 25 s
-hand-off views               105 s    slow corner with LEF, SDC and SPEF 46 s
-synthesis to views           11.2 min
-whole sign-off               45 min   ``make signoff``, before the own checks
+synthesis, scan swap, counts 56 s
+floorplan, pins, power grid  8 s      pin placement 6 s
+placement, scan chains       95 s     global placement 55 s, timing repair 19 s
+clock tree, hold repair      338 s    timing and hold repair 152 s, tree 45 s, electrical
+                                      repair 34 s
+global route, antennas       67 s     timing repair 11 s, global route 5 s
+fill, detailed route         80 s     detailed route 36 s
+final database, GDS          44 s
+hand-off views               95 s     one session a corner
+set-up to views              13.2 min
+whole sign-off               78 min   sign-off alone, within ``make signoff`` (110 min)
 ============================ ======== =====================================================
-
-The own checks after the sign-off were not timed in a run record.

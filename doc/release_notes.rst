@@ -45,8 +45,13 @@ Open in 1.0:
   ``make stage-losses`` fails on it (``signoff/pending``,
   ``runs/margins.rst``). The layout meets timing with it.
 - The kit's extra DRC rules are left out of the sign-off, as a release of
-  this size leaves them. They run on the release GDS with a configuration of
-  their own (``runs/signoff.rst``, section Extra DRC rules).
+  this size leaves them. Run on the release GDS with a configuration of
+  their own, they had no verdict after four hours and were stopped
+  (``runs/signoff.rst``, section Extra DRC rules).
+- ``make signoff`` of the tagged commit runs the sign-off before the own
+  checks, so on an empty build five planted faults lack their inputs and the
+  ``faults`` check fails. The commit after the tag runs the own checks first.
+- The release run (``--release``) is recorded in ``runs/signoff.rst``, section Release run.
 - Three mutant survivors change nothing at the ports, and 2,087 compare
   points of the equivalence check rest on random cycles
   (``runs/bench.rst``, ``runs/equivalence.rst``).

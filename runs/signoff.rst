@@ -4,6 +4,42 @@ Sign-off runs
 Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
 the flow, in both modes at the three corners, the latest first.
 
+Release run
+-----------
+
+A clean clone of commit 6965959 (tagged ``v1.0``) ran ``make signoff`` at
+``THREADS=4`` from an empty build. It rebuilt the same layout: sign-off's
+figures equalled those of ``runs/signoff.csv`` to the last digit, so
+``--record`` left the file unchanged. The whole target took 110 minutes on a
+machine shared with the edge-fed IR run and the extra DRC rules, of which
+the set-up to views took 13 minutes and the sign-off 78::
+
+    PASS  every check from lock to goals, as in the run below
+    ERROR faults       11 of 16 items passed
+            error estimate_half_a_nanosecond_short: the command fails without the fault:
+                  Error: cannot open file build/checks/correlation.log
+            error clock_driver_weakened: the command fails without the fault
+            error older_cell_liberty: the command fails without the fault
+            error layer_capacitance_off: the command fails without the fault:
+                  fit_layer_rc: FAIL, cannot read build/checks/parasitics/typ_1p20V_25C.spef
+            error front_end_clock_late: the command fails without the fault
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fallow_fac (not signed off): 29 passed; failed: faults
+
+The five faults reuse what the own checks build (the extraction, the
+global-route estimate, the clock report), and ``make signoff`` ran the
+sign-off before the own checks, so on an empty build their clean copies
+failed. In the working build these files were left from earlier checks, which
+is why the faults had passed there. The own checks that followed all passed
+but ``stage-losses``, as before. Commit 9d84b50 runs the own checks first.
+
+``signoff run signoff/fallow_fac.toml --release --out build/signoff/release``
+then ran in the same clone, with the own checks' files in place. It had not ended when this record was written.
+
+Two earlier starts of the release run were ended by the kernel for want of
+memory, each while another whole sign-off ran beside it. Runs of the whole
+sign-off need about 11 GB each, so they run one at a time.
+
 Release layout
 --------------
 
@@ -131,15 +167,18 @@ Extra DRC rules
 ---------------
 
 The whole sign-off leaves out the kit's extra DRC rules, as a release of
-over 10,000 cells does. They run on the release layout's GDS with a
+over 10,000 cells does. They ran on the release layout's GDS with a
 configuration of their own, which names only the layout, the SRAMs and
 ``[decks] extra_rules = true``, with ten times the usual time::
 
     signoff run signoff/fallow_fac_extra_drc.toml --only drc -j 2 --out build/signoff/extra_drc
 
-The run started at 14:59 on the machine's clock. At the release commit it
-had run for 110 minutes with no verdict. The first attempt, on the layout
-of 1b00f19, had none after 100 minutes.
+The main, wells, front-end and back-end decks finished within 80 minutes.
+The extra deck (``sg13g2_maximal.drc``, one thread, 9.7 GB) then ran for
+3 hours 53 minutes without a verdict and without a line in its log. It was
+stopped after 4 hours 9 minutes in all, to free memory for the release run.
+No verdict: the extra rules are not checked on this layout. The first
+attempt, on the layout of 1b00f19, had none after 100 minutes either.
 
 Third whole sign-off
 --------------------
