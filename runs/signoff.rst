@@ -34,7 +34,12 @@ is why the faults had passed there. The own checks that followed all passed
 but ``stage-losses``, as before. Commit 9d84b50 runs the own checks first.
 
 ``signoff run signoff/fallow_fac.toml --release --out build/signoff/release``
-then ran in the same clone, with the own checks' files in place. It had not ended when this record was written.
+then ran in the same clone, with the own checks' files in place. Every check from ``lock`` (the locked limits compared) to ``goals`` passed,
+with the same figures, in 67 minutes: ``rebuilt`` 4 of 4, ``slack`` 42 of
+42, ``drc`` and ``lvs`` clean, ``power`` and ``ir`` as above. The ``faults``
+and ``record`` checks had not ended when this record was written, so the
+release verdict is not recorded here and 1.0 is not signed off under the
+release bars.
 
 Two earlier starts of the release run were ended by the kernel for want of
 memory, each while another whole sign-off ran beside it. Runs of the whole
