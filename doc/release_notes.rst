@@ -51,10 +51,8 @@ Open in 1.0:
 - ``make signoff`` of the tagged commit runs the sign-off before the own
   checks, so on an empty build five planted faults lack their inputs and the
   ``faults`` check fails. The commit after the tag runs the own checks first.
-- The release run (``--release``) passed every check up to ``goals``. Its
-  ``faults`` and ``record`` checks had not ended when these notes were
-  written, so no release verdict is recorded (``runs/signoff.rst``, section
-  Release run).
+- The release run (``--release``) ended in ``SIGNOFF PASS``, 32 checks
+  passed (``runs/signoff.rst``, section Release run).
 - Three mutant survivors change nothing at the ports, and 2,087 compare
   points of the equivalence check rest on random cycles
   (``runs/bench.rst``, ``runs/equivalence.rst``).

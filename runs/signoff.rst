@@ -35,11 +35,14 @@ but ``stage-losses``, as before. Commit 9d84b50 runs the own checks first.
 
 ``signoff run signoff/fallow_fac.toml --release --out build/signoff/release``
 then ran in the same clone, with the own checks' files in place. Every check from ``lock`` (the locked limits compared) to ``goals`` passed,
-with the same figures, in 67 minutes: ``rebuilt`` 4 of 4, ``slack`` 42 of
-42, ``drc`` and ``lvs`` clean, ``power`` and ``ir`` as above. The ``faults``
-and ``record`` checks had not ended when this record was written, so the
-release verdict is not recorded here and 1.0 is not signed off under the
-release bars.
+with the same figures: ``rebuilt`` 4 of 4, ``slack`` 42 of
+42, ``drc`` and ``lvs`` clean, ``power`` and ``ir`` as above. ``faults``
+passed 16 of 16, with the own checks' files in place, and ``record`` 18 of
+18 against ``runs/signoff.csv``. The run took 78 minutes and ended::
+
+    PASS  faults       16 of 16 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS fallow_fac: 32 passed; not applicable: frozen, levels
 
 Two earlier starts of the release run were ended by the kernel for want of
 memory, each while another whole sign-off ran beside it. Runs of the whole
