@@ -30,6 +30,22 @@ adopt_buffers
 detailed_placement
 estimate_parasitics -global_routing
 repair_hold $margin(grt,hold)
+
+# SYNCHRONIZER INPUTS
+# Each first stage of the ingress synchronizers samples a register of the
+# other clock a few microns away. Its hold is false in func, so no repair
+# sees it, but the shift mode times both clocks together, and there it rests
+# on the balance of the two trees alone, which ended 0.03 ns short at the
+# fast corner on one layout. Each first stage gets a delay cell at its input.
+foreach pin [get_pins {u_ingress.g_write_sync*.u_sync.first_stage*/D u_ingress.u_request_sync.first_stage*/D
+                       u_ingress.u_port_sync.first_stage*/D}] {
+    set box [[sta::sta_to_db_inst [get_property $pin instance]] getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [list [get_full_name $pin]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name sync_hold -net_name sync_hold
+}
+adopt_buffers
+detailed_placement
 estimate_parasitics -global_routing
 
 # WEAK DRIVERS ON LONG NETS

@@ -46,7 +46,105 @@ proc loads_of {inst} {
     return $loads
 }
 
+# A tree of buffers that the placer or the repairs build inside a region
+# joins no group, so the legalizer pushes every one of its buffers out to the
+# region's edge, and each branch then runs from the edge to its loads and
+# back. A tree whose driver and end loads all lie in one region joins it
+# whole, and each of its buffers outside the region moves to the middle of
+# its loads, deepest first.
+proc tree_ends {root} {
+    set tree {}
+    set ends {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        if {[lsearch -exact $tree $inst] >= 0} continue
+        lappend tree $inst
+        foreach load [loads_of $inst] {
+            if {[is_buffer $load]} {
+                lappend pending $load
+            } elseif {[[$load getMaster] isBlock]} {
+                lappend ends BLOCK
+            } else {
+                lappend ends [$load getGroup]
+            }
+        }
+    }
+    return [list $tree [lsort -unique $ends]]
+}
+
+proc driver_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+    }
+    return NULL
+}
+
+proc inside_region {group x y} {
+    foreach box [[$group getRegion] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nearest_in_region {group x y} {
+    set best {}
+    foreach box [[$group getRegion] getBoundaries] {
+        set nx [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set ny [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+proc adopt_buffer_trees {} {
+    set adopted 0
+    set moved 0
+    foreach root [$::block getInsts] {
+        if {![is_buffer $root]} continue
+        set driver [driver_of $root]
+        if {$driver eq "NULL" || [is_buffer $driver] || [[$driver getMaster] isBlock]} continue
+        set group [$driver getGroup]
+        if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+        set input [lindex [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+        if {$input eq "" || [[$input getNet] getSigType] ne "SIGNAL"} continue
+        lassign [tree_ends $root] tree ends
+        if {$ends ne [list $group]} continue
+        foreach inst $tree {
+            $group addInst $inst
+            incr adopted
+        }
+        foreach inst [lreverse $tree] {
+            set box [$inst getBBox]
+            if {[inside_region $group [$box xCenter] [$box yCenter]]} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach load [loads_of $inst] {
+                set load_box [$load getBBox]
+                set sum_x [expr {$sum_x + [$load_box xCenter]}]
+                set sum_y [expr {$sum_y + [$load_box yCenter]}]
+                incr count
+            }
+            if {!$count} continue
+            lassign [nearest_in_region $group [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] x y
+            $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            incr moved
+        }
+    }
+    puts "adopt_buffer_trees: $adopted buffers joined the group of their tree, $moved moved into it"
+}
+
 proc adopt_buffers {} {
+    adopt_buffer_trees
     set adopted 0
     foreach inst [$::block getInsts] {
         if {![is_buffer $inst]} continue

@@ -87,6 +87,7 @@ adopt_buffers
 detailed_placement
 estimate_parasitics -placement
 write_endpoint_slack $reports.start.slack
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports.start.paths.rpt
 repair_timing -setup -setup_margin $margin(place,setup)
 adopt_buffers
 detailed_placement
