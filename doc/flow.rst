@@ -191,8 +191,8 @@ ahead of the layout in ``tests/ci.sh`` and are not part of the flow.
 Run time on this block
 ----------------------
 
-Wall time of each stage in the release run, a clean checkout of the commit
-tagged ``v1.0`` built by ``make signoff`` at the Makefile's ``THREADS=4``
+Wall time of each stage in the release 1.0 run, a clean checkout of commit
+6965959 built by ``make signoff`` at the Makefile's ``THREADS=4``
 (115,705 synthesized cells, 10 SRAMs; Sign-off runs, section Release run).
 The machine ran two other sign-off runs at the same time. A stage's time
 runs from the writing of its ``.sum`` file to that of its log (to the GDS

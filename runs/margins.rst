@@ -232,3 +232,122 @@ global route, end               +0.327 ns
 routed, router's extraction     +0.347 ns
 extracted as sign-off does      +0.323 ns
 =============================== ==============
+
+Synthesis loss at its cause (release 1.0.1)
+-------------------------------------------
+
+The reading above was wrong about which paths lose. On the release 1.0
+layout, the 95th percentile of the synthesis loss fell inside 110 lane
+endpoints (``u_canceller.lanes[*].lane.write_word[*]``, placement's first
+slack -2.97 to +0.50 ns). The SRAM read captures among the 500 worst lost
+only 0.13 to 0.18 ns. The worst path runs from the lane's cycle count
+through the write-select decode, and five of its stages are a tree of
+``inv_1`` cells that the timing-driven placer had built::
+
+    Fanout   Cap    Slew   Delay    Time
+         8  0.141  1.028   1.301   5.485 ^ rebuffer10240/Y (sg13g2_inv_1)
+         5  0.163  1.000   1.270   6.755 v rebuffer10241/Y (sg13g2_inv_1)
+         8  0.140  0.994   1.214   7.969 ^ rebuffer10242/Y (sg13g2_inv_1)
+                                  -2.974   slack, placement's first timing
+
+``rebuffer10240`` stood at (547, 807), just above lane 0's fence (its top
+edge is at 805 um), while its loads sat beside the SRAM at y = 150 um. New
+buffers join no placement group, so the legalizer keeps them out of the
+fenced regions, and the old rule that adopts a buffer only when all its
+loads lie in one group never adopts a buffer whose load is another new
+buffer. Every branch of the tree therefore ran 650 um out to the fence
+edge and back, behind a drive-1 inverter.
+
+We tried four changes to placement's electrical repair on the netlist of
+release 1.0 (synthesis margin 1.05 ns), each judged at placement's first
+timing. Cells are counted in the placed database, reset pins are left out
+of the slack:
+
+======================================= ======== =========== ========= ========= ==========
+placement's electrical repair           buffers  cells       first WNS  loss 95%  loss max
+======================================= ======== =========== ========= ========= ==========
+release 1.0 (slew, load, fanout)        2,650    130,577     -2.974    2.692     3.472
+(a) wires cut at 330 um                 10,773   138,373     -3.472    3.108     3.955
+slew limit less 80% (0.50 ns)           5,434    134,465     -2.834    2.556     3.330
+every net's buffering planned anew      3,512    130,740     -3.054    2.794     3.555
+buffer trees join the lane fence        2,650    131,710     -0.182    0.182     0.975
+======================================= ======== =========== ========= ========= ==========
+
+- (a) The repeater spacing follows from the fitted table and the buffer's
+  drive. With ``sg13g2_buf_4`` at the slow corner (intrinsic 0.18 ns,
+  1.0 kOhm, 3.5 fF) and the placement estimate's 0.44 Ohm/um and 0.173 fF/um
+  (Metal2 and Metal3, capacitance times 1.12), the optimum spacing of a
+  repeated wire is about 2.3 mm, since the wire's own resistance is small
+  here. What does matter is a weak driver: behind a drive-1 gate (4.4 kOhm)
+  a ``buf_4`` pays for itself on any wire longer than
+  (0.18 ns + 4.4 kOhm x 3.5 fF) / ((4.4 - 1.0) kOhm x 0.173 fF/um), about
+  330 um, so we cut wires there. It made things worse. The losing nets are
+  fanout nets whose every branch is shorter than 330 um, so the rule never
+  touched them, and it put 8,000 more ``buf_1`` cells on two-pin nets.
+- A slew target of 0.5 ns (the value that global route already uses for weak
+  drivers) fixed 4,099 slews elsewhere but not these, which the repair
+  sized and buffered where they stood, outside the fence.
+- Planning every net's buffers anew left the tree where it was.
+- Synthesis budgets by path group (item b of the plan for this release) were
+  not tried. The loss was not delay that the floorplan puts on a path,
+  which a budget could stand for, but buffers in the wrong place.
+
+The fix is in ``adopt_buffers`` (``flow/open_stage.tcl``). A tree of new
+buffers whose driver and end loads all lie in one fenced region joins that
+group whole, and each of its buffers that stands outside the region moves to
+the middle of its loads, deepest first, before legalization. On release 1.0's
+netlist it adopted 168 buffers and moved 93. A wider rule, which adopted every
+tree whose loads lie in one region whatever its driver, moved 3,520 buffers of
+the reset and scan trees into the lanes, left the reset tree 0.20 ns short of
+recovery at placement and the clock-tree stage 1.4 to 1.9 ns short of setup,
+and overflowed global route by 24 to 52 tracks, so it was dropped.
+
+Margins after the fix
+---------------------
+
+With the loss at its cause gone, the margins were measured again. The losses
+move from run to run by more than the rounding, so each margin is the largest
+95th percentile seen over the runs that set the table, rounded up:
+
+=============== ======================== ============ ============
+stage           losses seen              old margin   new margin
+=============== ======================== ============ ============
+synthesis       0.17 ns (margin 0.20)    1.05 ns      0.20 ns
+placement       0.19 to 0.29 ns          0.15 ns      0.30 ns
+clock tree      0.03 to 0.20 ns          0.40 ns      0.25 ns
+global route    0.06 to 0.09 ns          0.10 ns      0.10 ns
+=============== ======================== ============ ============
+
+A synthesis margin of 0.40 ns was tried on two of those runs. Its netlist
+placed worse (global-route overflow 37 tracks, and 61 with the straps moved,
+against 4 to 7 at 0.20 ns) and it was not kept. ``make stage-losses`` on the release 1.0.1 layout, built with
+this table::
+
+    stage     WNS end  WNS next   median      95%      max  compared  margin from loss
+    synth      -1.453    -0.203   +0.134   +0.172   +2.904       500    0.20      0.20
+    place      +0.427    +0.167   +0.040   +0.201   +0.414       500    0.30      0.25
+    cts        +0.361    +0.074   -0.004   +0.243   +0.580       500    0.25      0.25
+    grt        +0.078    +0.061   +0.024   +0.060   +0.084       500    0.10      0.10
+    stage_losses: PASS
+
+Every row is within its margin, the clock tree's by 7 ps. The synthesis
+margin of 0.20 ns gives 114,336 synthesized cells, against 115,705 at
+1.05 ns. Placement's first timing is now led by FFT bank write words
+(-0.203 ns at ``u_fft.bank[2].write_word[36]``), which its own repair closes.
+
+=============================== ============== ================
+stage                           release 1.0    release 1.0.1
+=============================== ============== ================
+placement, first timing         -2.974 ns      -0.203 ns
+placement, end                  +0.463 ns      +0.427 ns
+clock tree, before its repair   +0.284 ns      +0.167 ns
+clock tree, end                 +0.368 ns      +0.361 ns
+global route, before repair     +0.131 ns      +0.074 ns
+global route, end               +0.327 ns      +0.078 ns
+routed, router's extraction     +0.347 ns      +0.134 ns
+extracted as sign-off does      +0.323 ns      +0.062 ns
+=============================== ============== ================
+
+The smaller clock-tree and synthesis margins leave less setup slack at the
+end (+0.062 ns extracted against +0.323 ns). The stage-loss rule sets the
+margins from what each stage loses, not from what sign-off is left with.

@@ -134,3 +134,77 @@ Not done or not checked
   missed. The layer RC table still holds the kit's values.
 - The pin bands around the SRAMs reach 72 to 84% after the tree and hold
   cells, against 70% at placement.
+
+Global-route overflow (release 1.0.1)
+-------------------------------------
+
+Release 1.0 left 44 tracks of overflow against the adjusted capacity on 44
+gcell edges after the global-route repair, each edge one or two tracks over,
+and all with free tracks in the unadjusted grid. The congestion report lists
+42 of them:
+
+- 27 along the top of the three lanes, at y = 560 to 790 um, just under the
+  fence edge at 805 um, 25 of them upright (mostly Metal2).
+- 10 in the FFT channel between the two rows of banks, at y = 1550 to
+  1670 um.
+- 4 across the column at x = 1951 um under the equalizer's west pin band,
+  and one in the west neighbour filter.
+
+The nets on the lane edges were branches of new buffer trees that the
+legalizer had pushed out of the lane fences, each running from the fence
+edge down to its loads beside the lane SRAM and back (``runs/margins.rst``,
+"Synthesis loss at its cause"). With those trees adopted into their fences,
+the lane edges are clear. The release 1.0.1 layout ends global route with
+4 tracks over on 4 edges::
+
+    H  2145.6  1008.0  capacity 20  usage 21
+    H  2145.6  1029.6  capacity 19  usage 20
+    H  2145.6  1591.2  capacity 19  usage 20
+    V  1958.4  1562.4  capacity 11  usage 12
+
+All four lie where a column of the core grid's via stacks crosses the east-west
+traffic next to the 80 um gap between the two SRAM columns. The grid joins
+every Metal1 rail to each TopMetal1 strap with a stack of cuts through Metal2
+to Metal5, every 37.8 um across the die, and the columns at x = 1961.6 and
+2150.6 um stand at the mouths of that gap, where the FFT channel and the
+equalizer band turn into it. Such an edge has 19 or 20 horizontal tracks left
+against 22 to 24 elsewhere.
+
+We tried three other changes and kept none:
+
+================================================ ================ ==================
+change                                           overflow         kept
+================================================ ================ ==================
+one more track a gcell on Metal2 and Metal3      5, then 7        no, no gain
+(adjustments 0.60 and 0.45)
+FFT channel 260 um wide in place of 240 um       486              no
+straps shifted by half their spacing (32.5 um)   1, then 0        no, see below
+================================================ ================ ==================
+
+The shifted straps cleared the overflow on one netlist but placed cells
+differently, and the synthesis loss on that run rose to 0.38 ns, over its
+margin. With a synthesis margin of 0.40 ns the same shift overflowed by 61
+tracks.
+
+We then removed stacks ahead of global route on the release 1.0.1 database
+after the clock tree, so that placement and the tree stayed as they were,
+and fed the rails from the straps 75.6 um to either side. Global route was
+also given 100 rounds in place of its 50:
+
+================================================ ================ ==================
+change at global route                           overflow         where it went
+================================================ ================ ==================
+the 4 stacks in the 4 overfull gcells            3 tracks         the next gcells of
+                                                                  the same column
+65 stacks, both columns across the FFT channel   2 tracks         x = 1764 um by the
+and the band under the equalizer                                  next column, and
+                                                                  lane 2 at y = 698 um
+100 rounds of congestion removal                 4 tracks         unchanged
+================================================ ================ ==================
+
+Global route ends after 20 to 24 rounds in every case, since it stops once
+each edge over the adjusted capacity still has free tracks in the full grid.
+More rounds therefore change nothing, and the stacks only move the last tracks
+to the next gcells. None of these was kept. The 4 tracks remain for the
+detailed router, which clears them (0 violations after routing), so this item
+is reduced from 44 tracks to 4 but not closed.

@@ -7,7 +7,7 @@ the flow, in both modes at the three corners, the latest first.
 Release run
 -----------
 
-A clean clone of commit 6965959 (tagged ``v1.0``) ran ``make signoff`` at
+A clean clone of commit 6965959 (release 1.0) ran ``make signoff`` at
 ``THREADS=4`` from an empty build. It rebuilt the same layout: sign-off's
 figures equalled those of ``runs/signoff.csv`` to the last digit, so
 ``--record`` left the file unchanged. The whole target took 110 minutes on a
