@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/extra_drc.mk
 
 # SIGN-OFF
 # The project's own checks on the layout, then the whole sign-off. The own

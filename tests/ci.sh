@@ -60,6 +60,13 @@ step stage_losses make stage-losses
 step layer_rc make fit-layer-rc
 step kit_liberty make check-kit-liberty
 
+# EXTRA DRC RULES
+# The whole deck on the release layout takes hours and runs apart from CI.
+# Here it must pass the clean sample and catch the planted fault.
+step extra_drc bash -c 'make extra-drc GDS=build/checks/extra_drc_sample.gds EXTRA_DRC_DIR=build/checks/extra_drc_sample THREADS=2 \
+    && { make extra-drc GDS=build/checks/extra_drc_fault.gds EXTRA_DRC_DIR=build/checks/extra_drc_fault THREADS=2 > build/ci/extra_drc_fault.out 2>&1; \
+         status=$?; cat build/ci/extra_drc_fault.out; [ $status -ne 0 ] && grep -q "^extra_drc: FAIL, rules broken: M2.d$" build/ci/extra_drc_fault.out; }'
+
 echo "$passed passed, $failed failed"
 [ "$listed" -eq 0 ] || echo "$listed listed misses"
 [ "$failed" -eq 0 ]
