@@ -218,7 +218,7 @@ needs = ["build/flow/final.def", "build/checks/estimate.txt", "build/checks/para
 # stage's margin.
 [[fault]]
 name = "placement_margin_under_loss"
-build = "sed -i 's/^place,0.15,/place,0.05,/' flow/setup/margins.csv"
+build = "sed -i 's/^place,[0-9.]*,/place,0.05,/' flow/setup/margins.csv"
 command = "python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B place=build/flow/4_place.end.slack:build/flow/5_cts.start.slack"
 says = "MISS place margin 0.05 ns"
 needs = ["build/flow/4_place.end.slack", "build/flow/5_cts.start.slack"]
@@ -238,3 +238,9 @@ command = "make view-budgets -o build/views/views.done"
 says = "view_budgets: FAIL"
 needs = ["build/checks/clocks_func.log", "build/views/fallow_fac_slow.lib", "build/views/fallow_fac_typ.lib",
          "build/views/fallow_fac_fast.lib"]
+
+[[fault]]
+name = "extra_drc_metal2_island"
+build = "python3 tests/faults/extra_drc_sample.py build/checks/extra_drc_sample.gds"
+command = "make extra-drc GDS=build/checks/extra_drc_sample.gds EXTRA_DRC_DIR=build/checks/extra_drc_sample THREADS=2"
+says = "extra_drc: FAIL, rules broken: M2.d"
