@@ -254,12 +254,11 @@ way, from the requirements and the plan alone.
      - low
      - Each margin is set from the slack that the stage loses to the next
        stage's first timing, read the same way for all four stages, before
-       the next stage's own repair. On the release layout the tree lost
-       0.08 ns at the 95th percentile to global route and global route
-       0.05 ns to extraction, against margins of 0.40 and 0.10 ns.
-     - ``make stage-losses`` and ``runs/margins.rst``. The synthesis margin
-       is under its loss, which grows with the margin, and stays listed in
-       ``signoff/pending``.
+       the next stage's own repair. On the release 1.0.1 layout the tree
+       lost 0.24 ns at the 95th percentile to global route and global route
+       0.06 ns to extraction, against margins of 0.25 and 0.10 ns.
+     - ``make stage-losses`` and ``runs/margins.rst``. Every stage is within
+       its margin, synthesis included (0.17 ns against 0.20 ns).
    * - T7
      - The core centre, where the planned H-tree would start, falls on an
        equalizer SRAM, and the east arm runs over macros.

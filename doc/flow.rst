@@ -181,6 +181,11 @@ kit Liberty    ``make check-kit-liberty``         no negative setup or hold slac
 view budgets   ``make view-budgets``              each timing view's worst setup and clock-to-output
                                                   per interface within the port budget, with the
                                                   insertion measured by ``make check-clocks``
+extra DRC      ``make extra-drc``                 no marker from the kit's extra rules, which sign-off
+                                                  leaves out of a release of this size, every rule
+                                                  run; the deck split into ``THREADS`` one-thread
+                                                  parts (about an hour at four, not in
+                                                  ``make signoff`` or CI, which runs it on a sample)
 ============== ================================== ====================================================
 
 Each own check has a planted fault in ``signoff/fallow_fac.toml``, a bad

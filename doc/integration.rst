@@ -4,15 +4,15 @@ Fallow-FAC chip integration
 ``fallow_fac`` goes to the chip as one flat hard block in IHP SG13G2, with
 its own clock trees, scan chains, supply grid and 10 SRAMs. These notes give
 what the chip must provide at its edges and what the views stand for. The
-figures come from the release layout and the ``make signoff`` run on it
-(Sign-off runs, section Release layout), unless a table names another run. Ports, registers and reset behaviour are specified in the
+figures come from the release 1.0.1 layout and the ``make signoff`` run on
+it (Sign-off runs, section Release 1.0.1), unless a table names another run. Ports, registers and reset behaviour are specified in the
 Fallow-FAC interface document, and clocking and the timing plan in the
 Fallow-FAC design plan.
 
 Outline and pins
 ----------------
 
-The die is 2,948.16 x 1,965.60 um (5.79 mm2), a 3:2 rectangle to within one
+The die is 2,942.88 x 1,961.82 um (5.77 mm2), a 3:2 rectangle to within one
 site, placed at R0 with its origin at the lower left. The core sits 20.16 um inside the east and west edges and
 22.68 um inside the north and south ones. Every signal pin is a 0.2 x 0.72 um
 shape on the die edge. Supply pins are described under Power.
@@ -20,11 +20,11 @@ shape on the die edge. Supply pins are described under Power.
 ========== ======= ============================================== ====== ========================
 edge       layer   ports                                          pins   position (um)
 ========== ======= ============================================== ====== ========================
-west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 1,000.0 to 1,518.3
-east       Metal3  ``sym_*``                                      36     y 911.0 to 1,017.7
-north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,237.9
-south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 96.5, 163.7, 164.6
-south      Metal2  ``scan_*``                                     34     x 949.9 to 2,927.5
+west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 840.4 to 1,184.8
+east       Metal3  ``sym_*``                                      36     y 815.2 to 1,010.1
+north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,233.1
+south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 96.5, 161.8, 162.7
+south      Metal2  ``scan_*``                                     34     x 948.0 to 2,921.8
 ========== ======= ============================================== ====== ========================
 
 No pin stands under the three lane SRAMs on the south edge.
@@ -41,7 +41,7 @@ metals. The chip routes no signal over the block.
   needed.
 - TopMetal1 carries the block's vertical straps, 2.2 um wide, VDD and VSS in
   turn every 37.8 um (77 straps). The abstract blocks TopMetal1 over
-  32.7 to 2,907.7 um in x and 22.1 to 1,943.6 um in y.
+  32.7 to 2,907.7 um in x and 22.1 to 1,939.8 um in y.
 - TopMetal2 carries the horizontal straps, which are the block's supply pins.
   The abstract blocks TopMetal2 over the whole core. The chip's grid ties
   onto these straps and nothing else of the chip crosses them.
@@ -55,9 +55,9 @@ Clocks
 clock           frequency     pin                delivery
 =============== ============= ================== ===============================================
 ``core_clk``    127.5 MHz     south, x 96.5 um   the core clock, 7.843 ns
-``axil_aclk``   63.75 MHz     south, x 163.7 um  the chip's divide-by-two of ``core_clk``, rising
+``axil_aclk``   63.75 MHz     south, x 161.8 um  the chip's divide-by-two of ``core_clk``, rising
                                                  edges aligned with ``core_clk`` at the pins
-``fe_aclk``     47.628 MHz    west, y 1,255.4 um asynchronous to both, any phase
+``fe_aclk``     47.628 MHz    west, y 1,015.1 um asynchronous to both, any phase
 =============== ============= ================== ===============================================
 
 ``core_clk`` and ``axil_aclk`` enter side by side at the southwest corner.
@@ -69,17 +69,21 @@ mean arrival.
 Paths between ``axil_aclk`` and ``core_clk`` are timed as synchronous, one
 core period, with both clocks ideal at their pins. Any skew between the two
 pins therefore comes straight off those paths. The least slack of any path in
-``func`` was +0.332 ns for setup (slow corner) and +0.029 ns for hold (fast
-corner), so a skew of up to 25 ps either way needs no new timing of the
-block. A larger skew must be timed with the views.
+``func`` was +0.062 ns for setup (slow corner) and +0.002 ns for hold (fast
+corner), both inside ``core_clk``. Paths between ``axil_aclk`` and
+``core_clk`` had at least +7.0 ns of setup slack and +0.148 ns of hold slack,
+in an own timing run on sign-off's extraction, so a skew of up to 25 ps
+either way needs no new timing of the block. A larger skew must be timed
+with the views.
 
 ``fe_aclk`` reaches the core only through the 8-entry asynchronous FIFO and
 the reset synchronizers, so it may take any phase and drift freely.
 
 In ``shift`` all three clocks run at 20 MHz and are timed in step. The
-least hold slack between two clocks in ``shift`` was +0.055 ns (a Gray
-pointer bit from ``core_clk`` into its ``fe_aclk`` synchronizer, fast
-corner), and the least of any path +0.029 ns. The chip's test clock must
+least hold slack between two clocks in ``shift`` was +0.081 ns (a FIFO word
+from ``fe_aclk`` into a canceller register on ``core_clk``, fast corner, from
+an own timing run on sign-off's extraction), and the least of any path
++0.002 ns. The chip's test clock must
 therefore reach the three pins within 25 ps of each other, or the chip must
 time ``shift`` with its own skew.
 
@@ -89,9 +93,9 @@ figures hold in ``shift``):
 ======= ================= ================== ================ ==================================== ========
 corner  ``core_clk`` mean ``axil_aclk`` mean ``fe_aclk`` mean both, earliest to latest             skew
 ======= ================= ================== ================ ==================================== ========
-slow    2.364 ns          2.358 ns           2.396 ns         2.182 to 2.470 ns                    0.288 ns
-typical 1.520 ns          1.493 ns           1.493 ns         1.390 to 1.602 ns                    0.213 ns
-fast    1.048 ns          1.022 ns           1.014 ns         0.954 to 1.116 ns                    0.162 ns
+slow    2.428 ns          2.419 ns           2.426 ns         2.221 to 2.615 ns                    0.394 ns
+typical 1.586 ns          1.535 ns           1.511 ns         1.429 to 1.711 ns                    0.281 ns
+fast    1.107 ns          1.052 ns           1.024 ns         0.992 to 1.217 ns                    0.225 ns
 ======= ================= ================== ================ ==================================== ========
 
 The means are from sign-off's ``clocks`` check. The last two columns take
@@ -256,10 +260,10 @@ corner, 1.2 V and 25 C):
 ================================ ==========
 part                             mW
 ================================ ==========
-total                            91.0
-clock network                    15.2
+total                            90.1
+clock network                    14.6
 sequential                       40.3
-combinational                    23.3
+combinational                    22.9
 SRAMs                            12.2
 of the total, leakage            0.03
 ================================ ==========
@@ -267,7 +271,7 @@ of the total, leakage            0.03
 The workload is the bench run ``workload``, three symbols at full rate
 (9.15 ms), run on the final netlist with extracted parasitics. Activity
 comes from a run without cell delays, so glitch power is left out. The total
-is 76 mA at 1.2 V. Power at the slow and fast corners and in ``shift`` was
+is 75 mA at 1.2 V. Power at the slow and fast corners and in ``shift`` was
 not computed.
 
 Static IR drop at that power, against the specification's 3% per rail
@@ -276,9 +280,9 @@ Static IR drop at that power, against the specification's 3% per rail
 ================================== =============== =============== =======================================
 supplies                           VDD             VSS             run
 ================================== =============== =============== =======================================
-ideal on every TopMetal2 pin shape 0.111%, 1.34 mV 0.153%, 1.83 mV sign-off's ``ir`` check
-ideal only at both ends of each    0.734%, 8.80 mV 0.688%, 8.26 mV ``signoff run`` below
-TopMetal2 strap
+ideal on every TopMetal2 pin shape 0.161%, 1.94 mV 0.137%, 1.64 mV sign-off's ``ir`` check
+ideal only at both ends of each    0.734%, 8.80 mV 0.688%, 8.26 mV ``signoff run`` below, on the
+TopMetal2 strap                                                    release 1.0 layout
 ================================== =============== =============== =======================================
 
 Sign-off feeds each rail over the full length of every pin shape, which reads
@@ -341,26 +345,26 @@ delay, and for a clock-to-output time the period less the outside delay plus
 the insertion delay. The figures are the worst pin of each interface, at an
 input slew of 0.1 ns and a load of 20 fF:
 
-========= =============== ================= ========= ======== =========
-interface figure          worst pin         slow (ns) typ (ns) fast (ns)
-========= =============== ================= ========= ======== =========
-front end setup           ``fe_tvalid``     0.405     0.276    0.156
-          budget                            10.199    11.102   11.582
-front end clock to output ``fe_tready``     3.160     2.004    1.368
-          budget                            14.993    14.090   13.610
-symbols   setup           ``sym_tready``    0.820     0.448    0.235
-          budget                            1.980     2.823    3.295
-symbols   clock to output ``sym_tuser``     4.518     2.923    1.984
-          budget                            6.706     5.863    5.391
-AXI4-Lite setup           ``axil_bready``   -0.179    -0.146   -0.181
-          budget                            5.523     6.366    6.838
-AXI4-Lite clock to output ``axil_rdata[5]`` 3.657     2.349    1.603
-          budget                            10.249    9.406    8.934
-========= =============== ================= ========= ======== =========
+========= =============== ================== ========= ======== =========
+interface figure          worst pin          slow (ns) typ (ns) fast (ns)
+========= =============== ================== ========= ======== =========
+front end setup           ``fe_tvalid``      0.523     0.343    0.204
+          budget                             10.168    11.084   11.571
+front end clock to output ``fe_tready``      3.213     2.040    1.394
+          budget                             15.024    14.108   13.621
+symbols   setup           ``sym_tready``     0.503     0.220    0.046
+          budget                             1.916     2.758    3.236
+symbols   clock to output ``sym_tdata[4]``   3.419     2.266    1.599
+          budget                             6.770     5.928    5.450
+AXI4-Lite setup           ``axil_arvalid``   -0.252    -0.197   -0.177
+          budget                             5.459     6.301    6.779
+AXI4-Lite clock to output ``axil_rdata[20]`` 3.670     2.364    1.622
+          budget                             10.313    9.471    8.993
+========= =============== ================== ========= ======== =========
 
 Every figure is within its budget. The tightest is the symbol interface at
-the slow corner, with 1.16 ns to spare on ``sym_tready``'s setup and 2.19 ns
-on ``sym_tuser``'s clock-to-output.
+the slow corner, with 1.41 ns to spare on ``sym_tready``'s setup and 3.35 ns
+on ``sym_tdata[4]``'s clock-to-output.
 
 Not done or not checked
 -----------------------
@@ -369,6 +373,6 @@ Not done or not checked
   not tried against a chip router.
 - Test patterns, fault coverage and SRAM tests at chip level.
 - The kit's density rules. The extra DRC rules are left out of the sign-off
-  and run with ``signoff/fallow_fac_extra_drc.toml`` (Sign-off runs, section
-  Extra DRC rules).
+  and checked by ``make extra-drc``, clean on the release 1.0.1 GDS (Sign-off
+  runs, section Extra DRC rules).
 - Power at the slow and fast corners, dynamic IR drop and current density.

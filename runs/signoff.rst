@@ -174,6 +174,56 @@ files.
 Extra DRC rules
 ---------------
 
+Sign-off leaves the kit's extra rules (``sg13g2_maximal.drc``) out of a
+release of over 10,000 cells, and this release's own sign-off runs say so
+again (``note: the kit's extra rules were not run``), so the item stands in
+``signoff/pending`` and the own check ``make extra-drc`` runs the deck. Its
+earlier run inside sign-off, on one thread, had no verdict after four
+hours. The time went to the latch-up rules and to two derived layers, each a
+stepwise sizing of contacts or ties over the whole die:
+
+=============================================== ===========
+deck step (release 1.0.1 GDS, one thread each)  seconds
+=============================================== ===========
+LU.a, n-ties grown inside NWell by 20 um         2,097
+LU.d1, contacts grown again by 6 um              1,913
+size_Cont, contacts grown by 6 um (for LU.d)     1,732
+Abut_PWell_Tie_NAct                              1,499
+LU.c, LU.c1                                      1,071
+every other step                                 4,822
+=============================================== ===========
+
+The check splits the deck's rule blocks into as many parts as it has
+threads, each part with the derived layers that its rules read, and deals
+the costliest blocks out first, each to the part that it adds least time
+to (LU.a, LU.d1 and LU.c1 went to three parts, LU.c and LU.d to the fourth). It counts every rule of the deck in the parts' reports and fails on
+a rule that did not run, a marker, a part that does not end, or a report it
+cannot read. It ran on the release GDS (md5
+b2bfde319b57b84f78d55e4ca7d777cd, built by commits b88b868 and 3953ec3 alike)
+with four threads, deep mode, and the deck's latch-up, filler and
+recommended rules switched on::
+
+    python3 scripts/extra_drc.py release_1.0.1.gds --top fallow_fac --jobs 4 --timeout 300 --out run_1.0.1
+
+    group                    rules  markers  seconds
+    reading and set-up                            32
+    layers and derivations                      5504
+    pSD                         16        0      797
+    Metal1-Metal5               15        0      518
+    Latch-up                     5        0     5250
+    ...
+    total                      272        0     3511  (58.5 min, peak 4.5 GB a run, 14.1 GB together)
+    extra_drc: PASS
+
+All 272 rules ran and none has a marker. The four parts took 48 to 58
+minutes, while a whole sign-off ran beside them. CI runs the same check on
+a one-cell sample, which passes, and on the sample with a Metal2 island of
+0.10 um2, which fails on ``M2.d`` as it must. Sign-off's ``faults`` check
+plants the same island.
+
+Extra DRC rules, release 1.0
+----------------------------
+
 The whole sign-off leaves out the kit's extra DRC rules, as a release of
 over 10,000 cells does. They ran on the release layout's GDS with a
 configuration of their own, which names only the layout, the SRAMs and
