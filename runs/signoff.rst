@@ -198,10 +198,12 @@ threads, each part with the derived layers that its rules read, and deals
 the costliest blocks out first, each to the part that it adds least time
 to (LU.a, LU.d1 and LU.c1 went to three parts, LU.c and LU.d to the fourth). It counts every rule of the deck in the parts' reports and fails on
 a rule that did not run, a marker, a part that does not end, or a report it
-cannot read. It ran on the release GDS (md5
-b2bfde319b57b84f78d55e4ca7d777cd, built by commits b88b868 and 3953ec3 alike)
-with four threads, deep mode, and the deck's latch-up, filler and
-recommended rules switched on::
+cannot read. It ran on the GDS of the clean build of commit b88b868 (md5
+b2bfde319b57b84f78d55e4ca7d777cd). The clean build of the release commit
+3953ec3 writes the same DEF, byte for byte, and a GDS that differs only in
+the time stamps of its records (KLayout's layout comparison finds the two
+equal). The run used four threads, deep mode, and the deck's latch-up,
+filler and recommended rules switched on::
 
     python3 scripts/extra_drc.py release_1.0.1.gds --top fallow_fac --jobs 4 --timeout 300 --out run_1.0.1
 
