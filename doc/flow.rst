@@ -196,25 +196,25 @@ ahead of the layout in ``tests/ci.sh`` and are not part of the flow.
 Run time on this block
 ----------------------
 
-Wall time of each stage in the release 1.0 run, a clean checkout of commit
-6965959 built by ``make signoff`` at the Makefile's ``THREADS=4``
-(115,705 synthesized cells, 10 SRAMs; Sign-off runs, section Release run).
-The machine ran two other sign-off runs at the same time. A stage's time
-runs from the writing of its ``.sum`` file to that of its log (to the GDS
-for the last stage). The step times are those that the stage logs print.
+Wall time of each stage in the release 1.0.1 run, a clean clone of commit
+3953ec3 built by ``make signoff`` at the Makefile's ``THREADS=4``
+(114,326 synthesized cells, 10 SRAMs; Sign-off runs, section Release 1.0.1),
+with CI running in another clone at the same time. A stage's time runs from
+the writing of its ``.sum`` file to that of its log (to the GDS for the last
+stage). The step times are those that the stage logs print.
 
 ============================ ======== =====================================================
 stage                        wall     longest steps
 ============================ ======== =====================================================
-synthesis, scan swap, counts 56 s
-floorplan, pins, power grid  8 s      pin placement 6 s
-placement, scan chains       95 s     global placement 55 s, timing repair 19 s
-clock tree, hold repair      338 s    timing and hold repair 152 s, tree 45 s, electrical
-                                      repair 34 s
-global route, antennas       67 s     timing repair 11 s, global route 5 s
-fill, detailed route         80 s     detailed route 36 s
-final database, GDS          44 s
-hand-off views               95 s     one session a corner
-set-up to views              13.2 min
-whole sign-off               78 min   sign-off alone, within ``make signoff`` (110 min)
+synthesis, scan swap, counts 21 s
+floorplan, pins, power grid  3 s
+placement, scan chains       43 s     global placement 25 s, timing repair 9 s
+clock tree, hold repair      157 s    timing repair 48 s, electrical repair 22 s, tree 20 s
+global route, antennas       36 s     global route 5 s, timing repair 4 s
+fill, detailed route         47 s     detailed route 18 s
+final database, GDS          19 s
+hand-off views               46 s     one session a corner
+set-up to views              6.2 min
+own checks                   7 min
+whole sign-off               32 min   sign-off alone, within ``make signoff`` (46 min)
 ============================ ======== =====================================================

@@ -245,9 +245,9 @@ and ground VSS. Both pins are the TopMetal2 straps.
 =============== ============ ============ ============ =========================================
 shapes          layer        width (um)   count        position (um)
 =============== ============ ============ ============ =========================================
-VDD pins        TopMetal2    2.2          25           x 20.16 to 2,928.00, lower edges at
+VDD pins        TopMetal2    2.2          25           x 20.16 to 2,922.72, lower edges at
                                                        y 72.98 + 75.6 k
-VSS pins        TopMetal2    2.2          26           x 20.16 to 2,928.00, lower edges at
+VSS pins        TopMetal2    2.2          26           x 20.16 to 2,922.72, lower edges at
                                                        y 35.18 + 75.6 k
 straps          TopMetal1    2.2          77           vertical, VDD and VSS in turn every 37.8
 rails           Metal1       0.44         every row    joined to TopMetal1 by stacked vias
@@ -281,25 +281,26 @@ Static IR drop at that power, against the specification's 3% per rail
 supplies                           VDD             VSS             run
 ================================== =============== =============== =======================================
 ideal on every TopMetal2 pin shape 0.161%, 1.94 mV 0.137%, 1.64 mV sign-off's ``ir`` check
-ideal only at both ends of each    0.734%, 8.80 mV 0.688%, 8.26 mV ``signoff run`` below, on the
-TopMetal2 strap                                                    release 1.0 layout
+ideal only at both ends of each    0.750%, 9.00 mV 0.705%, 8.46 mV ``signoff run`` below
+TopMetal2 strap
 ================================== =============== =============== =======================================
 
 Sign-off feeds each rail over the full length of every pin shape, which reads
-low unless the chip's grid lies on every strap along all of its 2.91 mm. The
+low unless the chip's grid lies on every strap along all of its 2.90 mm. The
 second case bounds the drop from above. There the chip's grid reaches each
 strap only at its two ends, at the core's west and east edges, so all the
 current runs along the straps. It was run with its own configuration, which
 differs from the sign-off's only by its feed points (50 for VDD, 52 for
 VSS)::
 
-    signoff run signoff/fallow_fac_edge_supply.toml --only power,ir -j 4 --out build/signoff/edge_supply
+    signoff run signoff/fallow_fac_edge_supply.toml --only power,ir -j 2 --out build/signoff/edge_supply
 
-The power came out the same as in sign-off (91.0 mW). The worst drop on both rails lies
-near the middle of the south edge (x 1,495 to 1,523 um, y 144 to 148 um),
-farthest from both ends of the straps, and stays under a quarter of the
-specification's limit. The run took 73 minutes, most of it in the workload
-simulation behind the power.
+The power came out the same as in sign-off (90.1 mW). The worst drop on both
+rails lies near the south edge in the middle third of the die (VDD at x 992,
+y 87 um, between the SRAMs of lanes 0 and 1, and VSS at x 1,564, y 143 um,
+above lane 1's SRAM), far from both ends of the straps, and stays under a
+quarter of the specification's limit. The run took 22 minutes, on the
+layout of the clean b88b868 build, which equals the release layout.
 
 The chip must tie every TopMetal2 strap at both ends at least, and add its
 own grid's drop to these figures. Dynamic drop and current density were not
