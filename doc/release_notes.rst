@@ -1,14 +1,86 @@
 Fallow-FAC release notes
 ========================
 
+1.0.1
+-----
+
+Release 1.0.1 is commit 3953ec3. It changes no RTL, no function and no
+locked limit. Its layout is the one that commit b88b868 builds, and the
+commits between add the extra DRC check and mend a planted fault. Its
+figures come from ``make signoff`` and ``signoff run signoff/fallow_fac.toml
+--release``, each run on a clean clone of that commit (``runs/signoff.rst``,
+section Release 1.0.1).
+
+Changes:
+
+- Buffer trees that the placer and its repairs build inside a lane now join
+  the lane's fence and stand next to their loads. They had been pushed out to
+  the fence edge, and the write-select trees of the lanes ran 650 um out and
+  back behind drive-1 inverters. Placement's first timing went from -2.97 to
+  -0.20 ns, and the slack that synthesis loses to placement from 2.69 to
+  0.17 ns (``runs/margins.rst``).
+- The stage margins were set again from measured losses: synthesis 0.20 ns,
+  placement 0.30 ns, clock tree 0.25 ns, global route 0.10 ns. Every stage
+  is within its margin, and ``make stage-losses`` passes.
+- Global route leaves 4 tracks of overflow for the detailed router, against
+  44 in release 1.0 (``runs/routing.rst``).
+- Each first stage of the ingress synchronizers has a delay cell at its
+  input. On the new layout shift-mode hold there had missed by 0.03 ns at the
+  fast corner.
+- The kit's extra DRC rules have their own check (``make extra-drc``), which
+  stands in for sign-off, since sign-off leaves them out of a release of this
+  size (``signoff/pending``). On the release GDS all 272 rules ran in
+  58.5 minutes on four threads and found nothing (``runs/signoff.rst``,
+  section Extra DRC rules).
+- The planted fault of the placement margin no longer depends on the
+  margin's value, and the extra DRC check has a planted fault of its own.
+- The README and these notes name releases by commit.
+
+Figures of the release layout:
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+synthesized cells                   114,326, 17,831 of them flops
+SRAMs                               10 (seven 512 x 64, three 64 x 64)
+die                                 2,942.88 x 1,961.82 um (5.77 mm2)
+utilization, routed                 61.8%
+setup slack, slow corner            +0.062 ns
+least hold slack                    +0.002 ns
+clock insertion, slow corner        2.22 to 2.62 ns, skew 0.39 ns
+power, bench workload               90.1 mW (typical corner)
+static IR drop                      0.16% VDD, 0.14% VSS (ideal supplies)
+correlation, 500 worst endpoints    within 97 ps
+global-route overflow               4 tracks
+=================================== ==========================================
+
+Open in 1.0.1:
+
+- Global route leaves 4 tracks of overflow on 4 gcell edges, which the
+  detailed router clears. They stand where the core grid's via stacks meet
+  the traffic at the gap between the SRAM columns, and removing those stacks
+  moved them to the next gcells (``runs/routing.rst``).
+- The kit's extra DRC rules are checked by the own run, not by sign-off,
+  which leaves them out of a release of this size.
+- Setup slack is +0.062 ns and the least hold slack +0.002 ns, at an SRAM
+  data input of lane 2 at the fast corner. The smaller margins leave less
+  at the end than release 1.0 had (+0.332 and +0.029 ns).
+- Three mutant survivors (12, 92, 107) change nothing at the ports, and
+  2,175 compare points of the equivalence check rest on random cycles
+  (``runs/bench.rst``, ``runs/equivalence.rst``).
+- A ``READBACK_SEL`` write at the slave's least spacing can let an idle
+  lane's older answer land (``doc/interface.rst``).
+- No test patterns, no power at the slow and fast corners, no dynamic IR
+  drop, and the views were not read into a chip-level flow.
+
 1.0
 ---
 
 Release 1.0 hands ``fallow_fac`` to chip integration as one flat hard block
 in IHP SG13G2, and its layout flow to the next SG13G2 block. The release is
-the commit tagged ``v1.0``. Its figures come from ``make signoff`` and
-``signoff run signoff/fallow_fac.toml --release``, both run on a clean
-checkout of that commit (``runs/signoff.rst``, section Release layout).
+commit 6965959. Its figures come from ``make signoff`` and ``signoff run
+signoff/fallow_fac.toml --release``, both run on a clean checkout of that
+commit (``runs/signoff.rst``, section Release layout).
 
 Contents:
 
@@ -48,11 +120,11 @@ Open in 1.0:
   this size leaves them. Run on the release GDS with a configuration of
   their own, they had no verdict after four hours and were stopped
   (``runs/signoff.rst``, section Extra DRC rules).
-- ``make signoff`` of the tagged commit runs the sign-off before the own
+- ``make signoff`` of commit 6965959 runs the sign-off before the own
   checks, so on an empty build five planted faults lack their inputs and the
-  ``faults`` check fails. The commit after the tag runs the own checks first.
+  ``faults`` check fails. The next commit runs the own checks first.
 - The release run (``--release``) ended in ``SIGNOFF PASS``, 32 checks
-  passed (``runs/signoff.rst``, section Release run).
+  passed (``runs/signoff.rst``, section Release 1.0 run).
 - Three mutant survivors change nothing at the ports, and 2,087 compare
   points of the equivalence check rest on random cycles
   (``runs/bench.rst``, ``runs/equivalence.rst``).

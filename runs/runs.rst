@@ -30,6 +30,27 @@ release layout: kit Liberty,   routed       +0.347    0         +0.072     46   
 margin table, long-net
 drivers, fe_aclk padding
 same layout, sign-off          extracted    +0.332    0         +0.029     --         0       5.79
+release 1.0 netlist, wires cut placement,   -3.472    --        --         --         --      5.79
+at 330 um                      first timing
+release 1.0 netlist, slew      placement,   -2.834    --        --         --         --      5.79
+limit less 80%                 first timing
+release 1.0 netlist, buffers   placement,   -3.054    --        --         --         --      5.79
+planned anew                   first timing
+release 1.0 netlist, buffer    placement,   -0.182    --        --         --         --      5.79
+trees join the lane fence      first timing
+every tree with its loads in   global route +0.223    0         --         24 to 52   --      5.77
+one lane adopted
+synthesis margin 0.40 ns       global route --        --        --         37         --      5.77
+FFT channel 260 um             global route --        --        --         486        --      5.77
+straps moved 32.5 um           global route +0.281    0         --         0          --      5.77
+release 1.0.1: trees adopted,  routed       +0.134    0         +0.034     4          0       5.77
+new margins, synchronizer
+delay cells (b88b868)
+same layout, sign-off          extracted    +0.062    0         +0.002     --         0       5.77
+release 1.0.1 after the tree,  global route --        --        --         3          --      5.77
+4 grid stacks removed
+release 1.0.1 after the tree,  global route --        --        --         2          --      5.77
+65 grid stacks removed
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 Records:
@@ -49,6 +70,19 @@ Records:
 - ``runs/correlation.rst``: which endpoints the correlation compares, the
   weak drivers on long nets behind its misses, and the distribution before
   and after.
+
+The release 1.0 netlist rows are the attempts at the synthesis loss, judged
+at placement's first timing with reset pins left out (``runs/margins.rst``,
+section Synthesis loss at its cause). The global-route rows after them use
+the adopted trees. The rule that adopted every tree left the clock-tree
+stage 1.4 to 1.9 ns short before global route recovered it, and its WNS is
+that of the run with the least overflow.
+The moved straps cleared the overflow on one netlist but raised the
+synthesis loss to 0.38 ns. The grid-stack rows removed core-grid via stacks
+at the gap between the SRAM columns ahead of global route, and the overflow
+moved to the next gcells (``runs/routing.rst``). The release 1.0.1 sign-off
+row is the clean build of commit 3953ec3, whose layout equals that of
+b88b868.
 
 The three-lane run with two rows of lanes came out at 49.6% utilization at
 placement, under the check's 52% floor, because the core had grown until the

@@ -2,16 +2,16 @@ name,figure,value
 fallow_fac,bench_cycles_per_sample,171
 fallow_fac,bench_fft_busy_cycles,13433
 fallow_fac,bench_updates_per_sample,128
-fallow_fac,cell_area_um2,2.24146e+06
-fallow_fac,core_area_um2,5.58375e+06
-fallow_fac,die_area_um2,5.7949e+06
-fallow_fac,excepted_endpoints,230
+fallow_fac,cell_area_um2,2.234e+06
+fallow_fac,core_area_um2,5.56264e+06
+fallow_fac,die_area_um2,5.7734e+06
+fallow_fac,excepted_endpoints,242
 fallow_fac,exceptions,14
-fallow_fac,hold_slack_ns,0.029247
+fallow_fac,hold_slack_ns,0.001596
 fallow_fac,max_delays_ns,7.843
 fallow_fac,period_ns,7.843
-fallow_fac,power_mw,91.0206
-fallow_fac,setup_slack_ns,0.332368
-fallow_fac,synth_cells,115705
-fallow_fac,timed_endpoints,102041
-fallow_fac,wire_length_um,9.01553e+06
+fallow_fac,power_mw,90.0907
+fallow_fac,setup_slack_ns,0.062247
+fallow_fac,synth_cells,114326
+fallow_fac,timed_endpoints,102049
+fallow_fac,wire_length_um,9.47169e+06

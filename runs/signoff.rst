@@ -4,8 +4,94 @@ Sign-off runs
 Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
 the flow, in both modes at the three corners, the latest first.
 
-Release run
------------
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 3953ec3. Its layout is the one that b88b868 builds,
+and the two commits between add the extra DRC check and mend a planted
+fault, which a first clean run of b88b868 had found.
+
+First clean run, commit b88b868. A clean clone ran ``make signoff`` at the
+Makefile's ``THREADS=4`` from an empty build, in 64 minutes, beside the extra
+DRC run and the mutant proofs. Every own check passed (``check_clocks``,
+``view_budgets``, ``check_correlation``, ``stage_losses``, ``fit_layer_rc``,
+``check_floorplan``, ``check_kit_liberty`` and ``SCAN PASS``, and the
+equivalence check gave ``EQUIVALENT``), and so did every sign-off check but
+one::
+
+    FAIL  faults       15 of 16 items passed, 303 s
+            fail placement_margin_under_loss: the command exited with 0 and did not print 'MISS place margin 0.05 ns'
+    SIGNOFF FAIL fallow_fac (not signed off): 30 passed; failed: faults; not applicable: frozen, levels, record
+
+The fault wrote the placement margin down from 0.15 ns, its old value, and
+so planted nothing once the table said 0.30 ns. Commit 3953ec3 sets the row
+to 0.05 ns whatever it holds, and adds the extra DRC check's own fault.
+
+``make signoff``, commit 3953ec3. A clean clone, an empty build,
+``THREADS=4``, with CI running in another clone beside it. The set-up to
+views took 6 minutes (the GDS was written after 5 min 27 s), the own
+checks 7 minutes and the sign-off 32, 46 minutes in all. Every own check passed, as in the run
+above, the equivalence check again ``EQUIVALENT``, and the layout was the
+same: the DEF equals that of the b88b868 run byte for byte, and so do the
+sign-off's timing reports. ``--record`` wrote the new figures into
+``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 469 s
+    PASS  clocks       22 of 22 items passed, 910 s
+    PASS  gatesim      18 of 18 items passed, 1024 s
+    PASS  mutants      2 of 2 items passed, 1096 s
+    PASS  power        5 of 5 items passed, 1253 s
+    PASS  ir           2 of 2 items passed, 1441 s
+    PASS  rtl          7 of 7 items passed, 1577 s
+            note: not a full proof: 2175 of 56392 compare points rest on 20000 random cycles
+    PASS  lvs          11 of 11 items passed, 1588 s
+    PASS  drc          3 of 3 items passed, 1624 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 285 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fallow_fac: 31 passed; not applicable: frozen, levels, record
+
+The 18 checks not shown passed as well (design, size, bench, placement,
+structure, antenna, grid, crossings, coverage, equiv, parasitics,
+electrical, corners, macros, exceptions, constrained, sdc, routing).
+
+``signoff run signoff/fallow_fac.toml --release --out build/signoff/release``
+then ran alone in the same clone, after ``make signoff``, in 30 minutes.
+Every check from ``lock`` to ``goals`` passed with the same figures, the
+extra rules were again left out, and ``record`` held the figures to the
+``runs/signoff.csv`` that ``make signoff`` had just written::
+
+    PASS  slack        42 of 42 items passed, 363 s
+    PASS  rtl          7 of 7 items passed, 1477 s
+    PASS  drc          3 of 3 items passed, 1497 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 265 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fallow_fac: 32 passed; not applicable: frozen, levels
+
+The note shows that sign-off 1.6d still leaves the extra rules out of a
+release, so the ``extra_drc`` row in ``signoff/pending`` stands, with the
+own run below in its place.
+
+Worst slack by mode and corner:
+
+======== ==================== ============== ==============
+mode     corner               setup (ns)     hold (ns)
+======== ==================== ============== ==============
+func     slow_1p08V_125C      +0.062         +0.170
+func     typ_1p20V_25C        +2.239         +0.070
+func     fast_1p32V_m40C      +2.737         +0.002
+shift    slow_1p08V_125C      +23.590        +0.170
+shift    typ_1p20V_25C        +23.922        +0.070
+shift    fast_1p32V_m40C      +24.147        +0.002
+======== ==================== ============== ==============
+
+Release 1.0 run
+---------------
 
 A clean clone of commit 6965959 (release 1.0) ran ``make signoff`` at
 ``THREADS=4`` from an empty build. It rebuilt the same layout: sign-off's
