@@ -29,11 +29,11 @@ to 0.05 ns whatever it holds, and adds the extra DRC check's own fault.
 
 ``make signoff``, commit 3953ec3. A clean clone, an empty build,
 ``THREADS=4``, with CI running in another clone beside it. The set-up to
-views took 6 minutes (the GDS was written after 5 min 27 s), the own
-checks 7 minutes and the sign-off 32, 46 minutes in all. Every own check passed, as in the run
-above, the equivalence check again ``EQUIVALENT``, and the layout was the
-same: the DEF equals that of the b88b868 run byte for byte, and so do the
-sign-off's timing reports. ``--record`` wrote the new figures into
+views took 6 minutes (the GDS was written after 5 min 27 s), the own checks
+7 minutes and the sign-off 32, 46 minutes in all. Every own check passed, as
+in the run above, the equivalence check again ``EQUIVALENT``, and the layout
+was the same: the DEF equals that of the b88b868 run byte for byte, and so
+do the sign-off's timing reports. ``--record`` wrote the new figures into
 ``runs/signoff.csv``::
 
     PASS  lock         2 of 2 items passed, 0 s
