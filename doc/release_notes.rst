@@ -34,6 +34,8 @@ Changes:
   section Extra DRC rules).
 - The planted fault of the placement margin no longer depends on the
   margin's value, and the extra DRC check has a planted fault of its own.
+- Mutant survivors 12, 92 and 107 were taken to proofs on their units
+  (``tests/survivors/``, ``runs/bench.rst``).
 - The README and these notes name releases by commit.
 
 Figures of the release layout:
@@ -65,9 +67,12 @@ Open in 1.0.1:
 - Setup slack is +0.062 ns and the least hold slack +0.002 ns, at an SRAM
   data input of lane 2 at the fast corner. The smaller margins leave less
   at the end than release 1.0 had (+0.332 and +0.029 ns).
-- Three mutant survivors (12, 92, 107) change nothing at the ports, and
-  2,175 compare points of the equivalence check rest on random cycles
-  (``runs/bench.rst``, ``runs/equivalence.rst``).
+- Three mutant survivors stay listed. Proofs on the unit, with the SRAMs as
+  models, found 92 equal with the canceller's sweep. 12 and 107 differ at
+  their units' ports but not, by reasoning and a bench probe, at the
+  block's, and no proof covers that (``runs/bench.rst``). 2,175 compare
+  points of the equivalence check rest on random cycles
+  (``runs/equivalence.rst``).
 - A ``READBACK_SEL`` write at the slave's least spacing can let an idle
   lane's older answer land (``doc/interface.rst``).
 - No test patterns, no power at the slow and fast corners, no dynamic IR

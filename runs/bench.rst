@@ -97,6 +97,196 @@ mutant   start                          result
 The reference itself passed the same job in 244 s. The three stay survivors,
 with the reasons in the table above, and the bars allow for them.
 
+Survivors 12, 92 and 107 on the unit
+------------------------------------
+
+The whole-netlist runs above stayed undecided because the SRAMs were boxes
+with free outputs. We took each survivor down to its own unit instead: the
+mutated unit runs beside the original on shared inputs, from one reset, with
+behavioural models of the SRAMs (``tests/survivors/sram_model.v``, the kit's
+operation table with write-through). Registers that no reset sets, the SRAM
+words among them, power up free but alike in both copies. Every output of
+the unit is compared in every cycle from the first edge on, valid or not.
+
+Two routes were used:
+
+* the equivalence checker on the unit (``tools/survivors.sh``), the mutant
+  read as gate cells against the reference of the real RTL, both from a
+  reset of two cycles;
+* open-tool miters (``tests/survivors/run.sh``), with a bounded check for a
+  difference and, where a proof is wanted, a base from reset plus a one-cycle
+  induction step over the lemma that every register agrees in both copies.
+
+The canceller miter replaces the three lanes by free outputs shared by both
+copies, so that the first slot after reset is within reach. Every input of a
+cut lane is compared as well, and a difference found with the lanes cut is
+replayed on the whole unit before it counts.
+
+For 92 the equalizer's ``sweep`` is either a free input or driven as the
+canceller drives it in the block (high in reset and for the 512 words after
+it), in the job ``92-canceller-sweep``.
+
+==================================================== ====== ======================== ================================== =======
+command                                              mutant start                    result                             time
+==================================================== ====== ======================== ================================== =======
+``THREADS=2 tools/survivors.sh 12 1200``             12     reset of 2 cycles        undecided (exit 2), memory budget  1,145 s
+``MEMORY_GB=7 THREADS=2 tools/survivors.sh 12 1800`` 12     reset of 2 cycles        differs at ``e_data[0]``,          1,372 s
+                                                                                     1,306 frames (exit 1)
+``run.sh 12``                                        12     reset of 3 cycles        differs at step 592 (``e_data``)   148 s
+``THREADS=2 tools/survivors.sh 92 1200``             92     reset, free ``sweep``    differs at ``ring_lower[0]``,      176 s
+                                                                                     48 frames (exit 1)
+``run.sh 92``                                        92     reset, free ``sweep``    differs at step 6 (``rb_data``,    282 s
+                                                                                     ``ring_lower``)
+``run.sh 92-canceller-sweep``                        92     reset, canceller's sweep proved equal (base 8 steps,        325 s
+                                                                                     step of one cycle)
+``THREADS=2 tools/survivors.sh 107 1200``            107    reset of 2 cycles        undecided (exit 2), no relation    1,134 s
+                                                                                     found
+``run.sh 107``                                       107    reset of 3 cycles        undecided, frame 7 reached         1,825 s
+``run.sh 107-trace``                                 107    reset, SRAMs at zero     differs at step 3533 (``rb_done``) 29 s
+==================================================== ====== ======================== ================================== =======
+
+``run.sh`` stands for ``tests/survivors/run.sh``, run with
+``SURVIVORS_BUDGET_S=2400`` (1800 for ``107``). Times are wall times at a
+load of 3 to 17 beside a sign-off run. The equivalence checker ran with a
+memory budget of 6 GB (7 GB in the second run of 12) and peaked at 5.7 GB
+(12), 1.4 GB (92) and 4.5 GB (107). The open-tool runs on the equalizer
+peaked at 4.8 GB with abc's bounded check (5.7 GB in the first proof
+attempt) and at 1.3 GB with yices.
+
+Differences at the unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor differs at its unit's ports from a reset, so none is equivalent
+as a unit:
+
+* 12: in the first slot after reset the mutant sends an error, and the
+  original does not. The bounded check lets a received word arrive before the
+  first sample, so antenna 0's error differs (``e_data`` 0 against
+  ``0x800000``), ahead of the mutant's own ``e_valid`` at the end of the
+  slot. The whole unit repeats the trace at the same step.
+* 92: with ``sweep`` low, the mutant's flag powers up high and writes zero to
+  word 0 of EQ0 and EQ1 in reset. A read-back of word 0 then returns zero
+  against the power-up value (``0x2000000000`` in the trace). The
+  equivalence checker found the same at ``ring_lower``.
+* 107: ``tests/survivors/stimulus_107.py`` sends a last carrier after reset,
+  finds the cycle in which the update pass asks for its first upper
+  reference (step 3530), and sends an upper reference carrier into that same
+  cycle, with a read-back of EQ1 behind it. The original grants the carrier
+  and then the update. The mutant grants both in one cycle, so EQ1 takes
+  the carrier's write at word 267, the update's read of that word is lost and
+  the pass moves on a cycle early. ``rb_done`` rises at step 3533 in the
+  mutant and at 3534 in the original, and the pass goes on with a stale
+  reference.
+
+With the canceller's sweep as the source, 92 is proved equal: the base holds
+all 66,744 register bits of the two copies equal from cycle 6 of the run
+(the reset covers cycles 0 to 2), and the step keeps them equal from any
+agreeing state with the reset released.
+
+At the block's ports
+~~~~~~~~~~~~~~~~~~~~
+
+None of the three differences can reach the block's ports, for the reasons
+given in the table of survivors above. A probe outside the bench
+(``tests/survivors/survivor_probe.sv``, bound into the testbench and run
+with ``tools/bench_sim.sh run LOG SOURCES tests/survivors/survivor_probe.sv
++test=NAME +period_ns=7.843``) watched the conditions in all nine runs, and
+every run passed with it:
+
+=============== =========== ============= ============= ========= ============== ===========
+run             first slots with received reset edges   without   107 collisions shortest gap
+                            data                        ``sweep``                (cycles)
+=============== =========== ============= ============= ========= ============== ===========
+workload        1           0             92            0         0              360,184
+reset_core      2           0             129           1         0              398,017
+reset_fe        1           0             92            0         0              none
+reset_both      2           0             128           0         0              none
+reset_phases    32          0             1,194         0         0              none
+axil_collisions 3           0             119           0         0              none
+backpressure    1           0             92            0         0              360,184
+config_changes  1           0             92            0         0              378,393
+boundaries      1           0             92            0         0              360,013
+=============== =========== ============= ============= ========= ============== ===========
+
+The partial sums of the lanes were zero in every first slot. The longest
+update pass took 7,034 cycles, and the shortest gap from the end of a pass
+to the next carrier was 360,013 cycles. The one reset edge without
+``sweep`` in ``reset_core`` is its first core edge (at 4 ns), in a random
+start state that the asynchronous reset has not yet had an event to clear.
+At that edge the mutant's flag takes the same low value as the original's.
+
+So no directed bench case was added: the three mutants are unreachable from
+the block's ports, 92 by proof on the unit with its block-level sweep source
+and 12 and 107 by the argument and the probe above.
+
+Undecided runs
+~~~~~~~~~~~~~~
+
+* ``tools/survivors.sh 12`` found a candidate difference at ``e_data[0]``
+  after 1,306 frames but ran out of its 6 GB memory budget before it had
+  confirmed it, so the run ended with no answer. With 7 GB and 1,800 s
+  (``MEMORY_GB=7``) it confirmed the difference and failed (exit 1) at a
+  peak of 5.5 GB. The open-tool trace shows the same output.
+* ``tools/survivors.sh 107`` found no difference and no relation between the
+  registers of the two copies before its budget ran out.
+* ``run.sh 107`` is a bounded check with no useful depth in reach. The
+  collision needs about 3,530 cycles from reset, and the check finished
+  frame 7 in its 1,800 s (frame 7 alone took 690 s).
+* The first ``run.sh 92-canceller-sweep`` ran abc's bounded check and gave no
+  answer in 2,400 s. It had finished frame 14 and stalled on frame 15, the
+  last of the base and the first with the lemma over the SRAM words. A second
+  try with one assertion per register was stopped after 16 minutes on the
+  same frame, and a third with the lemma from cycle 6 stalled on frame 6. The
+  proof now runs on yices, which took 167 s for the base.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Two planted bad mutants show that each route reports a difference.
+``bad_canceller.patch`` sets ``rb_done`` on every request, and
+``bad_equalizer.patch`` pulses ``symbol_dropped`` at every symbol start:
+
+=============================================== ============================================= ========
+command                                         result                                        time
+=============================================== ============================================= ========
+``run.sh bad-canceller``                        differs at step 4 (``rb_done``), lanes cut,   7 s
+                                                repeated on the whole unit
+``THREADS=2 tools/survivors.sh bad-canceller``  differs at ``rb_done``, 6 frames (exit 1)     39 s
+``run.sh bad-equalizer``                        differs at step 5 (``symbol_dropped``)        260 s
+``run.sh bad-equalizer-prove``                  base differs at step 5 (``symbol_dropped``)   169 s
+``run.sh bad-equalizer-step``                   step breaks the lemma on ``symbol_dropped``   163 s
+                                                and the output comparison
+=============================================== ============================================= ========
+
+The last job runs the induction step alone, because the base of
+``bad-equalizer-prove`` fails first and would leave the step untried.
+
+The unit job of the equivalence checker was also run on the unpatched units
+(``original-canceller`` and ``original-equalizer``), to show that it can pass
+at all with the reference and the candidate read by different front ends.
+Both passed (exit 0), in 13 s and 178 s, so the job can close on these
+units. With 12 it needed 7 GB to confirm its difference. With 107, whose
+difference lies some 3,500 cycles from reset, it found neither a difference
+nor a relation.
+
+Weaknesses
+~~~~~~~~~~
+
+* The earlier canceller miter left the inputs of the cut lanes unchecked. A
+  difference inside the unit that reached a lane before a port could then
+  have passed. Every lane input is now compared.
+* The proof of 92 covers one reset of three cycles from free power-up
+  values, followed by any inputs with the reset released. A later core reset
+  of another length, or one before cycle 6, rests on the reason in the table
+  of survivors above and not on the proof.
+* The unit job of the equivalence checker had no memory budget. It now has
+  6 GB by default (``MEMORY_GB``), which 12 used up before its answer.
+* The unit miters run the kit's clock gates as enables, and take the
+  asynchronous resets at the clock edges. Glitches and reset timing are not
+  covered.
+* The block-level reasons for 12 and 107 rest on the RTL and on the probe in
+  the bench's runs, not on a proof over the block.
+
 Mutants run on the new bench
 ----------------------------
 
