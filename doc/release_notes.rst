@@ -36,6 +36,8 @@ Changes:
   margin's value, and the extra DRC check has a planted fault of its own.
 - Mutant survivors 12, 92 and 107 were taken to proofs on their units
   (``tests/survivors/``, ``runs/bench.rst``).
+- The edge-fed IR configuration feeds the straps' east ends at the new die
+  edge, and reads 0.75% on VDD and 0.71% on VSS (``doc/integration.rst``).
 - The README and these notes name releases by commit.
 
 Figures of the release layout:
