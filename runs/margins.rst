@@ -331,7 +331,8 @@ this table::
     stage_losses: PASS
 
 Every row is within its margin, the clock tree's by 7 ps. The synthesis
-margin of 0.20 ns gives 114,336 synthesized cells, against 115,705 at
+margin of 0.20 ns gives 114,326 synthesized cells (sign-off's count, 114,336
+in the synthesis report, which counts the 10 SRAMs too), against 115,705 at
 1.05 ns. Placement's first timing is now led by FFT bank write words
 (-0.203 ns at ``u_fft.bank[2].write_word[36]``), which its own repair closes.
 
