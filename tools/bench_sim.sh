@@ -6,6 +6,8 @@ mode=$1
 log=$2
 shift 2
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+# The bench's own files; BENCH_FILES names another copy, such as a patched one.
+read -r -a bench <<< "${BENCH_FILES:-tb/fallow_fac_tb.sv}"
 
 # RANDOM START
 # A run that asks the open simulator for a random start state gets one drawn
@@ -27,7 +29,7 @@ esac
 
 exec poppy sim --top fallow_fac_tb --timescale 1ns/1ps +define+FUNCTIONAL \
     --build-threads "${JOBS:-2}" "${options[@]}" \
-    tb/fallow_fac_tb.sv "$@" \
+    "${bench[@]}" "$@" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
