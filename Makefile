@@ -14,6 +14,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/extra_drc.mk
+include flow/eco1.mk
 
 # SIGN-OFF
 # The project's own checks on the layout, then the whole sign-off. The own

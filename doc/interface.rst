@@ -170,31 +170,52 @@ When requests meet
   ``STATUS`` bit leaves the bit set. ``COUNTER_CLEAR`` that meets an increment
   leaves the counter at that increment.
 - Read-back: the word is read from the SRAM in its first idle cycle after the
-  request reaches the core. A lane's SRAM is idle after its 128 visits in a slot
-  and between slots, an equalizer SRAM whenever the equalizer and egress leave it
-  free, so a read-back completes within one slot. ``readback_done`` falls on a new
-  ``READBACK_SEL`` write and rises when ``READBACK_LO`` and ``READBACK_HI`` hold the
-  word. A read-back never changes the memory or the datapath.
-- Read-back against a new selection: a ``READBACK_SEL`` write taken at
-  ``axil_aclk`` edge E clears ``readback_done`` on ``core_clk`` edge E + 2 and
-  reaches the read-back logic on edge E + 3. A lane read-back that still waits
-  for its SRAM then is cancelled. A word that has already left its SRAM is not.
-  If it arrives on edge E + 3 or E + 4 it sets ``readback_done`` again, and
-  ``READBACK_LO`` and ``READBACK_HI`` hold that older word until the memory
-  named last answers, which for a missing memory is never. A word that arrives
-  on edge E + 2 is loaded with ``readback_done`` low.
-- An idle lane answers on the ninth ``core_clk`` edge after its write is taken.
-  Two writes at the slave's smallest spacing of three ``axil_aclk`` cycles
-  therefore give the older lane word, and so does a write that lands as a
-  waiting lane read-back ends with its pass. At four cycles the idle lane's
-  word arrives first and the rule above holds.
-- The equalizer does not cancel its own read-back. It answers on the sixth
-  edge after its write is taken when its SRAMs are free. Carriers, ring writes,
-  the update pass and egress reads hold a side for at most three cycles in a
-  row, so a later write at the smallest spacing meets the older equalizer word
-  only after a hold of three cycles, and a later write at any larger spacing
-  never does.
-- Software that needs the word of the memory named last must wait for
+  request reaches the memory. A lane's SRAM is idle after its 128 visits in a
+  slot and between slots, an equalizer SRAM whenever the equalizer and egress
+  leave it free, so a read-back completes within one slot. A read-back never
+  changes the memory or the datapath.
+- Read-back against a new selection (release 1.1): a ``READBACK_SEL`` write
+  cancels every read-back that it finds in flight, at any spacing of writes,
+  the smallest of three ``axil_aclk`` cycles included, whatever its strobes.
+  A write taken at ``axil_aclk`` edge E clears ``readback_done`` on
+  ``core_clk`` edge E + 2, the edge on which ``READBACK_SEL`` takes the new
+  value. From that edge on, ``READBACK_LO`` and ``READBACK_HI`` take only the
+  word of the memory that the write names, on the edge on which
+  ``readback_done`` rises: a word of an older selection, whether it is still
+  waiting for its SRAM, has left it, or arrives on edge E + 2 itself, is
+  dropped. Core edges are counted from E, so edge E + 2 is the next
+  ``axil_aclk`` edge.
+- Answer times of the named memory, counted in ``core_clk`` edges from E:
+
+  ===================== ============= ===============================================
+  memory                earliest      latest
+  ===================== ============= ===============================================
+  lane 0 to N-1         E + 9         E + 141: the request reaches the lane on edge
+                                      E + 4 and waits while the lane's 132-cycle pass
+                                      holds its SRAM
+  EQ0, EQ1              E + 6         E + 9: carriers, ring writes, the update pass
+                                      and egress reads hold a side for at most three
+                                      cycles in a row
+  any other number      never         ``readback_done`` stays low, and
+                                      ``READBACK_LO`` and ``READBACK_HI`` keep the
+                                      value that they held before edge E + 2
+  ===================== ============= ===============================================
+
+  A later write before the answer cancels it, and the later write's own rule
+  then holds. Software may therefore write ``READBACK_SEL`` again at any time,
+  and the next rise of ``readback_done`` always comes with the word of the
+  memory named last.
+- Resets between a write and its answer: ``core_rst_n`` cancels every
+  read-back; afterwards ``readback_done``, ``READBACK_SEL``, ``READBACK_LO``
+  and ``READBACK_HI`` read their reset values, and no word arrives until a
+  new write. ``axil_aresetn`` alone does not reach the read-back: a write that
+  the slave has taken is carried out in the core, and once the port reopens
+  ``STATUS`` and the data registers show its answer as above. A write that
+  the slave has not taken when ``axil_aresetn`` falls is lost.
+- Release 1.0.1 keeps the older rule, in which a lane word that had left its
+  SRAM, or an equalizer read-back that was still waiting, could land after a
+  new write (the smallest spacing, or a write as a waiting lane read-back
+  ended with its pass). Software for that release waits for
   ``readback_done`` before it writes ``READBACK_SEL`` again.
 - Ring full against a new symbol: the check is made once, before readout, for a
   whole symbol. A symbol either enters both rings whole or is dropped.

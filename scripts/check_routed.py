@@ -4,7 +4,7 @@
 Reads the stage's slack lines (one a corner), the router's DRC report and the
 antenna report. Fails on negative setup or hold slack at any corner, on any
 DRC or antenna violation, and on a missing or unreadable report, unless the
-key of the miss stands in signoff/pending.
+key of the miss stands in tb/pending.
 """
 
 import argparse
@@ -26,7 +26,7 @@ def listed(key, pending):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stem", help="stage stem, e.g. build/flow/7_route")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     misses = []

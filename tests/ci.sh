@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Each step is a check. A failing step whose key stands in signoff/pending is
+# Each step is a check. A failing step whose key stands in tb/pending is
 # a listed miss; any other failure fails the run.
 set -u
 cd "$(dirname "$0")/.."
@@ -9,7 +9,7 @@ failed=0
 listed=0
 
 listed_miss() {
-    grep -qE "^$1([[:space:]]|$)" signoff/pending 2> /dev/null
+    grep -qE "^$1([[:space:]]|$)" tb/pending 2> /dev/null
 }
 
 step() {
@@ -22,7 +22,7 @@ step() {
         printf '%-14s pass  %5d s\n' "$key" $((SECONDS - start))
     elif listed_miss "$key"; then
         listed=$((listed + 1))
-        printf '%-14s miss  %5d s  (listed in signoff/pending)\n' "$key" $((SECONDS - start))
+        printf '%-14s miss  %5d s  (listed in tb/pending)\n' "$key" $((SECONDS - start))
         tail -n 5 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))

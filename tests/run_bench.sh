@@ -4,13 +4,17 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
+# DESIGN_JSON names another description, such as the ECO's patched copy.
+design=${DESIGN_JSON:-design.json}
 
 # SOURCES AND RUNS
 # Each run is one plusargs entry of design.json, named after its +test.
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t entries < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t entries < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+BENCH_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+export BENCH_FILES
 if [ ${#sources[@]} -eq 0 ] || [ ${#entries[@]} -eq 0 ]; then
-    echo "no sources or runs in design.json"
+    echo "no sources or runs in $design"
     exit 1
 fi
 selected=()
@@ -21,7 +25,7 @@ for entry in "${entries[@]}"; do
     fi
 done
 if [ ${#selected[@]} -eq 0 ]; then
-    echo "no run of design.json matches: $*"
+    echo "no run of $design matches: $*"
     exit 1
 fi
 
