@@ -38,3 +38,121 @@ ECO_RUNS ?=
 
 eco-bench: $(ECO_SRC)/applied
 	DESIGN_JSON=$(ECO_DESIGN) BENCH_BUILD=$(ECO_DIR)/bench tests/run_bench.sh $(ECO_RUNS)
+
+# RESYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the frozen design, on the patched copy.
+# Its netlist is the reference that the ECO layout is proved equal to.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.sum: $(ECO_SRC)/applied tools/synth.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) \
+                            flow/scan_swap.py FORCE
+	$(call inputs_sum,$(ECO_RTL_FILES) tools/synth.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) flow/scan_swap.py,$(TOP) $(NUM_LANES) $(UNITS))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
+	rm -f $(ECO_SYNTH_DIR)/run_record.json
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	    $(call synthesize,tools/synth.tcl,$(ECO_SYNTH_DIR)/run_record.json,$(ECO_SYNTH_DIR)/synth.log)
+	python3 flow/scan_swap.py $(ECO_SYNTH_DIR)/$(TOP).mapped.v $(SETUP_DIR)/scan_flops.txt -o $@
+
+# ECO ON THE ROUTED LAYOUT
+# The edit starts from the release 1.0.1 routed database and writes only
+# under the ECO's own folder.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_EDIT := $(ECO_FLOW_DIR)/eco1
+export ECO_FLOW_DIR
+
+ECO_WIRED_SITES := $(ECO_FLOW_DIR)/wired_sites.txt
+export ECO_WIRED_SITES
+
+.PHONY: eco-edit
+eco-edit: $(ECO_EDIT).odb
+
+$(ECO_WIRED_SITES): $(FINAL).def flow/eco1_wired_sites.py
+	mkdir -p $(@D)
+	python3 flow/eco1_wired_sites.py $(FINAL).def -o $@
+
+$(ECO_EDIT).sum: flow/eco1.tcl $(FINAL).odb $(ECO_WIRED_SITES) $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,flow/eco1.tcl $(FINAL).odb $(ECO_WIRED_SITES) $(LAYOUT_COMMON))
+
+$(ECO_EDIT).odb: $(ECO_EDIT).sum
+	$(call place_and_route,flow/eco1.tcl,$(ECO_EDIT).log)
+
+# TIMING OF THE TOUCHED PATHS
+# Every endpoint behind a touched net, on sign-off's extraction of the edited
+# layout, at the slow and the fast corner in both modes, one session each,
+# and the same endpoints on the start layout for comparison.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_TIMED ?= $(ECO_EDIT)
+ECO_TIMED_PARASITICS ?= $(ECO_CHECKS_DIR)/parasitics_edit
+ECO_TIMING_DIR ?= $(ECO_CHECKS_DIR)/timing_edit
+ECO_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMED).def
+	mkdir -p $(ECO_TIMING_DIR)
+	python3 flow/eco1_rerouted.py $(FINAL).def $(ECO_TIMED).def --touched $(ECO_EDIT).changes \
+	    -o $(ECO_TIMING_DIR)/rerouted.txt
+	status=0; \
+	for run in $(ECO_TIMING_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; export ECO_CORNER=$$corner; \
+	    CHECK_DESIGN=$(ECO_TIMED).def CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_PARASITICS=$(ECO_TIMED_PARASITICS) \
+	    ECO_NETS=$(ECO_TIMING_DIR)/rerouted.txt ECO_ENDPOINTS=$(ECO_TIMING_DIR)/endpoints.txt \
+	    ECO_TIMING_REPORT=$(ECO_TIMING_DIR)/eco_$$run.txt \
+	        $(call place_and_route,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/eco_$$run.log) || status=1; \
+	    CHECK_DESIGN=$(FINAL).def CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_PARASITICS=$(PARASITICS) \
+	    ECO_ENDPOINTS=$(ECO_TIMING_DIR)/endpoints.txt ECO_TIMING_REPORT=$(ECO_TIMING_DIR)/start_$$run.txt \
+	        $(call place_and_route,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/start_$$run.log) || status=1; \
+	done; \
+	grep -h '^eco_timing:' $(ECO_TIMING_DIR)/*.log; \
+	exit $$status
+
+# FINAL DATABASE AND GDS
+# The timing of the touched paths gates the final database. It found nothing
+# to repair on this edit, so the edited database is the final one.
+ECO_FINAL := $(ECO_FLOW_DIR)/final
+
+.PHONY: eco-gds eco-scan-report
+eco-gds: $(ECO_FINAL).gds
+
+$(ECO_FINAL).odb: $(ECO_EDIT).odb
+	$(MAKE) --no-print-directory eco-timing
+	cp $(ECO_EDIT).odb $(ECO_FINAL).odb
+	cp $(ECO_EDIT).def $(ECO_FINAL).def
+	cp $(ECO_EDIT).v $(ECO_FINAL).v
+
+$(ECO_FINAL).def $(ECO_FINAL).v: $(ECO_FINAL).odb
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd kit_file=$(SETUP_DIR)/kit.tcl -rd def_file=$(ECO_FINAL).def -rd gds_file=$@ \
+	    2>&1 | tee $(ECO_FINAL).gds.log
+
+# The ECO's own chain report, traced in its netlist, for the scan shift.
+ECO_SCAN_REPORT := $(ECO_FLOW_DIR)/final.scan.rpt
+eco-scan-report: $(ECO_SCAN_REPORT)
+
+$(ECO_SCAN_REPORT): $(ECO_FINAL).v flow/eco1_scan_chains.py
+	python3 flow/eco1_scan_chains.py $(ECO_FINAL).v --start $(PLACED).scan.rpt -o $@
+
+# HAND-OFF VIEWS
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS_DIR)/views.done
+
+$(ECO_VIEWS_DIR)/views.done: $(ECO_FINAL).gds flow/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(ECO_VIEWS_DIR)
+	grep -v set_driving_cell $(SDC) > $(ECO_VIEWS_DIR)/$(TOP).views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS_DIR) SDC=$(ECO_VIEWS_DIR)/$(TOP).views.sdc FLOW_DIR=$(ECO_FLOW_DIR) \
+	        $(call place_and_route,flow/views.tcl,$(ECO_VIEWS_DIR)/$$corner.log) || exit 1; \
+	done
+	sed -i -E '1s/generated-by: [^*]*/generated by make eco-views from the ECO layout /' \
+	    $(ECO_VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib)
+	cp $(ECO_FINAL).gds $(ECO_VIEWS_DIR)/$(TOP).gds
+	cp $(ECO_FINAL).v $(ECO_VIEWS_DIR)/$(TOP).v
+	touch $@
