@@ -94,6 +94,7 @@ ECO_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_
 
 .PHONY: eco-timing
 eco-timing: $(ECO_TIMED).def
+	$(MAKE) --no-print-directory extract CHECK_LAYOUT=$(ECO_TIMED).def PARASITICS=$(ECO_TIMED_PARASITICS)
 	mkdir -p $(ECO_TIMING_DIR)
 	python3 flow/eco1_rerouted.py $(FINAL).def $(ECO_TIMED).def --touched $(ECO_EDIT).changes \
 	    -o $(ECO_TIMING_DIR)/rerouted.txt

@@ -101,8 +101,21 @@ proc wired_over {row low high} {
     return [expr {$index >= 0 && [lindex $highs $index] > $low}]
 }
 
+# Sites left out for one cell, in microns. Routed from its first site, the
+# lane 0 capture gate's input moved a core_clk leaf wire by one track.
+set avoid_sites {
+    eco1_u_canceller_lanes_0_lane_readback_capture {{897.60 548.10}}
+}
+set avoid {}
+dict for {name sites} $avoid_sites {
+    foreach site $sites {
+        dict lappend avoid $name [list [expr {round([lindex $site 0] * $dbu)}] [expr {round([lindex $site 1] * $dbu)}]]
+    }
+}
+
 proc place_in_fill {inst x y group} {
     set width [[$inst getMaster] getWidth]
+    set avoided [expr {[dict exists $::avoid [$inst getName]] ? [dict get $::avoid [$inst getName]] : {}}]
     set best {}
     dict for {row fills} $::fill_spans {
         if {abs($row - $y) > 12 * $::row_height} continue
@@ -115,6 +128,7 @@ proc place_in_fill {inst x y group} {
                     set distance [expr {abs($cell_x + $width / 2 - $x) + abs($row - $y)}]
                     if {[llength $best] && $distance >= [lindex $best 0]} continue
                     if {[wired_over $row $cell_x [expr {$cell_x + $width}]]} continue
+                    if {[lsearch -exact $avoided [list $cell_x $row]] >= 0} continue
                     if {![site_allowed $group [expr {$cell_x + $width / 2}] [expr {$row + $::row_height / 2}]]} continue
                     set best [list $distance $row $cell_x]
                 }
