@@ -15,6 +15,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/extra_drc.mk
 include flow/eco1.mk
+include scripts/cross_clock.mk
 
 # SIGN-OFF
 # The project's own checks on the layout, then the whole sign-off. The own
