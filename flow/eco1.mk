@@ -157,3 +157,40 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO_FINAL).gds flow/views.tcl $(LAYOUT_COMMON)
 	cp $(ECO_FINAL).gds $(ECO_VIEWS_DIR)/$(TOP).gds
 	cp $(ECO_FINAL).v $(ECO_VIEWS_DIR)/$(TOP).v
 	touch $@
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The layout checks of the frozen design, pointed at the ECO's layout,
+# extraction, views and check folder. The stage losses do not apply, since
+# the ECO has no synthesis, placement, clock tree or global route of its own;
+# the touched-path timing above compares the ECO with its start instead.
+ECO_CHECK_VARS := CHECK_LAYOUT=$(ECO_FINAL).def PARASITICS=$(ECO_CHECKS_DIR)/parasitics CHECKS_DIR=$(ECO_CHECKS_DIR) \
+                  VIEWS_DIR=$(ECO_VIEWS_DIR)
+ECO_OWN_CHECKS := eco-timing eco-check-clocks eco-view-budgets eco-check-correlation eco-fit-layer-rc \
+                  eco-check-utilization eco-check-kit-liberty eco-cross-clock eco-scan-sim eco-equivalence
+
+.PHONY: $(ECO_OWN_CHECKS) eco-own-checks
+
+eco-check-clocks eco-view-budgets eco-check-correlation eco-fit-layer-rc eco-check-utilization eco-check-kit-liberty: \
+        eco-%: $(ECO_FINAL).def
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS) -o $(ECO_VIEWS_DIR)/views.done
+
+# Cross-clock slack reads the extraction but never makes it.
+eco-cross-clock: $(ECO_FINAL).def
+	$(MAKE) --no-print-directory extract $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory cross-clock $(ECO_CHECK_VARS)
+
+eco-scan-sim: $(ECO_FINAL).v $(ECO_SCAN_REPORT)
+	tests/scan/run.sh $(ECO_FINAL).v $(ECO_SCAN_REPORT) $(ECO_DIR)/scan_sim
+
+# The final ECO netlist against the patched RTL, with the resynthesized
+# netlist's stages as hints.
+eco-equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQUIV_NETLIST=$(ECO_FINAL).v EQUIV_DIR=$(ECO_DIR)/equiv -o $(ECO_NETLIST)
+
+eco-own-checks:
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
