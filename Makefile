@@ -18,19 +18,33 @@ include flow/eco1.mk
 include scripts/cross_clock.mk
 
 # SIGN-OFF
-# The project's own checks on the layout, then the whole sign-off. The own
-# checks go first because sign-off's planted faults reuse what they build
-# (extraction, the global-route estimate, the clock report). A check that
-# misses goes on to the next, and the target fails at the end if any missed.
+# The frozen design (release 1.0.1) first: its own checks, then its whole
+# sign-off. The own checks go first because sign-off's planted faults reuse
+# what they build (extraction, the global-route estimate, the clock report).
+# Then the ECO (release 1.1) on that routed layout, with its own checks and
+# sign-off. A check that misses goes on to the next, and the target fails at
+# the end if any missed.
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
-              equivalence
+              equivalence cross-clock
 
-.PHONY: signoff
-signoff: gds views
+.PHONY: signoff signoff-frozen signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: gds views
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
+	exit $$status
+
+signoff-eco: eco-gds eco-views eco-scan-report
+	status=0; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run signoff/$(TOP)_$(ECO).toml --record || status=1; \
 	exit $$status

@@ -93,8 +93,12 @@ ECO_TIMING_DIR ?= $(ECO_CHECKS_DIR)/timing_edit
 ECO_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 .PHONY: eco-timing
+# ECO_EXTRACT=0 times the extraction as it stands.
+ECO_EXTRACT ?= 1
+
 eco-timing: $(ECO_TIMED).def
-	$(MAKE) --no-print-directory extract CHECK_LAYOUT=$(ECO_TIMED).def PARASITICS=$(ECO_TIMED_PARASITICS)
+	$(if $(filter 0,$(ECO_EXTRACT)),,$(MAKE) --no-print-directory extract CHECK_LAYOUT=$(ECO_TIMED).def \
+	    PARASITICS=$(ECO_TIMED_PARASITICS))
 	mkdir -p $(ECO_TIMING_DIR)
 	python3 flow/eco1_rerouted.py $(FINAL).def $(ECO_TIMED).def --touched $(ECO_EDIT).changes \
 	    -o $(ECO_TIMING_DIR)/rerouted.txt

@@ -107,9 +107,110 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register field lies above bit 20, so those data bits and the top byte's strobe have nothing to write"
 
+# HAND-OFF VIEWS
+# The release 1.1 abstract and timing models, from the ECO layout, committed
+# beside the release 1.0.1 views under names of their own.
+[[rebuilt]]
+committed = "views/fallow_fac_eco1.lef"
+built = "build/eco/views/fallow_fac.lef"
+
+[[rebuilt]]
+committed = "views/fallow_fac_eco1_slow.lib"
+built = "build/eco/views/fallow_fac_slow.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_eco1_typ.lib"
+built = "build/eco/views/fallow_fac_typ.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_eco1_fast.lib"
+built = "build/eco/views/fallow_fac_fast.lib"
+
 # The kit's extra DRC rules ran for over 100 minutes on this die without a
 # verdict; a release of over 10,000 cells leaves them out, and so does every
 # run here (the run prints that it does).
 [decks]
 extra_rules = false
+
+# ECO BOUNDS
+# The change gates eight registers and shares three conditions, 16 cells in
+# all; the bound leaves room for a few repair cells. No start cell may move,
+# and only the nets that the change touches may be rerouted.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+
+# PLANTED FAULTS
+# The own checks that run on the ECO layout, each caught on the ECO's build.
+[[fault]]
+name = "eco_fix_left_out"
+build = "python3 tests/faults/drop_eco_hunk.py eco/rtl.patch fac_axil_regs.v"
+command = "make eco-bench"
+says = "failed"
+
+[[fault]]
+name = "eco_clock_driver_weakened"
+build = "python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_2_0_0_fe_aclk"
+command = "make check-clocks CHECK_MODES=func CHECK_LAYOUT=build/eco/flow/final.def PARASITICS=build/eco/checks/parasitics CHECKS_DIR=build/eco/checks -o build/eco/checks/parasitics/slow_1p08V_125C.spef -o build/eco/checks/parasitics/typ_1p20V_25C.spef -o build/eco/checks/parasitics/fast_1p32V_m40C.spef"
+says = "MISS fe_aclk func slow_1p08V_125C"
+needs = ["build/eco/flow/final.def", "build/eco/checks/parasitics/slow_1p08V_125C.spef",
+         "build/eco/checks/parasitics/typ_1p20V_25C.spef", "build/eco/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "eco_scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/eco/flow/final.v build/eco/flow/final.scan.rpt 5"
+command = "tests/scan/run.sh build/eco/flow/final.v build/eco/flow/final.scan.rpt build/eco/scan_sim"
+says = "SCAN chain 5 is broken"
+needs = ["build/eco/flow/final.v", "build/eco/flow/final.scan.rpt"]
+
+[[fault]]
+name = "eco_band_crowded"
+build = "python3 tests/faults/crowd_region.py build/eco/flow/final.def lane2_pins 300"
+command = "python3 scripts/check_floorplan.py build/eco/flow/final.def --routed --settings flow/settings.tcl --kit build/setup/kit.tcl"
+says = "MISS region lane2_pins density"
+needs = ["build/eco/flow/final.def"]
+
+[[fault]]
+name = "eco_layer_capacitance_off"
+build = "python3 tests/faults/scale_layer_rc.py flow/setup/layer_rc.csv Metal3 cap_ff_per_um 2"
+command = "python3 scripts/fit_layer_rc.py build/eco/flow/final.def build/eco/checks/parasitics/typ_1p20V_25C.spef --kit build/setup/kit.tcl --table flow/setup/layer_rc.csv"
+says = "Metal3 capacitance"
+needs = ["build/eco/flow/final.def", "build/eco/checks/parasitics/typ_1p20V_25C.spef"]
+
+[[fault]]
+name = "eco_front_end_clock_late"
+build = "sed -i 's/^\\(ok   fe_aclk func slow_1p08V_125C: .* mean \\)[0-9.]*,/\\114.000,/' build/eco/checks/clocks_func.log"
+command = "make view-budgets CHECKS_DIR=build/eco/checks VIEWS_DIR=build/eco/views -o build/eco/views/views.done"
+says = "view_budgets: FAIL"
+needs = ["build/eco/checks/clocks_func.log", "build/eco/views/fallow_fac_slow.lib", "build/eco/views/fallow_fac_typ.lib",
+         "build/eco/views/fallow_fac_fast.lib"]
+
+[[fault]]
+name = "eco_cross_clock_spef_missing"
+build = "rm build/eco/checks/parasitics/fast_1p32V_m40C.spef"
+command = "make cross-clock CHECK_LAYOUT=build/eco/flow/final.def PARASITICS=build/eco/checks/parasitics CHECKS_DIR=build/eco/checks"
+says = "cross_clock: FAIL"
+needs = ["build/eco/flow/final.def", "build/eco/checks/parasitics/slow_1p08V_125C.spef",
+         "build/eco/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "eco_touched_path_short"
+build = "python3 tests/faults/slow_touched_net.py build/eco/checks/parasitics_edit/slow_1p08V_125C.spef eco1_rb_answer_y 200"
+command = "make eco-timing ECO_EXTRACT=0 -o build/eco/flow/eco1.def"
+says = "eco_timing: FAIL func slow_1p08V_125C"
+needs = ["build/eco/flow/eco1.def", "build/eco/flow/eco1.changes", "build/flow/final.def",
+         "build/eco/checks/parasitics_edit/slow_1p08V_125C.spef", "build/eco/checks/parasitics_edit/fast_1p32V_m40C.spef",
+         "build/checks/parasitics/slow_1p08V_125C.spef", "build/checks/parasitics/fast_1p32V_m40C.spef"]
 
