@@ -80,7 +80,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/fallow_fac_model.py",
+  "model": "build/eco/src/model/fallow_fac_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"

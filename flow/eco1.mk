@@ -8,24 +8,26 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := eco/design.json
-ECO_COPIED := $(RTL_FILES) tb/fallow_fac_tb.sv $(wildcard model/*.py)
+ECO_COPIED := $(RTL_FILES) tb/fallow_fac_tb.sv $(wildcard model/*.py) scripts/gen_tables.py
 
 .PHONY: eco-src eco-bench
 
 # PATCHED COPY
 # The copy is made again whenever a frozen file or a patch changes. A patch
-# that does not apply cleanly stops the build.
+# that does not apply cleanly stops the build. The model's table script comes
+# along, since the model imports it from beside its own folder.
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/src.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(call inputs_sum,$(ECO_COPIED) $(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/src.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/scripts
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/scripts
 	cp $(RTL_FILES) $(ECO_SRC)/rtl/
 	cp tb/fallow_fac_tb.sv $(ECO_SRC)/tb/
 	cp $(wildcard model/*.py) $(ECO_SRC)/model/
+	cp scripts/gen_tables.py $(ECO_SRC)/scripts/
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
