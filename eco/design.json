@@ -76,7 +76,9 @@
       "+test=axil_collisions",
       "+test=backpressure",
       "+test=config_changes",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=readback_select",
+      "+test=readback_egress"
     ]
   },
   "spec": "doc/plan.rst",
