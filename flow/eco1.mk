@@ -41,6 +41,48 @@ ECO_RUNS ?=
 eco-bench: $(ECO_SRC)/applied
 	DESIGN_JSON=$(ECO_DESIGN) BENCH_BUILD=$(ECO_DIR)/bench tests/run_bench.sh $(ECO_RUNS)
 
+# PATCHED BENCH ON THE FROZEN RTL
+# The ECO's bench and model patches (every patch but eco/rtl.patch) on a copy
+# of the frozen RTL, run as eco-bench runs the patched copy, with every run's
+# error limit raised so that each failing check prints. The bench must fail
+# there: the target succeeds only if it elaborates and at least one run fails,
+# and it prints the checks that failed. ECO_RUNS narrows it as for eco-bench.
+ECO_FROZEN := $(ECO_DIR)/frozen
+ECO_FROZEN_PATCHES := $(filter-out eco/rtl.patch,$(ECO_PATCHES))
+
+.PHONY: eco-bench-frozen
+
+eco-bench-frozen: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_DESIGN)
+	rm -rf $(ECO_FROZEN)
+	mkdir -p $(ECO_FROZEN)/src/rtl $(ECO_FROZEN)/src/tb $(ECO_FROZEN)/src/model $(ECO_FROZEN)/src/scripts
+	cp $(RTL_FILES) $(ECO_FROZEN)/src/rtl/
+	cp tb/fallow_fac_tb.sv $(ECO_FROZEN)/src/tb/
+	cp $(wildcard model/*.py) $(ECO_FROZEN)/src/model/
+	cp scripts/gen_tables.py $(ECO_FROZEN)/src/scripts/
+	for patch in $(ECO_FROZEN_PATCHES); do \
+	    patch -p1 -d $(ECO_FROZEN)/src --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    move = lambda path: path.replace("build/eco/src/", sys.argv[2] + "/src/", 1); \
+	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
+	    d["model"] = move(d["model"]); d["bench"]["plusargs"] = [p + " +max_errors=1000" for p in d["bench"]["plusargs"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(ECO_FROZEN) $(ECO_FROZEN)/design.json
+	status=0; \
+	DESIGN_JSON=$(ECO_FROZEN)/design.json BENCH_BUILD=$(ECO_FROZEN)/bench tests/run_bench.sh $(ECO_RUNS) \
+	    | tee $(ECO_FROZEN)/bench.log || status=$$?; \
+	if ! grep -q '^elaboration ' $(ECO_FROZEN)/bench.log; then \
+	    echo "eco-bench-frozen: FAIL, the patched bench did not elaborate on the frozen RTL"; exit 1; \
+	fi; \
+	echo "failing checks on the frozen RTL:"; \
+	for log in $(ECO_FROZEN)/bench/*.log; do \
+	    [ "$$log" = $(ECO_FROZEN)/bench/elaborate.log ] && continue; \
+	    grep -E '^(ERROR|BENCH FAIL)' "$$log" | sed "s|^|  $$(basename $$log .log): |"; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    echo "eco-bench-frozen: FAIL, the patched bench passes on the frozen RTL"; exit 1; \
+	fi; \
+	echo "eco-bench-frozen: pass, the patched bench fails on the frozen RTL ($$(grep -c ' FAIL ' $(ECO_FROZEN)/bench.log) runs fail)"
+
 # RESYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the frozen design, on the patched copy.
 # Its netlist is the reference that the ECO layout is proved equal to.
