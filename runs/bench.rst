@@ -331,3 +331,278 @@ lane 0 word 16, missing memory  4 cycles    low               lane 0 word 16
 Not checked: an older equalizer word after a three-cycle hold, which needs a
 symbol readout at an exact phase, and a second write that lands just as a
 waiting lane read-back ends with its pass.
+
+ECO 1 bench
+-----------
+
+Release 1.1 changes one rule of the register interface (interface
+specification, "When requests meet", from "Read-back:" to "Release 1.0.1 keeps
+the older rule"): a ``READBACK_SEL`` write cancels every older read-back, and
+the next rise of ``readback_done`` comes with the word of the memory named
+last. The bench change is ``eco/tb.patch`` on the frozen bench, the model's is
+``eco/model.patch`` (a memory that does not exist now answers by the new rule,
+and stays a timing ambiguity only while an older read-back may still answer),
+and ``eco/design.json`` adds two runs, eleven in all. ``make eco-src`` applies
+them with the RTL change to the copy under ``build/eco/src``. The cases under
+``tests/cases`` are unchanged: ``scripts/gen_cases.py`` with the patched model
+writes the same files.
+
+How a read-back is timed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees the ports only. A read that the slave takes on ``axil_aclk``
+edge R reports the state after core edge R + 1 (its view): ``READBACK_SEL``,
+new from E + 2, reads old when taken on E and new when taken on E + 2, and an
+idle lane, which answers on E + 9 at the earliest, is seen done by the read
+taken on E + 8. Reads can only be taken on ``axil_aclk`` edges, so a change on
+E + 2 and one on E + 3 look alike: "``readback_done`` falls on E + 2" is
+checked as "low in the read taken on E + 2", and an answer is known to a
+window of two core edges at best. Back-to-back reads are taken six core edges
+apart; the schedule E + 2, E + 8, ..., E + 140 reads the views E + 9 and
+E + 141, the latest edges of an equalizer's and a lane's answer, so those
+bounds are checked exactly wherever that schedule runs.
+
+A pair of writes (first on E1, second on E2) is judged by what the data
+registers held before E2 + 2: the first answer if it had come by then, else
+the word left by a read-back completed before the pair, chosen to differ from
+both words. Whether the first answer had come is read on E2 (view E2 + 1), or
+taken from the idle answer windows, or, for the pass end, from the sweep's own
+reads on E2. From E2 + 2 on, ``READBACK_LO``/``HI`` must show that held word
+until the memory named second answers, then its word; a missing memory must
+never set ``readback_done``.
+
+New and changed cases
+~~~~~~~~~~~~~~~~~~~~~
+
+* changed, every run that reads back through the bench's ``read_back``
+  (``axil_collisions``, ``reset_phases``, the two new runs): the write is
+  timed; ``readback_done`` low on E + 3, the answer not before its kind's
+  earliest edge and present on its latest.
+* changed, the seven model-case runs: each ``READBACK_SEL`` write's answer is
+  timed by reads of ``STATUS`` from E + 8 inside the case's 400-cycle idle,
+  which ends on the same edge as before.
+* changed, ``axil_collisions``, "read-back while the lanes work": the polls
+  that start right behind their request time it and check the latest edge.
+* changed, ``axil_collisions``, "lane read-back, then a missing memory at
+  once": ``readback_done`` stays low and the data registers keep EQ0's word
+  (the frozen check expected the older lane word with ``readback_done`` set).
+  The other frozen back-to-back and cancel checks already agree with the new
+  rule and are kept.
+* new, ``readback_select``, idle answer windows: lane and equalizer, reads from
+  E + 2, E + 4 and E + 6.
+* new, ``readback_select``, spacings of three to ten ``axil_aclk`` cycles on
+  idle memories: lane then missing memory, lane then another lane, lane then
+  EQ0, EQ0 then lane, EQ1 then missing memory, missing memory then lane, lane
+  then another word of the same lane (56 pairs).
+* new, ``readback_select``, every memory number that does not exist (3 to 7,
+  10 to 15) after a completed read-back, with a random word field and for some
+  only the memory byte enabled: ``readback_done`` low, the data kept,
+  ``READBACK_SEL`` as written.
+* new, ``readback_select``, strobes against a read-back in flight: memory byte
+  only (to a missing memory, and to another lane), word byte only, no strobes,
+  upper bytes only.
+* new, ``readback_select``, a write as a lane pass ends: lane 0 word 32 waits
+  for its pass, and a second write (missing memory, EQ0, lane 1) has E2 + 2
+  swept over 23 edges around the waiting word's answer, at both parities of
+  the slot; the reads on E2 find the answer's edge, and one trial puts E2 + 2
+  on it (69 pairs).
+* new, ``readback_select``, ``axil_aresetn`` alone: after a write to an idle
+  lane, and after one whose lane waits for its pass, ``STATUS`` and the data
+  registers show the answer once the port reopens; a write not yet taken when
+  the reset falls is lost (selection, ``readback_done`` and data unchanged).
+* new, ``readback_select``, ``core_rst_n`` alone after a write (lane waiting
+  for its pass, idle lane, EQ1): the read-back registers read their reset
+  values, nothing arrives in two slots, and the next write is answered.
+* new, ``readback_egress``: one symbol with ``sym_tready`` high one cycle in
+  four at random; equalizer read-backs from before its readout until 9,000
+  cycles after its last beat, alone (three read schedules), followed three
+  cycles later by a missing memory, or by the other side; every equalizer
+  word read must be its word before the symbol or after it.
+* new, ``readback_egress``, the spacing sweep on quiet memories with
+  differing equalizer words: EQ0 then EQ1, EQ1 then EQ0, EQ0 then missing
+  memory, lane then EQ1, EQ1 then lane (40 pairs).
+
+The bench still holds ``scan_en`` low throughout.
+
+Patched bench on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench`` on commit de95995, in the simulator, one run at a time, at
+a load of 15 to 20 from other work::
+
+    elaboration 0.0 s
+    workload         pass   11.37 s
+        FIGURE cycles_per_sample 171.00
+        FIGURE updates_per_sample 128.00
+        FIGURE fft_busy_cycles 13433
+    reset_core,verilator+rand+reset+2,verilator+seed+5 pass   11.37 s
+    reset_fe         pass    5.03 s
+    reset_both       pass    4.49 s
+    reset_phases     pass    2.24 s
+    axil_collisions  pass    2.24 s
+    backpressure     pass   11.24 s
+    config_changes   pass    7.87 s
+    boundaries       pass    7.96 s
+    readback_select  pass    1.10 s
+    readback_egress  pass    4.74 s
+    runs took 69.7 s
+    11 passed, 0 failed
+
+Sign-off's bench check on the same commit (``signoff run
+signoff/fallow_fac_eco1.toml --only design,bench --out
+build/signoff/eco1_bench``) passed, design 14 of 14 and bench 16 of 16 items,
+with the runs at 16.0 s in its own measure (16.9 s in the function run
+below), inside the 40 s. Earlier that day, at another load, the frozen bench's
+nine runs on the same patched copy measured 18.8 s there.
+
+Patched bench on the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-frozen`` on commit de95995 (every run's error limit raised to
+1,000); it passed, as the bench failed there::
+
+    elaboration 0.1 s
+    workload,max_errors=1000 pass   36.17 s
+        FIGURE cycles_per_sample 171.00
+        FIGURE updates_per_sample 128.00
+        FIGURE fft_busy_cycles 13433
+    reset_core,verilator+rand+reset+2,verilator+seed+5,max_errors=1000 pass   32.83 s
+    reset_fe,max_errors=1000 pass   13.28 s
+    reset_both,max_errors=1000 pass   10.92 s
+    reset_phases,max_errors=1000 pass    7.90 s
+    axil_collisions,max_errors=1000 FAIL    7.99 s  ERROR 134793.720 ns [lane read-back, then a missing memory at once] lane 0 then a missing memory: readback_done set after the missing memory was named
+    backpressure,max_errors=1000 pass   35.90 s
+    config_changes,max_errors=1000 pass   24.91 s
+    boundaries,max_errors=1000 pass   27.91 s
+    readback_select,max_errors=1000 FAIL    3.43 s  ERROR 109539.260 ns [lane read-back, then a missing memory, 3 cycles apart] lane read-back, then a missing memory: lane 0 word 48, then missing memory 15 (wstrb 1111) 3 axil_aclk cycles later: readback_done set on core edge E2+9
+    readback_egress,max_errors=1000 FAIL   11.77 s  ERROR 3102992.756 ns [equalizer read-backs against egress traffic] EQ read-back, then a missing memory, against egress: EQ0 word 238, then missing memory 12 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads 00000000 on core edge E2+15; held 80007fff, first word 00000000 (dropped), second 00000000
+    runs took 213.0 s
+    8 passed, 3 failed
+    failing checks on the frozen RTL:
+      axil_collisions,max_errors=1000: ERROR 134793.720 ns [lane read-back, then a missing memory at once] lane 0 then a missing memory: readback_done set after the missing memory was named
+      axil_collisions,max_errors=1000: ERROR 134856.464 ns [lane read-back, then a missing memory at once] lane 0 then a missing memory, READBACK_LO: register 084 reads 7fffd542, expected 00000000
+      axil_collisions,max_errors=1000: ERROR 134919.208 ns [lane read-back, then a missing memory at once] lane 0 then a missing memory, READBACK_HI: register 088 reads 8c3c7fff, expected 00000000
+      axil_collisions,max_errors=1000: BENCH FAIL 3 errors in axil_collisions
+      readback_egress,max_errors=1000: ERROR 3102992.756 ns [equalizer read-backs against egress traffic] EQ read-back, then a missing memory, against egress: EQ0 word 238, then missing memory 12 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads 00000000 on core edge E2+15; held 80007fff, first word 00000000 (dropped), second 00000000
+      readback_egress,max_errors=1000: ERROR 3105659.376 ns [equalizer read-backs against egress traffic] EQ read-back, then a missing memory, against egress: EQ1 word 267, then missing memory 11 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads f9f80138 on core edge E2+15; held 80007fff, first word 00000000 (dropped), second 00000000
+      readback_egress,max_errors=1000: ERROR 3234990.446 ns [lane read-back, then EQ1, 3 cycles apart] lane read-back, then EQ1: lane 1 word 16, then EQ1 word 181 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads 0ed58000 on core edge E2+3; held 80007fff, first word 0ed58000 (dropped), second ff1a00ba
+      readback_egress,max_errors=1000: BENCH FAIL 3 errors in readback_egress
+      readback_select,max_errors=1000: ERROR 109539.260 ns [lane read-back, then a missing memory, 3 cycles apart] lane read-back, then a missing memory: lane 0 word 48, then missing memory 15 (wstrb 1111) 3 axil_aclk cycles later: readback_done set on core edge E2+9
+      readback_select,max_errors=1000: ERROR 109539.260 ns [lane read-back, then a missing memory, 3 cycles apart] lane read-back, then a missing memory: lane 0 word 48, then missing memory 15 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads aa7f7fff on core edge E2+15; held 80007fff, first word aa7f7fff (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 123468.428 ns [lane read-back, then another lane, 3 cycles apart] lane read-back, then another lane: lane 0 word 16, then lane 2 word 32 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads c2727fff on core edge E2+3; held 80007fff, first word c2727fff (dropped), second fc438000
+      readback_select,max_errors=1000: ERROR 128174.228 ns [lane read-back, then EQ0, 3 cycles apart] lane read-back, then EQ0: lane 1 word 0, then EQ0 word 3 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads cfe3bbb1 on core edge E2+3; held 80007fff, first word cfe3bbb1 (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 149303.270 ns [lane read-back, then another word of the lane, 3 cycles apart] lane read-back, then another word of the lane: lane 0 word 32, then lane 0 word 0 (wstrb 1111) 3 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+3; held 80007fff, first word d9a138af (dropped), second d9a110b5
+      readback_select,max_errors=1000: ERROR 191435.866 ns [READBACK_SEL strobes against a read-back in flight] memory byte only, to a missing memory: lane 0 word 16, then missing memory 15 (wstrb 0010) 3 axil_aclk cycles later: readback_done set on core edge E2+9
+      readback_select,max_errors=1000: ERROR 191435.866 ns [READBACK_SEL strobes against a read-back in flight] memory byte only, to a missing memory: lane 0 word 16, then missing memory 15 (wstrb 0010) 3 axil_aclk cycles later: READBACK_LO reads c2727fff on core edge E2+15; held 80007fff, first word c2727fff (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 191969.190 ns [READBACK_SEL strobes against a read-back in flight] word byte only: lane 0 word 16, then lane 0 word 48 (wstrb 0001) 3 axil_aclk cycles later: READBACK_LO reads c2727fff on core edge E2+3; held 80007fff, first word c2727fff (dropped), second aa7f7fff
+      readback_select,max_errors=1000: ERROR 192502.514 ns [READBACK_SEL strobes against a read-back in flight] no strobes: lane 1 word 32, then lane 1 word 32 (wstrb 0000) 3 axil_aclk cycles later: readback_done high on core edge E2+3, after the second write cleared it on E2+2
+      readback_select,max_errors=1000: ERROR 193584.848 ns [READBACK_SEL strobes against a read-back in flight] memory byte only, to another lane: lane 0 word 0, then lane 2 word 0 (wstrb 0010) 3 axil_aclk cycles later: READBACK_LO reads d9a110b5 on core edge E2+3; held 80007fff, first word d9a110b5 (dropped), second ee7c8000
+      readback_select,max_errors=1000: ERROR 231811.630 ns [lane 0 waiting, second write with E2+2 on pass end -7] lane 0 waiting, second write with E2+2 on pass end -7: lane 0 word 32, then missing memory 11 (wstrb 1111) 50 axil_aclk cycles later: readback_done set on core edge E2+9
+      readback_select,max_errors=1000: ERROR 231811.630 ns [lane 0 waiting, second write with E2+2 on pass end -7] lane 0 waiting, second write with E2+2 on pass end -7: lane 0 word 32, then missing memory 11 (wstrb 1111) 50 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+15; held 80007fff, first word d9a138af (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 235795.874 ns [lane 0 waiting, second write with E2+2 on pass end -6] lane 0 waiting, second write with E2+2 on pass end -6: lane 0 word 32, then missing memory 11 (wstrb 1111) 51 axil_aclk cycles later: readback_done set on core edge E2+9
+      readback_select,max_errors=1000: ERROR 235795.874 ns [lane 0 waiting, second write with E2+2 on pass end -6] lane 0 waiting, second write with E2+2 on pass end -6: lane 0 word 32, then missing memory 11 (wstrb 1111) 51 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+15; held 80007fff, first word d9a138af (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 239827.176 ns [lane 0 waiting, second write with E2+2 on pass end -5] lane 0 waiting, second write with E2+2 on pass end -5: lane 0 word 32, then missing memory 11 (wstrb 1111) 51 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+15; held 80007fff, first word d9a138af (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 326382.524 ns [lane 0 waiting, second write with E2+2 on pass end -6] lane 0 waiting, second write with E2+2 on pass end -6: lane 0 word 32, then EQ0 word 3 (wstrb 1111) 51 axil_aclk cycles later: readback_done high on core edge E2+3, after the second write cleared it on E2+2
+      readback_select,max_errors=1000: ERROR 330413.826 ns [lane 0 waiting, second write with E2+2 on pass end -5] lane 0 waiting, second write with E2+2 on pass end -5: lane 0 word 32, then EQ0 word 3 (wstrb 1111) 51 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+3; held 80007fff, first word d9a138af (dropped), second 00000000
+      readback_select,max_errors=1000: ERROR 417580.928 ns [lane 0 waiting, second write with E2+2 on pass end -6] lane 0 waiting, second write with E2+2 on pass end -6: lane 0 word 32, then lane 1 word 32 (wstrb 1111) 51 axil_aclk cycles later: readback_done high on core edge E2+3, after the second write cleared it on E2+2
+      readback_select,max_errors=1000: ERROR 421612.230 ns [lane 0 waiting, second write with E2+2 on pass end -5] lane 0 waiting, second write with E2+2 on pass end -5: lane 0 word 32, then lane 1 word 32 (wstrb 1111) 51 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+3; held 80007fff, first word d9a138af (dropped), second cfe4a9d3
+      readback_select,max_errors=1000: BENCH FAIL 19 errors in readback_select
+    eco-bench-frozen: pass, the patched bench fails on the frozen RTL (3 runs fail)
+
+The eight model-case and reset runs pass on the frozen RTL: their read-backs
+never meet a second write. Every failure is a word of an older selection that
+lands after a new write: at three cycles behind an idle lane, as a waiting lane
+word meets a write whose E2 + 2 is on its answer edge or up to two edges
+before it (-5, -6 and -7 in the sweep), and twice in traffic, where an
+equalizer word held past E2 + 1 landed after the missing memory's write.
+
+Latency per kind of memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the logs of the ``make eco-bench`` run above (each run prints one line a
+kind):
+
+================= ======================= ================================== =========================
+run               kind                    latest answer known (after)        seen done by, where the
+                                                                             reads fall on the latest
+================= ======================= ================================== =========================
+readback_select   lane, 241 read-backs    E+136 (waiting for its pass)       E+141 (237 timed so)
+readback_select   equalizer, 38           E+6                                E+9 (34)
+readback_egress   lane, 133               E+130                              E+135 (129)
+readback_egress   equalizer, 213          E+6                                E+9 (141)
+axil_collisions   lane, 89                E+122 (by its own polls)           E+9 (79)
+axil_collisions   equalizer, 4            E+4                                E+9 (3)
+reset_phases      lane, 832               E+4                                E+9 (832)
+model cases       lane, 2 to 9 a run      E+3 (not read before E+8)          E+9
+model cases       equalizer, 5 to 25      E+3 (not read before E+8)          E+9
+================= ======================= ================================== =========================
+
+The largest lane latency is a read-back that waited for its lane's pass and
+answered between E + 136 and E + 141, against the latest edge E + 141. No
+equalizer read-back was seen later than E + 9. In ``readback_egress`` none of
+the lone equalizer read-backs first read on E + 6 was still waiting then, but
+two of the pairs with a missing memory three cycles behind found the
+equalizer word not yet in on E2 + 1 (the equalizer held off), and the missing
+memory's write dropped it.
+
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fallow_fac_eco1.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/eco1_function`` on
+commit de95995 (``signoff/fallow_fac_eco1.toml`` is the ECO's configuration:
+``eco/design.json`` under the ECO's locked limits)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  coverage     3 of 3 items passed, 99 s
+    PASS  bench        16 of 16 items passed, 101 s
+    PASS  mutants      2 of 2 items passed, 571 s
+      survivor 12 (all): rtl/fac_canceller.v:74: u_canceller.error_active stuck at 1
+      survivor 92 (control): rtl/fac_equalizer.v:291: u_equalizer.sweep_active is never reset
+      survivor 108 (control): rtl/fac_equalizer.v:400: '~carrier_upper' stuck at 1 in
+        'update_request & update_side & ~sweep_active & ~carrier_upper', in the logic of u_equalizer.update_upper
+    SIGNOFF PARTIAL fallow_fac_eco1 (not signed off): 5 passed
+
+============ ================================================ ===========
+check        figure                                           bar
+============ ================================================ ===========
+coverage     lines 99.82 % (2,237 of 2,241)                   90 %
+coverage     branches 99.52 % (1,436 of 1,443)                90 %
+mutants      all 29 of 30 caught (2 others proved equivalent) 26 of 30
+mutants      control 18 of 20 caught                          14 of 20
+============ ================================================ ===========
+
+The uncovered points are in the equalizer (a saturation of the estimate and
+four arms of its update arbitration) and one saturation arm of the FFT, as
+the run's ``coverage/uncovered.txt`` lists them. In the read-back logic,
+mutants 91 (``u_regs.rb_request`` inverted), 105 (``'!rb_request'`` inverted
+in the canceller's answer) and 109 (a lane's ``pass_busy`` stuck at 0) were
+caught, ``mutants.csv`` naming ``readback_select`` as the run. An earlier function run on commit
+81a57ac, whose bench differs only in what the latency and traffic summary
+lines print, gave the same figures and survivors.
+
+The three survivors are those of release 1.0.1 with the same text: 12 and 92
+as before, and 108, the mutant that release 1.0.1 numbered 107 (the ECO's
+change draws one more mutant ahead of it). They stay listed for the reasons
+in "Mutants" and "Survivors 12, 92 and 107" above: 12 and 92 are equivalent
+at the ports, 92 by proof on its unit with the canceller's sweep, 12 by the
+argument and the probe; 108 needs an upper carrier to meet the update pass,
+which no port sequence reaches.
+
+Not done or weak
+~~~~~~~~~~~~~~~~
+
+* The fall of ``readback_done`` and every answer are known at the ports to
+  two core edges (see "How a read-back is timed"); a lane answering on E + 8
+  and one answering on E + 9 look alike.
+* The equalizer's own very-edge case (its word arriving on E2 + 2) is not
+  swept; it is met by chance in traffic, where two pairs found the word
+  held past E2 + 1. No lone equalizer read-back was seen answering after
+  E + 7.
+* Equalizer words read during the symbol are checked against the words
+  before and after it; the words before are all zero, since it is the first
+  symbol after the sweep.
+* A lane word field past 63 is not tried; the specification does not say
+  what it reads, and the model keeps it a timing ambiguity.
+* gatesim was not run here.
