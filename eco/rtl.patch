@@ -41,7 +41,13 @@
      reg  [NUM_LANES-1:0] readback_target;
      reg  [63:0]          readback_selected;
      wire                 readback_answer = |(lane_readback_done & readback_target);
-@@ -334,7 +336,7 @@
+@@ -330,11 +332,12 @@
+             if (rb_request) begin
+                 readback_word <= rb_word;
+                 readback_target <= readback_lane;
+-            end else if (readback_answer) begin
++            end else if (readback_answer && !(|readback_request)) begin
++                // a dropped answer leaves the target for the word still to come
                  readback_target <= {NUM_LANES{1'b0}};
              end
  

@@ -214,8 +214,11 @@ global_route -start_incremental
 # rb_done is the net that joins the canceller's and the equalizer's answers,
 # and write_readback the D input of rb_request.
 set rb_request [register u_regs.rb_request]
-set rb_request_q [pin_net $rb_request Q]
 set write_readback [pin_net $rb_request D]
+
+# rb_request already drives four loads, and the change adds seven, past the
+# library's fanout limit of 8, so the new ones hang on a buffer of their own.
+set rb_request_q [new_gate eco1_rb_request_buffer sg13g2_buf_2 [dict create A [pin_net $rb_request Q]] $rb_request]
 set lane_answer [pin_net [register u_canceller.rb_done] Q]
 set equalizer_answer [pin_net [register u_equalizer.readback_2] Q]
 
@@ -266,10 +269,26 @@ for {set lane 0} {$lane < 3} {incr lane} {
     lappend lane_requests [pin_net [register u_canceller.readback_request\[$lane\]] Q]
 }
 set canceller_done [register u_canceller.rb_done]
+set readback_answer [pin_net $canceller_done D]
 set requests_quiet [new_gate eco1_requests_quiet sg13g2_nor4_1 \
     [dict create A $rb_request_q B [lindex $lane_requests 0] C [lindex $lane_requests 1] D [lindex $lane_requests 2]] \
     $canceller_done]
 gate_register $canceller_done sg13g2_and2_1 A [dict create B $requests_quiet]
+
+# A dropped answer keeps the target: readback_target is cleared only on
+# readback_answer && !(|readback_request), so it holds where
+# hold = readback_answer & (|readback_request) & !rb_request, and then
+# target' = target_next | (hold & target).
+set lanes_idle [new_gate eco1_lane_requests_idle sg13g2_nor3_1 \
+    [dict create A [lindex $lane_requests 0] B [lindex $lane_requests 1] C [lindex $lane_requests 2]] $canceller_done]
+set lane_request_only [new_gate eco1_lane_request_only sg13g2_nor2_1 [dict create A $lanes_idle B $rb_request_q] \
+    $canceller_done]
+set target_hold [new_gate eco1_target_hold sg13g2_and2_1 [dict create A $readback_answer B $lane_request_only] \
+    $canceller_done]
+for {set lane 0} {$lane < 3} {incr lane} {
+    set target [register u_canceller.readback_target\[$lane\]]
+    gate_register $target sg13g2_a21o_1 B1 [dict create A1 $target_hold A2 [pin_net $target Q]]
+}
 
 # LANES
 # readback_access <= readback_issue && !readback_request
@@ -298,9 +317,18 @@ set other_memory [new_gate eco1_eq_other sg13g2_nand2_1 [dict create A [lindex $
 set keep_pending [new_gate eco1_eq_keep sg13g2_nand2_1 [dict create A $rb_request_q B $other_memory] $pending]
 gate_register $pending sg13g2_and2_1 A [dict create B $keep_pending]
 
+# FANOUT
+# No touched net may pass the library's limit of 8 loads.
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads > 8} {
+        error "eco1: [$net getName] drives $loads loads, over the limit of 8"
+    }
+}
+
 # POWER AND WIRES
 global_connect
-set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -133,9 +133,10 @@ built = "build/eco/views/fallow_fac_fast.lib"
 extra_rules = false
 
 # ECO BOUNDS
-# The change gates eight registers and shares three conditions, 16 cells in
-# all; the bound leaves room for a few repair cells. No start cell may move,
-# and only the nets that the change touches may be rerouted.
+# The change gates eleven registers behind seven shared conditions and one
+# buffer, 23 cells in all (doc/plan.rst, section ECO 1); the bound leaves room
+# for a few repair cells. No start cell may move or go, and only the 48 nets
+# that the change touches may be rerouted.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -146,11 +147,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 28
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 48
 
 # PLANTED FAULTS
 # The own checks that run on the ECO layout, each caught on the ECO's build.
