@@ -268,3 +268,91 @@ way, from the requirements and the plan alone.
        below it bounded in skew. An H-tree was tried and gave more spread.
      - ``make check-clocks`` on the routed database in CI
        (``runs/routing.rst``).
+
+Review of ECO 1
+---------------
+
+The read-back rule of release 1.1 (``doc/interface.rst``, section When
+requests meet) and the RTL change were worked through, cycle by cycle, by a
+reviewer who had no part in the change, with the requirements, the plan and
+the change in hand. Cases worked and found right are listed as well, so that
+the record shows what was covered. Bench runs are those of the ECO's patched
+bench (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The same lane named again, the second write taken on the edge on
+       which the lane reaches pass cycle 132, so that the older read leaves
+       the SRAM. The canceller drops the older answer on E + 4 but clears
+       its target with it, and the new word, read on time, is never passed
+       on. ``readback_done`` stays low until the next write.
+     - high
+     - The canceller clears the target only for an answer that it passes on
+       (``readback_answer && !(|readback_request)``).
+     - ``readback_select``, pass-end sweep with the same lane named second
+       (23 offsets). It fails on the change without the fix (offset -8, "the
+       memory named second never answered").
+   * - E2
+     - An older answer on E + 1 (an idle lane at a spacing of four, an
+       equalizer at three or four) still sets ``readback_done`` for one core
+       cycle and loads its word before the write clears the bit on E + 2,
+       against the first wording's "cancels every read-back that it finds in
+       flight".
+     - low
+     - The rule now cancels every read-back not answered by E + 1 and says
+       that such an answer is loaded for one cycle. A read issued after the
+       write's response never sees it.
+     - ``readback_select``, lane then missing memory at four cycles, with
+       STATUS read on the write's edge.
+   * - E3
+     - The register map said that a missing memory "leaves readback_done
+       low", though the write clears a bit that may be high. The reset
+       bullet said "cancels" where an answer that arrives while the ports
+       close is loaded and then cleared by the reset.
+     - low
+     - Both notes reworded to what the RTL does.
+     - ``readback_select``, every missing memory number, and core resets
+       alone on a waiting lane, an idle lane and EQ1.
+   * - E4
+     - The interface gives no edge at which a register read samples the
+       core. A STATUS read taken on E + 8 already sees a lane answer of
+       E + 9.
+     - none
+     - The sampling edge is stated next to the read-back rule.
+     - ``readback_select``, idle answer windows (lane seen on E + 8 to
+       E + 9).
+   * - E5
+     - The equalizer's latest answer, E + 9, rests on no side being held for
+       more than three cycles in a row. By the RTL the longest hold is a
+       carrier or update write, a ring write or update read, and a delayed
+       egress read. Measured in the workload with ``sym_tready`` patterns,
+       no hold of four was seen, but no read-back was timed into the start
+       of a three-cycle hold.
+     - none
+     - None. E + 9 itself has not been observed.
+     - ``readback_egress`` (213 equalizer read-backs against egress, none
+       after E + 9). Listed as a weakness in ``runs/bench.rst``.
+   * - E6
+     - Pairs of writes at three to ten cycles over every pair of memory
+       kinds, the same lane twice and EQ0 to EQ1 included; older words on
+       E + 2 and later; missing memories after an older read-back in
+       flight; lane answers from E + 9 to E + 141; ``axil_aresetn`` alone
+       from E to E + 8; writes with partial or no strobes.
+     - none
+     - None needed.
+     - ``readback_select`` and ``readback_egress`` (pairings at every
+       spacing, pass-end sweep, missing memories, strobes, resets).
+   * - E7
+     - The frozen bench's ``axil_collisions`` expects the release 1.0.1
+       rule (a lane word arriving after a missing memory is named).
+     - medium
+     - The patched bench expects the new rule there.
+     - ``axil_collisions`` of the patched bench.

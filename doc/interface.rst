@@ -146,8 +146,9 @@ address   name              access reset        fields
 ``aligned`` is high from the moment a boundary reaches the collector until
 alignment is dropped. The AXI4-Lite port is closed during the sweep, so
 ``initializing`` reads as 0 and serves the register file's own handshake.
-Reserved bits read 0. A read-back of a memory that does not exist leaves
-``readback_done`` low and the data registers unchanged. ``DROP_COUNT`` counts a
+Reserved bits read 0. A ``READBACK_SEL`` write that names a memory that does
+not exist clears ``readback_done``, which then stays low, and leaves the data
+registers unchanged. ``DROP_COUNT`` counts a
 skip and a drop in the same cycle as two.
 Counters are 32 bits and wrap. ``LANE_UPDATES`` counts coefficient visits made
 with ``adapt_enable`` high, 128 a slot. ``COUNTER_CLEAR`` clears
@@ -175,24 +176,30 @@ When requests meet
   leave it free, so a read-back completes within one slot. A read-back never
   changes the memory or the datapath.
 - Read-back against a new selection (release 1.1): a ``READBACK_SEL`` write
-  cancels every read-back that it finds in flight, at any spacing of writes,
-  the smallest of three ``axil_aclk`` cycles included, whatever its strobes.
-  A write taken at ``axil_aclk`` edge E clears ``readback_done`` on
-  ``core_clk`` edge E + 2, the edge on which ``READBACK_SEL`` takes the new
-  value. From that edge on, ``READBACK_LO`` and ``READBACK_HI`` take only the
-  word of the memory that the write names, on the edge on which
-  ``readback_done`` rises: a word of an older selection, whether it is still
-  waiting for its SRAM, has left it, or arrives on edge E + 2 itself, is
-  dropped. Core edges are counted from E, so edge E + 2 is the next
-  ``axil_aclk`` edge.
+  cancels every read-back that has not answered by ``core_clk`` edge E + 1, at
+  any spacing of writes, the smallest of three ``axil_aclk`` cycles included,
+  whatever its strobes. Here E is the ``axil_aclk`` edge on which the slave
+  takes the write, and core edges are counted from it, so edge E + 2 is the
+  next ``axil_aclk`` edge. The write clears ``readback_done`` on edge E + 2,
+  the edge on which ``READBACK_SEL`` takes the new value. From that edge on,
+  ``READBACK_LO`` and ``READBACK_HI`` take only the word of the memory that the
+  write names, on the edge on which ``readback_done`` rises. A word of an older
+  selection is dropped, whether it is still waiting for its SRAM, has left it,
+  or arrives on edge E + 2 itself. An older answer on edge E + 1 is still
+  loaded, with ``readback_done`` high for that one core cycle, which a read
+  issued after the write's response never sees. A register read taken on
+  ``axil_aclk`` edge R returns the core's registers as they stand after
+  ``core_clk`` edge R + 1, so a ``STATUS`` read taken on E + 8 already sees
+  an answer of edge E + 9.
 - Answer times of the named memory, counted in ``core_clk`` edges from E:
 
   ===================== ============= ===============================================
   memory                earliest      latest
   ===================== ============= ===============================================
   lane 0 to N-1         E + 9         E + 141: the request reaches the lane on edge
-                                      E + 4 and waits while the lane's 132-cycle pass
-                                      holds its SRAM
+                                      E + 4 and waits while the lane's pass holds its
+                                      SRAM for 132 cycles (128 visits and the last
+                                      write-backs)
   EQ0, EQ1              E + 6         E + 9: carriers, ring writes, the update pass
                                       and egress reads hold a side for at most three
                                       cycles in a row
@@ -205,10 +212,9 @@ When requests meet
   then holds. Software may therefore write ``READBACK_SEL`` again at any time,
   and the next rise of ``readback_done`` always comes with the word of the
   memory named last.
-- Resets between a write and its answer: ``core_rst_n`` cancels every
-  read-back; afterwards ``readback_done``, ``READBACK_SEL``, ``READBACK_LO``
-  and ``READBACK_HI`` read their reset values, and no word arrives until a
-  new write. ``axil_aresetn`` alone does not reach the read-back: a write that
+- Resets between a write and its answer: after ``core_rst_n``,
+  ``readback_done``, ``READBACK_SEL``, ``READBACK_LO`` and ``READBACK_HI`` read
+  their reset values, and no word arrives until a new write. ``axil_aresetn`` alone does not reach the read-back: a write that
   the slave has taken is carried out in the core, and once the port reopens
   ``STATUS`` and the data registers show its answer as above. A write that
   the slave has not taken when ``axil_aresetn`` falls is lost.
