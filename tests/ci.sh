@@ -39,7 +39,13 @@ step model python3 model/test_model.py
 step cancellation python3 scripts/check_cancellation.py
 
 # FUNCTION
-step function signoff run signoff/fallow_fac.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+# The frozen design's RTL and bench are locked, so its coverage and mutants
+# run in make signoff alone. The ECO's patched copy gets them here, and its
+# bench must fail on the frozen RTL.
+step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
+step eco_function signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/eco_function
+step eco_frozen_rtl make eco-bench-frozen
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
 step lanes tests/lanes/run.sh
@@ -59,6 +65,16 @@ step correlation make check-correlation
 step stage_losses make stage-losses
 step layer_rc make fit-layer-rc
 step kit_liberty make check-kit-liberty
+step cross_clock make cross-clock
+
+# ECO ON THE ROUTED LAYOUT
+# The ECO's edit, timing of its touched paths, GDS and views start from the
+# routed database built above.
+step eco_layout make eco-gds eco-views eco-scan-report
+step eco_scan make eco-scan-sim
+step eco_equivalence make eco-equivalence
+step eco_clocks make eco-check-clocks
+step eco_utilization make eco-check-utilization
 
 # EXTRA DRC RULES
 # The whole deck on the release layout takes hours and runs apart from CI.
