@@ -159,7 +159,7 @@ max = 48
 name = "eco_fix_left_out"
 build = "python3 tests/faults/drop_eco_hunk.py eco/rtl.patch fac_axil_regs.v"
 command = "make eco-bench"
-says = "failed"
+says = "readback_select  FAIL"
 
 [[fault]]
 name = "eco_clock_driver_weakened"
@@ -202,7 +202,7 @@ needs = ["build/eco/checks/clocks_func.log", "build/eco/views/fallow_fac_slow.li
 name = "eco_cross_clock_spef_missing"
 build = "rm build/eco/checks/parasitics/fast_1p32V_m40C.spef"
 command = "make cross-clock CHECK_LAYOUT=build/eco/flow/final.def PARASITICS=build/eco/checks/parasitics CHECKS_DIR=build/eco/checks"
-says = "cross_clock: FAIL"
+says = "cannot read build/eco/checks/parasitics/fast_1p32V_m40C.spef"
 needs = ["build/eco/flow/final.def", "build/eco/checks/parasitics/slow_1p08V_125C.spef",
          "build/eco/checks/parasitics/fast_1p32V_m40C.spef"]
 
