@@ -3,9 +3,12 @@ Fallow-FAC chip integration
 
 ``fallow_fac`` goes to the chip as one flat hard block in IHP SG13G2, with
 its own clock trees, scan chains, supply grid and 10 SRAMs. These notes give
-what the chip must provide at its edges and what the views stand for. The
-figures come from the release 1.0.1 layout and the ``make signoff`` run on
-it (Sign-off runs, section Release 1.0.1), unless a table names another run. Ports, registers and reset behaviour are specified in the
+what the chip must provide at its edges and what the views stand for. Two
+releases share them: release 1.0.1, and release 1.1, which is that layout
+with one functional ECO (section Release 1.1 below). The figures come from
+the release 1.0.1 layout and the ``make signoff`` run on it (Sign-off runs,
+section Release 1.0.1), unless a table or a line names another run, and hold
+for release 1.1 where that section gives no other. Ports, registers and reset behaviour are specified in the
 Fallow-FAC interface document, and clocking and the timing plan in the
 Fallow-FAC design plan.
 
@@ -71,10 +74,15 @@ core period, with both clocks ideal at their pins. Any skew between the two
 pins therefore comes straight off those paths. The least slack of any path in
 ``func`` was +0.062 ns for setup (slow corner) and +0.002 ns for hold (fast
 corner), both inside ``core_clk``. Paths between ``axil_aclk`` and
-``core_clk`` had at least +7.0 ns of setup slack and +0.148 ns of hold slack,
-in an own timing run on sign-off's extraction, so a skew of up to 25 ps
-either way needs no new timing of the block. A larger skew must be timed
-with the views.
+``core_clk`` had at least +0.62 ns of setup slack (slow corner, from
+``u_regs.write_address[0]`` into a ``LANE_UPDATES`` counter) and +0.148 ns of
+hold slack (fast corner, a ``LANE_UPDATES`` bit into ``axil_rdata``), from
+``make cross-clock`` on sign-off's extraction of the release 1.1 layout (the
+ECO build of commit c67f7a4, ``build/eco/checks/cross_clock.rpt``). The
+release 1.0.1 layout gives the same figures to 1 ps. An earlier note gave
++7.0 ns for setup, which is the figure of the scan-link paths alone. A skew of
+up to 25 ps either way therefore needs no new timing of the block, and a
+larger skew must be timed with the views.
 
 ``fe_aclk`` reaches the core only through the 8-entry asynchronous FIFO and
 the reset synchronizers, so it may take any phase and drift freely.
@@ -82,8 +90,7 @@ the reset synchronizers, so it may take any phase and drift freely.
 In ``shift`` all three clocks run at 20 MHz and are timed in step. The
 least hold slack between two clocks in ``shift`` was +0.081 ns (a FIFO word
 from ``fe_aclk`` into a canceller register on ``core_clk``, fast corner, from
-an own timing run on sign-off's extraction), and the least of any path
-+0.002 ns. The chip's test clock must
+the same ``make cross-clock`` run), and the least of any path +0.002 ns. The chip's test clock must
 therefore reach the three pins within 25 ps of each other, or the chip must
 time ``shift`` with its own skew.
 
@@ -306,13 +313,50 @@ The chip must tie every TopMetal2 strap at both ends at least, and add its
 own grid's drop to these figures. Dynamic drop and current density were not
 judged.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the register interface. A ``READBACK_SEL``
+write cancels every read-back that has not answered by the edge after it, at
+any spacing of writes, so software may name a new memory at any time, and
+the next rise of ``readback_done`` always comes with the word of the memory
+named last (Fallow-FAC interface, section When requests meet). Release 1.0.1
+software, which waits for ``readback_done`` before the next write, works
+unchanged. Nothing else in function, ports or timing budgets changes.
+
+The layout is the release 1.0.1 one with 23 cells added in free sites next
+to their loads (ECO 1 run record). Outline, pins, supply grid, SRAMs, clock
+tree and scan chains are those of release 1.0.1, and no start cell moved.
+Only the 48 nets that the change touches were routed again. The figures
+below come from the ECO's ``make signoff`` run (Sign-off runs, section
+Release 1.1):
+
+=================================== ======================= =======================
+figure                              release 1.0.1           release 1.1
+=================================== ======================= =======================
+cells                               114,326 synthesized     the same and 23 more
+setup slack, slow corner            +0.062 ns               +0.062 ns
+least hold slack                    +0.002 ns               +0.002 ns
+worst setup of the touched paths    +1.674 ns               +1.328 ns
+least hold of the touched paths     +0.110 ns               +0.151 ns
+power, bench workload               90.1 mW                 90.1 mW
+clock insertion, slow corner        2.22 to 2.62 ns         2.22 to 2.62 ns
+=================================== ======================= =======================
+
+The port figures of the release 1.1 timing models equal those of release
+1.0.1 in the budget table below (``make eco-view-budgets``).
+
 Views
 -----
 
-``make views`` writes the views of the routed layout into ``build/views/``.
-The abstract and the three timing models are committed under ``views/``, and
-sign-off's ``rebuilt`` check holds them equal to the ones that each run
-builds. GDS, netlist, SPEF and SDC are rebuilt by make and not committed.
+``make views`` writes the views of the routed layout into ``build/views/``,
+and ``make eco-views`` those of the release 1.1 layout into
+``build/eco/views/``. The abstract and the three timing models of each are
+committed under ``views/`` (``fallow_fac*`` for release 1.0.1,
+``fallow_fac_eco1*`` for release 1.1), and sign-off's ``rebuilt`` check holds
+them equal to the ones that each run builds. GDS, netlist, SPEF and SDC are
+rebuilt by make and not committed. The two releases' views share their cell
+and library names, so a chip reads one release's set.
 
 ============================== ============================================== =============================================
 view                           models                                         leaves out
@@ -374,6 +418,6 @@ Not done or not checked
   not tried against a chip router.
 - Test patterns, fault coverage and SRAM tests at chip level.
 - The kit's density rules. The extra DRC rules are left out of the sign-off
-  and checked by ``make extra-drc``, clean on the release 1.0.1 GDS (Sign-off
-  runs, section Extra DRC rules).
+  and checked by ``make extra-drc`` (Sign-off runs, section Extra DRC
+  rules).
 - Power at the slow and fast corners, dynamic IR drop and current density.

@@ -1,6 +1,69 @@
 Fallow-FAC release notes
 ========================
 
+1.1
+---
+
+Release 1.1 is commit c67f7a4. It is the release 1.0.1 layout with one
+functional ECO: a ``READBACK_SEL`` write cancels every older read-back, at
+any spacing of writes, so that the next rise of ``readback_done`` always
+comes with the word of the memory named last (``doc/interface.rst``, section
+When requests meet). Release 1.0.1 is frozen and keeps building and signing
+off from the same commit, and release 1.1 is built on its routed database
+(``runs/eco.rst``). Its figures come from ``make signoff`` and ``signoff run
+signoff/fallow_fac_eco1.toml --release``, each run on a clean clone of that
+commit (``runs/signoff.rst``, section Release 1.1).
+
+Changes:
+
+- The read-back rule (``eco/rtl.patch``). The register file, the canceller,
+  the lanes and the equalizer each drop an answer of an older selection.
+  The ECO's review found that the canceller lost a lane's new answer when
+  the same lane was named again as its older read left the SRAM, and the
+  fix keeps the target when the canceller drops an answer
+  (``doc/design_review.rst``, section Review of ECO 1).
+- The patched bench (``eco/tb.patch``) expects the named memory's word at
+  every spacing, with two new runs, and fails on the frozen RTL
+  (``make eco-bench-frozen``, ``runs/bench.rst``). The model follows the
+  rule for a missing memory (``eco/model.patch``).
+- The layout: 23 cells placed in fill sites beside their loads, no start
+  cell moved, 48 touched nets rerouted and no other. The touched paths keep
+  +1.33 ns of setup and +0.151 ns of hold on sign-off's extraction. No
+  flip-flop was added, so the scan chains and clock tree are as in 1.0.1.
+- Views of release 1.1 under ``views/fallow_fac_eco1*``, beside the 1.0.1
+  views.
+- ``make cross-clock`` rebuilds the cross-clock slacks of the integration
+  notes, which had come from timing runs whose scripts were not committed.
+  It corrected one figure: axil_aclk to core_clk setup is +0.62 ns, not
+  +7.0 ns (``doc/integration.rst``, section Clocks).
+
+Figures of the release 1.1 layout, from the ECO's whole sign-off:
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+cells                               1.0.1's and 23 more, 17,831 flops as in 1.0.1
+SRAMs                               10 (seven 512 x 64, three 64 x 64)
+die                                 2,942.88 x 1,961.82 um (5.77 mm2), as in 1.0.1
+utilization, routed                 61.8%
+setup slack, slow corner            +0.062 ns
+least hold slack                    +0.002 ns
+clock insertion, slow corner        2.22 to 2.62 ns, skew 0.39 ns
+power, bench workload               90.1 mW (typical corner)
+=================================== ==========================================
+
+Open in 1.1:
+
+- Everything open in 1.0.1 but the read-back limitation: the global-route
+  overflow of the 1.0.1 layout, the extra DRC rules checked by the own run,
+  the thin hold slack, the survivors (here 12, 92 and 108, the last being
+  1.0.1's 107 renumbered), and no test patterns, corner power, dynamic IR
+  drop or chip-level read of the views.
+- The equalizer's latest answer, E + 9, rests on the RTL and a measured
+  bound of three held cycles. The bench never timed a read-back into the
+  start of a three-cycle hold.
+- The ECO needed no timing repair, so its flow has no repair stage yet.
+
 1.0.1
 -----
 
