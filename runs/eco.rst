@@ -56,7 +56,7 @@ cells added      23    ``frozen`` (``cells_added``), ``build/eco/flow/eco1.chang
 cells removed    0     ``frozen`` (``cells_removed``), 34 fill cells gave way
 cells resized    0     ``frozen`` (``cells_resized``)
 cells moved      0     ``frozen`` (``cells_moved``)
-nets rerouted    48    ``frozen`` (``nets_rerouted``), the 48 touched nets (19 existing, 29 new) and no other
+nets rerouted    48    ``frozen`` (``nets_rerouted``), the 48 touched nets (25 existing, 23 new) and no other
 flip-flops added 0     the change needs none, so no scan chain changes
 ================ ===== ======================================================================================
 
@@ -89,6 +89,18 @@ cell                                               type        place (um)       
 ``eco1_eq_keep``                                   ``nand2_1`` (1127.52, 1171.80) 7.8 um
 ``eco1_u_equalizer_readback_pending``              ``and2_1``  (1128.48, 1183.14) 9.0 um
 ================================================== =========== ================== =========
+
+The 25 existing nets that were routed again are the old D nets of the gated
+registers, the lane requests and ``rb_request`` with their new loads, the
+memory number bits that the equalizer now decodes, ``write_readback`` and
+``rb_done``: ``_0243_``, ``_0244_``, ``_0245_``, ``_0660_``, ``_0984_``,
+``u_canceller._1107_``, ``_1411_``, ``_1412_``, ``_2845_``,
+``u_canceller.lanes[0..2].lane.readback_access`` and each lane's old access
+D net (``_09125_``, ``_10175_``, ``_10194_``),
+``u_canceller.readback_request[0..2]``, ``u_canceller.readback_target[0..2]``,
+``u_equalizer._08449_``, ``_08450_``, ``u_equalizer.readback_1`` and
+``u_regs._0257_``. The 23 new nets are the new cells' outputs
+(``eco1_*_y``).
 
 The change was proved equal to the patched RTL twice: sign-off's ``equiv``
 against the resynthesized patched RTL, and the equivalence checker's own run
@@ -129,6 +141,31 @@ lane 2's ``A_DIN[26]``), on paths that the ECO did not touch.
 Clock insertion and skew are unchanged, since no clock net and no sink
 changed (``make eco-check-clocks``: 2.220 to 2.615 ns and 0.395 ns of skew at
 the slow corner, against limits of 3.0 and 0.6 ns).
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-own-checks`` runs the frozen design's own checks on the ECO's
+layout, extraction and views, where they apply:
+
+====================== ======= ===================================================================
+check                  applies why
+====================== ======= ===================================================================
+touched-path timing    yes     the ECO's own, before and after on sign-off's extraction
+clocks                 yes     insertion and skew of every sink, since the ECO could move clock wires
+view budgets           yes     the release 1.1 timing models against the port budgets
+correlation            yes     the 1.0.1 global-route estimate against the ECO's extraction, which
+                               differs from 1.0.1's on the touched nets alone
+layer RC fit           yes     the table against the ECO's extraction
+utilization            yes     the new cells raise the routed utilization and the fence densities
+kit Liberty            yes     timing with the kit's own Liberty revision on the ECO layout
+cross-clock slack      yes     the integration notes quote it for release 1.1
+scan shift             yes     from the ECO's own chain report, traced in its netlist
+equivalence            yes     the ECO netlist against the patched RTL
+stage losses           no      the ECO has no synthesis, placement, tree or global route stage
+extra DRC rules        yes     the own run of the kit's extra deck on the ECO GDS, outside make
+                               signoff as for release 1.0.1
+====================== ======= ===================================================================
 
 Sign-off
 --------
