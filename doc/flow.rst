@@ -218,3 +218,40 @@ set-up to views              6.2 min
 own checks                   7 min
 whole sign-off               32 min   sign-off alone, within ``make signoff`` (46 min)
 ============================ ======== =====================================================
+
+Functional ECOs
+---------------
+
+A change to a signed-off layout goes in as a functional ECO, with the
+signed-off design frozen and still building. ECO 1 (release 1.1) is the
+example to follow (``flow/eco1.mk``, ``runs/eco.rst``):
+
+- The RTL, bench and model changes are patches in ``eco/``, applied by
+  ``make eco-src`` to a copy under ``build/eco/src``. ``eco/design.json``
+  describes that copy. ``make eco-bench`` runs the patched bench, and
+  ``make eco-bench-frozen`` shows that it fails on the frozen RTL.
+- ``make eco-synth`` synthesizes the patched copy with the frozen design's
+  script. Its netlist is the ECO sign-off's ``files.synth``, against which
+  ``equiv`` proves the edited layout.
+- ``make eco-edit`` runs ``flow/eco1.tcl`` on the frozen design's final
+  database. The script finds every changed register by its RTL name and
+  puts the change in front of its D pin as new gates, written from the RTL
+  difference. New cells take fill sites next to their loads, away from other
+  nets' Metal1 and Metal2 wiring, and no start cell moves. Only the touched
+  nets lose their wires, and an incremental global route and the detailed
+  router route them again.
+- ``make eco-timing`` extracts the edited layout as sign-off does and times
+  every endpoint behind a rerouted net at the slow and fast corners in both
+  modes, against the same endpoints on the start layout. It gates the final
+  database, which ``make eco-gds`` streams.
+- ``make eco-views`` writes the ECO's views, and ``make eco-own-checks``
+  runs the own checks on the ECO layout. ``signoff/fallow_fac_eco1.toml``
+  holds the ECO's sign-off, with a ``[frozen]`` table whose start is the
+  frozen design's final DEF, and bounds on the cells and nets that the ECO
+  may change.
+
+An ECO that adds flip-flops must also stitch them into a scan chain, clock
+them from a leaf of their own unit's clock net, and write a chain report of
+its own. ECO 1 adds none. The ECO stage of this block took under a minute,
+and its views, extraction and own checks about nine (``runs/signoff.rst``,
+section Release 1.1).
