@@ -43,7 +43,7 @@ signoff-frozen: gds views
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	exit $$status
 
-signoff-eco: eco-gds eco-views eco-scan-report
+signoff-eco: eco-synth eco-gds eco-views eco-scan-report
 	status=0; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/$(TOP)_$(ECO).toml --record || status=1; \

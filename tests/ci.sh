@@ -43,8 +43,8 @@ step cancellation python3 scripts/check_cancellation.py
 # run in make signoff alone. The ECO's patched copy gets them here, and its
 # bench must fail on the frozen RTL.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
-step eco_function signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/eco_function
+step eco_function bash -c 'make eco-src && signoff run signoff/fallow_fac_eco1.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/eco_function'
 step eco_frozen_rtl make eco-bench-frozen
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
