@@ -402,10 +402,19 @@ New and changed cases
   only (to a missing memory, and to another lane), word byte only, no strobes,
   upper bytes only.
 * new, ``readback_select``, a write as a lane pass ends: lane 0 word 32 waits
-  for its pass, and a second write (missing memory, EQ0, lane 1) has E2 + 2
-  swept over 23 edges around the waiting word's answer, at both parities of
-  the slot; the reads on E2 find the answer's edge, and one trial puts E2 + 2
-  on it (69 pairs).
+  for its pass, and a second write (missing memory, EQ0, lane 1, or lane 0
+  word 48) has E2 + 2 swept over 23 edges around the waiting word's answer,
+  at both parities of the slot; the reads on E2 find the answer's edge, and
+  one trial puts E2 + 2 on it (92 pairs). The same-lane trials came from the
+  ECO's review (``doc/design_review.rst``, row E1). On the first RTL change,
+  which cleared the canceller's target with a dropped answer, they failed at
+  offset -8, where the older word leaves the SRAM as the second write lands::
+
+      ERROR 503728.440 ns [lane 0 waiting, second write with E2+2 on pass end -8] lane 0 waiting, second write with E2+2 on pass end -8: lane 0 word 32, then lane 0 word 48 (wstrb 1111) 50 axil_aclk cycles later: the memory named second never answered
+      BENCH FAIL 2 errors in readback_select
+
+  With the fix (commit 362ea1d) all eleven runs pass (``make eco-bench``,
+  68.2 s in the simulator).
 * new, ``readback_select``, ``axil_aresetn`` alone: after a write to an idle
   lane, and after one whose lane waits for its pass, ``STATUS`` and the data
   registers show the answer once the port reopens; a write not yet taken when
