@@ -12,23 +12,59 @@ listed_miss() {
     grep -qE "^$1([[:space:]]|$)" tb/pending 2> /dev/null
 }
 
-step() {
+report() {
     local key=$1
-    shift
+    local status=$2
+    local seconds=$3
     local log=build/ci/$key.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        printf '%-14s pass  %5d s\n' "$key" $((SECONDS - start))
+        printf '%-14s pass  %5d s\n' "$key" "$seconds"
     elif listed_miss "$key"; then
         listed=$((listed + 1))
-        printf '%-14s miss  %5d s  (listed in tb/pending)\n' "$key" $((SECONDS - start))
+        printf '%-14s miss  %5d s  (listed in tb/pending)\n' "$key" "$seconds"
         tail -n 5 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
-        printf '%-14s FAIL  %5d s\n' "$key" $((SECONDS - start))
+        printf '%-14s FAIL  %5d s\n' "$key" "$seconds"
         tail -n 20 "$log" | sed 's/^/    /'
     fi
+}
+
+step() {
+    local key=$1
+    shift
+    local start=$SECONDS
+    "$@" > "build/ci/$key.log" 2>&1
+    report "$key" $? $((SECONDS - start))
+}
+
+# A step in the background runs beside the steps that follow it, and is
+# reported where wait_steps collects it.
+background=()
+step_in_background() {
+    local key=$1
+    shift
+    (
+        start=$SECONDS
+        "$@" > "build/ci/$key.log" 2>&1
+        echo "$? $((SECONDS - start))" > "build/ci/$key.status"
+    ) &
+    background+=("$key:$!")
+}
+
+wait_steps() {
+    local entry key status seconds
+    for entry in "${background[@]}"; do
+        key=${entry%%:*}
+        wait "${entry#*:}"
+        if read -r status seconds < "build/ci/$key.status" 2> /dev/null; then
+            report "$key" "$status" "$seconds"
+        else
+            report "$key" 1 0
+        fi
+    done
+    background=()
 }
 
 # GENERATED FILES
@@ -43,8 +79,11 @@ step cancellation python3 scripts/check_cancellation.py
 # run in make signoff alone. The ECO's patched copy gets them here, and its
 # bench must fail on the frozen RTL.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
-step eco_function bash -c 'make eco-src && signoff run signoff/fallow_fac_eco1.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/eco_function'
+# The ECO's coverage and mutants take the longest, so they run beside the
+# layout steps below.
+step_in_background eco_function bash -c 'make eco-src \
+    && signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
+       --out build/signoff/eco_function'
 step eco_frozen_rtl make eco-bench-frozen
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
@@ -83,6 +122,7 @@ step extra_drc bash -c 'make extra-drc GDS=build/checks/extra_drc_sample.gds EXT
     && { make extra-drc GDS=build/checks/extra_drc_fault.gds EXTRA_DRC_DIR=build/checks/extra_drc_fault THREADS=2 > build/ci/extra_drc_fault.out 2>&1; \
          status=$?; cat build/ci/extra_drc_fault.out; [ $status -ne 0 ] && grep -q "^extra_drc: FAIL, rules broken: M2.d$" build/ci/extra_drc_fault.out; }'
 
+wait_steps
 echo "$passed passed, $failed failed"
 [ "$listed" -eq 0 ] || echo "$listed listed misses"
 [ "$failed" -eq 0 ]
