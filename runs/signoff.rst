@@ -309,6 +309,23 @@ a one-cell sample, which passes, and on the sample with a Metal2 island of
 0.10 um2, which fails on ``M2.d`` as it must. Sign-off's ``faults`` check
 plants the same island.
 
+Release 1.1. The same check ran on the ECO's GDS, from the ECO build of
+commit 362ea1d's RTL change and edit (``build/eco/flow/final.gds``, md5
+eb32d69243e74370ac35268677218cf5). The clean build of the release commit
+c67f7a4 writes the same ECO DEF, byte for byte. Four threads, as above::
+
+    python3 scripts/extra_drc.py build/eco/flow/final.gds --top fallow_fac --jobs 4 --timeout 180 --out build/eco/checks/extra_drc
+
+    group                    rules  markers  seconds
+    reading and set-up                            25
+    layers and derivations                      4199
+    Latch-up                     5        0     4598
+    ...
+    total                      272        0     2917  (48.6 min, peak 4.4 GB a run, 13.9 GB together)
+    extra_drc: PASS
+
+All 272 rules ran and none has a marker.
+
 Extra DRC rules, release 1.0
 ----------------------------
 
