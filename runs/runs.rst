@@ -51,10 +51,14 @@ release 1.0.1 after the tree,  global route --        --        --         3    
 4 grid stacks removed
 release 1.0.1 after the tree,  global route --        --        --         2          --      5.77
 65 grid stacks removed
+release 1.1, ECO 1 on the      routed       --        --        --         --         0       5.77
+1.0.1 layout (362ea1d)
+same layout, sign-off          extracted    +0.062    0         +0.002     --         0       5.77
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 Records:
 
+- ``runs/eco.rst``: ECO 1, the release 1.1 change on the routed layout.
 - ``runs/synthesis.rst``: cell counts and the choice of three lanes.
 - ``runs/first_placement.rst``: the first placement, and the pin bands that
   cured the SRAM pin limit misses.
