@@ -74,13 +74,14 @@ core period, with both clocks ideal at their pins. Any skew between the two
 pins therefore comes straight off those paths. The least slack of any path in
 ``func`` was +0.062 ns for setup (slow corner) and +0.002 ns for hold (fast
 corner), both inside ``core_clk``. Paths between ``axil_aclk`` and
-``core_clk`` had at least +0.62 ns of setup slack (slow corner, from
-``u_regs.write_address[0]`` into a ``LANE_UPDATES`` counter) and +0.148 ns of
+``core_clk`` had at least +0.617 ns of setup slack (slow corner, from
+``u_regs.write_address[0]`` into a ``LANE_UPDATES`` counter) and +0.147 ns of
 hold slack (fast corner, a ``LANE_UPDATES`` bit into ``axil_rdata``), from
-``make cross-clock`` on sign-off's extraction of the release 1.1 layout (the
-ECO build of commit c67f7a4, ``build/eco/checks/cross_clock.rpt``). The
-release 1.0.1 layout gives the same figures to 1 ps. An earlier note gave
-+7.0 ns for setup, which is the figure of the scan-link paths alone. A skew of
+``make cross-clock`` on sign-off's extraction of the release 1.1 layout in
+the clean run of commit c67f7a4 (Sign-off runs, section Release 1.1). The
+release 1.0.1 layout gave +0.620 and +0.148 ns in the same run. An earlier
+note gave +7.0 ns for setup, which is the figure of the scan-link paths
+alone. A skew of
 up to 25 ps either way therefore needs no new timing of the block, and a
 larger skew must be timed with the views.
 

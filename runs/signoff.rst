@@ -2,7 +2,101 @@ Sign-off runs
 =============
 
 Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
-the flow, in both modes at the three corners, the latest first.
+the flow, or ``signoff/fallow_fac_eco1.toml`` on the ECO layout from release
+1.1 on, in both modes at the three corners, the latest first.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c67f7a4. A clean clone of it ran ``make signoff`` at
+the Makefile's ``THREADS=4`` from an empty build, in 91.5 minutes, with a CI
+run in another clone for its first half. It built and signed off the frozen
+design, then the ECO:
+
+================================== ============= =================================
+part                               wall time     result
+================================== ============= =================================
+1.0.1 layout, synthesis to views   5 min         the DEF of release 1.0.1, byte for byte
+1.0.1 own checks                   9 min         all passed
+1.0.1 whole sign-off               31 min        ``SIGNOFF PASS``, 31 checks
+ECO edit, timing, GDS, views       4 min         23 cells, 48 nets, timing met
+ECO own checks                     11 min        all passed
+ECO whole sign-off                 31 min        ``SIGNOFF PASS``, 32 checks
+================================== ============= =================================
+
+The frozen design's own checks printed ``check_clocks: PASS`` (both modes),
+``view_budgets: PASS`` (three corners), ``check_correlation: PASS``,
+``stage_losses: PASS``, ``fit_layer_rc: PASS``, ``check_floorplan: PASS``,
+``check_kit_liberty: ... PASS`` (four runs), ``SCAN PASS 16 chains``, the
+equivalence check's ``Verdict: EQUIVALENT``, and the cross-clock table.
+Its sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 888 s
+    PASS  gatesim      18 of 18 items passed, 988 s
+    PASS  rtl          7 of 7 items passed, 1558 s
+    PASS  drc          3 of 3 items passed, 1625 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 300 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fallow_fac: 31 passed; not applicable: frozen, levels, record
+
+The ECO's own checks printed ``eco1_rerouted: 48 nets rerouted or new, 0
+removed, 0 of them not touched by the edit``, ``eco_timing: ok`` in all four
+runs on each layout, ``check_clocks: PASS`` (both modes), ``view_budgets:
+PASS`` (three corners), ``check_correlation: PASS``, ``fit_layer_rc: PASS``,
+``check_floorplan: PASS``, ``check_kit_liberty: ... PASS`` (four runs),
+``SCAN PASS 16 chains`` from the ECO's own chain report, ``Verdict:
+EQUIVALENT`` against the patched RTL, and the cross-clock table. The ECO's
+sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  slack        42 of 42 items passed, 372 s
+    PASS  equiv        6 of 6 items passed, 398 s
+    PASS  mutants      2 of 2 items passed, 628 s
+    PASS  coverage     3 of 3 items passed, 691 s
+    PASS  frozen       6 of 6 items passed, 872 s
+    PASS  gatesim      22 of 22 items passed, 938 s
+    PASS  rtl          7 of 7 items passed, 1645 s
+            note: not a full proof: 2107 of 56392 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 1718 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 215 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fallow_fac_eco1: 32 passed; not applicable: levels, record
+
+The checks not shown passed as well. ``frozen`` found no change to ports,
+pins, pin order, outline, placement or clock tree, and gave cells_added 23,
+cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 48, each
+within its goal. The ECO's coverage was 99.82% of lines and 99.52% of
+branches, and its mutants 29 of 30 and 18 of 20, with 12, 92 and 108 left
+(``runs/bench.rst``). ``--record`` wrote both configurations' figures into
+``runs/signoff.csv``: the frozen design's equal those of release 1.0.1, and
+the ECO's differ from them in ``synth_cells`` (the resynthesized patched
+RTL, 114,724), cell area (+212 um2) and wire length (+2,657 um).
+
+Worst slack of the ECO by mode and corner, within 3 ps of release 1.0.1's
+(setup at the slow corner +0.062243 against +0.062247 ns):
+
+======== ==================== ============== ==============
+mode     corner               setup (ns)     hold (ns)
+======== ==================== ============== ==============
+func     slow_1p08V_125C      +0.062         +0.170
+func     typ_1p20V_25C        +2.239         +0.070
+func     fast_1p32V_m40C      +2.740         +0.002
+shift    slow_1p08V_125C      +23.590        +0.170
+shift    typ_1p20V_25C        +23.922        +0.070
+shift    fast_1p32V_m40C      +24.147        +0.002
+======== ==================== ============== ==============
+
+The cross-clock tables of this run: on the frozen layout, axil_aclk to
+core_clk setup +0.620 ns at the slow corner and core_clk to axil_aclk hold
++0.148 ns at the fast corner; on the ECO layout +0.617 and +0.147 ns
+(``build/eco/checks/cross_clock.rpt``). In ``shift`` both give +0.081 ns of
+hold between two clocks.
+
 
 Release 1.0.1
 -------------
