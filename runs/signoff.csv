@@ -15,3 +15,19 @@ fallow_fac,setup_slack_ns,0.062247
 fallow_fac,synth_cells,114326
 fallow_fac,timed_endpoints,102049
 fallow_fac,wire_length_um,9.47169e+06
+fallow_fac_eco1,bench_cycles_per_sample,171
+fallow_fac_eco1,bench_fft_busy_cycles,13433
+fallow_fac_eco1,bench_updates_per_sample,128
+fallow_fac_eco1,cell_area_um2,2.23421e+06
+fallow_fac_eco1,core_area_um2,5.56264e+06
+fallow_fac_eco1,die_area_um2,5.7734e+06
+fallow_fac_eco1,excepted_endpoints,242
+fallow_fac_eco1,exceptions,14
+fallow_fac_eco1,hold_slack_ns,0.001596
+fallow_fac_eco1,max_delays_ns,7.843
+fallow_fac_eco1,period_ns,7.843
+fallow_fac_eco1,power_mw,90.092
+fallow_fac_eco1,setup_slack_ns,0.062243
+fallow_fac_eco1,synth_cells,114724
+fallow_fac_eco1,timed_endpoints,102049
+fallow_fac_eco1,wire_length_um,9.47435e+06
