@@ -591,6 +591,12 @@ caught, ``mutants.csv`` naming ``readback_select`` as the run. An earlier functi
 81a57ac, whose bench differs only in what the latency and traffic summary
 lines print, gave the same figures and survivors.
 
+The ECO's whole sign-off in the clean run of the release 1.1 commit c67f7a4,
+whose RTL change also keeps the canceller's target and whose bench has the
+same-lane trials, gave the same coverage (99.82% and 99.52%), the same
+mutant figures (29 of 30 and 18 of 20) and the same three survivors
+(``runs/signoff.rst``, section Release 1.1).
+
 The three survivors are those of release 1.0.1 with the same text: 12 and 92
 as before, and 108, the mutant that release 1.0.1 numbered 107 (the ECO's
 change draws one more mutant ahead of it). They stay listed for the reasons
