@@ -91,6 +91,33 @@ shift    typ_1p20V_25C        +23.922        +0.070
 shift    fast_1p32V_m40C      +24.147        +0.002
 ======== ==================== ============== ==============
 
+Then, one at a time in the same clone, each configuration's release run:
+``signoff run signoff/fallow_fac.toml --release --out build/signoff/release``
+(34 minutes) and ``signoff run signoff/fallow_fac_eco1.toml --release --out
+build/signoff/release_eco1`` (34.5 minutes). Every check passed with the
+figures of ``make signoff``, the extra rules were again left out of both, and
+``record`` held each configuration's figures to the ``runs/signoff.csv``
+that ``make signoff`` had written::
+
+    PASS  drc          3 of 3 items passed, 1784 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 243 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fallow_fac: 32 passed; not applicable: frozen, levels
+
+    PASS  frozen       6 of 6 items passed, 852 s
+    PASS  rtl          7 of 7 items passed, 1741 s
+    PASS  drc          3 of 3 items passed, 1814 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 225 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fallow_fac_eco1: 33 passed; not applicable: levels
+
+The extra rules stay with the own check, which passed on both releases' GDS
+(section Extra DRC rules below).
+
 The cross-clock tables of this run: on the frozen layout, axil_aclk to
 core_clk setup +0.620 ns at the slow corner and core_clk to axil_aclk hold
 +0.148 ns at the fast corner; on the ECO layout +0.617 and +0.147 ns
