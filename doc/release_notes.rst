@@ -12,7 +12,8 @@ When requests meet). Release 1.0.1 is frozen and keeps building and signing
 off from the same commit, and release 1.1 is built on its routed database
 (``runs/eco.rst``). Its figures come from ``make signoff`` and ``signoff run
 signoff/fallow_fac_eco1.toml --release``, each run on a clean clone of that
-commit (``runs/signoff.rst``, section Release 1.1).
+commit, which ended in ``SIGNOFF PASS`` for the frozen design and the ECO
+alike (``runs/signoff.rst``, section Release 1.1).
 
 Changes:
 
