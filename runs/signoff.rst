@@ -118,6 +118,15 @@ that ``make signoff`` had written::
 The extra rules stay with the own check, which passed on both releases' GDS
 (section Extra DRC rules below).
 
+CI. ``.ci/run`` with no ``HOME`` on a clean clone of commit 450b894, whose
+CI files are those of the final release commit's records, alone on the
+machine: 30 passed, 0 failed, in 28.1 minutes. The layout steps of the
+frozen design took 15 minutes (routing 260 s, equivalence 144 s, kit
+Liberty 126 s, clocks 114 s), the ECO stage 9 (edit to views 250 s,
+equivalence 153 s, clocks 102 s), and the ECO's coverage and mutants 376 s
+beside them. The same run beside a whole sign-off took 35.3 minutes, with
+the same verdicts. Nothing had to leave CI for the 30-minute aim.
+
 The cross-clock tables of this run: on the frozen layout, axil_aclk to
 core_clk setup +0.620 ns at the slow corner and core_clk to axil_aclk hold
 +0.148 ns at the fast corner; on the ECO layout +0.617 and +0.147 ns
