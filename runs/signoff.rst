@@ -118,9 +118,8 @@ that ``make signoff`` had written::
 The extra rules stay with the own check, which passed on both releases' GDS
 (section Extra DRC rules below).
 
-CI. ``.ci/run`` with no ``HOME`` on a clean clone of commit 450b894, whose
-CI files are those of the final release commit's records, alone on the
-machine: 30 passed, 0 failed, in 28.1 minutes. The layout steps of the
+CI. ``.ci/run`` with no ``HOME`` on a clean clone of commit 450b894 (the
+CI files of every later commit are the same), alone on the machine: 30 passed, 0 failed, in 28.1 minutes. The layout steps of the
 frozen design took 15 minutes (routing 260 s, equivalence 144 s, kit
 Liberty 126 s, clocks 114 s), the ECO stage 9 (edit to views 250 s,
 equivalence 153 s, clocks 102 s), and the ECO's coverage and mutants 376 s
