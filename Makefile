@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/extra_drc.mk
 include flow/eco1.mk
 include scripts/cross_clock.mk
+include flow/l4.mk
 
 # SIGN-OFF
 # The frozen design (release 1.0.1) first: its own checks, then its whole

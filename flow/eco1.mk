@@ -149,11 +149,11 @@ eco-timing: $(ECO_TIMED).def
 	status=0; \
 	for run in $(ECO_TIMING_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; export ECO_CORNER=$$corner; \
-	    CHECK_DESIGN=$(ECO_TIMED).def CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_PARASITICS=$(ECO_TIMED_PARASITICS) \
+	    CHECK_DESIGN=$(ECO_TIMED).def CHECK_SDC=$(CONSTRAINTS)_$$mode.sdc CHECK_PARASITICS=$(ECO_TIMED_PARASITICS) \
 	    ECO_NETS=$(ECO_TIMING_DIR)/rerouted.txt ECO_ENDPOINTS=$(ECO_TIMING_DIR)/endpoints.txt \
 	    ECO_TIMING_REPORT=$(ECO_TIMING_DIR)/eco_$$run.txt \
 	        $(call place_and_route,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/eco_$$run.log) || status=1; \
-	    CHECK_DESIGN=$(FINAL).def CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_DESIGN=$(FINAL).def CHECK_SDC=$(CONSTRAINTS)_$$mode.sdc CHECK_PARASITICS=$(PARASITICS) \
 	    ECO_ENDPOINTS=$(ECO_TIMING_DIR)/endpoints.txt ECO_TIMING_REPORT=$(ECO_TIMING_DIR)/start_$$run.txt \
 	        $(call place_and_route,scripts/eco_timing.tcl,$(ECO_TIMING_DIR)/start_$$run.log) || status=1; \
 	done; \

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $env(BLOCK_SETTINGS)
 source $env(SETUP_DIR)/kit.tcl
 
 # DESIGN
@@ -115,22 +115,23 @@ set lane_room [expr {$lane_max * (1 + $growth) / $lane_density + ($small_width +
 set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel + $error_channel}]
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
 lassign $core_margin margin_x margin_y
+set per_row [expr {($num_lanes + $lane_rows - 1) / $lane_rows}]
 set rows [expr {int(sqrt($core_area / $aspect) / $row_height)}]
 while 1 {
     set core_height [expr {$rows * $row_height}]
     set die_height [expr {$core_height + 2 * $margin_y}]
     set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
     set core_width [expr {$die_width - 2 * $margin_x}]
-    set region_width [expr {$core_width / $num_lanes}]
+    set region_width [expr {($core_width - $error_column) / $per_row}]
     if {$core_width * $core_height >= $core_area
-        && $stack + $lane_room / $region_width <= $core_height
+        && $stack + $lane_rows * $lane_room / $region_width <= $core_height
         && $region_width >= $small_width + $halo + $lane_gap
         && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
         break
     }
     incr rows
 }
-set region_height [expr {floor(($core_height - $stack) / $row_height) * $row_height}]
+set region_height [expr {floor(($core_height - $stack) / $lane_rows / $row_height) * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2), planned utilization %.1f%%" \
           $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
           [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]]
@@ -173,12 +174,18 @@ put [lindex $found(equalizer) 1] $fft_east $equalizer_row R0
 # the received samples cross the die, from the delay SRAM. Each SRAM stands
 # at the east end of its region, pins north, which leaves a gap on the south
 # edge for the pins and the clock entry.
+# With two rows of lanes the chain runs as a U: west to east in the upper
+# row under the SRAM stack, then back west along the south edge, so that its
+# first and last lane meet at the west column kept for the error unit.
 foreach l [lsort -integer [array names lane_path]] {
-    set x0 [snap [expr {$l * $region_width}] $site_width]
-    set x1 [snap [expr {($l + 1) * $region_width}] $site_width]
-    put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] 0.0 MX
-    set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] $margin_y \
-                                      [expr {$margin_x + $x1}] [expr {$margin_y + $region_height}]] {
+    set row [expr {$l / $per_row}]
+    set column [expr {$row % 2 ? $per_row - 1 - $l % $per_row : $l % $per_row}]
+    set y0 [expr {($lane_rows - 1 - $row) * $region_height}]
+    set x0 [snap [expr {$error_column + $column * $region_width}] $site_width]
+    set x1 [snap [expr {$error_column + ($column + 1) * $region_width}] $site_width]
+    put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
+    set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
+                                      [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $region_height}]] {
         expr {round($value * $dbu)}
     }]
 }

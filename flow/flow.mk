@@ -1,12 +1,20 @@
-TOP := fallow_fac
+# BLOCKS
+# One flow builds every block. A block supplies its settings file under
+# flow/blocks/, its description (the RTL files to synthesize) and a build
+# folder of its own; the constraints are common to all blocks.
+BLOCK ?= fallow_fac
+TOP := $(BLOCK)
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
+BLOCK_DESIGN ?= design.json
+CONSTRAINTS := constraints/fallow_fac
 SETUP_DIR := $(BUILD)/setup
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 SIGNOFF_DIR := $(BUILD)/signoff
-SDC := constraints/fallow_fac_func.sdc
+SDC := $(CONSTRAINTS)_func.sdc
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BLOCK_DESIGN)"))["files"]))' 2>/dev/null \
                 || echo rtl/*.v)
 
 # Units kept whole in synthesis, so that their cells can be counted. The
@@ -14,7 +22,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 UNITS := fac_derotator fac_neighbor fac_delay fac_lane fac_canceller fac_fft fac_equalizer fac_egress \
          fac_axil_regs
 
-export SETUP_DIR SYNTH_DIR FLOW_DIR SDC TOP NUM_LANES RTL_FILES UNITS THREADS
+export SETUP_DIR SYNTH_DIR FLOW_DIR SDC TOP NUM_LANES RTL_FILES UNITS THREADS BLOCK_SETTINGS
 
 # A stage runs again only when the content of its inputs changes. Each .sum
 # file holds their hashes and is rewritten only when these differ.
@@ -61,7 +69,7 @@ $(NETLIST) $(SYNTH_DIR)/unit_counts.md &: $(SYNTH_DIR)/synth.sum
 
 # FLOORPLAN, PINS AND POWER GRID
 export NETLIST
-STAGE_COMMON := flow/settings.tcl $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) $(HOOK_FILES)
+STAGE_COMMON := $(BLOCK_SETTINGS) $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) $(HOOK_FILES)
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 
@@ -87,7 +95,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sum
 PLACED := $(FLOW_DIR)/4_place
 
 place: $(PLACED).odb
-	python3 scripts/check_floorplan.py $(PLACED).def --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
+	python3 scripts/check_floorplan.py $(PLACED).def --settings $(BLOCK_SETTINGS) --kit $(SETUP_DIR)/kit.tcl
 
 $(PLACED).sum: flow/place.tcl flow/scan_stitch.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON) FORCE
 	$(call inputs_sum,flow/place.tcl flow/scan_stitch.tcl flow/open_stage.tcl $(FLOW_DIR)/3_pdn.odb $(STAGE_COMMON))

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $env(BLOCK_SETTINGS)
 source $env(SETUP_DIR)/kit.tcl
 source $env(SETUP_DIR)/margins.tcl
 

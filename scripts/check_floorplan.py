@@ -87,7 +87,7 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", required=True)
     parser.add_argument("--kit", default="build/setup/kit.tcl")
     parser.add_argument("--routed", action="store_true",
                         help="judge utilization against the routed target")

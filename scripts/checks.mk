@@ -30,7 +30,7 @@ check-clocks: $(if $(filter placement global_routing,$(CLOCK_PARASITICS)),,$(COR
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for mode in $(CHECK_MODES); do \
-	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(CONSTRAINTS)_$$mode.sdc CHECK_PARASITICS=$(CLOCK_PARASITICS) \
 	        $(call place_and_route,scripts/check_clocks.tcl,$(CHECKS_DIR)/clocks_$$mode.log) || status=1; \
 	done; \
 	exit $$status
@@ -77,7 +77,7 @@ fit-layer-rc: $(CORNER_SPEFS)
 
 # UTILIZATION
 check-utilization:
-	python3 scripts/check_floorplan.py $(CHECK_LAYOUT) --routed --settings flow/settings.tcl --kit $(SETUP_DIR)/kit.tcl
+	python3 scripts/check_floorplan.py $(CHECK_LAYOUT) --routed --settings $(BLOCK_SETTINGS) --kit $(SETUP_DIR)/kit.tcl
 
 # KIT LIBERTY
 # Both modes at the slow and fast corners, one corner a session, with the
@@ -95,7 +95,7 @@ KIT_LIBERTY_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast,$(m
 check-kit-liberty: $(CORNER_SPEFS) $(SETUP_DIR)/kit.tcl
 	mkdir -p $(CHECKS_DIR)/kit_liberty
 	for run in $(KIT_LIBERTY_RUNS); do \
-	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=constraints/$(TOP)_$${run%_*}.sdc CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(CONSTRAINTS)_$${run%_*}.sdc CHECK_PARASITICS=$(PARASITICS) \
 	    CHECK_CORNER=$${run#*_} CHECK_LIBERTY_DIR=$(CHECK_LIBERTY_DIR) \
 	        openroad -threads $(THREADS) -no_splash -exit scripts/check_kit_liberty.tcl \
 	        > $(CHECKS_DIR)/kit_liberty/$$run.log 2>&1 & \

@@ -5,7 +5,6 @@
 # The SPEFs are not a prerequisite, so this target never starts an
 # extraction. A missing SPEF fails the check, and make extract makes them.
 CROSS_CLOCK_CORNERS ?= slow fast
-CHECK_SDC_DIR ?= constraints
 CROSS_CLOCK_DIR = $(CHECKS_DIR)/cross_clock
 CROSS_CLOCK_REPORT = $(CHECKS_DIR)/cross_clock.rpt
 CROSS_CLOCK_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CROSS_CLOCK_CORNERS),$(mode)_$(corner)))
@@ -16,7 +15,7 @@ cross-clock:
 	status=0; \
 	for run in $(CROSS_CLOCK_RUNS); do \
 	    : > $(CROSS_CLOCK_DIR)/$$run.txt; \
-	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(CHECK_SDC_DIR)/$(TOP)_$${run%_*}.sdc CHECK_PARASITICS=$(PARASITICS) \
+	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(CONSTRAINTS)_$${run%_*}.sdc CHECK_PARASITICS=$(PARASITICS) \
 	    CHECK_CORNER=$${run#*_} CHECK_ROWS=$(CROSS_CLOCK_DIR)/$$run.txt \
 	        $(call place_and_route,scripts/cross_clock.tcl,$(CROSS_CLOCK_DIR)/$$run.log) > /dev/null 2>&1 \
 	        || { status=1; grep -h -E '^(cross_clock: .*FAIL|Error)' $(CROSS_CLOCK_DIR)/$$run.log \

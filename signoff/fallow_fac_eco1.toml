@@ -179,7 +179,7 @@ needs = ["build/eco/flow/final.v", "build/eco/flow/final.scan.rpt"]
 [[fault]]
 name = "eco_band_crowded"
 build = "python3 tests/faults/crowd_region.py build/eco/flow/final.def lane2_pins 300"
-command = "python3 scripts/check_floorplan.py build/eco/flow/final.def --routed --settings flow/settings.tcl --kit build/setup/kit.tcl"
+command = "python3 scripts/check_floorplan.py build/eco/flow/final.def --routed --settings flow/blocks/fallow_fac.tcl --kit build/setup/kit.tcl"
 says = "MISS region lane2_pins density"
 needs = ["build/eco/flow/final.def"]
 

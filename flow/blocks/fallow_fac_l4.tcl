@@ -1,4 +1,4 @@
-set top fallow_fac
+set top fallow_fac_l4
 
 # FLOORPLAN
 set utilization 0.62
@@ -12,10 +12,12 @@ set pin_channel 240.0       ;# FFT datapath between facing pin edges, wide enoug
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
 set equalizer_channel 160.0 ;# least room for the equalizer and egress
-set error_channel 120.0     ;# error unit and sequencer above the last lane
+set error_channel 0.0       ;# the error unit stands in the west column instead
 set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM
 set lane_density 0.62       ;# highest planned density of a lane region, with the growth above
+set lane_rows 2             ;# rows of lane regions, two for a U
+set error_column 120.0      ;# west column beside the lanes for the error unit and sequencer
 
 # Instance names of the SRAM macros, by role.
 set sram_pattern(delay) {*u_delay*}
