@@ -193,6 +193,11 @@ proc join_pairs {order} {
 # The chain keeps the order of its largest clock domain. Every other domain
 # goes in as one block where it adds the least wire, counting each new
 # change of clock as lockup_penalty.
+# The scan ports are timed against core_clk, so a block of another clock
+# never opens or closes a chain. One front-end block did, and the link from
+# its scan input became a crossing into fe_aclk that missed by 4.6 ns.
+set port_domain core_clk
+
 proc domain_at {chain k} {
     return [expr {$k < 0 || $k >= [llength $chain] ? "" : $::domain([lindex $chain $k])}]
 }
@@ -220,6 +225,7 @@ proc place_domains {order from to} {
             set tail [point [lindex $candidate end]]
             for {set k 0} {$k <= [llength $chain]} {incr k} {
                 if {$k > 0 && [info exists ::second_of([lindex $chain [expr {$k - 1}]])]} continue
+                if {($k == 0 || $k == [llength $chain]) && $name ne $::port_domain} continue
                 set before [expr {$k == 0 ? $from : [point [lindex $chain [expr {$k - 1}]]]}]
                 set after [expr {$k == [llength $chain] ? $to : [point [lindex $chain $k]]}]
                 set previous [domain_at $chain [expr {$k - 1}]]

@@ -1,0 +1,225 @@
+include = "signoff/fallow_fac_l4.limits.toml"
+design = "l4/design.json"
+
+# The workload simulation behind the power check ran out of its 40 minutes
+# once on a busy machine, so every step gets three times the usual time.
+patience = 3
+related_clocks = [["core_clk", "axil_aclk"]]
+
+[files]
+synth = "build/l4/synth/fallow_fac_l4.v"
+def = "build/l4/flow/final.def"
+gds = "build/l4/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fallow_fac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fallow_fac_shift.sdc"]
+
+# The standard cells are timed with the installed kit's own Liberty
+# (revision 0.1.4), as the flow times them. The open flow's copy (0.1.3),
+# which sign-off reads by default, is 1 to 2% faster at the slow corner.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_ingress.flush_request", "u_ingress.fe_open"]
+reason = "Gray write pointer, flush request and front-end state into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_gray", "u_ingress.flush_ack", "core_open"]
+reason = "Gray read pointer, flush answer and core state into fe_aclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+reason = "FIFO words, read on core_clk only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_open"]
+modes = ["func"]
+reason = "core_rst_n clears core_open at once, so the ports start closing; its release meets core_open while the core reset still holds the sweep, so the flop does not change on that edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every clear from the pins"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no register field lies above bit 20, so those data bits and the top byte's strobe have nothing to write"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models that make views writes, committed for
+# chip integration.
+[[rebuilt]]
+committed = "views/fallow_fac_l4.lef"
+built = "build/l4/views/fallow_fac_l4.lef"
+
+[[rebuilt]]
+committed = "views/fallow_fac_l4_slow.lib"
+built = "build/l4/views/fallow_fac_l4_slow.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_l4_typ.lib"
+built = "build/l4/views/fallow_fac_l4_typ.lib"
+
+[[rebuilt]]
+committed = "views/fallow_fac_l4_fast.lib"
+built = "build/l4/views/fallow_fac_l4_fast.lib"
+
+# The kit's extra DRC rules ran for over 100 minutes on the three-lane die
+# without a verdict; a release of over 10,000 cells leaves them out, and so
+# does every run here (the run prints that it does).
+[decks]
+extra_rules = false
+
+# PLANTED FAULTS
+[[fault]]
+name = "pin_on_wrong_side"
+build = "python3 tests/faults/move_pin.py build/l4/flow/4_place.def fe_tvalid east"
+command = "python3 scripts/check_floorplan.py build/l4/flow/4_place.def --settings flow/blocks/fallow_fac_l4.tcl --kit build/l4/setup/kit.tcl"
+says = "pins on their sides: fe_tvalid"
+needs = ["build/l4/flow/4_place.def"]
+
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/turn_sram.py build/l4/flow/4_place.def u_delay.samples.u_macro"
+command = "python3 scripts/check_floorplan.py build/l4/flow/4_place.def --settings flow/blocks/fallow_fac_l4.tcl --kit build/l4/setup/kit.tcl"
+says = "u_delay.samples.u_macro stands S"
+needs = ["build/l4/flow/4_place.def"]
+
+[[fault]]
+name = "placed_slack_short"
+build = "sed -i 's/^worst slack max .*/worst slack max -1.250/; s/^tns max .*/tns max -412.800/' build/l4/flow/4_place.log"
+command = "python3 scripts/check_placed_timing.py build/l4/flow/4_place.log"
+says = "check_placed_timing: FAIL, WNS -1.250"
+
+[[fault]]
+name = "routed_setup_short"
+build = "sed -i 's/^slow: setup WNS [^ ]* TNS [^,]*,/slow: setup WNS -0.215 TNS -6.930,/' build/l4/flow/7_route.log"
+command = "python3 scripts/check_routed.py build/l4/flow/7_route"
+says = "miss routed_setup_slow"
+
+[[fault]]
+name = "routed_drc_short"
+build = "printf 'violation type: Short\\n\\tsrcs: net u_fft._01234_ net u_fft._01235_\\n\\tbbox = ( 812.16, 640.26 ) - ( 812.36, 640.47 ) on Layer Metal2\\n' >> build/l4/flow/7_route.drc.rpt"
+command = "python3 scripts/check_routed.py build/l4/flow/7_route"
+says = "miss routed_drc"
+
+# The clock and wire faults reuse the extraction in build/l4/checks. Make would
+# extract again wherever its script or the DEF is newer than the SPEF files,
+# so the clock check names them as old files.
+[[fault]]
+name = "clock_driver_weakened"
+build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_2_0_0_fe_aclk"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
+says = "MISS fe_aclk func slow_1p08V_125C"
+needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
+         "build/l4/checks/parasitics/typ_1p20V_25C.spef", "build/l4/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "layer_capacitance_off"
+build = "python3 tests/faults/scale_layer_rc.py flow/setup/layer_rc.csv Metal3 cap_ff_per_um 2"
+command = "python3 scripts/fit_layer_rc.py build/l4/flow/final.def build/l4/checks/parasitics/typ_1p20V_25C.spef --kit build/l4/setup/kit.tcl --table flow/setup/layer_rc.csv"
+says = "Metal3 capacitance"
+needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/typ_1p20V_25C.spef"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/l4/flow/final.v build/l4/flow/4_place.scan.rpt 5"
+command = "tests/scan/run.sh build/l4/flow/final.v build/l4/flow/4_place.scan.rpt build/l4/scan_sim"
+says = "SCAN chain 5 is broken"
+needs = ["build/l4/flow/final.v"]
+
+[[fault]]
+name = "band_crowded"
+build = "python3 tests/faults/crowd_region.py build/l4/flow/final.def lane2_pins 300"
+command = "python3 scripts/check_floorplan.py build/l4/flow/final.def --routed --settings flow/blocks/fallow_fac_l4.tcl --kit build/l4/setup/kit.tcl"
+says = "MISS region lane2_pins density"
+needs = ["build/l4/flow/final.def"]
+
+[[fault]]
+name = "estimate_half_a_nanosecond_short"
+build = "awk '{ printf \"%s %.4f\\n\", $1, $2 - 0.5 }' build/l4/checks/estimate.txt > build/l4/checks/estimate.short && mv build/l4/checks/estimate.short build/l4/checks/estimate.txt"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-correlation -o build/l4/checks/estimate.txt -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
+says = "differ by more than 0.39 ns"
+needs = ["build/l4/flow/final.def", "build/l4/checks/estimate.txt", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
+         "build/l4/checks/parasitics/typ_1p20V_25C.spef", "build/l4/checks/parasitics/fast_1p32V_m40C.spef"]
+
+# The stage-loss fault judges placement alone, since it lowers only that
+# stage's margin.
+[[fault]]
+name = "placement_margin_under_loss"
+build = "sed -i 's/^place,[0-9.]*,/place,0.05,/' flow/setup/margins.csv"
+command = "python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B place=build/l4/flow/4_place.end.slack:build/l4/flow/5_cts.start.slack"
+says = "MISS place margin 0.05 ns"
+needs = ["build/l4/flow/4_place.end.slack", "build/l4/flow/5_cts.start.slack"]
+
+[[fault]]
+name = "older_cell_liberty"
+build = "sed -i 's|/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/|/opt/orfs/flow/platforms/ihp-sg13g2/lib/|g' build/l4/setup/kit.tcl"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-kit-liberty KIT_LIBERTY_RUNS=func_slow -o build/l4/setup/kit.tcl -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
+says = "the set-up names revision 0.1.3"
+needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
+         "build/l4/checks/parasitics/typ_1p20V_25C.spef", "build/l4/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "front_end_clock_late"
+build = "sed -i 's/^\\(ok   fe_aclk func slow_1p08V_125C: .* mean \\)[0-9.]*,/\\114.000,/' build/l4/checks/clocks_func.log"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 view-budgets -o build/l4/views/views.done"
+says = "view_budgets: FAIL"
+needs = ["build/l4/checks/clocks_func.log", "build/l4/views/fallow_fac_l4_slow.lib", "build/l4/views/fallow_fac_l4_typ.lib",
+         "build/l4/views/fallow_fac_l4_fast.lib"]
