@@ -621,3 +621,40 @@ Not done or weak
 * A lane word field past 63 is not tried; the specification does not say
   what it reads, and the model keeps it a timing ambiguity.
 * gatesim was not run here.
+
+Wording of the ECO bench patch
+------------------------------
+
+We read every added line of ``eco/tb.patch`` against the team's style for
+code and changed its wording only, then made the patch again with ``diff -u``
+from the frozen bench. The changes are 36 comments (long block comments cut
+to what the code does not show, release tags and a document cited by file
+name taken out, ``READ-BACK RULE OF RELEASE 1.1: THE RUNS`` now ``READ-BACK
+RUNS``), 17 message strings that strung facts along with semicolons or
+colons, three local names (``sel_a``, ``sel_b`` and ``sel_read`` are now
+``selection_a``, ``selection_b`` and ``selection_read``) and 11 blank lines
+between steps. One error of ``readback_select`` on the frozen RTL, before and
+after::
+
+    ERROR 488622.822 ns [lane 0 waiting, second write with E2+2 on pass end -11] lane 0 waiting, second write with E2+2 on pass end -11: lane 0 word 32, then lane 0 word 48 (wstrb 1111) 48 axil_aclk cycles later: READBACK_LO reads d9a138af on core edge E2+15; held 80007fff, first word d9a138af (dropped), second aa7f7fff
+    ERROR 488622.822 ns [lane 0 waiting, second write with E2+2 on pass end -11] lane 0 waiting, second write with E2+2 on pass end -11 (lane 0 word 32, then lane 0 word 48 with wstrb 1111 after 48 axil_aclk cycles): READBACK_LO reads d9a138af on core edge E2+15, where the held word is 80007fff, the first d9a138af (dropped) and the second aa7f7fff
+
+Without comments, blank lines and strings, and with the old names put back,
+the two patched benches are the same code. The runs before were on commit
+cdd0204 and those after on ec8b2db with the new patch, which have the same
+RTL, bench, model, other patches and bench script:
+
+========================== ==================== ====================
+make target                before               after
+========================== ==================== ====================
+``make eco-bench``         11 passed, 0 failed  11 passed, 0 failed
+``make eco-bench-frozen``  pass, 3 runs fail    pass, 3 runs fail
+========================== ==================== ====================
+
+On the frozen RTL, ``axil_collisions`` and ``readback_egress`` failed with 3
+errors each and ``readback_select`` with 23, at the same simulation times
+before and after. Every other log line of both targets carries the same
+numbers, except the bench line that the final ``$fatal`` reports, which is
+two lines earlier now. The 19 errors of ``readback_select`` recorded above
+for commit de95995 predate the same-lane pass-end trials, which add the other
+four. Log lines quoted in the sections above keep their old wording.
