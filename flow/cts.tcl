@@ -169,7 +169,9 @@ report_stage $reports.tree
 write_endpoint_slack $reports.start.slack
 
 # SETUP REPAIR
-repair_design
+if {$cts_repair_design} {
+    repair_design
+}
 repair_timing -setup -setup_margin $margin(cts,setup)
 adopt_buffers
 detailed_placement

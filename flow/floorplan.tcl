@@ -183,7 +183,11 @@ foreach l [lsort -integer [array names lane_path]] {
     set y0 [expr {($lane_rows - 1 - $row) * $region_height}]
     set x0 [snap [expr {$error_column + $column * $region_width}] $site_width]
     set x1 [snap [expr {$error_column + ($column + 1) * $region_width}] $site_width]
-    put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
+    if {[lindex $lane_sram_ends $l] eq "west"} {
+        put [lindex $found(lane) $l] [expr {$x0 + $halo}] $y0 MX
+    } else {
+        put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
+    }
     set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
                                       [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $region_height}]] {
         expr {round($value * $dbu)}
