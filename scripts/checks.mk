@@ -126,3 +126,13 @@ view-budgets: $(VIEWS_DIR)/views.done
 	        --insertion core_clk=$$core axil_aclk=$$core fe_aclk=$$front || status=1; \
 	done; \
 	exit $$status
+
+# RTL SIMULATION CHECKS
+# The four-state check and the reset order bench on the block's own
+# description, so that make l4-xcheck runs them on the derivative's sources.
+.PHONY: xcheck reset-order
+xcheck:
+	tools/xcheck.sh --design $(BLOCK_DESIGN) --top $(TOP) --out $(BUILD)/xcheck
+
+reset-order:
+	tools/reset_order.sh --design $(BLOCK_DESIGN) --top $(TOP) --out $(BUILD)/reset_order

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE fallow_fac
+`endif
+
 module fallow_fac_reset_order;
 
     // PORTS
@@ -37,7 +41,7 @@ module fallow_fac_reset_order;
     reg         axil_rready = 1'b1;
     wire [15:0] scan_out;
 
-    fallow_fac dut (
+    `DUT_MODULE dut (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .axil_aclk    (axil_aclk),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE fallow_fac
+`endif
+
 module fallow_fac_scan_tb;
 
     localparam int CHAINS = 16;
@@ -24,7 +28,7 @@ module fallow_fac_scan_tb;
     wire [1:0]  axil_rresp;
     wire        axil_rvalid;
 
-    fallow_fac dut (
+    `DUT_MODULE dut (
         .core_clk     (shift_clk),
         .core_rst_n   (1'b1),
         .axil_aclk    (shift_clk),

@@ -15,6 +15,16 @@ for file in "$netlist" "$report"; do
     fi
 done
 
+# TOP MODULE
+# Taken from the netlist, so that one command serves every block.
+top=$(awk '$1 == "module" { sub(/\(.*/, "", $2); declared[$2] = 1; next }
+           NF > 1 { used[$1] = 1 }
+           END { for (name in declared) if (!(name in used)) print name }' "$netlist")
+if [ "$(wc -w <<< "$top")" -ne 1 ]; then
+    echo "scan-sim: cannot tell the top module of $netlist (${top:-none})"
+    exit 1
+fi
+
 # EXPECTED LENGTHS
 awk 'NR > 1 { print $2 }' "$report" > "$out/lengths.txt"
 if [ "$(wc -l < "$out/lengths.txt")" -ne 16 ]; then
@@ -24,7 +34,7 @@ fi
 
 # SHIFT
 start=$SECONDS
-tools/scan_sim.sh "$out/scan_sim.log" "$netlist" "+lengths=$out/lengths.txt"
+tools/scan_sim.sh "$out/scan_sim.log" "$netlist" "$top" "+lengths=$out/lengths.txt"
 status=$?
 grep -E 'SCAN|rror' "$out/scan_sim.log" | head -n 40
 echo "scan-sim: $((SECONDS - start)) s"
