@@ -1,19 +1,40 @@
 #!/usr/bin/env bash
+# usage: tools/xcheck.sh [--design FILE] [--top MODULE] [--out DIR] [SOURCES...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+design=design.json
+top=
 out=build/xcheck
+while [ $# -gt 0 ]; do
+    case $1 in
+        --design) design=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        *) break ;;
+    esac
+done
 mkdir -p "$out"
 
+# SOURCES
+# The top and the files come from the description unless given on the command line.
+mapfile -t described < <(python3 -c 'import json, sys; design = json.load(open(sys.argv[1]))
+print(design["top"], *design["files"], sep="\n")' "$design")
+if [ ${#described[@]} -lt 2 ]; then
+    echo "xcheck: cannot read $design"
+    exit 1
+fi
+top=${top:-${described[0]}}
 if [ $# -gt 0 ]; then
     sources=("$@")
 else
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    sources=("${described[@]:1}")
 fi
 
-poppy sim --top fallow_fac_xcheck --timescale 1ns/1ps +define+FUNCTIONAL --build-threads 2 --threads 1 \
+poppy sim --top fallow_fac_xcheck --timescale 1ns/1ps +define+FUNCTIONAL "+define+DUT_MODULE=$top" \
+    --build-threads 2 --threads 1 \
     tests/xcheck/fallow_fac_xcheck.sv "${sources[@]}" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
