@@ -19,23 +19,24 @@ include scripts/cross_clock.mk
 include flow/l4.mk
 
 # SIGN-OFF
-# The frozen design (release 1.0.1) first: its own checks, then its whole
-# sign-off. The own checks go first because sign-off's planted faults reuse
-# what they build (extraction, the global-route estimate, the clock report).
-# Then the ECO (release 1.1) on that routed layout, with its own checks and
-# sign-off. A check that misses goes on to the next, and the target fails at
-# the end if any missed.
+# Each configuration in turn: the frozen three-lane design (release 1.0.1),
+# the ECO on its routed layout (release 1.1), and the four-lane derivative.
+# A block's own checks go ahead of its sign-off, because sign-off's planted
+# faults reuse what they build (extraction, the global-route estimate, the
+# clock report). A check that misses goes on to the next, and the target
+# fails at the end if any missed.
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
-              equivalence cross-clock
+              equivalence cross-clock $(BLOCK_CHECKS)
 
-.PHONY: signoff signoff-frozen signoff-eco
+.PHONY: signoff signoff-block signoff-eco
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory l4-signoff-block || status=1; \
 	exit $$status
 
-signoff-frozen: gds views
+signoff-block: gds views
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \

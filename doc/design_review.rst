@@ -356,3 +356,290 @@ bench (``eco/tb.patch``).
      - medium
      - The patched bench expects the new rule there.
      - ``axil_collisions`` of the patched bench.
+
+Review of the four-lane derivative
+----------------------------------
+
+The plan's section Four-lane derivative, with the sections Timing plan,
+Floorplan, Clock, power and routing, Scan, Slot schedule and Unit boundaries
+that it builds on, was worked through by a reviewer with no part in the
+section, with the requirements, the derivative's sources and its first layout
+in hand. Distances are between register centres in the DEF of
+``make l4-place``, slack is read per endpoint from the stage reports of
+``make l4-place`` and ``make l4-cts``, and global route is read from its log,
+since that stage had not written its database when it was read. Cases worked
+and found right are listed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The derivative must keep release 1.1's read-back rule, which lives in
+       the ECO patches and not in the frozen RTL.
+     - high
+     - The derivative's sources are derived from the ECO's patched copy, and
+       its bench is the ECO's patched bench with ``fallow_fac_l4`` as device.
+     - ``readback_select`` and ``readback_egress`` on the derivative
+       (``make l4-bench``), and sign-off's ``equiv`` against the patched
+       four-lane RTL (``signoff/fallow_fac_l4.toml``).
+   * - D2
+     - Changing the flow for two blocks must not move the released three-lane
+       layout.
+     - medium
+     - Every change that the derivative needs is a setting of the block's own
+       file, with the three-lane value keeping the old behaviour.
+     - The three-lane final DEF, netlists and views rebuilt before and after
+       the change and compared (``runs/l4_first_pass.rst``), and sign-off's
+       ``rebuilt`` and ``record`` of ``fallow_fac`` and ``fallow_fac_eco1`` in
+       ``make signoff``.
+   * - D3
+     - The bench accepts any lane count from 2 to 5 that ``ID`` reports, so it
+       can pass on the three-lane netlist.
+     - medium
+     - The derivative's bench fails unless ``ID`` reports exactly four lanes.
+     - Seen failing once on a three-lane design (``runs/bench.rst``, section
+       Four-lane derivative).
+   * - D4
+     - A second full-size flow run after the first takes CI to about
+       45 minutes.
+     - medium
+     - The two blocks' layouts run side by side in CI with the threads split.
+     - CI time and peak memory measured on a clean clone with an empty HOME
+       (``runs/signoff.rst``, section CI).
+   * - D5
+     - The die-area goal of the derivative is the outer bound of 7 mm2.
+     - low
+     - The derivative's outline is recorded from its first placement, so that
+       the goal can join the limits before closure.
+     - The plan's section Four-lane derivative, Outline.
+   * - D6
+     - The U against the core of ``make l4-floorplan``. From the south, the
+       2,041.20 um of core height hold two lane rows of 510.30 um, the
+       equalizer channel (166.32 um), EQ0 and EQ1, 39.24 um back to back, FFT2
+       and FFT3, the FFT channel and the top row, which ends 1.44 um below the
+       core edge. Across the 3,089.76 um width the lane rows hold the 120 um
+       column and regions of 1,484.64 and 1,485.12 um, and each lane SRAM's
+       halo ends 0.16 um inside its region. No SRAM or halo overlaps another
+       SRAM. Facing pin edges are 239.6 um apart in the FFT channel, 612.3 um
+       from EQ0 and EQ1 to C0 and C1 and 1,122.6 um to C2 and C3. The
+       ``axil_*`` pins stand between the halos of DLY and FFT0 (845.3 to
+       1,413.6 um), and each lane pin band lies inside its lane. The lane
+       regions were planned at 59.2 to 59.8% and placed at 55.2 to 58.8%.
+     - none
+     - None needed. The FFT channel and the back-to-back gap fall short of 240
+       and 40 um by the row grid only.
+     - ``scripts/check_floorplan.py`` on the DEF of ``make l4-place`` (PASS,
+       all regions at most 66.3%).
+   * - D7
+     - C0 and C1 stand MX on the south edge of the upper row, so their 40 um
+       south halos reach into lanes 3 and 2 and cut a 864.5 x 40 um strip
+       (34,579 um2) from each. The planned densities of ``make l4-floorplan``
+       leave that out, so lanes 2 and 3 were planned at 59.4 and 59.6% where
+       about 62.6 and 62.9% follow. After ``make l4-place`` the lower row
+       stands about 3 points above the upper one (58.8 and 58.8% against 55.2
+       and 55.7%) with about as many cells.
+     - low
+     - Stand the upper row's SRAMs at the top of their regions (R0, pins
+       south), so that no lane halo falls in the other row, or take the other
+       row's halos off a region's free area in the planned density.
+     - Planned densities in ``1_floorplan.log`` against ``4_place.regions.rpt``
+       (``make l4-place``).
+   * - D8
+     - The chain turns from lane 1 down to lane 2 at the east edge. There C1
+       (x = 2,285.28 to 3,069.76 um, at the bottom of lane 1) leaves only its
+       40 um halo and the 20 um margin for vertical wires, since no vertical
+       layer crosses an SRAM (Metal2 and Metal4 are blocked, Metal5 runs
+       horizontally). The first global route (``make l4-groute``) has its
+       tightest area there, 136% at (3,052.8, 561.6) um, and 175 overflowing
+       gcell edges east of x = 3,000 um in the lane rows (165 of them vertical,
+       1,372 tracks over), on nets into lane 2.
+     - medium
+     - Keep the east end of lane 1's south edge open, by standing C0 and C1 at
+       the top of their regions (D7) or C1 at the west end of lane 1. The
+       trunk's east run along the core's centre height (y = 1,043.28 um) must
+       then clear C0's halo.
+     - ``make l4-groute``, tightest area and overflow east of x = 3,000 um in
+       ``6_groute.log`` and ``6_groute.congestion.rpt``.
+   * - D9
+     - The section gives the 120 um west column to the error unit and the
+       sequencer, but the column is not a placement region. In the DEF of
+       ``make l4-place`` the ``fe_*`` pins stand at y = 245 to 1,126 um beside
+       the lane rows, the ingress registers fill the column (median x = 64 um)
+       with the sequencer's at 66.1% density, and the error unit's registers
+       (``held_*``, ``rounded_*``, ``e_data``, ``e_valid``) stand at x = 688 to
+       1,398 um and y = 1,060 to 1,661 um, above lane 0 and towards the FFT. No
+       register stands on ``e_data``, ``e_valid``, ``e_boundary`` or
+       ``e_realign`` between the error unit and the four FFT pin bands, against
+       the Timing plan's register at each region boundary. Placed, that hop
+       runs 2,229 um and 14 levels (``e_valid`` into FFT1's ``write_word``),
+       and each ``e_data`` bit is one net of 2,766 um to four banks and lane 3
+       that crosses about 170 congested gcells at global route. With the error
+       unit in the column as written, the hop to FFT1's band is 4,176 um, about
+       1.3 ns more at 0.66 ns/mm (D10), which takes the 0.41 ns that these
+       endpoints had at the first timing of ``make l4-cts`` to about -0.9 ns.
+     - medium
+     - Either make the column a region for the error unit and the sequencer and
+       register the four ``e_*`` signals once more at the FFT's west mouth (a
+       cycle of latency that the slot schedule absorbs, since ``e_valid`` comes
+       once a slot and ``e_realign`` keeps its order), or say that the error
+       unit is placed freely between lane 0 and the FFT and list its two hops
+       as exceptions to the boundary-register rule. Those are lane 3's partial
+       sums into it (1,155 um, 32 levels) and ``e_*`` to the FFT. The drawing
+       and the text should show the ingress and the ``fe_*`` pins beside the
+       lane rows.
+     - Open. Endpoint slack of ``u_fft.bank*.write_word``, ``held_*`` and
+       ``rounded_*`` at each stage through ``make l4-route``, now 0.194 and
+       0.358 ns in ``5_cts.end.slack``.
+   * - D10
+     - The cross-lane buses in the DEF of ``make l4-place``, with endpoint
+       slack at the end of ``make l4-cts`` (slow corner). The replica chain is
+       registered in each lane (``replica_boundary``, free-running clock), and
+       its longest hops, lane 0 to lane 1 (2,785 um) and lane 2 to lane 3
+       (2,825 um), carry buffers only and keep 3.19 ns or more. The partial
+       sums are registered in each lane with the 40-bit add behind the
+       boundary, longest 1,496 um and 26 levels from lane 2 to lane 3, at
+       0.857 ns. The error broadcast is registered in each lane, at most 454 um
+       between lanes (2.69 ns) and 1,508 um from the error unit into lane 3
+       (1.85 ns, after -5.72 ns at placement's first timing on the 129 enables
+       that ``e_valid`` drives there). The configuration fan-out reaches lane 2
+       over 2,722 um at 2.50 ns. Wire delay is taken as 0.66 ns/mm, the slope
+       of endpoint slack against distance over the 192 replica-chain hops after
+       ``make l4-place``, whose nets got buffering for slew and load only. A
+       hop across the whole core (5.1 mm) then takes 3.4 ns of a stage's
+       6.5 ns, so the cycle carries any register-to-register hop and binds only
+       where logic rides on a long one (D9).
+     - none
+     - None needed.
+     - ``4_place.end.slack`` and ``5_cts.end.slack`` (``make l4-place``,
+       ``make l4-cts``). Sign-off's setup on the routed database is open.
+   * - D11
+     - Repair buffers join no placement group, and the lower row is fenced on
+       all sides but the west column, so a buffer between lane 2 and lane 3
+       that joins neither lane has to stand in the column or north of the upper
+       row. On the lane 2 to lane 3 replica hop of ``make l4-place``, 25 of 79
+       buffers stand there (14 in the column, 11 to the north), the longest
+       path runs 2.5 times its 2,825 um distance, and one net is a single
+       2,919 um wire from an ``sg13g2_inv_4`` at (2,449, 1,045) um to lane 3's
+       ``replica_boundary[27]`` at (449, 127) um. Slack stays above 2.7 ns.
+     - low
+     - Let a buffer on a net between two lanes join the lane of its loads, as
+       the flow already does for a tree inside one lane, so that it can stand
+       on the straight line.
+     - Open. Routed length against Manhattan distance of the lane-to-lane hops
+       on the database of ``make l4-route``.
+   * - D12
+     - Insertion and skew over ``core_clk`` and ``axil_aclk`` (20,594 sinks) in
+       ``make l4-cts``. As built (``5_cts.tree.clocks.rpt``) the tree meets
+       both bounds, 2.278 to 2.472 ns with 0.194 ns of spread at the slow
+       corner and 1.028 to 1.180 ns with 0.152 ns at the fast one, and FFT1's
+       clock pin, the SRAM farthest from the southwest pin, is at 2.285 and
+       1.083 ns. At the end of the stage (``5_cts.clocks.rpt``) the slow corner
+       reads 2.321 to 3.828 ns with 1.507 ns of spread and the fast one 1.048
+       to 1.768 ns with 0.720 ns, so both bounds are broken. The latest sinks
+       sit behind the equalizer's and the egress's clock gates
+       (``sg13g2_slgcp_1``), which moved 506 and 904 um from their placed
+       positions. Eleven of the twelve gates moved 107 to 904 um in the stage,
+       whose legalization after setup and hold repair moved cells up to
+       918.5 um. Global route's first timing then misses hold by 2.30 ns into
+       ``u_egress.sym_tdata``.
+     - high
+     - Hold the clock gates and the tree's buffers in place once the tree is
+       built, so that the repairs work around them, and let the stage fail when
+       its end report is over 3.0 ns or 0.6 ns at either corner.
+     - ``make l4-cts`` (``5_cts.clocks.rpt``, both corners) and
+       ``make l4-check-clocks CLOCK_PARASITICS=placement``, then
+       ``make l4-check-clocks`` on the routed database.
+   * - D13
+     - Each SRAM's clock pin against its pin registers, from the per-SRAM lines
+       of the same reports. As built, each SRAM is earlier than its registers
+       at the slow corner (by 0.010 ns for lane 1 up to 0.112 ns for EQ1), but
+       lane 1 is 0.032 ns later at the fast corner. At the end of the stage
+       lane 3 is 0.010 ns later at the slow corner, and lanes 1 and 3 are 0.028
+       and 0.019 ns later at the fast one. The report compares with the mean of
+       all pin registers, write side included, not with the read registers
+       alone. The lane reads keep 1.04 ns or more at the slow corner
+       (``5_cts.end.slack``), so nothing fails yet.
+     - low
+     - Take each lane SRAM's clock pin from the leaf buffer that drives its
+       ``read_word`` registers, and report the pin against its earliest read
+       register.
+     - Open. That comparison in ``make l4-check-clocks`` on the routed
+       database, both corners.
+   * - D14
+     - Hold into the lane SRAMs at the slow corner. Before repair
+       (``5_cts.tree.hold_paths.rpt``) lane 0's ``A_DIN[57]`` misses by
+       0.702 ns with 0.889 ns of library hold and 0.388 ns of clock to output,
+       and lane 1's ``A_DIN[15]`` by 0.68 ns, as the Timing plan's note
+       foresees. The stage's hold repair meets hold everywhere (0.172 ns slow,
+       0.100 ns fast) with 98, 132, 136 and 140 delay cells in front of the
+       four lane SRAMs, and 16 buffers besides in lanes 0 and 1 (69 to 73
+       inputs padded, chains of up to five cells), counted in the DEF of
+       ``make l4-cts``. The U puts each lane's pin band inside its lane, and
+       most cells stand in the lane regions (56.7 to 60.5% after the stage).
+       Still, 24 of these cells joined the lane pin bands (16 in
+       ``lane0_pins``), against the Floorplan section's rule, and
+       ``lane0_pins`` reaches 71.4% and ``fft2_pins`` 70.2%, over the 70%
+       limit. The Timing plan's note still puts the padding in the pin band, at
+       about 100 cells a macro.
+     - medium
+     - After each hold repair, move delay cells that joined a pin band to the
+       enclosing lane region or to none, as the Floorplan section says, and
+       reword the Timing plan's note to match, with 100 to 150 cells a lane
+       SRAM.
+     - ``scripts/check_floorplan.py`` on the DEF of ``make l4-cts``, which now
+       fails on those two bands. Sign-off's hold at the SRAM pins at both
+       corners is open.
+   * - D15
+     - The scan chains, traced from ``scan_in`` to ``scan_out`` through buffers
+       in the DEF of ``make l4-place``. The 16 chains hold 1,328 flops each but
+       one of 1,327 (0.08% apart), 21,247 in all. Every chain opens and closes
+       on a ``core_clk`` flop of lane 2, lane 3 or the derotator. Three chains
+       pass through ``axil_aclk`` flops (36, 11 and 45) and three through
+       ``fe_aclk`` flops (623, 34 and 16), each with a ``sg13g2_dllrq_1`` at
+       both of its clock changes, 12 latches in all. No chain ends on a
+       synchronizer's first stage.
+     - none
+     - None needed.
+     - ``4_place.scan.rpt`` (``make l4-place``). The shift simulation through
+       every chain (``make l4-scan-sim``) was not run in this review.
+   * - D16
+     - The first global route over the clock-tree database (``make l4-groute``,
+       ``6_groute.log``). It overflows by 37,142 tracks on 16,632 gcell edges,
+       with 6.9% of the die above 100%. Of the overflow, 18,021 tracks lie in
+       the SRAM stack and the FFT channel and 15,060 under DLY west of the
+       stack, where equalizer and FFT nets fill most of the congested edges,
+       and 1,874 lie in the lane rows. Its first timing misses setup by
+       11.255 ns at the slow corner on an equalizer path whose
+       ``sg13g2_nor2b_1`` drives 0.965 pF, and hold by 2.30 ns.
+     - high
+     - Open. Route again once D8, D9 and D12 are fixed, and find where the
+       equalizer's logic stands (its registers spread from x = 898 to 2,617 um,
+       median 1,301 um, west of EQ0). The section should then give the
+       equalizer and egress logic a place, since the U leaves them an equalizer
+       channel of 126 um that the trunk's east run and part of the error unit
+       share.
+     - ``make l4-groute``, overflow and tightest area in ``6_groute.log``.
+   * - D17
+     - Figures of the section. The 134,287 cells of ``make l4-synth`` count the
+       11 SRAMs, and the table's total of 134,276 is the standard cells. Lane 0
+       has 3,380 flops (``unit_counts.md``), so 3,381 for each lane adds to
+       21,248, not 21,247. Utilization at placement is 61.1% (3,854,643 um2
+       over 6,306,818 um2, ``scripts/check_floorplan.py`` on the DEF of
+       ``make l4-place``), not 61.2%. The channel left between the upper row
+       and EQ0's halo is 126.3 um (EQ0 at y = 1,209.60 um less its halo,
+       against the row's top at 1,043.28 um), and 126.6 um is the figure before
+       the rows were snapped. "Seven drive-16 buffers over 2,505 um each" means
+       seven buffers on each trunk. The core area asked for (6.263 mm2), the
+       core, die and ratio, 61.6% planned, the 1,014.0 um stack, the 510.3 um
+       rows, the 1,484.9 um regions, the 3,137.9 um of lane SRAMs and the chain
+       lengths all check.
+     - low
+     - Correct the four figures and the trunk sentence in the section.
+     - ``make l4-synth`` (``unit_counts.md``), ``make l4-floorplan``
+       (``1_floorplan.log``) and ``make l4-place`` (floorplan check).

@@ -52,25 +52,51 @@ checks, and prints each step's time.
 What a new block supplies
 -------------------------
 
-- RTL, with its file list, clocks and resets in ``design.json``.
-- Constraints, ``constraints/<top>_func.sdc`` and ``<top>_shift.sdc``,
-  arranged by clock and interface. Port budgets count from the mean clock
-  arrival through sign-off's helper, so they stay valid after the tree.
-- ``flow/settings.tcl``, arranged by stage: utilization, growth, aspect,
-  margins, halo and channel widths for the floorplan, pin layers and corner
-  pins, grid pitches, placement density, clock trunk and skew bound, routing
-  adjustments and fill cells.
-- SRAM placement. The roles, positions and regions in ``flow/floorplan.tcl``
-  (sections SRAMS BY ROLE, SRAM PLACEMENT, LANE SRAMS, LANE REGIONS), the
-  pin sides in ``flow/pins.tcl``, and ``PIN_SIDES`` in
-  ``scripts/check_floorplan.py`` are this block's and are rewritten. The
-  core sizing, the pin bands and the keep-outs carry over.
-- The clock entry in ``flow/cts.tcl`` (trunk ports and root padding), if the
-  new block's clocks differ.
-- ``TOP``, ``SDC`` and ``UNITS`` in ``flow/flow.mk``, and the SRAM names in
-  ``MACROS`` of ``flow/setup/kit.py``.
-- A sign-off configuration ``signoff/<top>.toml`` that includes the block's
-  locked limits.
+One set of scripts builds every block. A block is named by ``BLOCK`` and
+builds in a folder of its own (``BUILD``). The three-lane block is the
+default, and the four-lane derivative runs as ``make l4-TARGET``, which calls
+the same target with ``BLOCK=fallow_fac_l4``, ``BLOCK_DESIGN=l4/design.json``
+and ``BUILD=build/l4``. A new block supplies:
+
+- RTL, with its file list, top, clocks and resets in a description file
+  (``design.json``, or ``l4/design.json`` for the derivative, whose sources
+  ``make l4-src`` derives).
+- A settings file ``flow/blocks/<block>.tcl``, arranged by stage:
+  utilization, growth, aspect, margins, halo and channel widths for the
+  floorplan, the rows of lanes, the west column and the end of each lane's
+  region that its SRAM takes, pin layers and corner pins, grid pitches,
+  placement density, clock trunk, skew bound and whether the clock-tree stage
+  repairs slew and load again, routing adjustments and fill cells.
+- A sign-off configuration ``signoff/<block>.toml`` that includes the block's
+  locked limits, with its own ``[[rebuilt]]`` views and ``[[fault]]`` entries
+  on its build folder.
+
+Everything else is found by query on the netlist: SRAMs by role from their
+instance names (``sram_pattern`` in the settings), lanes from the lane
+SRAMs, pin bands from the nets at each SRAM pin, regions and trunks from the
+core. The constraints (``constraints/fallow_fac_func.sdc`` and
+``fallow_fac_shift.sdc``) name ports and flat cell paths only, so they serve
+every block with the same units. Port sides stay in ``flow/pins.tcl`` and
+``PIN_SIDES`` of ``scripts/check_floorplan.py``, which both blocks share.
+
+The two blocks' settings differ in these lines:
+
+======================== ================== ========================
+setting                  ``fallow_fac``     ``fallow_fac_l4``
+======================== ================== ========================
+``top``                  ``fallow_fac``     ``fallow_fac_l4``
+``error_channel``        120 um             0
+``lane_rows``            1                  2 (a U)
+``error_column``         0                  120 um
+``lane_sram_ends``       east for each      west, west, east, west
+``cts_repair_design``    1                  0
+======================== ================== ========================
+
+The derivative's tree stage leaves out the electrical repair after the
+tree. There it buffered 14,270 nets against crosstalk, and the legalizer then
+moved clock gates by up to 904 um and spread the tree from 0.19 to 1.51 ns
+(``runs/l4_first_pass.rst``). The three-lane block keeps the repair, so that
+its layout stays as released.
 
 What comes from the kit set-up
 ------------------------------

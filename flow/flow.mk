@@ -198,3 +198,12 @@ SCAN_NETLIST ?= $(PLACED).v
 
 scan-sim: $(PLACED).odb
 	tests/scan/run.sh $(SCAN_NETLIST) $(PLACED).scan.rpt $(BUILD)/scan_sim
+
+# CONGESTION PROBE
+# A global route of the placed layout, congestion report only, to judge a
+# floorplan before the clock tree.
+.PHONY: congestion-probe
+congestion-probe: $(PLACED).odb
+	PROBE_STAGE=4_place PROBE_REPORT=$(PLACED).congestion.rpt \
+	    $(call place_and_route,scripts/congestion_probe.tcl,$(PLACED).probe.log) > /dev/null
+	python3 scripts/congestion_sum.py $(PLACED).congestion.rpt

@@ -24,3 +24,9 @@ $(L4_SRC)/derived: $(L4_SRC)/src.sum
 
 l4-%: $(L4_SRC)/derived FORCE
 	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) $*
+
+# The derivative's own checks add the four-state and reset-order benches on
+# its sources, which the three-lane block runs in CI instead.
+ifeq ($(BLOCK),$(L4))
+BLOCK_CHECKS := xcheck reset-order
+endif
