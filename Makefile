@@ -17,6 +17,7 @@ include scripts/extra_drc.mk
 include flow/eco1.mk
 include scripts/cross_clock.mk
 include flow/l4.mk
+include tests/l4_bench.mk
 
 # SIGN-OFF
 # Each configuration in turn: the frozen three-lane design (release 1.0.1),

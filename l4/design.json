@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/l4/cases"
     ],
     "seconds": 32,
     "plusargs": [
@@ -78,7 +78,8 @@
       "+test=config_changes",
       "+test=boundaries",
       "+test=readback_select",
-      "+test=readback_egress"
+      "+test=readback_egress",
+      "+test=quiet_band"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Hold the routed database to its stage targets.
 
-Reads the stage's slack lines (one a corner), the router's DRC report and the
-antenna report. Fails on negative setup or hold slack at any corner, on any
-DRC or antenna violation, and on a missing or unreadable report, unless the
-key of the miss stands in tb/pending.
+Reads the stage's slack lines (one a corner), the router's DRC report, the
+antenna report and the routed DEF. Fails on negative setup or hold slack at
+any corner, on any DRC or antenna violation, on a net of two or more pins
+without wiring, and on a missing or unreadable report, unless the key of the
+miss stands in tb/pending.
 """
 
 import argparse
@@ -21,6 +22,32 @@ def listed(key, pending):
     except OSError:
         return False
     return any(row.split()[:1] == [key] for row in rows if row.strip())
+
+
+def unrouted_nets(path):
+    # A net of two or more pins with no wire of its own in the routed DEF.
+    try:
+        text = path.read_text()
+    except OSError as error:
+        print(f"check_routed: FAIL, cannot read {path}: {error}")
+        return None
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        print(f"check_routed: FAIL, no NETS section in {path}")
+        return None
+    declared = int(re.match(r"\nNETS (\d+) ;", text[start:]).group(1))
+    statements = text[text.index("\n", start + 1):end].split(";")[:-1]
+    if len(statements) != declared:
+        print(f"check_routed: FAIL, {len(statements)} nets read of the {declared} that {path} declares")
+        return None
+    unrouted = []
+    for statement in statements:
+        name = statement.split()[1]
+        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", statement.split("+")[0]))
+        if pins >= 2 and "+ ROUTED" not in statement:
+            unrouted.append(name)
+    return unrouted
 
 
 def main():
@@ -62,6 +89,13 @@ def main():
         print(f"{kind}: {count} violations")
         if count:
             misses.append(f"routed_{kind}")
+
+    unrouted = unrouted_nets(pathlib.Path(args.stem + ".def"))
+    if unrouted is None:
+        return 1
+    print(f"unrouted nets: {len(unrouted)}" + (f" ({', '.join(unrouted[:5])})" if unrouted else ""))
+    if unrouted:
+        misses.append("routed_unrouted")
 
     unlisted = [key for key in misses if not listed(key, args.pending)]
     for key in misses:

@@ -159,6 +159,13 @@ build = "printf 'violation type: Short\\n\\tsrcs: net u_fft._01234_ net u_fft._0
 command = "python3 scripts/check_routed.py build/l4/flow/7_route"
 says = "miss routed_drc"
 
+[[fault]]
+name = "routed_net_unrouted"
+build = "python3 tests/faults/unroute_net.py build/l4/flow/7_route.def"
+command = "python3 scripts/check_routed.py build/l4/flow/7_route"
+says = "miss routed_unrouted"
+needs = ["build/l4/flow/7_route.def"]
+
 # The clock and wire faults reuse the extraction in build/l4/checks. Make would
 # extract again wherever its script or the DEF is newer than the SPEF files,
 # so the clock check names them as old files.

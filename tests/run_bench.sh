@@ -12,7 +12,8 @@ design=${DESIGN_JSON:-design.json}
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 mapfile -t entries < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 BENCH_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-export BENCH_FILES
+DUT_MODULE=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+export BENCH_FILES DUT_MODULE
 if [ ${#sources[@]} -eq 0 ] || [ ${#entries[@]} -eq 0 ]; then
     echo "no sources or runs in $design"
     exit 1
