@@ -11,11 +11,12 @@ read -r -a bench <<< "${BENCH_FILES:-tb/fallow_fac_tb.sv}"
 
 # RANDOM START
 # A run that asks the open simulator for a random start state gets one drawn
-# from the same seed in the core.
+# from the same seed in the device (DUT_MODULE names a device other than
+# fallow_fac).
 options=()
 if [[ " $* " == *" +verilator+rand+reset+2 "* ]]; then
     seed=$(sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p' <<< "$*")
-    options=(--two-state="random:${seed:-1}" --two-state-module fallow_fac)
+    options=(--two-state="random:${seed:-1}" --two-state-module "${DUT_MODULE:-fallow_fac}")
 fi
 
 case $mode in
