@@ -183,13 +183,32 @@ foreach l [lsort -integer [array names lane_path]] {
     set y0 [expr {($lane_rows - 1 - $row) * $region_height}]
     set x0 [snap [expr {$error_column + $column * $region_width}] $site_width]
     set x1 [snap [expr {$error_column + ($column + 1) * $region_width}] $site_width]
+    set y1 [expr {$y0 + $region_height}]
+
+    # Half a channel comes off each side that faces another lane, so that
+    # buffers of no group find room between the fences.
+    set side [expr {ceil($lane_channel / 2.0 / $site_width) * $site_width}]
+    set rows_off [expr {ceil($lane_channel / 2.0 / $row_height) * $row_height}]
+    if {$column > 0} {
+        set x0 [expr {$x0 + $side}]
+    }
+    if {$column < $per_row - 1} {
+        set x1 [expr {$x1 - $side}]
+    }
+    if {$row > 0} {
+        set y1 [expr {$y1 - $rows_off}]
+    }
+    if {$row < $lane_rows - 1} {
+        set y0 [expr {$y0 + $rows_off}]
+    }
+
     if {[lindex $lane_sram_ends $l] eq "west"} {
         put [lindex $found(lane) $l] [expr {$x0 + $halo}] $y0 MX
     } else {
         put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
     }
     set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
-                                      [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $region_height}]] {
+                                      [expr {$margin_x + $x1}] [expr {$margin_y + $y1}]] {
         expr {round($value * $dbu)}
     }]
 }
@@ -274,9 +293,10 @@ foreach l [lsort -integer [array names lane_path]] {
     make_region lane$l [carve $lane_box($l) $band(lane$l)] [lsearch -all -inline -not $insts {}]
     lassign $lane_box($l) x0 y0 x1 y1
     set width [um [expr {$x1 - $x0}]]
-    set free [expr {$width * $region_height - ($small_width + 2 * $halo) * ($small_height + $halo)}]
+    set height [um [expr {$y1 - $y0}]]
+    set free [expr {$width * $height - ($small_width + 2 * $halo) * ($small_height + $halo)}]
     puts [format "floorplan: region lane%d (%s) %.0f x %.0f um, %d cells, planned density %.1f%% with growth" \
-              $l $lane_path($l) $width $region_height [llength $lane_insts($l)] \
+              $l $lane_path($l) $width $height [llength $lane_insts($l)] \
               [expr {100 * $lane_area($l) * (1 + $growth) / $free}]]
 }
 

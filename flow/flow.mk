@@ -35,7 +35,10 @@ endef
 .PHONY: setup synth floorplan place picture routed-picture early scan-sim FORCE
 
 # SETUP
-SETUP_INPUTS := flow/setup/kit.py flow/setup/layer_rc.csv flow/setup/margins.csv \
+# A block may bring its own stage margins and layer table.
+MARGINS := $(or $(wildcard flow/blocks/$(BLOCK).margins.csv),flow/setup/margins.csv)
+LAYER_RC := $(or $(wildcard flow/blocks/$(BLOCK).layer_rc.csv),flow/setup/layer_rc.csv)
+SETUP_INPUTS := flow/setup/kit.py $(LAYER_RC) $(MARGINS) \
                 $(shell python3 flow/setup/kit.py --inputs)
 SETUP_FILES := $(SETUP_DIR)/kit.tcl $(SETUP_DIR)/margins.tcl $(SETUP_DIR)/layer_rc.tcl \
                $(SETUP_DIR)/tracks.tcl $(SETUP_DIR)/scan_flops.txt $(SETUP_DIR)/cell_area.csv
@@ -46,7 +49,7 @@ $(SETUP_DIR)/setup.sum: $(SETUP_INPUTS) FORCE
 	$(call inputs_sum,$(SETUP_INPUTS))
 
 $(SETUP_DIR)/kit.tcl: $(SETUP_DIR)/setup.sum
-	python3 flow/setup/kit.py --out $(SETUP_DIR)
+	python3 flow/setup/kit.py --out $(SETUP_DIR) --layer-rc $(LAYER_RC) --margins $(MARGINS)
 
 $(filter-out $(SETUP_DIR)/kit.tcl,$(SETUP_FILES)): $(SETUP_DIR)/kit.tcl
 

@@ -52,8 +52,8 @@ check-correlation: $(CHECKS_DIR)/estimate.txt $(CORNER_SPEFS)
 # STAGE LOSSES
 # Each stage writes its endpoint slack at its end and, for the stage before
 # it, at its first timing ahead of its own timing repair. Global route is
-# followed by the extracted layout. The check fails where a margin of
-# flow/setup/margins.csv is under the loss that it stands for. Recovery checks
+# followed by the extracted layout. The check fails where a margin of the
+# block's table is under the loss that it stands for. Recovery checks
 # at the flops' reset pins are left out: placement builds the reset tree, and
 # synthesis reads those pins with the whole period to spare, so no margin of
 # an earlier stage acts on them. Sign-off times them.
@@ -62,7 +62,7 @@ $(CHECKS_DIR)/extracted_endpoints.txt: $(CORNER_SPEFS) scripts/check_correlation
 	    $(call place_and_route,scripts/check_correlation.tcl,$(CHECKS_DIR)/extracted_endpoints.log)
 
 stage-losses: $(CHECKS_DIR)/extracted_endpoints.txt
-	python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B \
+	python3 scripts/stage_losses.py --margins $(MARGINS) --skip-pin RESET_B \
 	    synth=$(SYNTH_DIR)/endpoint_slack.txt:$(PLACED).start.slack \
 	    place=$(PLACED).end.slack:$(CTS).start.slack \
 	    cts=$(CTS).end.slack:$(GROUTE).start.slack \
@@ -70,10 +70,10 @@ stage-losses: $(CHECKS_DIR)/extracted_endpoints.txt
 
 # WIRE RC
 # The typical file holds the rules' nominal capacitance. The proposed table is
-# written beside it and never over flow/setup/layer_rc.csv.
+# written beside it and never over the block's table.
 fit-layer-rc: $(CORNER_SPEFS)
 	python3 scripts/fit_layer_rc.py $(CHECK_LAYOUT) $(PARASITICS)/typ_1p20V_25C.spef --kit $(SETUP_DIR)/kit.tcl \
-	    --table flow/setup/layer_rc.csv --out $(CHECKS_DIR)/layer_rc_fit.csv
+	    --table $(LAYER_RC) --out $(CHECKS_DIR)/layer_rc_fit.csv
 
 # UTILIZATION
 check-utilization:

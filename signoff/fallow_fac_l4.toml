@@ -210,8 +210,8 @@ needs = ["build/l4/flow/final.def", "build/l4/checks/estimate.txt", "build/l4/ch
 # stage's margin.
 [[fault]]
 name = "placement_margin_under_loss"
-build = "sed -i 's/^place,[0-9.]*,/place,0.05,/' flow/setup/margins.csv"
-command = "python3 scripts/stage_losses.py --margins flow/setup/margins.csv --skip-pin RESET_B place=build/l4/flow/4_place.end.slack:build/l4/flow/5_cts.start.slack"
+build = "sed -i 's/^place,[0-9.]*,/place,0.05,/' flow/blocks/fallow_fac_l4.margins.csv"
+command = "python3 scripts/stage_losses.py --margins flow/blocks/fallow_fac_l4.margins.csv --skip-pin RESET_B place=build/l4/flow/4_place.end.slack:build/l4/flow/5_cts.start.slack"
 says = "MISS place margin 0.05 ns"
 needs = ["build/l4/flow/4_place.end.slack", "build/l4/flow/5_cts.start.slack"]
 

@@ -17,8 +17,9 @@ set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM
 set lane_density 0.62       ;# highest planned density of a lane region, with the growth above
 set lane_rows 1             ;# rows of lane regions, two for a U
-set error_column 0.0      ;# west column beside the lanes for the error unit and sequencer
+set error_column 0.0        ;# west column beside the lanes for the error unit and sequencer
 set lane_sram_ends {east east east} ;# end of each lane's region that its SRAM stands at
+set lane_channel 0.0        ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
 set sram_pattern(delay) {*u_delay*}
@@ -53,7 +54,7 @@ set trunk_offset 20.0       ;# axil_aclk's trunk beside core_clk's
 set clock_cluster 8         ;# the library's fanout limit holds on clock nets too
 set clock_max_skew 0.3      ;# the tree builder's share of the 0.6 ns between any two sinks
 set clock_max_slew 0.2      ;# at register clock pins, slow corner
-set cts_repair_design 1       ;# electrical repair after the tree
+set cts_repair_design 1     ;# electrical repair after the tree
 
 # ROUTING
 set route_adjustment(Metal2) 0.65

@@ -11,14 +11,15 @@ set pin_reach 60.0          ;# pin registers stand within this of their SRAM's p
 set pin_channel 240.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
-set equalizer_channel 160.0 ;# least room for the equalizer and egress
+set equalizer_channel 280.0 ;# equalizer and egress, with the error strip of fallow_fac added
 set error_channel 0.0       ;# the error unit stands in the west column instead
 set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM
-set lane_density 0.62       ;# highest planned density of a lane region, with the growth above
+set lane_density 0.65       ;# highest planned density of a lane region, with the growth above
 set lane_rows 2             ;# rows of lane regions, two for a U
 set error_column 120.0      ;# west column beside the lanes for the error unit and sequencer
 set lane_sram_ends {west west east west} ;# end of each lane's region that its SRAM stands at
+set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
 set sram_pattern(delay) {*u_delay*}
@@ -53,7 +54,7 @@ set trunk_offset 20.0       ;# axil_aclk's trunk beside core_clk's
 set clock_cluster 8         ;# the library's fanout limit holds on clock nets too
 set clock_max_skew 0.3      ;# the tree builder's share of the 0.6 ns between any two sinks
 set clock_max_slew 0.2      ;# at register clock pins, slow corner
-set cts_repair_design 0       ;# electrical repair after the tree
+set cts_repair_design 0     ;# electrical repair after the tree
 
 # ROUTING
 set route_adjustment(Metal2) 0.65

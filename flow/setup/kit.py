@@ -271,6 +271,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/setup")
     parser.add_argument("--inputs", action="store_true", help="list the kit files read, and stop")
+    parser.add_argument("--layer-rc", default=str(HERE / "layer_rc.csv"), help="the block's layer table")
+    parser.add_argument("--margins", default=str(HERE / "margins.csv"), help="the block's stage margins")
     args = parser.parse_args()
 
     libs = {corner: STDCELL / f"lib/sg13g2_stdcell_{suffix}.lib" for corner, suffix in CORNERS.items()}
@@ -338,8 +340,8 @@ def main():
                          "fitted_res_ohm", "fitted_cap_ff_per_um"])
         writer.writerows(kit_rc_rows(layers, read_fitted_rc(FITTED_RC)))
 
-    write(out / "layer_rc.tcl", layer_rc_tcl(read_table(HERE / "layer_rc.csv"), layers))
-    write(out / "margins.tcl", margins_tcl(read_table(HERE / "margins.csv")))
+    write(out / "layer_rc.tcl", layer_rc_tcl(read_table(Path(args.layer_rc)), layers))
+    write(out / "margins.tcl", margins_tcl(read_table(Path(args.margins))))
     print(f"kit.py: {len(cells)} cells, {len(dont_use)} barred, {len(clock_cells)} clock cells, "
           f"{len(lists['hold'])} hold cells; tables written to {out}")
 
