@@ -8,6 +8,8 @@
 # example make l4-place or make l4-gds.
 L4 := fallow_fac_l4
 L4_BUILD := $(BUILD)/l4
+# The layout repeats exactly only at one thread count.
+L4_THREADS := 6
 L4_SRC := $(L4_BUILD)/src
 L4_DESIGN := l4/design.json
 
@@ -23,7 +25,7 @@ $(L4_SRC)/derived: $(L4_SRC)/src.sum
 	touch $@
 
 l4-%: $(L4_SRC)/derived FORCE
-	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) $*
+	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) THREADS=$(L4_THREADS) $*
 
 # The derivative's own checks add the four-state and reset-order benches on
 # its sources, which the three-lane block runs in CI instead.

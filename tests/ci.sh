@@ -53,11 +53,30 @@ step_in_background() {
     background+=("$key:$!")
 }
 
+# A group of steps that runs in order in the background, each reported by
+# its own key where wait_steps collects the group.
+group_in_background() {
+    local name=$1
+    shift
+    local keys=("$@")
+    (
+        for key in "${keys[@]}"; do
+            start=$SECONDS
+            "group_step_$key" > "build/ci/$key.log" 2>&1
+            echo "$? $((SECONDS - start))" > "build/ci/$key.status"
+        done
+    ) &
+    local pid=$!
+    for key in "${keys[@]}"; do
+        background+=("$key:$pid")
+    done
+}
+
 wait_steps() {
     local entry key status seconds
     for entry in "${background[@]}"; do
         key=${entry%%:*}
-        wait "${entry#*:}"
+        wait "${entry#*:}" 2> /dev/null
         if read -r status seconds < "build/ci/$key.status" 2> /dev/null; then
             report "$key" "$status" "$seconds"
         else
@@ -88,6 +107,20 @@ step eco_frozen_rtl make eco-bench-frozen
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
 step lanes tests/lanes/run.sh
+
+# FOUR-LANE DERIVATIVE
+# Its function first, then its layout in the background beside the
+# three-lane layout below, on the derivative's own six threads.
+step l4_function bash -c 'make l4-src l4-cases \
+    && signoff run signoff/fallow_fac_l4.toml --only lock,design,bench --out build/signoff/l4_function'
+step l4_xcheck make l4-xcheck
+group_step_l4_place() { make l4-place; }
+group_step_l4_early() { make l4-early; }
+group_step_l4_route() { make l4-gds; }
+group_step_l4_routed() { python3 scripts/check_routed.py build/l4/flow/7_route; }
+group_step_l4_scan() { make l4-scan-sim SCAN_NETLIST=build/l4/flow/final.v; }
+group_step_l4_equivalence() { make l4-equivalence EQUIV_NETLIST=build/l4/flow/final.v; }
+group_in_background l4_layout l4_place l4_early l4_route l4_routed l4_scan l4_equivalence
 
 # LAYOUT
 step place make place
