@@ -643,3 +643,29 @@ and found right are listed as well.
      - Correct the four figures and the trunk sentence in the section.
      - ``make l4-synth`` (``unit_counts.md``), ``make l4-floorplan``
        (``1_floorplan.log``) and ``make l4-place`` (floorplan check).
+
+After the review, the first pass went on through a second and third run
+(``runs/l4_first_pass.rst``), which changed these rows:
+
+- D7 and D11: 40 um channels, free of any region, now run between facing
+  lanes. The upper SRAMs' halos fall into the channel between the rows, and
+  buffers between lanes stand in the channels.
+- D8: lane 0's, lane 1's and lane 3's SRAMs stand at the west end of their
+  regions, so the turn from lane 1 to lane 2 is open. Placement's global
+  route went from 4,270 to 611 tracks of overflow with that, and to 124 with
+  the channels.
+- D9: still open. The west column stays unfenced and the ``e_*`` hop to the
+  FFT has no register of its own, which the frozen RTL fixes. The third run
+  meets setup everywhere, and its least slack is on the FFT's SRAM reads.
+- D12: fixed at its cause. The derivative's tree stage leaves out the
+  electrical repair that moved the clock gates, and the routed layout reads
+  2.270 to 2.620 ns at the slow corner and 0.975 to 1.169 ns at the fast one
+  (``make l4-check-clocks``).
+- D13: at the fast corner the clock pins of FFT0 and FFT2 arrive 10 and
+  13 ps after their pin registers' mean on the routed layout
+  (``7_route.clocks.rpt``). Still open.
+- D14: no band is over 66.4% on the routed layout, and the Timing plan's note
+  now puts the padding in the lane region or none.
+- D16: global route leaves 50 tracks of overflow on the third run, against
+  37,142 on the first.
+- D17: the section is corrected.

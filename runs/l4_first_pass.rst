@@ -137,3 +137,30 @@ routed utilization   59.7%, lanes 66.8 to 67.3%
 
 The remaining overflow sits where the channels between the lanes cross, at
 the west end of lane 1's SRAM. The detailed router cleared it.
+
+The three-lane build after the change
+-------------------------------------
+
+Every change that the derivative needed is a setting of its own file, and
+the three-lane values keep the old behaviour. To show that the released
+layout did not move, the three-lane block was built from an empty folder
+with ``make gds views`` at four threads in a clean clone, once at ec8b2db
+(scan stitching changed) and once at 457863b (channels, lane SRAM ends,
+tree repair setting, block tables), and compared with the build of 3b87676,
+the last commit before the change:
+
+=================================== ==================================
+file                                against 3b87676, both runs
+=================================== ==================================
+synthesis netlist                   identical
+placed and clock-tree DEF           identical
+routed and final DEF                identical
+netlist, abstract, SDC, SPEF        identical
+timing models, three corners        identical
+set-up tables (kit, margins, RC)    identical (457863b)
+GDS                                 differs only in its time stamps
+=================================== ==================================
+
+The comparison is of SHA-256 sums of each file. Sign-off's ``rebuilt`` and
+``record`` for ``fallow_fac`` and ``fallow_fac_eco1`` in ``make signoff``
+are recorded in ``runs/signoff.rst``.
