@@ -102,3 +102,29 @@ what global route leaves for the detailed router. The first
 sign-off row's DRC deck had not finished (``runs/signoff.rst``). Routed rows
 give the router's own extraction, and sign-off rows the least slack over
 both modes.
+
+Four-lane derivative
+--------------------
+
+The derivative's first full pass (``runs/l4_first_pass.rst``), with the
+columns above.
+
+============================== ============ ========= ========= ========== ========== ======= ==========
+run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC     area (mm2)
+============================== ============ ========= ========= ========== ========== ======= ==========
+first run: U, SRAMs at the     placement    +0.382    0         --         --         --      6.53
+east end (fc4a9ef's parents)
+same, after the tree           clock tree   +0.132    0         +0.100     --         --      6.53
+same                           global route --        --        --         37,142     --      6.53
+second run: west SRAM ends,    routed       +0.187    0         +0.084     1,387      0       6.53
+no repair after the tree
+(fc4a9ef)
+third run: channels, 280 um    routed       +0.322    0         +0.033     50         0       6.72
+equalizer channel, own
+synthesis margin (457863b)
+same layout, sign-off          extracted    @S3SETUP@ 0         @S3HOLD@   --         0       6.72
+============================== ============ ========= ========= ========== ========== ======= ==========
+
+The second run's sign-off failed ``electrical``, with 79 scan enables behind
+one buffer that the legalizer had put 900 um away, and ``faults``. The third
+run's sign-off is in ``runs/signoff.rst``, section Four-lane derivative.
