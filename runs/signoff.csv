@@ -31,3 +31,19 @@ fallow_fac_eco1,setup_slack_ns,0.062243
 fallow_fac_eco1,synth_cells,114724
 fallow_fac_eco1,timed_endpoints,102049
 fallow_fac_eco1,wire_length_um,9.47435e+06
+fallow_fac_l4,bench_cycles_per_sample,171
+fallow_fac_l4,bench_fft_busy_cycles,13433
+fallow_fac_l4,bench_updates_per_sample,128
+fallow_fac_l4,cell_area_um2,2.62238e+06
+fallow_fac_l4,core_area_um2,6.49372e+06
+fallow_fac_l4,die_area_um2,6.72126e+06
+fallow_fac_l4,excepted_endpoints,236
+fallow_fac_l4,exceptions,14
+fallow_fac_l4,hold_slack_ns,0.022372
+fallow_fac_l4,max_delays_ns,7.843
+fallow_fac_l4,period_ns,7.843
+fallow_fac_l4,power_mw,112.195
+fallow_fac_l4,setup_slack_ns,0.276247
+fallow_fac_l4,synth_cells,135374
+fallow_fac_l4,timed_endpoints,122689
+fallow_fac_l4,wire_length_um,1.01408e+07
