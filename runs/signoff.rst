@@ -5,6 +5,65 @@ Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
 the flow, or ``signoff/fallow_fac_eco1.toml`` on the ECO layout from release
 1.1 on, in both modes at the three corners, the latest first.
 
+Four-lane derivative
+--------------------
+
+The derivative's first pass ended in a whole ``signoff run
+signoff/fallow_fac_l4.toml`` on its third layout (457863b), after its own
+checks, with ``make l4-signoff-block`` in the working build at eight threads
+for the checks (the layout was built at six). Its own checks all passed:
+``check_clocks: PASS`` in both modes (slow corner 2.270 to 2.620 ns, skew
+0.350 ns; fast 0.975 to 1.169 ns), ``view_budgets: PASS`` at three corners,
+``check_correlation: PASS, every one of 500 endpoints within 0.39 ns``,
+``stage_losses: PASS``, ``fit_layer_rc: PASS``, ``check_floorplan: PASS``
+(59.7%), ``check_kit_liberty`` PASS for every run, ``SCAN PASS 16 chains,
+2912 shift cycles at 20 MHz``, the equivalence checker's ``EQUIVALENT`` for
+the final netlist against the derivative's RTL, the cross-clock table,
+``XCHECK PASS`` and ``RESET_ORDER PASS``. The sign-off, in 41 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 353 s
+    FAIL  electrical   17 of 19 items passed, 474 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst u_canceller.lanes[2].lane.coefficients.u_macro/A_DIN[22] 0.6146 ns (at most 0.5952), ...
+            fail slew/shift/slow_1p08V_125C: 6 pins over; ...
+    PASS  slack        42 of 42 items passed, 491 s
+    PASS  coverage     3 of 3 items passed, 649 s
+    PASS  mutants      2 of 2 items passed, 817 s
+    PASS  gatesim      24 of 24 items passed, 1216 s
+    PASS  ir           2 of 2 items passed, 1471 s
+    PASS  lvs          11 of 11 items passed, 1581 s
+    PASS  drc          3 of 3 items passed, 1675 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  rtl          7 of 7 items passed, 1736 s
+    PASS  faults       14 of 14 items passed, 243 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fallow_fac_l4 (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, record
+
+The checks not shown passed as well. The one miss is the slew into six
+inputs of lane 2's SRAM, whose hold cells the legalizer put at the top of
+the lane region, 375 um from the pins. It stands in ``tb/pending``, added
+after this run. The figures went to ``runs/signoff.csv`` with ``--record``:
+
+====================== ================================
+figure                 value
+====================== ================================
+setup slack            +0.276 ns (slow corner, func)
+hold slack             +0.022 ns (fast corner)
+die                    3,175.20 x 2,116.80 um, 6.72 mm2
+utilization            59.7%
+synthesized cells      135,374
+power                  112.2 mW
+static IR drop         0.13%
+DRC, LVS               clean (main rules)
+====================== ================================
+
+Worst paths are in ``runs/l4_worst_paths.rst``. The second layout's sign-off
+(fc4a9ef) had failed ``electrical``, on 79 scan enables behind one buffer
+900 um away, and ``faults``, where two planted faults did not fit that
+layout (``runs/l4_first_pass.rst``).
+
 Release 1.1
 -----------
 
