@@ -244,6 +244,20 @@ proc buffer_weak_drivers {} {
             lappend nets [get_full_name [get_nets -of_objects $pin]]
         }
     }
+
+    # A block may hold its SRAM inputs under a slew of its own, since the
+    # estimate reads low on long nets behind delay cells.
+    if {[info exists ::sram_input_slew]} {
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net] && [get_property $pin slew_max] > $::sram_input_slew} {
+                    lappend nets [get_full_name $net]
+                }
+            }
+        }
+    }
     foreach net [lsort -unique $nets] {
         set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
         set box [[sta::sta_to_db_inst [get_property $driver instance]] getBBox]

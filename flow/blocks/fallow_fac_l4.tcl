@@ -54,6 +54,7 @@ set trunk_offset 20.0       ;# axil_aclk's trunk beside core_clk's
 set clock_cluster 8         ;# the library's fanout limit holds on clock nets too
 set clock_max_skew 0.3      ;# the tree builder's share of the 0.6 ns between any two sinks
 set clock_max_slew 0.2      ;# at register clock pins, slow corner
+set sram_input_slew 0.45    ;# ns, SRAM input slew that gets a buffer at the driver (limit 0.595)
 set cts_repair_design 0     ;# electrical repair after the tree
 
 # ROUTING
