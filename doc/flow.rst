@@ -88,9 +88,24 @@ setting                  ``fallow_fac``     ``fallow_fac_l4``
 ``error_channel``        120 um             0
 ``lane_rows``            1                  2 (a U)
 ``error_column``         0                  120 um
+``equalizer_channel``    160 um             280 um
+``lane_density``         0.62               0.65
 ``lane_sram_ends``       east for each      west, west, east, west
+``lane_channel``         0                  40 um
 ``cts_repair_design``    1                  0
+``sram_input_slew``      (none)             0.45 ns
 ======================== ================== ========================
+
+A block may also bring its own stage margins and layer table as
+``flow/blocks/<block>.margins.csv`` and ``<block>.layer_rc.csv``, which
+replace ``flow/setup/margins.csv`` and ``layer_rc.csv`` for it. The
+derivative has its own margins (synthesis 0.40 ns) and the common layer
+table.
+
+Where a block names ``sram_input_slew``, the weak-driver step after hold
+repair also buffers every SRAM input whose estimated slew is over it. On the
+derivative the estimate read 0.50 ns on a net that extracted to 0.61 ns,
+over the macro's 0.595 ns.
 
 The derivative's tree stage leaves out the electrical repair after the
 tree. There it buffered 14,270 nets against crosstalk, and the legalizer then

@@ -1,11 +1,12 @@
 Four-lane derivative, first full pass
 =====================================
 
-``fallow_fac_l4`` went through the flow three times in this pass. The first
-run showed three faults at their causes, two placement trials chose the lane
-arrangement, and the third run is the layout that the whole sign-off judged.
-Every run is ``make l4-views`` from an empty derivative build at the commit
-named, at eight or six threads.
+``fallow_fac_l4`` went through the flow four times in this pass. The first
+run showed three faults at their causes, placement trials chose the lane
+arrangement, the third run went through a whole sign-off, and the fourth
+mended the one check that it failed. Every run is ``make l4-views`` at the
+commit named, at eight or six threads (six from the third run on, where the
+layout repeats exactly).
 
 Synthesis
 ---------
@@ -137,6 +138,34 @@ routed utilization   59.7%, lanes 66.8 to 67.3%
 
 The remaining overflow sits where the channels between the lanes cross, at
 the west end of lane 1's SRAM. The detailed router cleared it.
+
+Fourth run (860bdea)
+--------------------
+
+The third run's sign-off failed ``electrical`` alone: six inputs of lane 2's
+SRAM had up to 0.615 ns of slew against the macro's 0.595 ns
+(``runs/signoff.rst``). Their hold cells stood at the top of the lane
+region, 375 um from the pins, since the region is dense beside its SRAM.
+The estimate read that net at 0.499 ns, so no repair saw it. The
+derivative's settings now hold SRAM inputs under 0.45 ns of estimated slew
+(``sram_input_slew``): where one is over, the weak-driver step puts a
+``buf_8`` at its driver, as it does for a slew or load miss. That buffered
+80 nets after the tree and 43 at global route. ``signoff run
+signoff/fallow_fac_l4.toml --only electrical`` then passed every slew,
+capacitance and fanout item on the rebuilt layout. Everything else moved
+little:
+
+==================== ============================== ==============================
+figure               third run                      fourth run
+==================== ============================== ==============================
+global route         50 tracks of overflow          44 tracks on 41 edges
+routed setup         +0.322 ns                      +0.325 ns
+routed hold (fast)   +0.033 ns                      +0.030 ns
+routed insertion     2.183 to 2.518 ns (slow)       2.193 to 2.511 ns (slow)
+routed utilization   59.7%                          59.7%
+==================== ============================== ==============================
+
+The fourth run's layout is what ``make signoff`` builds and signs off.
 
 The three-lane build after the change
 -------------------------------------

@@ -59,6 +59,19 @@ static IR drop         0.13%
 DRC, LVS               clean (main rules)
 ====================== ================================
 
+CI with the derivative. ``.ci/run`` with no ``HOME`` on a clean clone of
+commit 11b00ba: 38 passed, 0 failed, in 29.1 minutes (1,743 s). The
+derivative adds eight steps: its function check (84 s) and four-state check
+in the foreground, and its layout group in the background beside the
+three-lane layout, at six threads against the three-lane block's four
+(placement 80 s, early sign-off 129 s, clock tree to GDS 208 s, routed
+check, scan shift 5 s, equivalence 121 s). Used memory on the machine,
+sampled every 5 s, peaked at 23.3 GB while the ECO's mutants and the
+derivative's function check ran. A layout run of the derivative in another
+folder shared the machine from minute 4 to minute 28 and adds about 3 GB
+and some time to these figures. Nothing had to leave CI for ``make
+signoff``.
+
 Worst paths are in ``runs/l4_worst_paths.rst``. The second layout's sign-off
 (fc4a9ef) had failed ``electrical``, on 79 scan enables behind one buffer
 900 um away, and ``faults``, where two planted faults did not fit that
