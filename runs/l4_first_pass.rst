@@ -176,10 +176,12 @@ layout did not move, the three-lane block was built from an empty folder
 with ``make gds views`` at four threads in a clean clone, once at ec8b2db
 (scan stitching changed) and once at 457863b (channels, lane SRAM ends,
 tree repair setting, block tables), and compared with the build of 3b87676,
-the last commit before the change:
+the last commit before the change. ``make signoff`` at 4836f3e (SRAM input
+slew setting) rebuilt it once more from the pins on, with the same final
+DEF and views:
 
 =================================== ==================================
-file                                against 3b87676, both runs
+file                                against 3b87676, every run
 =================================== ==================================
 synthesis netlist                   identical
 placed and clock-tree DEF           identical

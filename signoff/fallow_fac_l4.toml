@@ -152,12 +152,14 @@ name = "routed_setup_short"
 build = "sed -i 's/^slow: setup WNS [^ ]* TNS [^,]*,/slow: setup WNS -0.215 TNS -6.930,/' build/l4/flow/7_route.log"
 command = "python3 scripts/check_routed.py build/l4/flow/7_route"
 says = "miss routed_setup_slow"
+needs = ["build/l4/flow/7_route.def"]
 
 [[fault]]
 name = "routed_drc_short"
 build = "printf 'violation type: Short\\n\\tsrcs: net u_fft._01234_ net u_fft._01235_\\n\\tbbox = ( 812.16, 640.26 ) - ( 812.36, 640.47 ) on Layer Metal2\\n' >> build/l4/flow/7_route.drc.rpt"
 command = "python3 scripts/check_routed.py build/l4/flow/7_route"
 says = "miss routed_drc"
+needs = ["build/l4/flow/7_route.def"]
 
 [[fault]]
 name = "routed_net_unrouted"
