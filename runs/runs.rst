@@ -122,9 +122,13 @@ no repair after the tree
 third run: channels, 280 um    routed       +0.322    0         +0.033     50         0       6.72
 equalizer channel, own
 synthesis margin (457863b)
-same layout, sign-off          extracted    @S3SETUP@ 0         @S3HOLD@   --         0       6.72
+same layout, sign-off          extracted    +0.276    0         +0.022     --         0       6.72
+fourth run: SRAM inputs        routed       +0.325    0         +0.030     44         0       6.72
+buffered (860bdea)
+same layout, ``make signoff``  extracted    +0.282    0         +0.019     --         0       6.72
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 The second run's sign-off failed ``electrical``, with 79 scan enables behind
 one buffer that the legalizer had put 900 um away, and ``faults``. The third
-run's sign-off is in ``runs/signoff.rst``, section Four-lane derivative.
+run's failed ``electrical`` alone, on six SRAM inputs, and the fourth run's
+passed (``runs/signoff.rst``, section Four-lane derivative).

@@ -8,6 +8,47 @@ the flow, or ``signoff/fallow_fac_eco1.toml`` on the ECO layout from release
 Four-lane derivative
 --------------------
 
+``make signoff`` at commit 4836f3e, in the working build at the Makefile's
+four threads (the derivative at its six), built and signed off all three
+configurations in turn in 115 minutes. Every own check of each passed. The
+three-lane layout was rebuilt from the pins on with the same final DEF and
+views (``runs/l4_first_pass.rst``).
+
+==================== =============================================================
+configuration        sign-off verdict
+==================== =============================================================
+``fallow_fac``       ``SIGNOFF FAIL``: 30 checks passed, ``faults`` 15 of 17, two
+                     planted faults of the routed check failing without the fault,
+                     since their copies lacked the routed DEF that the check now
+                     reads; ``rebuilt`` 4 of 4, ``record`` written
+``fallow_fac_eco1``  ``SIGNOFF PASS``, 32 checks; ``rebuilt`` 4 of 4, ``frozen``
+                     6 of 6, ``faults`` 8 of 8, ``record`` written
+``fallow_fac_l4``    ``SIGNOFF PASS``, 31 checks; ``rebuilt`` 4 of 4, ``faults``
+                     14 of 14, ``record`` written
+==================== =============================================================
+
+The two faults got ``needs`` for the routed DEF (0f8f868), and ``signoff run
+signoff/fallow_fac.toml --only faults`` then passed 17 of 17 in 216 s. The
+three-lane whole sign-off was not repeated after that fix. Both releases'
+``--record`` left ``runs/signoff.csv`` unchanged byte for byte, so their
+figures equal those recorded before the change. The derivative's run moved
+its recorded figures to setup +0.282 ns, hold +0.019 ns and 112.3 mW.
+
+Derivative, worst slack by mode and corner in that run:
+
+====== ============ ========== ==========
+mode   corner       setup (ns) hold (ns)
+====== ============ ========== ==========
+func   slow         +0.282     +0.183
+func   fast         +2.889     +0.019
+shift  slow         +23.569    +0.183
+shift  fast         +24.238    +0.019
+====== ============ ========== ==========
+
+Before ``make signoff``, the third layout's own whole run is described
+below.
+
+
 The derivative's first pass ended in a whole ``signoff run
 signoff/fallow_fac_l4.toml`` on its third layout (457863b), after its own
 checks, with ``make l4-signoff-block`` in the working build at eight threads
