@@ -1,8 +1,8 @@
-# A global route of a saved stage, with the flow's layer adjustments, that
-# only writes its congestion report. It judges a floorplan at placement.
 set previous $env(PROBE_STAGE)
 source flow/open_stage.tcl
 
+# GLOBAL ROUTE
+# Congestion report only, with the flow's layer adjustments.
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 $route_adjustment(Metal2)
 set_global_routing_layer_adjustment Metal3 $route_adjustment(Metal3)
