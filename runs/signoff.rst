@@ -28,10 +28,12 @@ configuration        sign-off verdict
 ==================== =============================================================
 
 The two faults got ``needs`` for the routed DEF (0f8f868), and ``signoff run
-signoff/fallow_fac.toml --only faults`` then passed 17 of 17 in 216 s. The
-three-lane whole sign-off was not repeated after that fix. Both releases'
-``--record`` left ``runs/signoff.csv`` unchanged byte for byte, so their
-figures equal those recorded before the change. The derivative's run moved
+signoff/fallow_fac.toml --only faults`` then passed 17 of 17 in 216 s. A
+whole ``signoff run signoff/fallow_fac.toml`` on the same build at 3a4edd4,
+without ``--record``, then ended in ``SIGNOFF PASS`` with 32 checks, among
+them ``rebuilt`` 4 of 4, ``faults`` 17 of 17 and ``record`` 18 of 18, in
+about 29 minutes. Both releases' ``--record`` in ``make signoff`` had left
+``runs/signoff.csv`` unchanged byte for byte. The derivative's run moved
 its recorded figures to setup +0.282 ns, hold +0.019 ns and 112.3 mW.
 
 Derivative, worst slack by mode and corner in that run:
