@@ -103,17 +103,17 @@ DRC, LVS               clean (main rules)
 ====================== ================================
 
 CI with the derivative. ``.ci/run`` with no ``HOME`` on a clean clone of
-commit 11b00ba: 38 passed, 0 failed, in 29.1 minutes (1,743 s). The
-derivative adds eight steps: its function check (84 s) and four-state check
-in the foreground, and its layout group in the background beside the
-three-lane layout, at six threads against the three-lane block's four
-(placement 80 s, early sign-off 129 s, clock tree to GDS 208 s, routed
-check, scan shift 5 s, equivalence 121 s). Used memory on the machine,
-sampled every 5 s, peaked at 23.3 GB while the ECO's mutants and the
-derivative's function check ran. A layout run of the derivative in another
-folder shared the machine from minute 4 to minute 28 and adds about 3 GB
-and some time to these figures. Nothing had to leave CI for ``make
-signoff``.
+commit 1c85a60, alone on the machine: 38 passed, 0 failed, in 23.5 minutes
+(1,407 s). The derivative adds eight steps: its function check (78 s) and
+four-state check in the foreground, and its layout group in the background
+beside the three-lane layout, at six threads against the three-lane block's
+four (placement 59 s, early sign-off 99 s, clock tree to GDS 160 s, routed
+check, scan shift 4 s, equivalence 93 s). Used memory on the machine,
+sampled every 5 s, peaked at 9.9 GB (0.7 GB before the start), while the
+ECO's mutants and both layouts ran. An earlier run on a clean clone of
+11b00ba took 29.1 minutes with 38 passed, beside a layout run and a sign-off
+check of the derivative in another folder, which took the peak to 23.3 GB.
+Nothing had to leave CI for ``make signoff``.
 
 Worst paths are in ``runs/l4_worst_paths.rst``. The second layout's sign-off
 (fc4a9ef) had failed ``electrical``, on 79 scan enables behind one buffer
