@@ -132,9 +132,15 @@ def main():
     sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in srams)
     utilization = (cell_area + sram_area) / core_area
     target = float(settings["utilization"])
-    low, high = (target - 0.05, target + 0.02) if args.routed else (target - 0.10, target + 0.02)
+    if args.routed:
+        # One more row of a 3:2 outline adds up to 0.4% of core, and the tree
+        # and repairs left cells and SRAMs from 0.4% under to 0.5% over their
+        # planned area.
+        low, high = target - 0.005, target + 0.003
+    else:
+        low, high = target - 0.10, target + 0.02
     check(low <= utilization <= high,
-          f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}%")
+          f"utilization {100 * utilization:.1f}% within {100 * low:.3g}% to {100 * high:.3g}%")
 
     # OUTLINE
     # A 3:2 die to within one site, since its width is snapped to the site grid.
