@@ -100,6 +100,71 @@ foreach group $groups {
     }
 }
 
+# SRAM CLOCK ORDER
+# Where the block's settings ask for it, each SRAM's clock pin must arrive
+# ahead of every register on its pins, through buffers, at every corner.
+proc pin_registers {sram} {
+    set registers {}
+    set pending {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK"} {
+            lappend pending [list [$iterm getNet] 0]
+        }
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth
+        if {[dict exists $seen [$net getName]] || $depth > 4} continue
+        dict set seen [$net getName] 1
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $sram} continue
+            if {[[$inst getMaster] isSequential]} {
+                set pin [get_pins -quiet "[$inst getName]/CLK"]
+                if {[llength $pin]} {
+                    lappend registers [get_full_name $pin]
+                }
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach through [$inst getITerms] {
+                    if {$through ne $other && [$through getSigType] eq "SIGNAL" && [$through getNet] ne "NULL"} {
+                        lappend pending [list [$through getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+if {[info exists env(CHECK_SRAM_ORDER)] && $env(CHECK_SRAM_ORDER)} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_cells} continue
+        set registers [pin_registers $inst]
+        if {![llength $registers]} {
+            lappend misses "[$inst getName] has no registers on its pins"
+            continue
+        }
+        foreach corner $corners {
+            set sram [latency [get_pins [$inst getName]/A_CLK] core_clk $corner]
+            set times [lmap name $registers {latency [get_pins $name] core_clk $corner}]
+            if {$sram eq "" || "" in $times} {
+                lappend misses "[$inst getName] or a register on its pins has no core_clk arrival at $corner_name($corner)"
+                continue
+            }
+            set earliest [tcl::mathfunc::min {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set verdict [expr {$sram < $earliest ? "ok  " : "MISS"}]
+            set line [format "%s %s %s %s: clock pin %.3f ns, %d pin registers %.3f ns earliest, %.3f ns mean" \
+                          $verdict [$inst getName] $mode $corner_name($corner) $sram [llength $times] $earliest $mean]
+            puts $line
+            if {$verdict eq "MISS"} {
+                lappend misses $line
+            }
+        }
+    }
+}
+
 if {[llength $misses]} {
     puts "check_clocks: FAIL, [llength $misses] misses"
     foreach miss $misses {

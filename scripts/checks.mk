@@ -26,11 +26,16 @@ $(CORNER_SPEFS) &: $(CHECK_LAYOUT) scripts/extract.tcl $(SETUP_DIR)/kit.tcl
 
 # CLOCK TREE
 # Both modes at every corner. Before routing, give CLOCK_PARASITICS=placement.
+# A block whose settings lead the SRAM clock pins also has each pin held
+# ahead of every register on the SRAM's pins.
+SRAM_ORDER := $(if $(shell grep -s '^set sram_clock_lead ' $(BLOCK_SETTINGS)),1,0)
+
 check-clocks: $(if $(filter placement global_routing,$(CLOCK_PARASITICS)),,$(CORNER_SPEFS))
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for mode in $(CHECK_MODES); do \
 	    CHECK_DESIGN=$(CHECK_LAYOUT) CHECK_SDC=$(CONSTRAINTS)_$$mode.sdc CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	    CHECK_SRAM_ORDER=$(SRAM_ORDER) \
 	        $(call place_and_route,scripts/check_clocks.tcl,$(CHECKS_DIR)/clocks_$$mode.log) || status=1; \
 	done; \
 	exit $$status
