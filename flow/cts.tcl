@@ -21,6 +21,37 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# CLOCK GATES
+# The placer puts a clock gate beside the logic of its enable, which can
+# stand far from the registers that it clocks, and the gated branch then runs
+# out to the gate and back. Where the settings ask for it, each gate moves to
+# the middle of its registers before the tree is built.
+if {[info exists clock_gates_to_loads] && $clock_gates_to_loads} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + [$box xCenter]}]
+            set sum_y [expr {$sum_y + [$box yCenter]}]
+            incr count
+        }
+        if {!$count} continue
+        set box [$inst getBBox]
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        puts [format "cts: %s moves %.0f um to the middle of its %d registers" [$inst getName] \
+                  [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}] $count]
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    }
+    detailed_placement
+}
+
 # TRUNKS
 # core_clk and axil_aclk enter side by side at the southwest corner. Each runs
 # up the west edge of the lane row, west of lane 0's SRAM, and along the top
@@ -113,6 +144,252 @@ puts "cts: $regrouped clock buffers changed group to the region they stand in"
 adopt_buffers
 detailed_placement
 
+# SRAM CLOCK PINS
+# The tree builder gives the SRAMs a branch of their own and pads it to the
+# registers' mean arrival, so an SRAM's clock pin can arrive after registers
+# on its pins. That costs hold into its inputs and setup out of its outputs.
+# Each SRAM's last buffer moves up its branch, past the padding, until the pin
+# arrives sram_clock_lead ahead of the earliest register on its pins at both
+# corners. Buffers left without a load go.
+proc pin_registers {sram} {
+    set registers {}
+    set pending {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match A_CLK [[$iterm getMTerm] getName]]} {
+            lappend pending [list [$iterm getNet] 0]
+        }
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth
+        if {[dict exists $seen [$net getName]] || $depth > 8} continue
+        dict set seen [$net getName] 1
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $sram} continue
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isSequential]} {
+                set pin [get_pins -quiet "[$inst getName]/CLK"]
+                if {[llength $pin]} {
+                    lappend registers $pin
+                }
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach through [$inst getITerms] {
+                    if {$through ne $other && [$through getSigType] eq "SIGNAL" && [$through getNet] ne "NULL"} {
+                        lappend pending [list [$through getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {[regexp {\(\S+ \^\) r (\S+):(\S+) f} $text -> early late] && $early ne "---"} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# A clock net reached from the trunk through buffers alone, no gate.
+proc ungated {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver isDoNotTouch]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc hang_sram_clocks {lead max_lead} {
+    global block corners macro_cells clock_cluster clock_buffers
+
+    # An SRAM that shares its last buffer with other sinks gets a buffer of
+    # its own beside its clock pin, driven from the same net.
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_cells} continue
+        set clock_term [$inst findITerm A_CLK]
+        set net [$clock_term getNet]
+        set leaf [driver_of $net]
+        if {[llength [$net getITerms]] <= 2 || $leaf eq "NULL"} continue
+        set upper_net [[$leaf findITerm A] getNet]
+        if {[llength [$upper_net getITerms]] > $clock_cluster} continue
+        set buffer [odb::dbInst_create $block $master sram_clock_[incr split]_[$leaf getName]]
+        set own [odb::dbNet_create $block sram_clock_[incr split]_[$net getName]]
+        $own setSigType CLOCK
+        $clock_term disconnect
+        $clock_term connect $own
+        [$buffer findITerm X] connect $own
+        [$buffer findITerm A] connect $upper_net
+        set pin_box [$clock_term getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+    if {$split} {
+        global_connect
+        detailed_placement
+        puts "cts: [expr {$split / 2}] SRAMs got a clock buffer of their own"
+    }
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $macro_cells} {
+            dict lappend leaves [[driver_of [[$inst findITerm A_CLK] getNet]] getName] $inst
+        }
+    }
+    dict for {leaf_name srams} $leaves {
+        set leaf [$block findInst $leaf_name]
+        set registers {}
+        foreach sram $srams {
+            lappend registers {*}[pin_registers $sram]
+        }
+        foreach corner $corners {
+            set earliest($corner) [tcl::mathfunc::min {*}[lmap pin $registers {clock_arrival $pin $corner}]]
+        }
+        set clock_pin [get_pins "[[lindex $srams 0] getName]/A_CLK"]
+        set moved 0
+        set resized 0
+        set note ""
+        while 1 {
+            set late 0
+            foreach corner $corners {
+                set arrival($corner) [clock_arrival $clock_pin $corner]
+                if {$arrival($corner) > $earliest($corner) - $lead} {
+                    set late 1
+                }
+            }
+            if {!$late} break
+
+            # A stronger last buffer first, since a level up is some 0.2 ns
+            # at the slow corner.
+            set size [regsub {^sg13g2_buf_} [[$leaf getMaster] getName] {}]
+            set stronger [lsearch -inline -all -regexp [lsort -dictionary $clock_buffers] {^sg13g2_buf_\d+$}]
+            set stronger [lsearch -inline -all -not -exact [lmap cell $stronger {
+                expr {[regsub {^sg13g2_buf_} $cell {}] > $size ? $cell : ""}
+            }] {}]
+            if {[llength $stronger]} {
+                $leaf swapMaster [[ord::get_db] findMaster [lindex [lsort -dictionary $stronger] 0]]
+                estimate_parasitics -placement
+                incr resized
+                continue
+            }
+            set input [$leaf findITerm A]
+            set from [$input getNet]
+            set upper [driver_of $from]
+            if {$upper eq "NULL" || ![regexp {^sg13g2_buf_} [[$upper getMaster] getName]] || [$upper isDoNotTouch]} {
+                set note ", top of its branch"
+                break
+            }
+            set target_net [[$upper findITerm A] getNet]
+            set freed [expr {[llength [$from getITerms]] == 2}]
+            if {[llength [$target_net getITerms]] - $freed > $clock_cluster} {
+                set note ", next net full"
+                break
+            }
+            $input disconnect
+            $input connect $target_net
+            estimate_parasitics -placement
+            set early 0
+            foreach corner $corners {
+                if {[clock_arrival $clock_pin $corner] < $earliest($corner) - $max_lead} {
+                    set early 1
+                }
+            }
+            if {$early} {
+                $input disconnect
+                $input connect $from
+                estimate_parasitics -placement
+                set note ", a level more would be over $max_lead ns early"
+
+                # A nearby ungated clock net may be early enough without
+                # being that early. Of the 24 nearest, the one that
+                # leaves the pin deepest inside its window wins, if it does
+                # better than the pin's own net.
+                set leaf_box [$leaf getBBox]
+                set nearby {}
+                foreach net [$block getNets] {
+                    if {[$net getSigType] ne "CLOCK" || $net eq $from || $net eq [[$leaf findITerm X] getNet]} continue
+                    set driver [driver_of $net]
+                    if {$driver eq "NULL" || [$driver isDoNotTouch] || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]
+                        || [llength [$net getITerms]] > $clock_cluster} continue
+                    if {![ungated $net]} continue
+                    set box [$driver getBBox]
+                    set distance [expr {abs([$box xCenter] - [$leaf_box xCenter]) + abs([$box yCenter] - [$leaf_box yCenter])}]
+                    if {$distance < 600 * [$block getDbUnitsPerMicron]} {
+                        lappend nearby [list $distance $net]
+                    }
+                }
+                proc window_margin {clock_pin lead max_lead} {
+                    upvar earliest earliest
+                    set margin 1e9
+                    foreach corner $::corners {
+                        if {[catch {clock_arrival $clock_pin $corner} arrival]} {
+                            return -1e9
+                        }
+                        set lead_now [expr {$earliest($corner) - $arrival}]
+                        set margin [expr {min($margin, min($lead_now - $lead, $max_lead - $lead_now))}]
+                    }
+                    return $margin
+                }
+                set best [list [window_margin $clock_pin $lead $max_lead] $from]
+                foreach entry [lrange [lsort -integer -index 0 $nearby] 0 23] {
+                    $input disconnect
+                    $input connect [lindex $entry 1]
+                    estimate_parasitics -placement
+                    set margin [window_margin $clock_pin $lead $max_lead]
+                    if {$margin > [lindex $best 0]} {
+                        set best [list $margin [lindex $entry 1]]
+                    }
+                }
+                $input disconnect
+                $input connect [lindex $best 1]
+                if {[lindex $best 1] ne $from} {
+                    set note ", moved to [[lindex $best 1] getName]"
+                }
+                estimate_parasitics -placement
+                break
+            }
+            if {$freed} {
+                [$upper findITerm A] disconnect
+                odb::dbInst_destroy $upper
+                odb::dbNet_destroy $from
+            }
+            incr moved
+        }
+        foreach corner $corners {
+            set arrival($corner) [clock_arrival $clock_pin $corner]
+        }
+        puts [format "cts: %s up %d levels, %d sizes up%s, clock pin %s ns, earliest pin register %s ns (%d registers)" \
+                  [join [lmap sram $srams {$sram getName}] " and "] $moved $resized $note \
+                  [join [lmap corner $corners {format %.3f $arrival($corner)}] /] \
+                  [join [lmap corner $corners {format %.3f $earliest($corner)}] /] [llength $registers]]
+    }
+}
+
+if {[info exists sram_clock_lead]} {
+    hang_sram_clocks $sram_clock_lead $sram_clock_lead_max
+}
+
 # CLOCK BALANCE
 # The trees of axil_aclk and fe_aclk are shallow and end well before
 # core_clk's. Paths between axil_aclk and core_clk are timed as synchronous,
@@ -201,6 +478,12 @@ foreach port {core_rst_n fe_aresetn axil_aresetn} {
 adopt_buffers
 detailed_placement
 check_placement
+
+# SRAM CLOCK PINS AGAIN
+# Repair and legalization move the registers' arrivals by some tens of ps.
+if {[info exists sram_clock_lead]} {
+    hang_sram_clocks $sram_clock_lead $sram_clock_lead_max
+}
 
 # REPORTS
 estimate_parasitics -placement

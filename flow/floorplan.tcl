@@ -116,7 +116,20 @@ set stack [expr {3 * $big_height + $pin_channel + $back_gap + $equalizer_channel
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
 lassign $core_margin margin_x margin_y
 set per_row [expr {($num_lanes + $lane_rows - 1) / $lane_rows}]
+
+# A block whose lanes reach past the stack's foot takes the outline from its
+# area alone, and the lanes take what the stack leaves.
+if {![info exists lanes_set_height]} {
+    set lanes_set_height 1
+}
+if {![info exists west_lane_reach]} {
+    set west_lane_reach 0.0
+}
 set rows [expr {int(sqrt($core_area / $aspect) / $row_height)}]
+if {!$lanes_set_height} {
+    # The margins make the core wider than 3:2, so the fewest rows lie below.
+    set rows [expr {$rows - 20}]
+}
 while 1 {
     set core_height [expr {$rows * $row_height}]
     set die_height [expr {$core_height + 2 * $margin_y}]
@@ -124,17 +137,41 @@ while 1 {
     set core_width [expr {$die_width - 2 * $margin_x}]
     set region_width [expr {($core_width - $error_column) / $per_row}]
     if {$core_width * $core_height >= $core_area
-        && $stack + $lane_rows * $lane_room / $region_width <= $core_height
+        && (!$lanes_set_height || $stack + $lane_rows * $lane_room / $region_width <= $core_height)
         && $region_width >= $small_width + $halo + $lane_gap
         && $core_width >= 3 * $big_width + 2 * $halo + $register_gap} {
         break
     }
     incr rows
 }
+if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
+    error [format "floorplan: die %.2f x %.2f um is over %.0f um2" $die_width $die_height $die_area_max]
+}
 set region_height [expr {floor(($core_height - $stack) / $lane_rows / $row_height) * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2), planned utilization %.1f%%" \
           $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
           [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]]
+
+# LANE COLUMNS
+# The west column's lanes may reach west_lane_reach above the others, into
+# the front end under DLY. The column is then narrower by as much as keeps
+# every lane's area the same.
+for {set column 0} {$column < $per_row} {incr column} {
+    set column_height($column) $region_height
+    set column_left($column) [snap [expr {$error_column + $column * $region_width}] $site_width]
+    set column_right($column) [snap [expr {$error_column + ($column + 1) * $region_width}] $site_width]
+}
+if {$west_lane_reach > 0} {
+    set column_height(0) [expr {$region_height + floor($west_lane_reach / $lane_rows / $row_height) * $row_height}]
+    set share [expr {$region_height / ($region_height + ($per_row - 1) * $column_height(0))}]
+    set west_width [expr {$per_row * $region_width * $share}]
+    set column_right(0) [snap [expr {$error_column + $west_width}] $site_width]
+    for {set column 1} {$column < $per_row} {incr column} {
+        set width [expr {($core_width - $error_column - $west_width) / ($per_row - 1)}]
+        set column_left($column) [snap [expr {$error_column + $west_width + ($column - 1) * $width}] $site_width]
+        set column_right($column) [snap [expr {$error_column + $west_width + $column * $width}] $site_width]
+    }
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -167,23 +204,23 @@ put [lindex $found(equalizer) 0] $fft_west $equalizer_row R0
 put [lindex $found(equalizer) 1] $fft_east $equalizer_row R0
 
 # LANE SRAMS
-# One row of lanes along the south edge, in chain order from west to east.
-# Lane 0 then lies under the neighbors that feed it the replicas, and the
-# last lane, which the error unit reads and writes back, under the equalizer
-# and next to the FFT that takes the cancelled samples. Of the wide buses only
-# the received samples cross the die, from the delay SRAM. Each SRAM stands
-# at the east end of its region, pins north, which leaves a gap on the south
-# edge for the pins and the clock entry.
-# With two rows of lanes the chain runs as a U: west to east in the upper
-# row under the SRAM stack, then back west along the south edge, so that its
-# first and last lane meet at the west column kept for the error unit.
+# With one row, the lanes run along the south edge in chain order from west
+# to east. Lane 0 then lies under the neighbors that feed it the replicas, and
+# the last lane, which the error unit reads and writes back, under the
+# equalizer and next to the FFT that takes the cancelled samples. Of the wide
+# buses only the received samples cross the die, from the delay SRAM. Each
+# SRAM stands on its region's south edge, pins north, at the end or middle
+# that lane_sram_ends names, or on the north edge, pins south.
+# With two rows the chain runs as a U: west to east in the upper row under the
+# SRAM stack, then back west along the south edge, so that its first and last
+# lane meet at the west column.
 foreach l [lsort -integer [array names lane_path]] {
     set row [expr {$l / $per_row}]
     set column [expr {$row % 2 ? $per_row - 1 - $l % $per_row : $l % $per_row}]
-    set y0 [expr {($lane_rows - 1 - $row) * $region_height}]
-    set x0 [snap [expr {$error_column + $column * $region_width}] $site_width]
-    set x1 [snap [expr {$error_column + ($column + 1) * $region_width}] $site_width]
-    set y1 [expr {$y0 + $region_height}]
+    set y0 [expr {($lane_rows - 1 - $row) * $column_height($column)}]
+    set x0 $column_left($column)
+    set x1 $column_right($column)
+    set y1 [expr {$y0 + $column_height($column)}]
 
     # Half a channel comes off each side that faces another lane, so that
     # buffers of no group find room between the fences.
@@ -202,10 +239,21 @@ foreach l [lsort -integer [array names lane_path]] {
         set y0 [expr {$y0 + $rows_off}]
     }
 
-    if {[lindex $lane_sram_ends $l] eq "west"} {
-        put [lindex $found(lane) $l] [expr {$x0 + $halo}] $y0 MX
-    } else {
-        put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
+    set lift [expr {[info exists lane_sram_lift] ? [lindex $lane_sram_lift $l] : 0.0}]
+    switch [lindex $lane_sram_ends $l] {
+        west {
+            put [lindex $found(lane) $l] [expr {$x0 + $halo}] [expr {$y0 + $lift}] MX
+        }
+        middle {
+            put [lindex $found(lane) $l] [expr {($x0 + $x1 - $small_width) / 2}] [expr {$y0 + $lift}] MX
+        }
+        north {
+            put [lindex $found(lane) $l] [expr {($x0 + $x1 - $small_width) / 2}] \
+                [expr {$y1 - $halo - $small_height}] R0
+        }
+        default {
+            put [lindex $found(lane) $l] [expr {$x1 - $halo - $small_width}] $y0 MX
+        }
     }
     set lane_box($l) [lmap value [list [expr {$margin_x + $x0}] [expr {$margin_y + $y0}] \
                                       [expr {$margin_x + $x1}] [expr {$margin_y + $y1}]] {
@@ -298,6 +346,114 @@ foreach l [lsort -integer [array names lane_path]] {
     puts [format "floorplan: region lane%d (%s) %.0f x %.0f um, %d cells, planned density %.1f%% with growth" \
               $l $lane_path($l) $width $height [llength $lane_insts($l)] \
               [expr {100 * $lane_area($l) * (1 + $growth) / $free}]]
+}
+
+# ERROR UNIT AND EQUALIZER REGIONS
+# The error unit, its output registers with their logic cones, may get a
+# region at the front end's east side, on top of the west column's lanes,
+# between the lane that feeds it partial sums and the FFT, since neither hop
+# has a register of its own. The sequencer stays beside the derotator. The
+# equalizer's logic may get a region along the foot of its SRAMs, from the
+# core's east edge west.
+proc area_of {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    return $area
+}
+
+proc members_of {pattern} {
+    set members {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] || [info exists ::in_band($name)] || ![string match $pattern $name]} continue
+        if {[lsearch -glob [lmap l [array names ::lane_path] {expr {[string first "$::lane_path($l)." $name] == 0}}] 1] >= 0} continue
+        lappend members $inst
+    }
+    return $members
+}
+
+# The error unit is its output registers and their logic cones back to the
+# registers that feed them, within the patterns' unit.
+proc cone_of {patterns scope} {
+    set members {}
+    set pending {}
+    foreach inst [$::block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend pending $inst
+                break
+            }
+        }
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[info exists ::in_band($name)]} continue
+        lappend members $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ni {D}} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set source [$driver getInst]
+            if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]
+                || ![string match $scope [$source getName]] || [llength [members_of_lane [$source getName]]]} continue
+            lappend pending $source
+        }
+    }
+    return $members
+}
+
+proc members_of_lane {name} {
+    return [lsearch -all -inline [lmap l [array names ::lane_path] {expr {[string first "$::lane_path($l)." $name] == 0 ? $l : ""}}] ?*]
+}
+
+set rows_off [expr {ceil($lane_channel / 2.0 / $row_height) * $row_height}]
+if {[info exists error_region_height]} {
+    set members [cone_of $error_registers $error_scope]
+    set height [expr {ceil($error_region_height / $row_height) * $row_height}]
+    set width [snap [expr {[area_of $members] * (1 + $growth) / $error_density / $height}] $site_width]
+    set x1 [expr {$fft_west - $halo}]
+    set y0 [expr {$lane_rows * $column_height(0) + $rows_off}]
+    make_region error [list [lmap value [list [expr {$margin_x + $x1 - $width}] [expr {$margin_y + $y0}] \
+                                              [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $height}]] {
+        expr {round($value * $dbu)}
+    }]] $members
+    puts [format "floorplan: region error %.0f x %.0f um at (%.1f, %.1f), %d cells, planned density %.1f%% with growth" \
+              $width $height [expr {$x1 - $width}] $y0 [llength $members] [expr {100 * $error_density}]]
+}
+if {[info exists equalizer_region_density]} {
+    set members [members_of $equalizer_pattern]
+    set y0 [expr {$lane_rows * $region_height + $rows_off}]
+    set y1 [expr {$equalizer_row - $halo}]
+    set bands [expr {2 * $big_width * ($pin_reach - $halo)}]
+    set width [snap [expr {([area_of $members] * (1 + $growth) / $equalizer_region_density + $bands) / ($y1 - $y0)}] \
+                   $site_width]
+    set width [expr {min($width, $core_width - $fft_west + $halo)}]
+    set box [lmap value [list [expr {$margin_x + $core_width - $width}] [expr {$margin_y + $y0}] \
+                             [expr {$margin_x + $core_width}] [expr {$margin_y + $y1}]] {
+        expr {round($value * $dbu)}
+    }]
+    set parts [list $box]
+    foreach index {0 1} {
+        set parts [concat {*}[lmap part $parts {
+            lassign $part px0 py0 px1 py1
+            lassign $band(equalizer$index) hx0 hy0 hx1 hy1
+            set hole [list [expr {max($px0, $hx0)}] [expr {max($py0, $hy0)}] [expr {min($px1, $hx1)}] \
+                          [expr {min($py1, $hy1)}]]
+            expr {[lindex $hole 2] > [lindex $hole 0] && [lindex $hole 3] > [lindex $hole 1]
+                  ? [carve $part $hole] : [list $part]}
+        }]]
+    }
+    make_region equalizer $parts $members
+    set free [expr {$width * ($y1 - $y0) - $bands}]
+    puts [format "floorplan: region equalizer %.0f x %.0f um, %d cells, planned density %.1f%% with growth" \
+              $width [expr {$y1 - $y0}] [llength $members] [expr {100 * [area_of $members] * (1 + $growth) / $free}]]
 }
 
 # KEEP-OUTS

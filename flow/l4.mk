@@ -28,7 +28,10 @@ l4-%: $(L4_SRC)/derived FORCE
 	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) THREADS=$(L4_THREADS) $*
 
 # The derivative's own checks add the four-state and reset-order benches on
-# its sources, which the three-lane block runs in CI instead.
+# its sources, which the three-lane block runs in CI instead, and the table of
+# SRAM and error-unit paths.
 ifeq ($(BLOCK),$(L4))
-BLOCK_CHECKS := xcheck reset-order
+BLOCK_CHECKS := xcheck reset-order sram-paths
+# The derivative also hands off its SDC, whose first line names its writer.
+VIEW_HEADERS = $(VIEWS_DIR)/$(TOP).sdc
 endif

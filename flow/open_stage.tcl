@@ -143,8 +143,86 @@ proc adopt_buffer_trees {} {
     puts "adopt_buffer_trees: $adopted buffers joined the group of their tree, $moved moved into it"
 }
 
+# A tree that spans several regions, such as the reset tree across the lanes,
+# joins none of them, so the legalizer pushes its buffers out of the regions
+# and its branches crowd the channels where the regions meet. Each buffer
+# that stands in the region where its whole branch ends joins it, a pin band
+# counting as its lane. One outside joins it and moves in only where its
+# driver stands in the region too: moving every one in lengthened the lanes'
+# own paths by 0.2 ns.
+proc adopt_subtrees {} {
+    set ends_of {}
+    proc subtree_ends {inst} {
+        upvar ends_of ends_of
+        set name [$inst getName]
+        if {[dict exists $ends_of $name]} {
+            return [dict get $ends_of $name]
+        }
+        dict set ends_of $name {}
+        set ends {}
+        foreach load [loads_of $inst] {
+            if {[is_buffer $load]} {
+                lappend ends {*}[subtree_ends $load]
+                continue
+            }
+            set group [$load getGroup]
+            if {$group eq "NULL"} {
+                lappend ends NULL
+                continue
+            }
+            set group_name [$group getName]
+            if {[regexp {^(.*)_pins$} $group_name -> outer] && [$::block findGroup $outer] ne "NULL"} {
+                set group_name $outer
+            }
+            lappend ends $group_name
+        }
+        set ends [lsort -unique $ends]
+        dict set ends_of $name $ends
+        return $ends
+    }
+    set adopted 0
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+        if {$input eq "" || [[$input getNet] getSigType] ne "SIGNAL"} continue
+        set ends [subtree_ends $inst]
+        if {[llength $ends] != 1 || $ends eq "NULL"} continue
+        set group [$::block findGroup $ends]
+        set box [$inst getBBox]
+        if {[inside_region $group [$box xCenter] [$box yCenter]]} {
+            $group addInst $inst
+            incr adopted
+            continue
+        }
+        set driver [driver_of $inst]
+        if {$driver eq "NULL" || [set driver_group [$driver getGroup]] eq "NULL"} continue
+        if {[regexp {^(.*)_pins$} [$driver_group getName] -> outer]} {
+            set driver_group [$::block findGroup $outer]
+        }
+        if {$driver_group ne $group} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads [loads_of $inst]
+        foreach load $loads {
+            set load_box [$load getBBox]
+            set sum_x [expr {$sum_x + [$load_box xCenter]}]
+            set sum_y [expr {$sum_y + [$load_box yCenter]}]
+        }
+        lassign [nearest_in_region $group [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]] x y
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+        $group addInst $inst
+        incr adopted
+        incr moved
+    }
+    puts "adopt_subtrees: $adopted buffers joined the region of their branch, $moved moved into it"
+}
+
 proc adopt_buffers {} {
     adopt_buffer_trees
+    if {[info exists ::adopt_subtrees] && $::adopt_subtrees} {
+        adopt_subtrees
+    }
     set adopted 0
     foreach inst [$::block getInsts] {
         if {![is_buffer $inst]} continue
@@ -260,7 +338,14 @@ proc buffer_weak_drivers {} {
     }
     foreach net [lsort -unique $nets] {
         set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-        set box [[sta::sta_to_db_inst [get_property $driver instance]] getBBox]
+        set inst [sta::sta_to_db_inst [get_property $driver instance]]
+        set box [$inst getBBox]
+
+        # At an SRAM's corner the buffer would stand up to 900 um from the
+        # output pin, so there it goes to the pin.
+        if {[info exists ::sram_input_slew] && [[$inst getMaster] isBlock]} {
+            set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
+        }
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
             -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
     }

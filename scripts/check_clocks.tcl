@@ -115,7 +115,7 @@ proc pin_registers {sram} {
     while {[llength $pending]} {
         set pending [lassign $pending entry]
         lassign $entry net depth
-        if {[dict exists $seen [$net getName]] || $depth > 4} continue
+        if {[dict exists $seen [$net getName]] || $depth > 8} continue
         dict set seen [$net getName] 1
         foreach other [$net getITerms] {
             set inst [$other getInst]

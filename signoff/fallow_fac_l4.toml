@@ -120,6 +120,10 @@ built = "build/l4/views/fallow_fac_l4_typ.lib"
 committed = "views/fallow_fac_l4_fast.lib"
 built = "build/l4/views/fallow_fac_l4_fast.lib"
 
+[[rebuilt]]
+committed = "views/fallow_fac_l4.sdc"
+built = "build/l4/views/fallow_fac_l4.sdc"
+
 # The kit's extra DRC rules ran for over 100 minutes on the three-lane die
 # without a verdict; a release of over 10,000 cells leaves them out, and so
 # does every run here (the run prints that it does).
@@ -176,6 +180,14 @@ name = "clock_driver_weakened"
 build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_2_0_0_fe_aclk"
 command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
 says = "MISS fe_aclk func slow_1p08V_125C"
+needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
+         "build/l4/checks/parasitics/typ_1p20V_25C.spef", "build/l4/checks/parasitics/fast_1p32V_m40C.spef"]
+
+[[fault]]
+name = "sram_clock_late"
+build = "python3 tests/faults/weaken_sram_clock.py build/l4/flow/final.def 'u_fft.bank\\[2\\].u_sram.u_macro'"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
+says = 'MISS u_fft.bank\[2\].u_sram.u_macro func slow_1p08V_125C: clock pin'
 needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
          "build/l4/checks/parasitics/typ_1p20V_25C.spef", "build/l4/checks/parasitics/fast_1p32V_m40C.spef"]
 

@@ -2,6 +2,8 @@ set top fallow_fac_l4
 
 # FLOORPLAN
 set utilization 0.62
+set lanes_set_height 0      ;# the outline comes from the area alone, and the lanes take what the stack leaves
+set die_area_max 6530000    ;# um2, the specification's goal
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
 set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on the rows
@@ -11,14 +13,21 @@ set pin_reach 60.0          ;# pin registers stand within this of their SRAM's p
 set pin_channel 240.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
-set equalizer_channel 280.0 ;# equalizer and egress, with the error strip of fallow_fac added
-set error_channel 0.0       ;# the error unit stands in the west column instead
+set equalizer_channel 240.0 ;# equalizer region, egress and the FFT's spill
+set error_channel 0.0       ;# no strip above the lanes, the error unit has a region
 set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM
-set lane_density 0.65       ;# highest planned density of a lane region, with the growth above
+set lane_density 0.65       ;# planned lane density, used only where the lanes set the height
 set lane_rows 2             ;# rows of lane regions, two for a U
-set error_column 120.0      ;# west column beside the lanes for the error unit and sequencer
-set lane_sram_ends {west west east west} ;# end of each lane's region that its SRAM stands at
+set error_column 120.0      ;# west column beside the lanes, for the ingress and trunks
+set lane_sram_ends {west middle east west} ;# where each lane's SRAM stands on its region's south edge
+set west_lane_reach 120.0   ;# the west column's lanes reach this far into the front end
+set error_registers {u_canceller.held_* u_canceller.rounded_* u_canceller.round_* u_canceller.e_*} ;# error unit
+set error_scope {u_canceller.*}
+set error_region_height 300.0
+set error_density 0.60
+set equalizer_pattern {u_equalizer.*}
+set equalizer_region_density 0.62
 set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
@@ -46,6 +55,7 @@ set sram_strap_offset 5.0
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set region_density_limit 0.70
+set adopt_subtrees 1        ;# buffers join the region where their whole branch ends
 
 # CLOCK TREE
 set trunk_cell sg13g2_buf_16
@@ -56,6 +66,9 @@ set clock_max_skew 0.3      ;# the tree builder's share of the 0.6 ns between an
 set clock_max_slew 0.2      ;# at register clock pins, slow corner
 set sram_input_slew 0.45    ;# ns, SRAM input slew that gets a buffer at the driver (limit 0.595)
 set cts_repair_design 0     ;# electrical repair after the tree
+set clock_gates_to_loads 1    ;# each clock gate to the middle of its registers before the tree
+set sram_clock_lead 0.03    ;# ns, SRAM clock pin ahead of its earliest pin register
+set sram_clock_lead_max 0.30 ;# ns, and no further ahead at either corner
 
 # ROUTING
 set route_adjustment(Metal2) 0.65
