@@ -669,3 +669,280 @@ After the review, the first pass went on through a second and third run
 - D16: global route leaves 50 tracks of overflow on the third run, against
   37,142 on the first.
 - D17: the section is corrected.
+
+Review of the derivative's floorplan at the 62% outline
+-------------------------------------------------------
+
+The plan's section Four-lane derivative (Outline, Where the area comes from,
+Floorplan, and Clock, power and scan), with the block's settings and the
+tree stage's SRAM clock pins and the adopted branches, was worked through by a
+reviewer with no part in the change. Two builds of the working tree were read.
+Build A is ``make l4-gds`` with the settings and scripts that the section
+describes, with its checks (``make l4-check-clocks``, ``make l4-sram-paths``,
+``make l4-check-correlation``). Build B is the same flow after the placement
+margin went to 0.35 ns and the clock gates were moved to their loads.
+Distances are between cell origins in the final DEF, and densities are
+recounted from the DEF by the rule of ``make l4-density-map``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - case
+     - severity
+     - fix
+     - covered by
+   * - D18
+     - The SRAM clock lead against its two bounds. The tree stage moves an
+       SRAM's last buffer up by whole levels, and one level is worth more than
+       0.23 ns at the slow corner (build A, FFT3 at 0.070 ns ahead, and a level
+       more would pass 0.30 ns), while an SRAM's slow and fast leads differ by
+       up to 0.20 ns. Where 0.03 ns at the fast corner and 0.30 ns at the slow
+       one cannot both hold, the stage keeps the ceiling, prints a note and goes
+       on. In build A FFT3 leaves the stage 0.029 ns ahead at the fast corner
+       (2.142/1.000 ns against 2.212/1.029 ns in ``5_cts.log``), and after
+       routing lane 0 is 0.025 ns ahead (0.953 against 0.978 ns in
+       ``clocks_func.log``). With C1 on its region's north edge, FFT3 leaves the
+       stage 0.042 ns after its earliest pin register at the fast corner (1.135
+       against 1.093 ns). In build B lane 0 leaves the stage 0.008 ns late at the
+       fast corner (1.042 against 1.034 ns), and ``make l4-check-clocks`` fails
+       in ``func`` and ``shift`` with lane 0's clock pin at 0.960 ns against
+       0.958 ns.
+     - high
+     - Let the stage fail when an SRAM is left under its lead at either corner.
+       Take steps finer than a whole level where a level overshoots (another
+       drive for the SRAM's own buffer, or a delay cell on the pin registers'
+       side), and set the lead to cover what routing and extraction take back
+       (0.005 ns on lane 0 in build A).
+     - ``make l4-cts``, failing on a lead miss in ``5_cts.log``, and
+       ``make l4-check-clocks`` on the routed database at every corner in both
+       modes.
+   * - D19
+     - Lane 2's read outputs on the routed database. ``7_route.electrical.rpt``
+       of build A, and again of build B, lists ``A_DOUT[63]``, ``A_DOUT[44]``
+       and ``A_DOUT[46]`` of lane 2's SRAM at 0.10, 0.08 and 0.07 pF against
+       the library's 0.06 pF (``7_route.log``, 3 pins past their limit, the
+       worst by 60%). Lane 2's SRAM stands at the east end of its region, and 20
+       of its 64 read outputs do not reach their ``read_word`` register
+       directly (44 pin registers in ``7_route.clocks.rpt``, 64 on the other
+       lanes). The flow puts the buffer for a slew or load miss at the driving
+       instance's lower left corner (``buffer_weak_drivers`` in
+       ``flow/open_stage.tcl``), which for an SRAM output is the SRAM's corner
+       at (2,279.52, 22.68) um. ``A_DOUT[63]`` leaves its pin at x = 3,053 um,
+       runs 905 um west to ``buf49121`` at (2,233.0, 22.7) um beside the halo,
+       and comes back 528 um to ``read_word[63]`` at (2,662.1, 128.5) um, 431 um
+       from the pin. Of the 20 buffered outputs, 16 have a repair buffer in the
+       pin band and four (``A_DOUT[26]``, ``[44]``, ``[46]`` and ``[63]``) an
+       ``sg13g2_buf_8`` at that corner, 395 to 885 um from the pin, and the
+       three misses are among those four. Lane 2's reads keep 1.238 ns against
+       1.794 and 1.882 ns on lanes 0 and 3 (``sram_paths.rpt``, slow corner).
+     - high
+     - Put the buffer at the driving pin's box rather than the instance's, so
+       that an SRAM output is buffered in its pin band next to the pin, and keep
+       lane 2's ``read_word`` registers at their pins.
+     - ``7_route.electrical.rpt`` of ``make l4-route`` without entries, and
+       sign-off's electrical check on the routed database.
+   * - D20
+     - The stage margins at the 62% outline. With the section's margin table
+       placement loses 0.335 ns at the 95th percentile of the tree stage's 500
+       worst endpoints (0.432 ns at most) against its 0.30 ns margin, so
+       ``make l4-stage-losses`` fails on build A with ``MISS place margin 0.30
+       ns is under its loss of 0.335 ns``. Synthesis (0.290 against 0.40 ns),
+       the tree (0.151 against 0.25 ns) and global route (0.025 against 0.10 ns)
+       are covered. The section names only the synthesis margin as the
+       derivative's own.
+     - medium
+     - A placement margin of 0.35 ns, which the derivative's margin table now
+       holds. Build B then loses 0.278 ns and the check passes. The section's
+       last paragraph should name that margin with its loss.
+     - ``make l4-stage-losses`` on each layout that the section's figures come
+       from.
+   * - D21
+     - The registers on an SRAM's pins, as the tree stage and
+       ``make l4-check-clocks`` find them, stop at four nets through buffers and
+       delay cells. Lane 2's ``A_DIN[39]`` is launched by
+       ``u_canceller.lanes[2].lane.write_word[39]`` through ``buf49097``,
+       ``hold35886``, ``hold35885``, ``hold35884`` and ``load_slew30430``, five
+       cells, so the check compares lane 2's clock pin with 141 registers where
+       142 stand on its pins (final DEF of build A, traced to the end of each
+       chain). The buffer at the driver and the hold cells make such chains, and
+       the rule is stated for every register.
+     - low
+     - Follow buffer and delay-cell chains to their end in both places, and
+       stop only at other cells.
+     - ``make l4-check-clocks`` lists 142 registers for lane 2 on build A.
+   * - D22
+     - Where the chains turn from lane 1 to lane 2. The section puts the replica
+       and partial-sum turn east of C1 and the error broadcast west of it. In
+       build A lane 1's ``partial_out`` registers stand at x = 1,620 to
+       2,230 um (median 2,130 um) and their 80 loads in lane 2 at x = 1,639 to
+       2,232 um, while east of C1's halo begins at x = 2,763 um. The broadcast
+       crosses at x = 1,558 to 1,637 um. Both chains therefore cross at C1's west
+       end, where 8 of the 23 overflowing gcell edges after the tree lie (x =
+       1,807 to 1,944 um, y = 569 to 641 um, ``6_groute.congestion.rpt``). Of
+       the others 9 lie along the FFT datapath channel (y = 1,692 to
+       1,778 um), 3 at lane 0's top under the error region, and one each between
+       the FFT columns, in lane 2 and in the channel between lanes 0 and 1, so
+       the section's "at C1's corners and between the FFT columns" misplaces
+       most of them.
+     - low
+     - Say that both chains turn west of C1 and give the overflow's places, or
+       keep the partial-sum turn east of C1 if the separation is wanted.
+     - Register positions in the DEF of ``make l4-place``, and
+       ``6_groute.congestion.rpt`` of ``make l4-groute``.
+   * - D23
+     - The Timing plan still says that every cross-die bus, the cancelled
+       samples to the FFT among them, has a register at each lane or region
+       boundary. The section gives the error unit a region of its own with two
+       unregistered hops across region edges, lane 3's partial sums into it and
+       its ``e_*`` word into the four FFT pin bands. In build A lane 3's
+       ``partial_out`` registers (median (1,335, 507) um) stand 705 um from
+       ``held_*`` and ``rounded_*`` (median (1,323, 1,200) um), across lane 0,
+       and ``e_data`` (median (1,360, 1,349) um) stands 1,757 um from FFT1's
+       ``write_word`` (median (2,655, 1,811) um). On sign-off's extraction the
+       hops keep +1.162 and +0.986 ns at the slow corner and about +5.0 ns at
+       the fast one (``sram_paths.rpt``), so timing holds, but the rule that
+       verification reads is not the design's.
+     - low
+     - List the two hops in the Timing plan as the exceptions to the
+       boundary-register rule, with the reason (no register there in the frozen
+       RTL) and the check that times them.
+     - The hop rows of ``make l4-sram-paths``, both corners and modes.
+   * - D24
+     - The west lanes' reach against its reason. The section takes 120 um
+       because it balances the lanes and the front end (about 64 and 61% at
+       100 um, 62 and 66% at 150 um, by estimate). The routed layout of build A
+       has the lanes at 64.0 to 65.1% and the front end at 53.2%
+       (``final.density.rpt``), which still holds 0.526 mm2 of free rows
+       (1.124 mm2 free, 0.598 mm2 of cells). The lanes stay the densest areas of
+       the die, and ``lane2_pins`` is placed at 66.2%.
+     - low
+     - Give the measured densities in place of the estimate, and size the reach
+       again from them if the lanes are to come down.
+     - ``make l4-density-map`` on the routed database.
+   * - D25
+     - The planned lane density. With ``lanes_set_height`` at 0 the row search
+       skips the lane-room test (``flow/floorplan.tcl``, line 140), so
+       ``lane_density`` (0.65, "highest planned density of a lane region")
+       acts on nothing, and ``1_floorplan.log`` plans the lanes at 66.0 to
+       66.6% with growth. The section lists the planned lane density among the
+       settings that differ. The first pass, with the same 0.65, planned them at
+       70.1 to 70.4%, since the 40 um channels are cut from the regions after
+       they are sized, where the section says 65%.
+     - low
+     - Either check the planned lane densities against the setting in the
+       floorplan (channels taken off), or drop the setting from the derivative
+       and name the 70% region limit as the bound that holds.
+     - ``1_floorplan.log`` of ``make l4-floorplan``.
+   * - D26
+     - The outline's area in hand. At 539 rows the planned area (cells with 8%
+       growth plus SRAMs at 62%) holds cells up to 2,447,257 um2 against the
+       2,442,627 um2 of the netlist, so 4,630 um2 (0.19%) of added netlist area
+       takes the row search to 540 rows, a die of 6,531,100 um2, and the
+       floorplan then stops on ``die_area_max``. The routed check would still
+       accept 539 rows up to 2,464,710 um2 of netlist (62.3%), 0.9% more.
+     - low
+     - Where the next row count is over the die bound, keep the last one within
+       it while its planned utilization stays under the routed check's upper
+       end, and fail only beyond that.
+     - ``make l4-floorplan`` after each synthesis (die and planned utilization
+       in ``1_floorplan.log``).
+   * - D27
+     - The clock tree against the section's words in build A. EQ0's and EQ1's
+       buffers of their own stand 232 and 227 um from their clock pins, at
+       (1,839.8, 975.2) and (2,706.2, 979.0) um below the equalizer region,
+       which keeps them out as buffers of no group. FFT2 and FFT3 keep the
+       leaves that they had with EQ0 and EQ1 (``clkbuf_leaf_7``,
+       ``clkbuf_leaf_13``) in the equalizer region under those SRAMs, 519 and
+       516 um from their pins, with
+       1,306 and 1,246 um of routed wire around the equalizer SRAMs. The trunks
+       do not fit the U unchanged. Their east runs (y = 1,039 to 1,066 um) cross
+       lane 0's region 7 to 34 um under its top edge, with three buffers of each
+       trunk in lane 0 and the last one in the equalizer region, where
+       ``fallow_fac`` runs them along the top of the lane row.
+     - low
+     - Give an SRAM's own buffer the group of the area around its pin (the pin
+       band or the enclosing region), give FFT2 and FFT3 leaves of their own in
+       the FFT channel, and describe the trunks' east run as it stands.
+     - Driver positions of the SRAM clock nets in the DEF of ``make l4-cts``,
+       and ``make l4-check-clocks``.
+   * - D28
+     - Figures of the section that the logs do not give. The east column's
+       height is 468.72 um a lane before the channel (943.40 um under the stack,
+       halved and rounded down to 124 rows) and 446.04 um as a region
+       (``1_floorplan.log``), not 449.82 um. The error region, (1,268.32,
+       1,096.20) to (1,415.20, 1,398.60) um, stands against EQ0's west halo,
+       and FFT2 begins at y = 1,436.40 um. In the run with C1 in the middle of
+       its edge, the core reset's mux feeds three branches of 1,549, 999 and
+       685 buffers (3,233 in all), whose heads stand at x = 1,415 to 1,421 um
+       between lanes 3 and 0, some 480 um west of C1's halo, not 999 buffers on
+       three roots at C1's west end. On the first pass FFT0's and FFT2's clock
+       pins were 0.059 and 0.055 ns ahead of their registers' mean at the slow
+       corner and 10 and 14 ps late at the fast one only (its
+       ``7_route.clocks.rpt``), not late at every corner. The channels between
+       the lane rows are 45.36 um (six rows off each side), those between the
+       columns 40.32 um. ``runs/l4_closure.rst``, cited three times, is not in
+       the tree. The outline table, the first pass's density table, the
+       three-lane densities and the rows of the arrangement table check.
+     - low
+     - Correct the five statements and add the cited record.
+     - ``1_floorplan.log`` of ``make l4-floorplan``, the final DEF of
+       ``make l4-route``, and the first pass's ``7_route.clocks.rpt``.
+   * - D29
+     - Comments that contradict the plan and the code.
+       ``flow/blocks/fallow_fac_l4.tcl`` line 17 puts the error unit in the west
+       column. ``flow/floorplan.tcl`` lines 206 to 216 describe one row of lanes
+       with each SRAM at the east end and the west column kept for the error
+       unit, and lines 351 to 356 put the sequencer in the error region, which
+       holds only the cone of ``held_*``, ``rounded_*``, ``round_*`` and
+       ``e_*`` (1,523 cells) while the sequencer stays unfenced.
+     - low
+     - Reword the three comments to what the code does.
+     - None, comments only.
+
+After the closure review
+------------------------
+
+The rows were worked into the layout of 356d9fa (``runs/l4_closure.rst``):
+
+- D18: fixed. Where a level up is too early, the tree stage first takes a
+  stronger last buffer and then the best of the 24 nearest ungated clock nets,
+  so lane 0 leads its earliest pin register by 0.093 ns and FFT2 by 0.039 ns
+  at the fast corner at the stage's end, and ``make l4-check-clocks`` passes
+  on the routed layout at every corner in both modes. The stage still goes on
+  with a note where no net fits the window, and the routed check is the bar.
+- D19: fixed. A weak SRAM output's buffer stands at the pin, and
+  ``7_route.electrical.rpt`` is empty.
+- D20: fixed. The placement margin is 0.35 ns, the plan names it, and
+  ``make l4-stage-losses`` passes with a loss of 0.273 ns.
+- D21: fixed. The stage and the check follow buffer and delay-cell chains
+  eight nets deep.
+- D22: the plan now says that both chains cross west of C1. The overflow's
+  places are in ``runs/l4_closure.rst``.
+- D23: open. The Timing plan keeps its rule; the two hops are listed in the
+  plan's Floorplan section and timed by ``make l4-sram-paths``.
+- D24: the plan gives the routed densities beside the estimate. The reach was
+  not sized again.
+- D25: the setting's comment says that it serves only where the lanes set the
+  height. The planned lane densities stay in ``1_floorplan.log`` unchecked.
+- D26: open. The floorplan stops on the die bound if the netlist grows by
+  0.19%, rather than keeping 539 rows.
+- D27: open for the own buffers' places and FFT2's and FFT3's leaves. The plan
+  describes the trunks' east run as it stands.
+- D28: the five figures are corrected, and ``runs/l4_closure.rst`` exists.
+- D29: the three comments are reworded.
+
+The first review's open rows at closure:
+
+- D9: the error unit has a region of its own between its two unregistered
+  hops, which keep +1.322 and +1.168 ns at the slow corner on sign-off's
+  extraction. No register was added, since the RTL is frozen.
+- D13: fixed. Every SRAM clock pin leads every register on its pins at every
+  corner, checked by ``make l4-check-clocks`` (planted fault
+  ``sram_clock_late``).
+- D16: 17 tracks of overflow after the tree at the 62% outline, against 44 on
+  the first pass's fourth run.
+- D6, D7, D8, D11, D12, D14 and D17 describe the first pass's floorplan; the
+  closure keeps their fixes (channels, SRAM ends other than C1, no tree-stage
+  repair, hold cells out of the pin bands).
