@@ -420,6 +420,10 @@ if {[info exists error_region_height]} {
     set width [snap [expr {[area_of $members] * (1 + $growth) / $error_density / $height}] $site_width]
     set x1 [expr {$fft_west - $halo}]
     set y0 [expr {$lane_rows * $column_height(0) + $rows_off}]
+    if {[info exists error_region_at] && $error_region_at eq "fft_channel"} {
+        # Level with the FFT datapath channel, where its word goes.
+        set y0 [snap [expr {($mirrored_row + $big_height + $top_row - $height) / 2}] $row_height]
+    }
     make_region error [list [lmap value [list [expr {$margin_x + $x1 - $width}] [expr {$margin_y + $y0}] \
                                               [expr {$margin_x + $x1}] [expr {$margin_y + $y0 + $height}]] {
         expr {round($value * $dbu)}
@@ -439,11 +443,20 @@ if {[info exists equalizer_region_density]} {
                              [expr {$margin_x + $core_width}] [expr {$margin_y + $y1}]] {
         expr {round($value * $dbu)}
     }]
+    # The west column's lanes may reach under the stack's west end, so their
+    # boxes, with half a channel, come out of the region as its pin bands do.
+    set holes [list $band(equalizer0) $band(equalizer1)]
+    set side_dbu [expr {round(ceil($lane_channel / 2.0 / $site_width) * $site_width * $dbu)}]
+    set rows_dbu [expr {round($rows_off * $dbu)}]
+    foreach l [array names lane_box] {
+        lassign $lane_box($l) lx0 ly0 lx1 ly1
+        lappend holes [list [expr {$lx0 - $side_dbu}] [expr {$ly0 - $rows_dbu}] [expr {$lx1 + $side_dbu}] [expr {$ly1 + $rows_dbu}]]
+    }
     set parts [list $box]
-    foreach index {0 1} {
+    foreach hole_box $holes {
         set parts [concat {*}[lmap part $parts {
             lassign $part px0 py0 px1 py1
-            lassign $band(equalizer$index) hx0 hy0 hx1 hy1
+            lassign $hole_box hx0 hy0 hx1 hy1
             set hole [list [expr {max($px0, $hx0)}] [expr {max($py0, $hy0)}] [expr {min($px1, $hx1)}] \
                           [expr {min($py1, $hy1)}]]
             expr {[lindex $hole 2] > [lindex $hole 0] && [lindex $hole 3] > [lindex $hole 1]

@@ -24,6 +24,10 @@ $(L4_SRC)/derived: $(L4_SRC)/src.sum
 	python3 l4/derive.py $(ECO_SRC) $(L4_SRC)
 	touch $@
 
+# Sign-off runs the bench on the derivative's own cases, so they come first.
+l4-signoff-block: $(L4_SRC)/derived l4-cases FORCE
+	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) THREADS=$(L4_THREADS) signoff-block
+
 l4-%: $(L4_SRC)/derived FORCE
 	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) THREADS=$(L4_THREADS) $*
 

@@ -336,6 +336,19 @@ proc buffer_weak_drivers {} {
             }
         }
     }
+    # Likewise its SRAM outputs under a load of its own, since sign-off's
+    # extraction reads their wires some 20% above the estimate.
+    if {[info exists ::sram_output_load]} {
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net] && [get_property $net capacitance] > $::sram_output_load} {
+                    lappend nets [get_full_name $net]
+                }
+            }
+        }
+    }
     foreach net [lsort -unique $nets] {
         set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
         set inst [sta::sta_to_db_inst [get_property $driver instance]]

@@ -205,6 +205,17 @@ def main():
     stray = design["wire_layers"] - set(SIGNAL_LAYERS)
     check(not stray, f"signal wires only on Metal1 to Metal5{'' if not stray else ': ' + ' '.join(sorted(stray))}")
 
+    # REGION OVERLAP
+    # Every region is a fence, so two that overlap leave their common area
+    # illegal for the cells of both.
+    overlaps = []
+    names = sorted(design["regions"])
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if any(overlap(a, b) > 0 for a in design["regions"][first] for b in design["regions"][second]):
+                overlaps.append(f"{first} and {second}")
+    check(not overlaps, f"regions apart{': ' + ', '.join(overlaps[:8]) if overlaps else ''}")
+
     # REGION DENSITY
     limit = float(settings["region_density_limit"])
     check(bool(design["regions"]), f"{len(design['regions'])} placement regions")

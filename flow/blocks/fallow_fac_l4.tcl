@@ -25,6 +25,7 @@ set west_lane_reach 120.0   ;# the west column's lanes reach this far into the f
 set error_registers {u_canceller.held_* u_canceller.rounded_* u_canceller.round_* u_canceller.e_*} ;# error unit
 set error_scope {u_canceller.*}
 set error_region_height 300.0
+set error_region_at fft_channel ;# level with the FFT datapath channel, west of it
 set error_density 0.60
 set equalizer_pattern {u_equalizer.*}
 set equalizer_region_density 0.62
@@ -65,6 +66,7 @@ set clock_cluster 8         ;# the library's fanout limit holds on clock nets to
 set clock_max_skew 0.3      ;# the tree builder's share of the 0.6 ns between any two sinks
 set clock_max_slew 0.2      ;# at register clock pins, slow corner
 set sram_input_slew 0.45    ;# ns, SRAM input slew that gets a buffer at the driver (limit 0.595)
+set sram_output_load 0.045  ;# pF, SRAM output load that gets a buffer at the pin (limit 0.064)
 set cts_repair_design 0     ;# electrical repair after the tree
 set clock_gates_to_loads 1    ;# each clock gate to the middle of its registers before the tree
 set sram_clock_lead 0.03    ;# ns, SRAM clock pin ahead of its earliest pin register
