@@ -185,7 +185,7 @@ needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.
 
 [[fault]]
 name = "sram_clock_late"
-build = "python3 tests/faults/weaken_sram_clock.py build/l4/flow/final.def 'u_fft.bank\\[2\\].u_sram.u_macro'"
+build = "python3 tests/faults/delay_sram_clock.py build/l4/flow/final.def 'u_fft.bank\\[2\\].u_sram.u_macro'"
 command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
 says = 'MISS u_fft.bank\[2\].u_sram.u_macro func slow_1p08V_125C: clock pin'
 needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",

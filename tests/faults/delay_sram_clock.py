@@ -12,10 +12,10 @@ if not net:
     sys.exit(f"no buffer drives the clock pin of {sram} in {path}")
 driver = net.group(1)
 
-# SWAP TO DRIVE 1
+# SWAP FOR A DELAY CELL
 pattern = re.compile(rf"^(\s+- {re.escape(driver)} )sg13g2_buf_(\d+) ", re.M)
 found = pattern.search(text)
 if not found:
     sys.exit(f"{driver} is no buffer in {path}")
-print(f"{driver}, the clock buffer of {sram}: sg13g2_buf_{found.group(2)} swapped for sg13g2_buf_1")
-path.write_text(text[:found.start()] + f"{found.group(1)}sg13g2_buf_1 " + text[found.end():])
+print(f"{driver}, the clock buffer of {sram}: sg13g2_buf_{found.group(2)} swapped for sg13g2_dlygate4sd3_1")
+path.write_text(text[:found.start()] + f"{found.group(1)}sg13g2_dlygate4sd3_1 " + text[found.end():])
