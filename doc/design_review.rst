@@ -904,12 +904,13 @@ recounted from the DEF by the rule of ``make l4-density-map``.
 After the closure review
 ------------------------
 
-The rows were worked into the layout of 356d9fa (``runs/l4_closure.rst``):
+The rows were worked into the layouts of 356d9fa and 5c4016a
+(``runs/l4_closure.rst``):
 
 - D18: fixed. Where a level up is too early, the tree stage first takes a
   stronger last buffer and then the best of the 24 nearest ungated clock nets,
-  so lane 0 leads its earliest pin register by 0.093 ns and FFT2 by 0.039 ns
-  at the fast corner at the stage's end, and ``make l4-check-clocks`` passes
+  and on 5c4016a every SRAM leads its earliest pin register by 0.053 ns or
+  more at the fast corner at the stage's end, and ``make l4-check-clocks`` passes
   on the routed layout at every corner in both modes. The stage still goes on
   with a note where no net fits the window, and the routed check is the bar.
 - D19: fixed. A weak SRAM output's buffer stands at the pin, and
@@ -935,14 +936,15 @@ The rows were worked into the layout of 356d9fa (``runs/l4_closure.rst``):
 
 The first review's open rows at closure:
 
-- D9: the error unit has a region of its own between its two unregistered
-  hops, which keep +1.322 and +1.168 ns at the slow corner on sign-off's
-  extraction. No register was added, since the RTL is frozen.
+- D9: the error unit has a region of its own, level with the FFT datapath
+  channel, and its two unregistered hops keep +1.177 and +1.732 ns at the slow
+  corner on sign-off's extraction (5c4016a). No register was added, since the
+  RTL is frozen.
 - D13: fixed. Every SRAM clock pin leads every register on its pins at every
   corner, checked by ``make l4-check-clocks`` (planted fault
   ``sram_clock_late``).
-- D16: 17 tracks of overflow after the tree at the 62% outline, against 44 on
-  the first pass's fourth run.
+- D16: 21 tracks of overflow after the tree at the 62% outline (5c4016a),
+  against 44 on the first pass's fourth run.
 - D6, D7, D8, D11, D12, D14 and D17 describe the first pass's floorplan; the
   closure keeps their fixes (channels, SRAM ends other than C1, no tree-stage
   repair, hold cells out of the pin bands).

@@ -88,19 +88,34 @@ setting                  ``fallow_fac``     ``fallow_fac_l4``
 ``error_channel``        120 um             0
 ``lane_rows``            1                  2 (a U)
 ``error_column``         0                  120 um
-``equalizer_channel``    160 um             280 um
-``lane_density``         0.62               0.65
-``lane_sram_ends``       east for each      west, west, east, west
+``equalizer_channel``    160 um             240 um
+``lane_density``         0.62               0.65 (unused)
+``lanes_set_height``     1 (default)        0
+``die_area_max``         (none)             6,530,000 um2
+``west_lane_reach``      0 (default)        120 um
+``lane_sram_ends``       east for each      west, middle, east, west
 ``lane_channel``         0                  40 um
+``error_registers``      (none)             the error unit's outputs
+``error_region_at``      (none)             ``fft_channel``
+``equalizer_pattern``    (none)             ``u_equalizer.*``
+``adopt_subtrees``       (none)             1
 ``cts_repair_design``    1                  0
+``clock_gates_to_loads`` (none)             1
+``sram_clock_lead``      (none)             0.03 to 0.30 ns
 ``sram_input_slew``      (none)             0.45 ns
+``sram_output_load``     (none)             0.045 pF
 ======================== ================== ========================
+
+A setting that a block leaves out keeps the behaviour that the three-lane
+block was released with, so its final DEF and views stay byte for byte those
+of 3b87676 (checked at 5c4016a, ``runs/l4_closure.rst``). The plan's section
+Four-lane derivative gives the reason for each of the derivative's values.
 
 A block may also bring its own stage margins and layer table as
 ``flow/blocks/<block>.margins.csv`` and ``<block>.layer_rc.csv``, which
 replace ``flow/setup/margins.csv`` and ``layer_rc.csv`` for it. The
-derivative has its own margins (synthesis 0.40 ns) and the common layer
-table.
+derivative has its own margins (synthesis 0.40 ns, placement 0.35 ns) and
+the common layer table.
 
 Where a block names ``sram_input_slew``, the weak-driver step after hold
 repair also buffers every SRAM input whose estimated slew is over it. On the
@@ -204,9 +219,11 @@ scan shift     ``make scan-sim``                  a pattern through all 16 chain
 equivalence    ``make equivalence``               the netlist equal to the RTL, with ``scan_en`` at 0
 clocks         ``make check-clocks``              insertion at most 3.0 ns and skew at most 0.6 ns
                                                   over every sink, SRAM clock pins included, both
-                                                  modes, three corners, extracted
+                                                  modes, three corners, extracted; where the
+                                                  settings lead the SRAM clocks, each SRAM clock
+                                                  pin ahead of every register on its pins
 utilization    ``make check-utilization``         the floorplan check on the routed layout, with
-                                                  utilization 57% to 64% and every region, pin
+                                                  utilization 61.5% to 62.3% and every region, pin
                                                   bands included, at most 70%
 correlation    ``make check-correlation``         global-route against extracted setup slack within
                                                   0.39 ns (5% of the period) on the 500 endpoints

@@ -8,9 +8,11 @@ releases share them: release 1.0.1, and release 1.1, which is that layout
 with one functional ECO (section Release 1.1 below). The figures come from
 the release 1.0.1 layout and the ``make signoff`` run on it (Sign-off runs,
 section Release 1.0.1), unless a table or a line names another run, and hold
-for release 1.1 where that section gives no other. Ports, registers and reset behaviour are specified in the
-Fallow-FAC interface document, and clocking and the timing plan in the
-Fallow-FAC design plan.
+for release 1.1 where that section gives no other. Release 2.0, the four-lane
+``fallow_fac_l4``, is a layout of its own with its own views, and section
+Release 2.0 gives where it differs. Ports, registers and reset behaviour are
+specified in the Fallow-FAC interface document, and clocking and the timing
+plan in the Fallow-FAC design plan.
 
 Outline and pins
 ----------------
@@ -347,17 +349,164 @@ clock insertion, slow corner        2.22 to 2.62 ns         2.22 to 2.62 ns
 The port figures of the release 1.1 timing models equal those of release
 1.0.1 in the budget table below (``make eco-view-budgets``).
 
+Release 2.0
+-----------
+
+Release 2.0 is ``fallow_fac_l4``, release 1.1's function with four canceller
+lanes (128 taps) and 11 SRAMs, laid out as a block of its own. Ports, clock
+frequencies, resets, port budgets, the rules of shift and the supply voltage
+are those of the three-lane block. ``make l4-views`` wrote the views from
+the layout of commit 5c4016a (``build/l4/flow/final.def``), and the abstract,
+timing models and SDC view are committed as ``views/fallow_fac_l4*``. A chip
+takes this set, named ``fallow_fac_l4``, in place of the three-lane one. The
+checks below ran on that layout and its extraction from ``make l4-extract``
+(``build/l4/checks/parasitics``).
+
+The abstract is 3,124.32 x 2,082.78 um (6.51 mm2), 3:2 to within one site,
+with the core inset as before. It has the same 265 signal pins, 0.2 x 0.72 um
+shapes on the same edges and layers, at new positions:
+
+========== ======= ============================================== ====== ======================== ========================
+edge       layer   ports                                          pins   position (um)            three-lane (um)
+========== ======= ============================================== ====== ======================== ========================
+west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 302.8 to 1,155.4       y 840.4 to 1,184.8
+east       Metal3  ``sym_*``                                      36     y 950.5 to 979.9         y 815.2 to 1,010.1
+north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,414.6       x 845.3 to 1,233.1
+south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 96.5, 179.0, 180.0     x 96.5, 161.8, 162.7
+south      Metal2  ``scan_*``                                     34     x 965.3 to 3,103.2       x 948.0 to 2,921.8
+========== ======= ============================================== ====== ======================== ========================
+
+The front-end pins spread over 853 um with gaps of up to 35 um, so the chip's
+front-end bus must fan out over that length, and ``fe_aclk`` is at y 736.3 um.
+The symbol pins sit at a 0.84 um pitch. The SRAMs of lanes 3 and 2 stand on
+the south edge (x 180.0 to 964.5 and 2,279.5 to 3,064.0), and the scan pins
+keep clear of both in four groups. The shape of ``core_rst_n`` (x 179.9 to
+180.1) reaches 0.1 um into the span of lane 3's SRAM.
+
+Insertion delay from each pin to its sinks, extracted, from
+``make l4-check-clocks`` (``build/l4/checks/clocks_func.log``, and
+``clocks_shift.log`` gives the same figures in ``shift``):
+
+======= ==================== ================== ======== ================ ==================
+corner  ``core_clk`` and     earliest to latest skew     ``fe_aclk`` mean ``fe_aclk``,
+        ``axil_aclk`` mean                                                earliest to latest
+======= ==================== ================== ======== ================ ==================
+slow    2.485 ns             2.218 to 2.639 ns  0.420 ns 2.565 ns         2.552 to 2.584 ns
+typical 1.612 ns             1.404 to 1.721 ns  0.317 ns 1.602 ns         1.595 to 1.619 ns
+fast    1.118 ns             0.952 to 1.205 ns  0.253 ns 1.090 ns         1.081 to 1.107 ns
+======= ==================== ================== ======== ================ ==================
+
+The check passed over 20,596 sinks of ``core_clk`` and ``axil_aclk`` (17,180
+in the three-lane block) and 676 of ``fe_aclk``. The earliest sink is a lane
+SRAM's clock pin, and every SRAM clock pin leads the registers on its pins, by
+0.017 ns at the least (EQ1, fast corner). The timing models carry the
+insertion as minimum and maximum clock tree path arcs of each clock pin, with
+no latency attribute. At 0.1 ns of input slew they give ``core_clk`` 2.104 to
+2.547 ns (slow), 1.394 to 1.751 ns (typical) and 0.986 to 1.287 ns (fast),
+within 0.12 ns of the check because the models use the nominal rules (see
+Views). The budgets count from the check's means, so the chip's registers on
+each interface should see their clock at those means.
+
+Port figures of the committed models, worked out as ``make l4-view-budgets``
+does (its script with the means above), at 0.1 ns of input slew and 20 fF.
+The scan rows, which the target leaves out, take the same arithmetic with the
+3.9 ns scan budget. ``scan_en`` and ``scan_mode``, held at 0 in ``func``,
+have no arcs.
+
+========= =============== ================== ========= ======== =========
+interface figure          worst pin          slow (ns) typ (ns) fast (ns)
+========= =============== ================== ========= ======== =========
+front end setup           ``fe_tvalid``      0.426     0.242    0.144
+          budget                             10.031    10.994   11.506
+front end clock to output ``fe_tready``      3.273     2.091    1.443
+          budget                             15.161    14.198   13.686
+symbols   setup           ``sym_tready``     0.857     0.476    0.247
+          budget                             1.858     2.731    3.225
+symbols   clock to output ``sym_tdata[7]``   4.591     3.063    2.139
+          budget                             6.828     5.955    5.461
+AXI4-Lite setup           ``axil_wvalid``    -0.103    -0.088   -0.116
+          budget                             5.401     6.274    6.768
+AXI4-Lite clock to output ``axil_rdata[27]`` 4.555     2.933    1.997
+          budget                             10.371    9.498    9.004
+scan      setup           ``scan_in[12]``    -0.598    -0.480   -0.401
+          budget                             1.458     2.331    2.825
+scan      clock to output ``scan_out[9]``    4.168     2.753    1.928
+          budget                             6.428     5.555    5.061
+========= =============== ================== ========= ======== =========
+
+Every figure is within its budget. The tightest is again the symbol setup at
+the slow corner, with 1.00 ns to spare on ``sym_tready``. The worst symbol
+output is 1.17 ns later than in release 1.1 and still has 2.24 ns to spare
+at the slow corner. With the budgets' minimum delay of 0, the inputs hold
+with at least 0.210 ns to spare (``fe_tuser[3]``, fast corner), and every
+output changes at least 0.296 ns after the mean arrival.
+
+The supply comes from the same ``flow/pdn.tcl`` with POWER GRID settings
+(``flow/blocks/fallow_fac_l4.tcl``) equal to the three-lane ones. The pins are
+read from the abstract and the straps from the routed DEF:
+
+=============== ============ ============ ============ =========================================
+shapes          layer        width (um)   count        position (um)
+=============== ============ ============ ============ =========================================
+VDD pins        TopMetal2    2.2          27           x 20.16 to 3,104.16, lower edges at
+                                                       y 72.98 + 75.6 k
+VSS pins        TopMetal2    2.2          27           x 20.16 to 3,104.16, lower edges at
+                                                       y 35.18 + 75.6 k
+straps          TopMetal1    2.2          82           vertical, VDD and VSS in turn every 37.8
+rails           Metal1       0.44         every row    joined to TopMetal1 by stacked vias
+SRAM straps     Metal5       2.0          every 20.0   across each SRAM's Metal4 supply pins
+=============== ============ ============ ============ =========================================
+
+The abstract blocks TopMetal1 over 32.7 to 3,096.7 um in x and 22.1 to
+2,060.7 um in y, and TopMetal2 over the core. The chip must tie every 3.08 mm
+TopMetal2 strap at both ends at least. Power and static IR drop come from the
+derivative's sign-off in ``make l4-signoff-block`` on a clean clone of
+5c4016a, with ideal supplies on the TopMetal2 pins, and the bound with the supply fed only at the strap
+ends was not run for it:
+
+======================= ============= ======= ================================================
+figure                  release 1.1   2.0     sign-off figure for 2.0
+======================= ============= ======= ================================================
+power, bench workload   90.1 mW       111.9   ``power`` check, total in mW (``func``, typical)
+static IR drop, VDD     0.161%        0.120%  ``ir`` check, VDD drop in %
+static IR drop, VSS     0.137%        0.117%  ``ir`` check, VSS drop in %
+======================= ============= ======= ================================================
+
+Slack between clocks, from ``make l4-cross-clock`` (``scripts/cross_clock.tcl``)
+on the same extraction (``build/l4/checks/cross_clock.rpt``), setup at the
+slow corner and hold at the fast one. Release 1.1 is the ECO's run of the
+same check (``make eco-cross-clock``), as in the Clocks section:
+
+======================================= =========== =========== ===========================================
+figure                                  release 1.1 release 2.0 path in release 2.0
+======================================= =========== =========== ===========================================
+setup, ``axil_aclk`` to ``core_clk``    +0.617 ns   +0.534 ns   ``write_address[8]`` into ``LANE_UPDATES``
+setup, ``core_clk`` to ``axil_aclk``    +4.858 ns   +2.388 ns   ``sample_count[26]`` into ``axil_rdata``
+hold, ``core_clk`` to ``axil_aclk``     +0.147 ns   +0.233 ns   ``drop_count[2]`` into ``axil_rdata``
+hold, ``axil_aclk`` to ``core_clk``     +0.178 ns   +0.210 ns   ``write_data[8]`` into ``u_regs.rb_word``
+setup of any path in ``func``           +0.061 ns   +0.322 ns   FFT1's read data into its register
+hold of any path, either mode           +0.002 ns   +0.019 ns   the equalizer's write data into EQ1's SRAM
+hold between two clocks in ``shift``    +0.081 ns   +0.042 ns   ``read_gray[0]`` into its ``fe_aclk`` synchronizer
+======================================= =========== =========== ===========================================
+
+The least slack between two clocks, +0.210 ns in ``func`` and +0.042 ns in
+``shift``, is over the 25 ps of skew that the Clocks section allows, so its
+rules hold unchanged.
+
 Views
 -----
 
 ``make views`` writes the views of the routed layout into ``build/views/``,
-and ``make eco-views`` those of the release 1.1 layout into
-``build/eco/views/``. The abstract and the three timing models of each are
-committed under ``views/`` (``fallow_fac*`` for release 1.0.1,
-``fallow_fac_eco1*`` for release 1.1), and sign-off's ``rebuilt`` check holds
-them equal to the ones that each run builds. GDS, netlist, SPEF and SDC are
-rebuilt by make and not committed. The two releases' views share their cell
-and library names, so a chip reads one release's set.
+``make eco-views`` those of the release 1.1 layout into ``build/eco/views/``
+and ``make l4-views`` those of release 2.0 into ``build/l4/views/``. The
+abstract and the three timing models of each are committed under ``views/``
+(``fallow_fac*`` for release 1.0.1, ``fallow_fac_eco1*`` for release 1.1 and
+``fallow_fac_l4*`` for release 2.0), and sign-off's ``rebuilt`` check holds
+them equal to the ones that each run builds. Release 2.0 also commits its SDC
+view (``views/fallow_fac_l4.sdc``), which the same check holds equal to the
+built one. GDS, netlist and SPEF, and the SDC views of releases 1.0.1 and
+1.1, are rebuilt by make and not committed. The views of releases 1.0.1 and
+1.1 share their cell and library names, so a chip reads one release's set.
 
 ============================== ============================================== =============================================
 view                           models                                         leaves out
@@ -367,8 +516,10 @@ view                           models                                         le
 ``fallow_fac.lef``             outline, pins with antenna data, supply pins   a full blockage on Metal1 to Metal5 (only
                                on TopMetal2, obstructions                     drawn shapes are obstructed)
 ``fallow_fac_slow.lib``,       per corner, setup and hold at inputs, clock    ``shift``, power and leakage, and path
-``_typ.lib``, ``_fast.lib``    to output, insertion delay, pin capacitance,   exceptions given with ``-through`` or
-                               minimum period and pulse width                 ``-to``, which can make the model tighter
+``_typ.lib``, ``_fast.lib``    to output, insertion delay as minimum and      exceptions given with ``-through`` or
+                               maximum clock tree path arcs of each clock     ``-to``, which can make the model tighter
+                               pin, pin capacitance, minimum period and
+                               pulse width
 ``fallow_fac.v``               the routed netlist with SRAMs, lockup          fill cells and supply pins
                                latches and tie cells
 ``fallow_fac.spef``            every net, with coupling                       corner scaling (see below)

@@ -1,19 +1,88 @@
 Fallow-FAC release notes
 ========================
 
+2.0
+---
+
+Release 2.0 is commit 3e3ef09. It hands ``fallow_fac_l4`` to chip
+integration: release 1.1's function at four lanes (128 taps, 11 SRAMs) as a
+hard block of its own, laid out by the same flow with its own settings,
+outline, views and sign-off (``signoff/fallow_fac_l4.toml``). Its layout is
+that of 5c4016a, which 3e3ef09 keeps byte for byte; 3e3ef09 changes only a
+planted fault of the sign-off and the recorded figures. ``fallow_fac`` and
+``fallow_fac_eco1`` keep their releases: at 5c4016a a clean clone built the
+three-lane layout's final DEF, netlist and views byte for byte as 3b87676
+did.
+
+Changes against the first pass of the derivative:
+
+- The outline of the 62% rule, 3,124.32 x 2,082.78 um (6,507,271 um2 against
+  the specification's 6,530,000 um2), at 62.0% routed. The lanes reach into
+  the front end, which the first pass left at 45% dense, and the error unit
+  and the equalizer have regions of their own (Fallow-FAC plan, section
+  Four-lane derivative).
+- Each SRAM clock pin arrives ahead of every register on its pins at every
+  corner, and the clock check fails where one does not.
+- Branch buffers of trees across the lanes stay in their regions, which
+  took the global-route overflow at lane 1's SRAM from 40 tracks to 3.
+- Views under ``views/fallow_fac_l4*``: the abstract, timing models at three
+  corners and, new in this release, the SDC, each held equal to the rebuilt
+  one by sign-off. The netlist, SPEF and GDS are rebuilt by ``make l4-views``
+  and not committed.
+
+Figures of the release 2.0 layout, from ``make l4-signoff-block`` on a clean
+clone of 5c4016a (Sign-off runs, section Release 2.0):
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+cells                               135,374 synthesized, 21,247 flops
+SRAMs                               11 (seven 512 x 64, four 64 x 64)
+die                                 3,124.32 x 2,082.78 um (6.51 mm2)
+utilization, routed                 62.0%
+setup slack, slow corner            +0.326 ns
+least hold slack                    +0.019 ns
+clock insertion, slow corner        2.22 to 2.64 ns, skew 0.42 ns
+power, bench workload               111.9 mW (typical corner)
+static IR drop                      0.12% VDD, 0.12% VSS, ideal supplies
+=================================== ==========================================
+
+Open in 2.0:
+
+- Global route leaves 21 tracks of overflow on 20 edges, which the detailed
+  router clears (``tb/pending``, row ``l4_global_route_overflow``).
+- The error unit's two hops have no register of their own, since the RTL is
+  frozen; they keep +1.18 and +1.73 ns at the slow corner (Design review,
+  row D9).
+- The least hold slack, +0.019 ns into EQ1, did not rise with the SRAM clock
+  order.
+- The kit's extra DRC rules are checked by the own run, not by sign-off
+  (``tb/pending``, ``tool:`` row).
+- Mutants 12, 92 and 108 survive as in 1.1, and static IR drop is taken with
+  ideal supplies; the edge-fed bound of 1.0.1 was not run on this block.
+
 1.1
 ---
 
 Release 1.1 is commit c67f7a4. It is the release 1.0.1 layout with one
 functional ECO: a ``READBACK_SEL`` write cancels every older read-back, at
 any spacing of writes, so that the next rise of ``readback_done`` always
-comes with the word of the memory named last (``doc/interface.rst``, section
+comes with the word of the memory named last (Fallow-FAC interface, section
 When requests meet). Release 1.0.1 is frozen and keeps building and signing
-off from the same commit, and release 1.1 is built on its routed database
-(``runs/eco.rst``). Its figures come from ``make signoff`` and ``signoff run
-signoff/fallow_fac_eco1.toml --release``, each run on a clean clone of that
-commit, which ended in ``SIGNOFF PASS`` for the frozen design and the ECO
-alike (``runs/signoff.rst``, section Release 1.1).
+off from the same commit. The frozen RTL and bench stay in ``rtl/`` and
+``tb/``.
+Make applies the patches in ``eco/`` to a copy under ``build/eco``, and the
+scripted stage ``flow/eco1.tcl`` applies the change to the routed database
+of release 1.0.1 (ECO 1 on the routed layout).
+
+On a clean clone of c67f7a4, ``make signoff`` built and signed off the frozen
+design with ``signoff/fallow_fac.toml`` and then the ECO with
+``signoff/fallow_fac_eco1.toml``, each after its own checks. Every own check
+of both passed, and both ended in ``SIGNOFF PASS``, with 31 checks for the
+frozen design and 32 for the ECO. The ``--release`` run of each in the same
+clone then ended in ``SIGNOFF PASS`` with 32 and 33 checks, ``record`` among
+them. The figures below come from these runs (Sign-off runs, section Release
+1.1).
 
 Changes:
 
@@ -21,22 +90,27 @@ Changes:
   the lanes and the equalizer each drop an answer of an older selection.
   The ECO's review found that the canceller lost a lane's new answer when
   the same lane was named again as its older read left the SRAM, and the
-  fix keeps the target when the canceller drops an answer
-  (``doc/design_review.rst``, section Review of ECO 1).
+  fix keeps the target when the canceller drops an answer (Design review,
+  section Review of ECO 1).
 - The patched bench (``eco/tb.patch``) expects the named memory's word at
   every spacing, with two new runs, and fails on the frozen RTL
-  (``make eco-bench-frozen``, ``runs/bench.rst``). The model follows the
-  rule for a missing memory (``eco/model.patch``).
+  (``make eco-bench-frozen``, Bench run time and mutant survivors). The
+  model follows the rule for a missing memory (``eco/model.patch``).
 - The layout: 23 cells placed in fill sites beside their loads, no start
-  cell moved, 48 touched nets rerouted and no other. The touched paths keep
-  +1.33 ns of setup and +0.151 ns of hold on sign-off's extraction. No
-  flip-flop was added, so the scan chains and clock tree are as in 1.0.1.
+  cell moved, 48 touched nets rerouted and no other, within the ECO's own
+  sign-off bounds (at most 28 cells added, none moved or removed, only the
+  48 touched nets rerouted). The ECO has no stage margins of its own, so
+  its touched paths are timed before and after the edit instead (``make
+  eco-timing``, ECO 1 on the routed layout, section Timing of the touched
+  paths). They keep +1.33 ns of setup and +0.151 ns of hold on sign-off's
+  extraction. No flip-flop was added, so the scan chains and
+  clock tree are as in 1.0.1.
 - Views of release 1.1 under ``views/fallow_fac_eco1*``, beside the 1.0.1
   views.
 - ``make cross-clock`` rebuilds the cross-clock slacks of the integration
   notes, which had come from timing runs whose scripts were not committed.
   It corrected one figure: axil_aclk to core_clk setup is +0.62 ns, not
-  +7.0 ns (``doc/integration.rst``, section Clocks).
+  +7.0 ns (Fallow-FAC chip integration, section Clocks).
 
 Figures of the release 1.1 layout, from the ECO's whole sign-off:
 
@@ -53,27 +127,53 @@ clock insertion, slow corner        2.22 to 2.62 ns, skew 0.39 ns
 power, bench workload               90.1 mW (typical corner)
 =================================== ==========================================
 
-Open in 1.1:
+Open in 1.1, which is everything open in 1.0.1 but the read-back
+limitation:
 
-- Everything open in 1.0.1 but the read-back limitation: the global-route
-  overflow of the 1.0.1 layout, the extra DRC rules checked by the own run,
-  the thin hold slack, the survivors (here 12, 92 and 108, the last being
-  1.0.1's 107 renumbered), and no test patterns, corner power, dynamic IR
-  drop or chip-level read of the views.
+- Global route leaves the 1.0.1 layout's 4 tracks of overflow, which the
+  detailed router clears. The ECO does not route globally again, so
+  release 1.1 keeps them as they are.
+- The global-route estimate still prices a few long nets high. The judged
+  500 endpoints are within 97 ps, but five of the estimate's own 500 worst
+  endpoints read 0.20 to 0.26 ns worse at global route than after
+  extraction (``make check-correlation``, Correlation at global route).
+- The kit's extra DRC rules are checked by the own run, not by sign-off.
+  On the ECO's GDS all 272 rules ran without a marker (Sign-off runs,
+  section Extra DRC rules).
+- The least hold slack is +0.002 ns, as in 1.0.1.
+- Static IR drop as sign-off computes it has ideal supplies on every
+  TopMetal2 pin shape. Fed only at the straps' ends on the die edge it is
+  0.75% on VDD and 0.71% on VSS on release 1.0.1 (Fallow-FAC chip
+  integration, section Power).
+- Mutants 12, 92 and 108 survive on the patched RTL, 108 being 1.0.1's 107
+  renumbered. 92 is proved equal on its unit, and 12 and 108 stay listed as
+  in 1.0.1. The ECO's ``rtl`` check rests 2,107 of 56,392 compare points on
+  random cycles rather than proof, because synthesis builds the products as
+  radix-4 multipliers (Compare points on random cycles).
 - The equalizer's latest answer, E + 9, rests on the RTL and a measured
   bound of three held cycles. The bench never timed a read-back into the
-  start of a three-cycle hold.
+  start of a three-cycle hold (Bench run time and mutant survivors).
 - The ECO needed no timing repair, so its flow has no repair stage yet.
+- No test patterns or fault coverage, no power at the slow and fast
+  corners, no dynamic IR drop, and the views were not read into a
+  chip-level flow.
 
 1.0.1
 -----
 
 Release 1.0.1 is commit 3953ec3. It changes no RTL, no function and no
 locked limit. Its layout is the one that commit b88b868 builds, and the
-commits between add the extra DRC check and mend a planted fault. Its
-figures come from ``make signoff`` and ``signoff run signoff/fallow_fac.toml
---release``, each run on a clean clone of that commit (``runs/signoff.rst``,
-section Release 1.0.1).
+commits between add the extra DRC check and mend a planted fault. The same
+layout is what the repository builds for the frozen design at every later
+commit.
+
+On a clean clone of 3953ec3, ``make signoff`` passed every own check and
+ended in ``SIGNOFF PASS`` with 31 checks, ``faults`` 17 of 17 among them.
+``signoff run signoff/fallow_fac.toml --release`` in the same clone then
+ended in ``SIGNOFF PASS`` with 32 checks, ``record`` among them. Sign-off
+checked function, timing in both modes at three corners, power, static IR
+drop, the kit's main DRC rules, LVS and the rest of its list. The figures
+below come from these runs (Sign-off runs, section Release 1.0.1).
 
 Changes:
 
@@ -82,26 +182,27 @@ Changes:
   the fence edge, and the write-select trees of the lanes ran 650 um out and
   back behind drive-1 inverters. Placement's first timing went from -2.97 to
   -0.20 ns, and the slack that synthesis loses to placement from 2.69 to
-  0.17 ns (``runs/margins.rst``).
+  0.17 ns (Wire table, estimates and stage margins).
 - The stage margins were set again from measured losses: synthesis 0.20 ns,
   placement 0.30 ns, clock tree 0.25 ns, global route 0.10 ns. Every stage
   is within its margin, and ``make stage-losses`` passes.
 - Global route leaves 4 tracks of overflow for the detailed router, against
-  44 in release 1.0 (``runs/routing.rst``).
+  44 in release 1.0 (Clock tree, routing and GDS).
 - Each first stage of the ingress synchronizers has a delay cell at its
   input. On the new layout shift-mode hold there had missed by 0.03 ns at the
   fast corner.
 - The kit's extra DRC rules have their own check (``make extra-drc``), which
   stands in for sign-off, since sign-off leaves them out of a release of this
-  size (``signoff/pending``). On the release GDS all 272 rules ran in
-  58.5 minutes on four threads and found nothing (``runs/signoff.rst``,
-  section Extra DRC rules).
+  size (a ``tool:`` row of the pending list). On the release GDS all 272
+  rules ran in 58.5 minutes on four threads and found nothing (Sign-off
+  runs, section Extra DRC rules).
 - The planted fault of the placement margin no longer depends on the
   margin's value, and the extra DRC check has a planted fault of its own.
 - Mutant survivors 12, 92 and 107 were taken to proofs on their units
-  (``tests/survivors/``, ``runs/bench.rst``).
+  (``tests/survivors/``, Bench run time and mutant survivors).
 - The edge-fed IR configuration feeds the straps' east ends at the new die
-  edge, and reads 0.75% on VDD and 0.71% on VSS (``doc/integration.rst``).
+  edge, and reads 0.75% on VDD and 0.71% on VSS (Fallow-FAC chip
+  integration, section Power).
 - The README and these notes name releases by commit.
 
 Figures of the release layout:
@@ -127,7 +228,7 @@ Open in 1.0.1:
 - Global route leaves 4 tracks of overflow on 4 gcell edges, which the
   detailed router clears. They stand where the core grid's via stacks meet
   the traffic at the gap between the SRAM columns, and removing those stacks
-  moved them to the next gcells (``runs/routing.rst``).
+  moved them to the next gcells (Clock tree, routing and GDS).
 - The kit's extra DRC rules are checked by the own run, not by sign-off,
   which leaves them out of a release of this size.
 - Setup slack is +0.062 ns and the least hold slack +0.002 ns, at an SRAM
@@ -136,11 +237,13 @@ Open in 1.0.1:
 - Three mutant survivors stay listed. Proofs on the unit, with the SRAMs as
   models, found 92 equal with the canceller's sweep. 12 and 107 differ at
   their units' ports but not, by reasoning and a bench probe, at the
-  block's, and no proof covers that (``runs/bench.rst``). 2,175 compare
-  points of the equivalence check rest on random cycles
-  (``runs/equivalence.rst``).
-- A ``READBACK_SEL`` write at the slave's least spacing can let an idle
-  lane's older answer land (``doc/interface.rst``).
+  block's, and no proof covers that (Bench run time and mutant survivors).
+  2,175 compare points of the equivalence check rest on random cycles
+  (Compare points on random cycles).
+- Known limitation: a ``READBACK_SEL`` write three ``axil_aclk`` cycles
+  after the one before, the slave's least spacing, can let an idle lane's
+  older answer land (Fallow-FAC interface, section When requests meet).
+  Software waits for ``readback_done``. Release 1.1 removes the limitation.
 - No test patterns, no power at the slow and fast corners, no dynamic IR
   drop, and the views were not read into a chip-level flow.
 
@@ -149,21 +252,31 @@ Open in 1.0.1:
 
 Release 1.0 hands ``fallow_fac`` to chip integration as one flat hard block
 in IHP SG13G2, and its layout flow to the next SG13G2 block. The release is
-commit 6965959. Its figures come from ``make signoff`` and ``signoff run
-signoff/fallow_fac.toml --release``, both run on a clean checkout of that
-commit (``runs/signoff.rst``, section Release layout).
+commit 6965959. Its figures come from the whole sign-off of that layout
+(Sign-off runs, section Release layout). From a clean checkout of the
+release commit, ``make signoff`` rebuilt the same layout and figures and
+passed every sign-off check but ``faults``, and its own checks passed but
+``stage-losses``. ``signoff run signoff/fallow_fac.toml --release`` in the
+same checkout then ended in ``SIGNOFF PASS`` with 32 checks (Sign-off runs,
+section Release 1.0 run).
 
 Contents:
 
-- RTL of every unit at three lanes (96 taps), frozen at commit 38097d1, with
-  its bit-accurate model, testbench, reset order bench and four-state run.
-- Constraints for ``func`` and ``shift``, the layout flow from synthesis to
-  GDS and views (``doc/flow.rst``), the kit set-up, the layer RC table and
-  the margin table.
+- The specification and register map, and the design review, each row
+  pointing at the test or run that covers it.
+- RTL of every unit at three lanes (96 taps), frozen at commit 38097d1, its
+  last change, with its bit-accurate model, the self-checking testbench
+  (bit-exact against the model), the reset order bench and the four-state
+  run. Sign-off's ``lock`` check holds the frozen RTL and bench equal to the
+  locked copies. The first full pass (synthesis, scan, clock tree, routing,
+  GDS and the whole sign-off) called for no further RTL change.
+- Constraints for ``func`` and ``shift``, the layout flow from synthesis
+  with scan stitching (16 chains) to GDS and views (Fallow-FAC layout flow),
+  the kit set-up, the layer RC table and the margin table.
 - The block's abstract and timing models at the slow, typical and fast
-  corners under ``views/``. GDS, netlist, SPEF and SDC are rebuilt by
-  ``make views``.
-- Integration notes (``doc/integration.rst``).
+  corners under ``views/``, which sign-off holds equal to the rebuilt ones.
+  GDS, netlist, SPEF and SDC are rebuilt by ``make views``.
+- Integration notes (Fallow-FAC chip integration).
 
 Figures of the release layout:
 
@@ -185,21 +298,19 @@ correlation, 500 worst endpoints    within 254 ps
 Open in 1.0:
 
 - The synthesis margin (1.05 ns) is under its measured loss (2.69 ns), and
-  ``make stage-losses`` fails on it (``signoff/pending``,
-  ``runs/margins.rst``). The layout meets timing with it.
+  ``make stage-losses`` fails on it, as the pending list says (Wire table,
+  estimates and stage margins). The layout meets timing with it.
 - The kit's extra DRC rules are left out of the sign-off, as a release of
   this size leaves them. Run on the release GDS with a configuration of
   their own, they had no verdict after four hours and were stopped
-  (``runs/signoff.rst``, section Extra DRC rules).
+  (Sign-off runs, section Extra DRC rules, release 1.0).
 - ``make signoff`` of commit 6965959 runs the sign-off before the own
   checks, so on an empty build five planted faults lack their inputs and the
   ``faults`` check fails. The next commit runs the own checks first.
-- The release run (``--release``) ended in ``SIGNOFF PASS``, 32 checks
-  passed (``runs/signoff.rst``, section Release 1.0 run).
 - Three mutant survivors change nothing at the ports, and 2,087 compare
   points of the equivalence check rest on random cycles
-  (``runs/bench.rst``, ``runs/equivalence.rst``).
+  (Bench run time and mutant survivors, Compare points on random cycles).
 - A ``READBACK_SEL`` write at the slave's least spacing can let an idle
-  lane's older answer land (``doc/interface.rst``).
+  lane's older answer land (Fallow-FAC interface).
 - No test patterns, no power at the slow and fast corners, no dynamic IR
   drop, and the views were not read into a chip-level flow.

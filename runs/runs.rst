@@ -132,3 +132,27 @@ The second run's sign-off failed ``electrical``, with 79 scan enables behind
 one buffer that the legalizer had put 900 um away, and ``faults``. The third
 run's failed ``electrical`` alone, on six SRAM inputs, and the fourth run's
 passed (``runs/signoff.rst``, section Four-lane derivative).
+
+Closure at the 62% outline (``runs/l4_closure.rst``), die 6.51 mm2; trials at
+eight threads, the two commits at six:
+
+============================== ============ ========= ========= ========== ========== ======= ==========
+run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC     area (mm2)
+============================== ============ ========= ========= ========== ========== ======= ==========
+B: first pass's U at 62%       placement    +0.292    0         --         138        --      6.51
+D: west lanes reach, 240 um    placement    +0.324    0         --         34         --      6.51
+equalizer channel and region
+E: D, lane 1's SRAM mid-edge   routed       +0.338    0         +0.059     45         0       6.51
+K: E, branch buffers joined    routed       +0.295    0         +0.072     16         0       6.51
+M: K, error unit's cone alone  routed       +0.174    0         +0.041     18         0       6.51
+356d9fa                        routed       +0.177    0         +0.064     17         0       6.51
+356d9fa, clean clone           sign-off     --        --        --         --         --      6.51
+5c4016a                        routed       +0.339    0         +0.035     21         0       6.51
+5c4016a, clean clone           extracted    +0.326    0         +0.019     --         0       6.51
+============================== ============ ========= ========= ========== ========== ======= ==========
+
+The overflow of the placement rows is the congestion probe's, of the others
+the tree stage's own global route; hold is the router's at the fast corner
+but in the extracted row. The clean-clone sign-off of 356d9fa failed
+``placement`` on overlapping regions and ran out of memory beside the extra
+DRC rules; that of 5c4016a failed one planted fault, mended in 3e3ef09.

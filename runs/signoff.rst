@@ -5,6 +5,37 @@ Each run is ``signoff run signoff/fallow_fac.toml`` on the routed layout of
 the flow, or ``signoff/fallow_fac_eco1.toml`` on the ECO layout from release
 1.1 on, in both modes at the three corners, the latest first.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 3e3ef09, whose layout is that of 5c4016a. The runs,
+in order, all from an empty build folder shared by two clones:
+
+================================== ============= =====================================================
+run                                clone, wall   result
+================================== ============= =====================================================
+three-lane layout (make views      5c4016a,      final DEF, netlist, LEF, Liberty, SDC and SPEF
+and extract), beside the next      6 min         byte for byte those of 3b87676 (SHA-256)
+``make l4-signoff-block``          5c4016a,      every own check passed; ``SIGNOFF FAIL``, 29 passed,
+                                   43 min        ``faults`` 14 of 15 (``sram_clock_late`` not caught)
+``signoff run ... --only faults``  3e3ef09,      ``faults`` 15 of 15
+(derivative)                       4 min
+``signoff run ... --release``      3e3ef09,      ``faults`` errored on 6 of 15 copies for a full disk
+(derivative)                       38 min        (``No space left on device``); every other check
+                                                 passed, ``lock`` 3 of 3, ``record`` 18 of 18
+================================== ============= =====================================================
+
+The derivative's clone of 3e3ef09 stands beside the project, so that
+``lock`` compares it with the locked copies; the clone of 5c4016a did not,
+and its ``lock`` read ``N/A``.
+
+The extra DRC rules, which the ``--release`` run again left out (``note: the
+kit's extra rules were not run: this is a release of over 10,000 cells``),
+ran by ``make l4-extra-drc`` on the working build's GDS of 356d9fa: 272
+rules, 0 markers, 33.2 minutes on six parts (peak 5.0 GB a run). A run on the
+GDS of 5c4016a (two parts, beside the ``--release`` run) had not ended at
+this commit, nor had the repeated ``--release`` run.
+
 Four-lane derivative
 --------------------
 
