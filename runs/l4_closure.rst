@@ -215,11 +215,13 @@ earliest register), and takes the run's figures into ``runs/signoff.csv``:
 die 6,507,271 um2, setup +0.326 ns, hold +0.019 ns, 111.9 mW. In a clone of
 3e3ef09 beside the project, on the same build, ``signoff run
 signoff/fallow_fac_l4.toml --only faults`` passed 15 of 15 in 211 s. The
-``--release`` run is in ``runs/signoff.rst``, section Release 2.0. The worst
+``--release`` run at 3e3ef09 ended in ``SIGNOFF PASS`` with 32 checks, on a
+second try after the first one's copies for ``faults`` ran out of disk
+(``runs/signoff.rst``, section Release 2.0). The worst
 paths are in ``runs/l4_worst_paths.rst``.
 
-The kit's extra DRC rules ran by ``make l4-extra-drc`` on the release GDS
-(section Extra DRC rules of ``runs/signoff.rst``).
+The kit's extra DRC rules ran by ``make l4-extra-drc`` on the GDS of
+5c4016a: 272 rules, 0 markers (``runs/signoff.rst``, section Release 2.0).
 
 What failed or went unchecked
 -----------------------------

@@ -23,18 +23,36 @@ and extract), beside the next      6 min         byte for byte those of 3b87676 
 ``signoff run ... --release``      3e3ef09,      ``faults`` errored on 6 of 15 copies for a full disk
 (derivative)                       38 min        (``No space left on device``); every other check
                                                  passed, ``lock`` 3 of 3, ``record`` 18 of 18
+the same, again, after freeing     3e3ef09,      ``SIGNOFF PASS``, 32 checks
+55 GB of old build folders         36 min
 ================================== ============= =====================================================
 
 The derivative's clone of 3e3ef09 stands beside the project, so that
 ``lock`` compares it with the locked copies; the clone of 5c4016a did not,
 and its ``lock`` read ``N/A``.
 
-The extra DRC rules, which the ``--release`` run again left out (``note: the
-kit's extra rules were not run: this is a release of over 10,000 cells``),
-ran by ``make l4-extra-drc`` on the working build's GDS of 356d9fa: 272
-rules, 0 markers, 33.2 minutes on six parts (peak 5.0 GB a run). A run on the
-GDS of 5c4016a (two parts, beside the ``--release`` run) had not ended at
-this commit, nor had the repeated ``--release`` run.
+The repeated release run, in the derivative's configuration::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed, 1864 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 222 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fallow_fac_l4: 32 passed; not applicable: frozen, levels
+
+The extra DRC rules, which the release run left out, ran by ``make
+l4-extra-drc`` on the GDS of the working build of 5c4016a, whose final DEF
+equals the clean clone's by SHA-256: 272 rules, 0 markers, 101.9 minutes on
+two parts beside the release runs (peak 5.7 GB a run), ``extra_drc: PASS``.
+An earlier run on the GDS of 356d9fa, on six parts, also found no marker in
+33.2 minutes. The kit's extra rules stay a ``tool:`` row of ``tb/pending``.
+
+CI. ``.ci/run`` with no ``HOME`` on a clean clone of db6ab92, beside the
+repeated release run and the extra rules: 38 passed, 0 failed, in 29.1
+minutes, the derivative's layout group among them (early sign-off 101 s,
+clock tree to GDS 313 s, routed check, scan shift, equivalence 117 s).
 
 Four-lane derivative
 --------------------
