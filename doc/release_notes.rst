@@ -34,6 +34,9 @@ On a clone of 3e3ef09 beside the project, ``signoff run
 signoff/fallow_fac_l4.toml --release`` ended in ``SIGNOFF PASS`` with 32
 checks, ``lock``, ``faults`` 15 of 15 and ``record`` 18 of 18 among them, and
 the kit's extra DRC rules found no marker in 272 rules on the layout's GDS.
+In the same clone ``make signoff-block`` and ``make signoff-eco`` ended in
+``SIGNOFF PASS`` (31 and 32 checks) with the three-lane layouts byte for
+byte as released; their ``--release`` runs were not repeated.
 Figures of the release 2.0 layout, from ``make l4-signoff-block`` on a clean
 clone of 5c4016a (Sign-off runs, section Release 2.0):
 

@@ -25,6 +25,10 @@ and extract), beside the next      6 min         byte for byte those of 3b87676 
                                                  passed, ``lock`` 3 of 3, ``record`` 18 of 18
 the same, again, after freeing     3e3ef09,      ``SIGNOFF PASS``, 32 checks
 55 GB of old build folders         36 min
+``make signoff-block``             3e3ef09,      every own check passed; ``SIGNOFF PASS``, 31 checks,
+(``fallow_fac``)                   29 min        ``rebuilt`` 4 of 4, ``faults`` 17 of 17
+``make signoff-eco``               3e3ef09,      every own check passed; ``SIGNOFF PASS``, 32 checks,
+(``fallow_fac_eco1``)              35 min        ``rebuilt`` 4 of 4, ``frozen`` 6 of 6, ``faults`` 8 of 8
 ================================== ============= =====================================================
 
 The derivative's clone of 3e3ef09 stands beside the project, so that
@@ -48,6 +52,13 @@ equals the clean clone's by SHA-256: 272 rules, 0 markers, 101.9 minutes on
 two parts beside the release runs (peak 5.7 GB a run), ``extra_drc: PASS``.
 An earlier run on the GDS of 356d9fa, on six parts, also found no marker in
 33.2 minutes. The kit's extra rules stay a ``tool:`` row of ``tb/pending``.
+
+After the two three-lane runs the shared build's final DEF, netlist and
+views of ``fallow_fac`` and ``fallow_fac_eco1`` (20 files) were byte for byte
+those of 3b87676's build (SHA-256), and both runs' ``--record`` left
+``runs/signoff.csv`` unchanged. The ``--release`` runs of the two three-lane
+configurations were not repeated at 3e3ef09 for lack of time; their last
+ones are those of release 1.1 (section Release 1.1).
 
 CI. ``.ci/run`` with no ``HOME`` on a clean clone of db6ab92, beside the
 repeated release run and the extra rules: 38 passed, 0 failed, in 29.1
@@ -281,6 +292,13 @@ that ``make signoff`` had written::
 
 The extra rules stay with the own check, which passed on both releases' GDS
 (section Extra DRC rules below).
+
+After the two three-lane runs the shared build's final DEF, netlist and
+views of ``fallow_fac`` and ``fallow_fac_eco1`` (20 files) were byte for byte
+those of 3b87676's build (SHA-256), and both runs' ``--record`` left
+``runs/signoff.csv`` unchanged. The ``--release`` runs of the two three-lane
+configurations were not repeated at 3e3ef09 for lack of time; their last
+ones are those of release 1.1 (section Release 1.1).
 
 CI. ``.ci/run`` with no ``HOME`` on a clean clone of commit 450b894 (the
 CI files of every later commit are the same), alone on the machine: 30 passed, 0 failed, in 28.1 minutes. The layout steps of the
