@@ -129,8 +129,12 @@ reset               domain        effect alone
 =================== ============= ================================================================
 
 - Each reset is active low, asserts asynchronously and is released through a
-  two-flop synchronizer in its own domain. A glitch on a reset pin asserts it,
-  so the chip must deliver clean edges.
+  two-flop synchronizer in its own domain. A glitch on a reset pin can close a
+  port without clearing the state behind it, so the chip must deliver clean
+  edges.
+- While ``fe_aresetn`` or ``axil_aresetn`` is low, the front end or the
+  AXI4-Lite master drives its valid signals low, as AXI4-Stream and AXI4
+  require.
 - Each must stay low for at least 336 ns (16 ``fe_aclk`` cycles) with every
   clock running. That covers the port-closing handshake of ``core_rst_n``
   (under 120 ns) and every synchronizer.

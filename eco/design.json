@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/cases"
     ],
     "seconds": 32,
     "plusargs": [

@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 
 # make l4-cases copies this script beside scripts/gen_cases.py and the patched model, so both
-# cases and expectations come from release 1.1's model.
+# cases and expectations come from the patched model.
 import gen_cases
 
 LANES = 4

@@ -1,5 +1,5 @@
 # FOUR-LANE BENCH (fallow_fac_l4)
-# The derivative's bench is release 1.1's patched bench as make l4-src derives
+# The derivative's bench is the three-lane block's patched bench as make l4-src derives
 # it: its device is fallow_fac_l4, it fails unless ID reports four lanes, and
 # it reads the cases below instead of tests/cases.
 L4_CASES := $(L4_BUILD)/cases
@@ -8,10 +8,10 @@ L4_CASES_GEN := $(L4_BUILD)/cases_gen
 .PHONY: l4-cases l4-bench l4-bench-three-lanes
 
 # CASES
-# Release 1.1's seven cases at four lanes, and the derivative's own. The
+# The three-lane block's cases at four lanes, and the derivative's own. The
 # generators run beside the patched model of the derivative's source copy,
 # so that they import that model and not the frozen one.
-L4_GENERATORS := scripts/gen_cases.py l4/gen_extra_cases.py
+L4_GENERATORS := scripts/gen_cases.py eco2/gen_reference_cases.py l4/gen_extra_cases.py
 
 l4-cases: $(L4_CASES_GEN)/written
 
@@ -25,15 +25,16 @@ $(L4_CASES_GEN)/written: $(L4_CASES_GEN)/cases.sum
 	cp $(L4_SRC)/scripts/gen_tables.py $(L4_GENERATORS) $(L4_CASES_GEN)/scripts/
 	python3 $(L4_CASES_GEN)/scripts/gen_cases.py --lanes 4 --out $(L4_CASES) | tee $(L4_CASES_GEN)/cases.log
 	python3 $(L4_CASES_GEN)/scripts/gen_extra_cases.py --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
+	python3 $(L4_CASES_GEN)/scripts/gen_reference_cases.py --lanes 4 --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
 	touch $@
 
 # RUNS
-# Every run of l4/design.json, as eco-bench runs the ECO's. L4_RUNS narrows
-# it to some runs.
+# Every run of l4/design.json and of the derivative's extra bench, as
+# eco-bench runs the three-lane block's. L4_RUNS narrows it to some runs.
 L4_RUNS ?=
 
 l4-bench: $(L4_SRC)/derived $(L4_CASES_GEN)/written
-	DESIGN_JSON=$(L4_DESIGN) BENCH_BUILD=$(L4_BUILD)/bench tests/run_bench.sh $(L4_RUNS)
+	DESIGN_JSON=$(L4_DESIGN) BENCH_CONFIG=signoff/$(L4).toml BENCH_BUILD=$(L4_BUILD)/bench tests/run_bench.sh $(L4_RUNS)
 
 # BENCH ON A THREE-LANE COPY
 # The derivative's sources with NUM_LANES = 3 in the top file, under the

@@ -7,10 +7,24 @@ build=${BENCH_BUILD:-build/bench}
 # DESIGN_JSON names another description, such as the ECO's patched copy.
 design=${DESIGN_JSON:-design.json}
 
+# BENCH_CONFIG names a sign-off configuration whose extra bench, the same
+# bench file with runs of its own, runs after design.json's runs.
+extra_config=${BENCH_CONFIG:-}
+
 # SOURCES AND RUNS
 # Each run is one plusargs entry of design.json, named after its +test.
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 mapfile -t entries < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+if [ -n "$extra_config" ]; then
+    extra=$(python3 -c 'import json, sys, tomllib
+config = tomllib.load(open(sys.argv[1], "rb"))
+bench = json.load(open(sys.argv[2]))["bench"]
+extra = config.get("extra_bench", [])
+if not extra or any(b["top"] != bench["top"] for b in extra):
+    sys.exit(sys.argv[1] + ": no extra bench of " + bench["top"])
+print("\n".join(p for b in extra for p in b["plusargs"]))' "$extra_config" "$design") || exit 1
+    mapfile -t -O ${#entries[@]} entries <<< "$extra"
+fi
 BENCH_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 DUT_MODULE=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 export BENCH_FILES DUT_MODULE
