@@ -14,22 +14,23 @@ include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/extra_drc.mk
-include flow/eco1.mk
+include flow/eco.mk
 include scripts/cross_clock.mk
 include flow/l4.mk
 include tests/l4_bench.mk
 
 # SIGN-OFF
 # Each configuration in turn: the frozen three-lane design (release 1.0.1),
-# the ECO on its routed layout (release 1.1), and the four-lane derivative.
-# A block's own checks go ahead of its sign-off, because sign-off's planted
-# faults reuse what they build (extraction, the global-route estimate, the
-# clock report). A check that misses goes on to the next, and the target
-# fails at the end if any missed.
+# the three-lane block with its functional changes (release 1.2) and the
+# four-lane derivative. A block's own checks go ahead of its sign-off, because
+# sign-off's planted faults reuse what they build (extraction, the
+# global-route estimate, the clock report). A check that misses goes on to the
+# next, and the target fails at the end if any missed.
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
               equivalence cross-clock $(BLOCK_CHECKS)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-.PHONY: signoff signoff-block signoff-eco
+.PHONY: signoff signoff-block
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-block || status=1; \
@@ -43,11 +44,5 @@ signoff-block: gds views
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	signoff run signoff/$(TOP).toml --record || status=1; \
-	exit $$status
-
-signoff-eco: eco-synth eco-gds eco-views eco-scan-report
-	status=0; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run signoff/$(TOP)_$(ECO).toml --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	exit $$status

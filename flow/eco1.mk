@@ -1,3 +1,7 @@
+# ECO 1 ON THE RELEASE 1.0.1 ROUTED LAYOUT (RELEASE 1.1)
+# Not included by the Makefile since release 1.2 lays the three-lane block out
+# anew. It ran, with flow/eco1.tcl and its scripts, at commit 6a6b513.
+
 # FUNCTIONAL ECO 1 (RELEASE 1.1)
 # A READBACK_SEL write cancels every older read-back. The frozen RTL and
 # bench (rtl/, tb/) are never edited: the patches in eco/ are applied to a

@@ -144,8 +144,28 @@ while 1 {
     }
     incr rows
 }
+
+# DIE BOUND
+# Where the row count that holds the planned area gives a die over the
+# specification's bound, the largest row count within it is kept, as long as its
+# planned utilization stays inside the routed check's upper end (0.3 points
+# over the target).
 if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
-    error [format "floorplan: die %.2f x %.2f um is over %.0f um2" $die_width $die_height $die_area_max]
+    set over [format "%.2f x %.2f um" $die_width $die_height]
+    while {$die_width * $die_height > $die_area_max} {
+        incr rows -1
+        set core_height [expr {$rows * $row_height}]
+        set die_height [expr {$core_height + 2 * $margin_y}]
+        set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+        set core_width [expr {$die_width - 2 * $margin_x}]
+    }
+    set region_width [expr {($core_width - $error_column) / $per_row}]
+    set planned [expr {($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]
+    if {$planned > $utilization + 0.003} {
+        error [format "floorplan: die %s is over %.0f um2, and %d rows plan %.2f%%" \
+                   $over $die_area_max $rows [expr {100 * $planned}]]
+    }
+    puts [format "floorplan: die %s is over %.0f um2, so the core keeps %d rows" $over $die_area_max $rows]
 }
 set region_height [expr {floor(($core_height - $stack) / $lane_rows / $row_height) * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.2f mm2), planned utilization %.1f%%" \

@@ -25,11 +25,13 @@ UNITS := fac_derotator fac_neighbor fac_delay fac_lane fac_canceller fac_fft fac
 export SETUP_DIR SYNTH_DIR FLOW_DIR SDC TOP NUM_LANES RTL_FILES UNITS THREADS BLOCK_SETTINGS
 
 # A stage runs again only when the content of its inputs changes. Each .sum
-# file holds their hashes and is rewritten only when these differ.
+# file holds their hashes and is rewritten only when these differ. The new
+# hashes go to a file of the make's own, since makes that run side by side
+# check the same shared stages.
 define inputs_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: setup synth floorplan place picture routed-picture early scan-sim FORCE
@@ -192,7 +194,7 @@ $(PLACED).png $(FINAL).png: %.png: %.odb flow/picture.tcl
 
 # EARLY SIGN-OFF
 early: $(PLACED).odb
-	signoff run signoff/$(TOP).toml --early $(PLACED).def --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(SIGNOFF_DIR)/early
 
 # SCAN SHIFT SIMULATION
 # Name a later netlist of the layout flow, such as the routed one, to shift

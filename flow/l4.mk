@@ -1,6 +1,6 @@
 # FOUR-LANE DERIVATIVE (fallow_fac_l4)
-# Release 1.1's function at four lanes, as a block of its own. Its sources are
-# derived from the ECO's patched copy (make eco-src) under the derivative's
+# The three-lane block's function at four lanes, as a block of its own. Its
+# sources are derived from the patched copy (make eco-src) under the derivative's
 # build folder, and every stage of the flow runs again for it, in a make of
 # its own with BLOCK = fallow_fac_l4 and BUILD = $(L4_BUILD): the same
 # scripts, its own settings file (flow/blocks/fallow_fac_l4.tcl), description
@@ -32,10 +32,10 @@ l4-%: $(L4_SRC)/derived FORCE
 	$(MAKE) --no-print-directory BLOCK=$(L4) BLOCK_DESIGN=$(L4_DESIGN) BUILD=$(L4_BUILD) THREADS=$(L4_THREADS) $*
 
 # The derivative's own checks add the four-state and reset-order benches on
-# its sources, which the three-lane block runs in CI instead, and the table of
-# SRAM and error-unit paths.
+# its sources, the table of SRAM and error-unit paths and the reset-assertion
+# check.
 ifeq ($(BLOCK),$(L4))
-BLOCK_CHECKS := xcheck reset-order sram-paths
+BLOCK_CHECKS := xcheck reset-order sram-paths reset-crossings
 # The derivative also hands off its SDC, whose first line names its writer.
 VIEW_HEADERS = $(VIEWS_DIR)/$(TOP).sdc
 endif

@@ -137,6 +137,9 @@ def main():
         # and repairs left cells and SRAMs from 0.4% under to 0.5% over their
         # planned area.
         low, high = target - 0.005, target + 0.003
+        # A die that the specification's bound holds may plan up to 0.3
+        # points over the target, and its block then names its own upper end.
+        high = float(settings.get("routed_utilization_max", high))
     else:
         low, high = target - 0.10, target + 0.02
     check(low <= utilization <= high,

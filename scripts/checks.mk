@@ -141,3 +141,15 @@ xcheck:
 
 reset-order:
 	tools/reset_order.sh --design $(BLOCK_DESIGN) --top $(TOP) --out $(BUILD)/reset_order
+
+# RESET ASSERTION
+# The front-end and AXI4-Lite port resets clear their port copies at once.
+# None of these may reach a flop that the same clear leaves alone, but for the
+# first stage of a synchronizer into the core.
+RESET_NETLIST ?= $(FINAL).v
+.PHONY: reset-crossings
+reset-crossings:
+	python3 scripts/check_reset_crossings.py $(RESET_NETLIST) --reset u_axil_port_reset --reset u_fe_port_reset \
+	    --allow 'u_regs.port_open:u_regs.u_port_sync.first_stage' 'the port state into the core through a synchronizer' \
+	    --allow 'u_ingress.flush_flag:u_ingress.u_request_sync.first_stage' 'the flush request into the core through a synchronizer' \
+	    | grep -v '^    SCAN '

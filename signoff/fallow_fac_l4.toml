@@ -11,6 +11,21 @@ synth = "build/l4/synth/fallow_fac_l4.v"
 def = "build/l4/flow/final.def"
 gds = "build/l4/flow/final.gds"
 
+# ECO 2'S RUNS
+# The bench holds twelve runs at most, so the runs that ECO 2 adds stand in
+# an extra bench of the same file. They count for coverage and mutants, and
+# make eco-bench and l4-bench run them after the design's own runs.
+[[extra_bench]]
+top = "fallow_fac_tb"
+files = ["build/l4/src/tb/fallow_fac_tb.sv"]
+plusargs = ["+test=fe_reset_slot",
+            "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+12 +seed=12",
+            "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+13 +seed=13",
+            "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+14 +seed=14",
+            "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+20 +seed=20",
+            "+test=sym_reset",
+            "+test=reference_bpsk"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fallow_fac_func.sdc"]
@@ -59,13 +74,14 @@ reason = "lockup latches where a scan chain passes from one clock to another"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.write_gray", "u_ingress.flush_request", "u_ingress.fe_open"]
+from = ["u_ingress.write_gray", "u_ingress.flush_flag", "u_ingress.fe_open"]
 reason = "Gray write pointer, flush request and front-end state into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.read_gray", "u_ingress.flush_ack", "core_open"]
-reason = "Gray read pointer, flush answer and core state into fe_aclk"
+gated_by = ["u_fe_reset.second_stage", "u_axil_reset.second_stage"]
+reason = "Gray read pointer, flush answer and core state into fe_aclk and axil_aclk; the front-end and AXI4-Lite resets clear the first stage on an edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -75,15 +91,37 @@ reason = "FIFO words, read on core_clk only behind the synchronized Gray write p
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["core_open"]
+to = ["core_open", "u_egress.stream_open"]
 modes = ["func"]
-reason = "core_rst_n clears core_open at once, so the ports start closing; its release meets core_open while the core reset still holds the sweep, so the flop does not change on that edge"
+reason = "core_rst_n clears core_open and the egress's stream gate at once, so the ports start closing and sym_tvalid falls with the pin; its release meets both flops while the core reset still holds the sweep and so core_open low, so neither changes on that edge; what they reach through logic is cleared by the core reset that follows, or swept, before the ports reopen"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fe_aresetn", "axil_aresetn"]
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through a two-flop synchronizer in its own domain"
+reason = "core_rst_n, gated by the ports' closed report, asserts the core reset at once and is released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fe_aresetn"]
+to = ["u_fe_port_reset.first_stage", "u_fe_port_reset.second_stage"]
+modes = ["func"]
+reason = "fe_aresetn asserts the front-end port reset at once and is released through a two-flop synchronizer on fe_aclk; that reset clears only fe_tready and the flush request that the core reads, which no fe_aclk flop reads"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_aresetn"]
+to = ["u_axil_port_reset.first_stage", "u_axil_port_reset.second_stage"]
+modes = ["func"]
+reason = "axil_aresetn asserts the AXI4-Lite port reset at once and is released through a two-flop synchronizer on axil_aclk; that reset clears only the ready, valid and read data outputs and the port state that the core reads, which no axil_aclk flop reads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fe_aresetn", "axil_aresetn"]
+to = ["u_fe_reset.first_stage", "u_axil_reset.first_stage"]
+modes = ["func"]
+reason = "plain two-flop synchronizers, from which the rest of the front-end and AXI4-Lite state takes its reset on a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -244,3 +282,10 @@ command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 v
 says = "view_budgets: FAIL"
 needs = ["build/l4/checks/clocks_func.log", "build/l4/views/fallow_fac_l4_slow.lib", "build/l4/views/fallow_fac_l4_typ.lib",
          "build/l4/views/fallow_fac_l4_fast.lib"]
+
+[[fault]]
+name = "port_copy_feeds_kept_flop"
+build = "python3 tests/faults/feed_from_port_reset.py build/l4/flow/final.v u_regs.port_open u_regs.request"
+command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 reset-crossings"
+says = "MISS u_axil_port_reset: u_regs.port_open -> u_regs.request (D)"
+needs = ["build/l4/flow/final.v"]

@@ -95,17 +95,21 @@ step cancellation python3 scripts/check_cancellation.py
 
 # FUNCTION
 # The frozen design's RTL and bench are locked, so its coverage and mutants
-# run in make signoff alone. The ECO's patched copy gets them here, and its
-# bench must fail on the frozen RTL.
+# run in make signoff alone. The three-lane block's patched copy gets them
+# here, and its bench must fail on the frozen RTL and, in the runs that ECO 2
+# adds, on release 1.1's RTL.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
-# The ECO's coverage and mutants take the longest, so they run beside the
-# layout steps below.
-step_in_background eco_function bash -c 'make eco-src \
+# The patched copy's coverage and mutants take the longest, so they run
+# beside the layout steps below.
+step_in_background eco_function bash -c 'make eco-src eco-cases \
     && signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
        --out build/signoff/eco_function'
 step eco_frozen_rtl make eco-bench-frozen
+step eco_released_rtl make eco-bench-released
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
+step eco_xcheck make eco-xcheck
+step eco_reset_order make eco-reset-order
 step lanes tests/lanes/run.sh
 
 # FOUR-LANE DERIVATIVE
@@ -120,33 +124,27 @@ group_step_l4_route() { make l4-gds; }
 group_step_l4_routed() { python3 scripts/check_routed.py build/l4/flow/7_route; }
 group_step_l4_scan() { make l4-scan-sim SCAN_NETLIST=build/l4/flow/final.v; }
 group_step_l4_equivalence() { make l4-equivalence EQUIV_NETLIST=build/l4/flow/final.v; }
-group_in_background l4_layout l4_place l4_early l4_route l4_routed l4_scan l4_equivalence
+group_step_l4_reset_crossings() { make l4-reset-crossings; }
+group_in_background l4_layout l4_place l4_early l4_route l4_routed l4_scan l4_equivalence l4_reset_crossings
 
 # LAYOUT
-step place make place
-step placed_wns python3 scripts/check_placed_timing.py build/flow/4_place.log
-step early make early
-step route make gds views
-step routed python3 scripts/check_routed.py build/flow/7_route
-step scan make scan-sim SCAN_NETLIST=build/flow/final.v
-step equivalence make equivalence EQUIV_NETLIST=build/flow/final.v
-step clocks make check-clocks
-step view_budgets make view-budgets
-step utilization make check-utilization
-step correlation make check-correlation
-step stage_losses make stage-losses
-step layer_rc make fit-layer-rc
-step kit_liberty make check-kit-liberty
-step cross_clock make cross-clock
-
-# ECO ON THE ROUTED LAYOUT
-# The ECO's edit, timing of its touched paths, GDS and views start from the
-# routed database built above.
-step eco_layout make eco-gds eco-views eco-scan-report
-step eco_scan make eco-scan-sim
-step eco_equivalence make eco-equivalence
-step eco_clocks make eco-check-clocks
-step eco_utilization make eco-check-utilization
+# The three-lane block as released, from its patched copy.
+step place make eco-place
+step placed_wns python3 scripts/check_placed_timing.py build/eco/flow/4_place.log
+step early make eco-early
+step route make eco-gds eco-views
+step routed python3 scripts/check_routed.py build/eco/flow/7_route
+step scan make eco-scan-sim SCAN_NETLIST=build/eco/flow/final.v
+step equivalence make eco-equivalence EQUIV_NETLIST=build/eco/flow/final.v
+step clocks make eco-check-clocks
+step view_budgets make eco-view-budgets
+step utilization make eco-check-utilization
+step correlation make eco-check-correlation
+step stage_losses make eco-stage-losses
+step layer_rc make eco-fit-layer-rc
+step kit_liberty make eco-check-kit-liberty
+step cross_clock make eco-cross-clock
+step reset_crossings make eco-reset-crossings
 
 # EXTRA DRC RULES
 # The whole deck on the release layout takes hours and runs apart from CI.

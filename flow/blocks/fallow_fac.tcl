@@ -2,6 +2,7 @@ set top fallow_fac
 
 # FLOORPLAN
 set utilization 0.62
+set die_area_max 5800000    ;# um2, the specification's goal
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
 set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on the rows

@@ -4,6 +4,7 @@ set top fallow_fac_l4
 set utilization 0.62
 set lanes_set_height 0      ;# the outline comes from the area alone, and the lanes take what the stack leaves
 set die_area_max 6530000    ;# um2, the specification's goal
+set routed_utilization_max 0.626 ;# the die bound plans up to 62.3%, and the tree and repairs add up to 0.5%
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
 set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on the rows
@@ -13,7 +14,7 @@ set pin_reach 60.0          ;# pin registers stand within this of their SRAM's p
 set pin_channel 240.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
-set equalizer_channel 240.0 ;# equalizer region, egress and the FFT's spill
+set equalizer_channel 260.0 ;# equalizer region, egress and the FFT's spill
 set error_channel 0.0       ;# no strip above the lanes, the error unit has a region
 set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM
