@@ -25,7 +25,9 @@ include tests/l4_bench.mk
 # four-lane derivative. A block's own checks go ahead of its sign-off, because
 # sign-off's planted faults reuse what they build (extraction, the
 # global-route estimate, the clock report). A check that misses goes on to the
-# next, and the target fails at the end if any missed.
+# next, and the target fails at the end if any missed. Sign-off runs with no
+# make variables in its environment, so that its planted faults' commands
+# see the defaults, as from a shell.
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
               equivalence cross-clock $(BLOCK_CHECKS)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -44,5 +46,5 @@ signoff-block: gds views
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	exit $$status

@@ -217,6 +217,17 @@ proc ungated {net} {
     }
 }
 
+# The port or gate output that a clock net is buffered from.
+proc clock_root {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc hang_sram_clocks {lead max_lead} {
     global block corners macro_cells clock_cluster clock_buffers
 
@@ -325,10 +336,14 @@ proc hang_sram_clocks {lead max_lead} {
                 # being that early. Of the 24 nearest, the one that
                 # leaves the pin deepest inside its window wins, if it does
                 # better than the pin's own net.
+                # Only nets of the SRAM's own clock qualify, since the
+                # axil_aclk trunk runs beside core_clk's.
                 set leaf_box [$leaf getBBox]
+                set root [clock_root $from]
                 set nearby {}
                 foreach net [$block getNets] {
                     if {[$net getSigType] ne "CLOCK" || $net eq $from || $net eq [[$leaf findITerm X] getNet]} continue
+                    if {[clock_root $net] ne $root} continue
                     set driver [driver_of $net]
                     if {$driver eq "NULL" || [$driver isDoNotTouch] || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]
                         || [llength [$net getITerms]] > $clock_cluster} continue

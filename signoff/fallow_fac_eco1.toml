@@ -82,7 +82,7 @@ reason = "Gray write pointer, flush request and front-end state into core_clk"
 scheme = "synchroniser"
 from = ["u_ingress.read_gray", "u_ingress.flush_ack", "core_open"]
 gated_by = ["u_fe_reset.second_stage", "u_axil_reset.second_stage"]
-reason = "Gray read pointer, flush answer and core state into fe_aclk and axil_aclk; the front-end and AXI4-Lite resets clear the first stage on an edge"
+reason = "Gray read pointer, flush answer and core state into fe_aclk and axil_aclk; the front-end and AXI4-Lite resets clear the first stage of the pointer and core-state synchronizers on an edge, and the flush answer's synchronizer has no reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,10 +11,10 @@ set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on th
 set site CoreSite
 set halo 40.0
 set pin_reach 60.0          ;# pin registers stand within this of their SRAM's pin edge
-set pin_channel 240.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
+set pin_channel 250.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
-set equalizer_channel 260.0 ;# equalizer region, egress and the FFT's spill
+set equalizer_channel 255.0 ;# equalizer region, egress and the FFT's spill
 set error_channel 0.0       ;# no strip above the lanes, the error unit has a region
 set register_gap 200.0      ;# least room for the registers between DLY and FFT0
 set lane_gap 120.0          ;# least south edge left beside each lane SRAM

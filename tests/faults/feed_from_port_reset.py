@@ -9,12 +9,16 @@ path, source, target = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
 # the source's output net instead, as if its load enable came from a flop that
 # the port reset clears at once.
 text = path.read_text()
-instance = re.compile(r"(\n  \w+ \\" + re.escape(target) + r"\$\S*\s+\(\n(?:    \..*\n)*?    \.D\()([^)]*)(\),?\n)")
-match = instance.search(text)
-if not match:
-    sys.exit(f"{path}: no flop {target} with a D pin")
+start = re.search(r"\n\s*\w+\s+\\" + re.escape(target) + r"\$\S*\s+\(", text)
+if not start:
+    sys.exit(f"{path}: no flop {target}")
+end = text.index(");", start.end())
+statement = text[start.start():end]
+pin = re.search(r"\.D\(([^()]*)\)", statement)
+if not pin:
+    sys.exit(f"{path}: flop {target} has no D pin")
 if f"\\{source} " not in text:
     sys.exit(f"{path}: no net {source}")
-text = text[:match.start()] + match.group(1) + f"\\{source} " + match.group(3) + text[match.end():]
-path.write_text(text)
+statement = statement[:pin.start()] + f".D(\\{source} )" + statement[pin.end():]
+path.write_text(text[:start.start()] + statement + text[end:])
 print(f"{path}: {target} now loads {source}")
