@@ -99,11 +99,12 @@ step cancellation python3 scripts/check_cancellation.py
 # here, and its bench must fail on the frozen RTL and, in the runs that ECO 2
 # adds, on release 1.1's RTL.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
-# The patched copy's coverage and mutants take the longest, so they run
-# beside the layout steps below.
-step_in_background eco_function bash -c 'make eco-src eco-cases \
-    && signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
-       --out build/signoff/eco_function'
+# The patched copy and its cases are made once, ahead of every step that reads
+# them. Its coverage and mutants take the longest, so they run beside the
+# layout steps below.
+step eco_cases make eco-src eco-cases
+step_in_background eco_function signoff run signoff/fallow_fac_eco1.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/eco_function
 step eco_frozen_rtl make eco-bench-frozen
 step eco_released_rtl make eco-bench-released
 step xcheck tools/xcheck.sh

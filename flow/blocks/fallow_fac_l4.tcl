@@ -11,7 +11,7 @@ set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on th
 set site CoreSite
 set halo 40.0
 set pin_reach 60.0          ;# pin registers stand within this of their SRAM's pin edge
-set pin_channel 250.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
+set pin_channel 255.0       ;# FFT datapath between facing pin edges, wide enough at its west mouth
 set pin_channel_min 80.0   ;# least gap between any two facing pin edges
 set back_gap 40.0           ;# between SRAMs that stand back to back
 set equalizer_channel 255.0 ;# equalizer region, egress and the FFT's spill
