@@ -948,3 +948,118 @@ The first review's open rows at closure:
 - D6, D7, D8, D11, D12, D14 and D17 describe the first pass's floorplan; the
   closure keeps their fixes (channels, SRAM ends other than C1, no tree-stage
   repair, hold cells out of the pin bands).
+
+Review of ECO 2
+---------------
+
+The five mends of ECO 2 and the plan's new text were worked through, cycle by
+cycle at three and four lanes, by a reviewer who had no part in the change.
+It read the patched copy, ran a directed simulation of the register file and
+an exhaustive check of the equalizer's negation, and read the bench logs. It
+did not run the benches, timing or equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - row
+     - finding
+     - severity
+     - outcome
+   * - F1
+     - A write whose valid stays high on the first ``axil_aclk`` edge after
+       ``axil_aresetn`` falls is taken by the inner handshake, which takes
+       the reset on the second or third edge, and is carried out when the
+       pin fell within the last ``core_clk`` period before that edge, since
+       ``port_open`` then crosses too late. The port already reads not
+       ready. The write is whole.
+     - high
+     - Open. The plan and the integration notes state the case, and that a
+       master that drives valid low at once when the reset falls, as AXI4
+       requires during reset, never meets it. The reviewer's mend (the core
+       strobe one core edge later) moves every register write by a core
+       cycle and was not made in this release.
+   * - F2
+     - The reference decision fails past 90 degrees of turn between
+       symbols: a one-sample window move reaches the limit from ``j = 228``,
+       two samples or more take every reference past it, and the first
+       boundary after ``fe_aresetn`` can move the window by any amount.
+       Estimates then follow ``-H`` until a core reset, where the old rule
+       re-converged by smoothing.
+     - high
+     - Open. The plan's caveat now states the whole range. Rotating the held
+       estimate by the known move, or taking the references after a move
+       as on the first symbol after reset, would mend it, and neither was
+       made in this release.
+   * - F3
+     - The soft symbols keep the global sign of the references of the first
+       symbol after core reset, and the consumer is not told.
+     - medium
+     - Stated in the chip integration notes, section Releases 1.2 and 2.1.
+   * - F4
+     - The reference decision takes bit 33 of the full sum of both antennas
+       (a tie gives +1), the byte-wise negation matches a saturating one on
+       all 65,536 inputs, and a dropped symbol's references are still read,
+       decided and stored.
+     - --
+     - Confirmed.
+   * - F5
+     - ``reference_bpsk`` drops no symbol and never negates -32768 in the
+       RTL.
+     - medium
+     - Open. The model's unit test covers the saturated negation, and the
+       reviewer checked the RTL function over all 65,536 inputs. No bench
+       run covers a dropped symbol's references.
+   * - F6
+     - The realignment mend is right in idle, during the FFT, back to back,
+       on the last sample and with ``ALIGN`` not zero. ``aligned`` falls on
+       slot cycle ``NUM_LANES + 139``.
+     - --
+     - Confirmed.
+   * - F7
+     - ``fe_reset_slot`` does not check when ``aligned`` falls, nor a reset in
+       idle.
+     - low
+     - Open.
+   * - F8
+     - The FIFO pointer stays consistent for every order and phase of the
+       releases, ``core_rst_n`` during ``fe_aresetn`` included.
+     - --
+     - Confirmed.
+   * - F9
+     - The integration bullet on valid in reset did not say "at once", which
+       F1 depends on.
+     - medium
+     - Fixed in the integration notes.
+   * - F10
+     - The plan's rule that a clear reaches no load enable of a flop outside
+       it contradicted the ``core_rst_n`` exception and the core reset.
+     - medium
+     - Fixed: the rule is stated for the port resets, and the exception for
+       ``core_rst_n`` with its reason. ``make reset-crossings`` checks the
+       port resets only.
+   * - F11
+     - A beat taken inside just after ``fe_aresetn`` falls is flushed only if
+       the flush request and the write pointer cross into the core in that
+       order, which metastability can turn within one edge.
+     - low
+     - Stated in the plan. Open.
+   * - F12
+     - The crossing entry for the fe_aclk synchronizers said the resets clear
+       their first stage on an edge, but the flush answer's synchronizer has
+       no reset.
+     - low
+     - Fixed in both configurations. The release 1.2 sign-off ran with the
+       earlier reason.
+   * - F13
+     - ``sym_tvalid`` meets the rule with no glitch. It now has an
+       asynchronous path from the ``core_rst_n`` pin through the stream
+       gate's clear.
+     - low
+     - Confirmed. That path is held by the constraints' bound on
+       ``core_rst_n``.
+   * - F14
+     - The realignment timing was given twice, and "flush done" named no
+       signal.
+     - low
+     - Fixed in the plan.

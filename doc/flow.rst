@@ -81,30 +81,32 @@ every block with the same units. Port sides stay in ``flow/pins.tcl`` and
 
 The two blocks' settings differ in these lines:
 
-======================== ================== ========================
-setting                  ``fallow_fac``     ``fallow_fac_l4``
-======================== ================== ========================
-``top``                  ``fallow_fac``     ``fallow_fac_l4``
-``error_channel``        120 um             0
-``lane_rows``            1                  2 (a U)
-``error_column``         0                  120 um
-``equalizer_channel``    160 um             240 um
-``lane_density``         0.62               0.65 (unused)
-``lanes_set_height``     1 (default)        0
-``die_area_max``         (none)             6,530,000 um2
-``west_lane_reach``      0 (default)        120 um
-``lane_sram_ends``       east for each      west, middle, east, west
-``lane_channel``         0                  40 um
-``error_registers``      (none)             the error unit's outputs
-``error_region_at``      (none)             ``fft_channel``
-``equalizer_pattern``    (none)             ``u_equalizer.*``
-``adopt_subtrees``       (none)             1
-``cts_repair_design``    1                  0
-``clock_gates_to_loads`` (none)             1
-``sram_clock_lead``      (none)             0.03 to 0.30 ns
-``sram_input_slew``      (none)             0.45 ns
-``sram_output_load``     (none)             0.045 pF
-======================== ================== ========================
+============================ ================== ========================
+setting                      ``fallow_fac``     ``fallow_fac_l4``
+============================ ================== ========================
+``top``                      ``fallow_fac``     ``fallow_fac_l4``
+``error_channel``            120 um             0
+``lane_rows``                1                  2 (a U)
+``error_column``             0                  120 um
+``pin_channel``              240 um             255 um
+``equalizer_channel``        160 um             255 um
+``lane_density``             0.62               0.65 (unused)
+``lanes_set_height``         1 (default)        0
+``die_area_max``             5,800,000 um2      6,530,000 um2
+``routed_utilization_max``   (0.623)            0.626
+``west_lane_reach``          0 (default)        120 um
+``lane_sram_ends``           east for each      west, middle, east, west
+``lane_channel``             0                  40 um
+``error_registers``          (none)             the error unit's outputs
+``error_region_at``          (none)             ``fft_channel``
+``equalizer_pattern``        (none)             ``u_equalizer.*``
+``adopt_subtrees``           (none)             1
+``cts_repair_design``        1                  0
+``clock_gates_to_loads``     (none)             1
+``sram_clock_lead``          (none)             0.03 to 0.30 ns
+``sram_input_slew``          (none)             0.45 ns
+``sram_output_load``         (none)             0.045 pF
+============================ ================== ========================
 
 A setting that a block leaves out keeps the behaviour that the three-lane
 block was released with, so its final DEF and views stay byte for byte those
@@ -223,8 +225,9 @@ clocks         ``make check-clocks``              insertion at most 3.0 ns and s
                                                   settings lead the SRAM clocks, each SRAM clock
                                                   pin ahead of every register on its pins
 utilization    ``make check-utilization``         the floorplan check on the routed layout, with
-                                                  utilization 61.5% to 62.3% and every region, pin
-                                                  bands included, at most 70%
+                                                  utilization 61.5% to 62.3% (to the block's
+                                                  ``routed_utilization_max`` where it has one) and
+                                                  every region, pin bands included, at most 70%
 correlation    ``make check-correlation``         global-route against extracted setup slack within
                                                   0.39 ns (5% of the period) on the 500 endpoints
                                                   with the least extracted slack (slow corner,
@@ -244,6 +247,10 @@ extra DRC      ``make extra-drc``                 no marker from the kit's extra
                                                   run; the deck split into ``THREADS`` one-thread
                                                   parts (about an hour at four, not in
                                                   ``make signoff`` or CI, which runs it on a sample)
+reset assert   ``make reset-crossings``           on the final netlist, no flop that the front-end
+                                                  or AXI4-Lite port reset clears at once reaches a
+                                                  flop outside the same clear, but two synchronizer
+                                                  first stages allowed by name (ECO 2 blocks only)
 ============== ================================== ====================================================
 
 Each own check has a planted fault in ``signoff/fallow_fac.toml``, a bad
@@ -280,36 +287,23 @@ whole sign-off               32 min   sign-off alone, within ``make signoff`` (4
 Functional ECOs
 ---------------
 
-A change to a signed-off layout goes in as a functional ECO, with the
-signed-off design frozen and still building. ECO 1 (release 1.1) is the
-example to follow (``flow/eco1.mk``, ``runs/eco.rst``):
+A change of function goes in as patches to a copy of the frozen RTL, bench
+and model, which stay as they are and keep building and signing off.
 
-- The RTL, bench and model changes are patches in ``eco/``, applied by
-  ``make eco-src`` to a copy under ``build/eco/src``. ``eco/design.json``
-  describes that copy. ``make eco-bench`` runs the patched bench, and
-  ``make eco-bench-frozen`` shows that it fails on the frozen RTL.
-- ``make eco-synth`` synthesizes the patched copy with the frozen design's
-  script. Its netlist is the ECO sign-off's ``files.synth``, against which
-  ``equiv`` proves the edited layout.
-- ``make eco-edit`` runs ``flow/eco1.tcl`` on the frozen design's final
-  database. The script finds every changed register by its RTL name and
-  puts the change in front of its D pin as new gates, written from the RTL
-  difference. New cells take fill sites next to their loads, away from other
-  nets' Metal1 and Metal2 wiring, and no start cell moves. Only the touched
-  nets lose their wires, and an incremental global route and the detailed
-  router route them again.
-- ``make eco-timing`` extracts the edited layout as sign-off does and times
-  every endpoint behind a rerouted net at the slow and fast corners in both
-  modes, against the same endpoints on the start layout. It gates the final
-  database, which ``make eco-gds`` streams.
-- ``make eco-views`` writes the ECO's views, and ``make eco-own-checks``
-  runs the own checks on the ECO layout. ``signoff/fallow_fac_eco1.toml``
-  holds the ECO's sign-off, with a ``[frozen]`` table whose start is the
-  frozen design's final DEF, and bounds on the cells and nets that the ECO
-  may change.
+- The patches of ECO 1 (``eco/``) and ECO 2 (``eco2/``) are applied in that
+  order by ``make eco-src`` to a copy under ``build/eco/src``, which
+  ``eco/design.json`` describes. ``make eco-cases`` writes the bench's cases
+  from the patched model. ``make eco-bench`` runs the patched bench with the
+  configuration's extra bench, ``make eco-bench-frozen`` shows that it fails
+  on the frozen RTL, and ``make eco-bench-released`` that each run ECO 2 adds
+  fails on release 1.1's RTL.
+- ``make eco-TARGET`` runs any flow target on the patched copy in
+  ``build/eco``, and ``make signoff-eco`` builds the layout, runs the own
+  checks and signs it off with ``signoff/fallow_fac_eco1.toml``. The
+  derivative is derived from the same copy.
+- A change that adds no flip-flop can instead be made on the routed database.
+  Release 1.1 made ECO 1 so, with ``flow/eco1.mk`` and ``flow/eco1.tcl``
+  (ECO 1 on the routed layout). Release 1.2 lays the block out anew, since
+  ECO 2 adds 169 flip-flops, and those files no longer build. They run at
+  commit 6a6b513.
 
-An ECO that adds flip-flops must also stitch them into a scan chain, clock
-them from a leaf of their own unit's clock net, and write a chain report of
-its own. ECO 1 adds none. The ECO stage of this block took under a minute,
-and its views, extraction and own checks about nine (``runs/signoff.rst``,
-section Release 1.1).

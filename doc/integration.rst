@@ -132,9 +132,12 @@ reset               domain        effect alone
   two-flop synchronizer in its own domain. A glitch on a reset pin can close a
   port without clearing the state behind it, so the chip must deliver clean
   edges.
-- While ``fe_aresetn`` or ``axil_aresetn`` is low, the front end or the
-  AXI4-Lite master drives its valid signals low, as AXI4-Stream and AXI4
-  require.
+- When ``fe_aresetn`` or ``axil_aresetn`` falls, the front end or the
+  AXI4-Lite master drives its valid signals low at once and keeps them low
+  while the reset is held, as AXI4-Stream and AXI4 require during reset. A
+  write whose valid is still high on the first ``axil_aclk`` edge after the
+  fall can be carried out although the port reads not ready (Fallow-FAC
+  design plan, section Clocks and resets).
 - Each must stay low for at least 336 ns (16 ``fe_aclk`` cycles) with every
   clock running. That covers the port-closing handshake of ``core_rst_n``
   (under 120 ns) and every synchronizer.
@@ -496,6 +499,80 @@ hold between two clocks in ``shift``    +0.081 ns   +0.042 ns   ``read_gray[0]``
 The least slack between two clocks, +0.210 ns in ``func`` and +0.042 ns in
 ``shift``, is over the 25 ps of skew that the Clocks section allows, so its
 rules hold unchanged.
+
+Releases 1.2 and 2.1
+--------------------
+
+Release 1.2 is the three-lane block and release 2.1 the four-lane one, each
+with the function changes of ECO 1 and ECO 2, laid out anew from the patched
+copy (Fallow-FAC design plan, sections ECO 1 and ECO 2). Ports, clock
+frequencies, port budgets, the rules of shift and the supply voltage are as
+before. A chip takes ``views/fallow_fac_eco1*`` for release 1.2 and
+``views/fallow_fac_l4*`` for release 2.1, which ``make eco-views`` and
+``make l4-views`` write. The figures above this section are those of
+releases 1.0.1, 1.1 and 2.0, and this section gives the ones that changed.
+
+What a chip sees of ECO 2:
+
+- ``fe_tready``, ``axil_awready``, ``axil_wready``, ``axil_arready`` and the
+  response valids still fall at once with their reset and reopen as before.
+  The state behind them takes the reset on the second or third edge of its
+  clock, so the chip's masters must drive their valid signals low at once
+  when the reset falls (see Resets).
+- ``sym_tvalid`` is low on every ``core_clk`` edge while ``core_rst_n`` is
+  low, but the first edge after it falls, and no beat passes then.
+- ``fe_aresetn`` may be released at any time after the core has opened. The
+  first sample is then the first beat sent.
+- The soft symbols keep the sign of the references of the first symbol after
+  core reset: if those carried -1, every soft symbol is negated until the
+  next core reset. A window move past the decision's reach negates some
+  carriers the same way (Fallow-FAC design plan, section Equalizer and soft
+  symbols). The decoder must resolve the sign, as it must for
+  differentially coded references.
+
+Release 1.2's abstract is 2,948.16 x 1,965.60 um (5.79 mm2, 508 rows), 3:2
+to within one site, with the same 265 signal pins on the same edges and
+layers:
+
+========== ======= ============================================== ====== ========================
+edge       layer   ports                                          pins   position (um)
+========== ======= ============================================== ====== ========================
+west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 838.7 to 1,232.7
+east       Metal3  ``sym_*``                                      36     y 826.1 to 899.2
+north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,237.9
+south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 96.5, 164.6, 163.7
+south      Metal2  ``scan_*``                                     34     x 949.9 to 2,927.5
+========== ======= ============================================== ====== ========================
+
+Release 2.1 keeps release 2.0's outline, 3,124.32 x 2,082.78 um (539 rows),
+and its 265 signal pins on the same edges and layers, at these positions:
+``fe_*`` y 1,086.5 to 1,609.9 um (``fe_aclk`` at 1,353.7), ``sym_*`` y 922.7
+to 952.1, ``axil_*`` x 845.3 to 1,414.6, ``core_clk``, ``core_rst_n`` and
+``axil_aclk`` at x 96.5, 179.0 and 180.0, and ``scan_*`` x 965.3 to 3,103.2.
+Release 1.2's ``fe_aclk`` is at y 1,034.5.
+
+Figures of each layout, from its own checks (``make eco-check-clocks``,
+``make l4-check-clocks``, slow corner, extracted) and its sign-off (Sign-off
+runs, section Releases 1.2 and 2.1):
+
+=================================== ======================= =======================
+figure                              release 1.2             release 2.1
+=================================== ======================= =======================
+setup slack, slow corner            +0.385 ns               +0.307 ns
+least hold slack                    +0.061 ns               +0.039 ns
+``core_clk`` insertion, mean        2.396 ns                2.362 ns
+earliest to latest sink             2.185 to 2.498 ns       2.183 to 2.520 ns
+skew over every sink                0.314 ns                0.337 ns
+``fe_aclk`` insertion, mean         2.432 ns                2.404 ns
+power, bench workload               90.6 mW                 111.4 mW
+static IR drop, ideal supplies      0.19% VDD, 0.16% VSS    0.12% VDD, 0.11% VSS
+=================================== ======================= =======================
+
+The view-budget and cross-clock checks passed on both layouts (``make
+eco-view-budgets``, ``make eco-cross-clock`` and the derivative's), so their
+models meet the port budgets below. The figures of that table, and of the
+sections above, are those of releases 1.0.1 and 2.0, and were not written out
+again for 1.2 and 2.1.
 
 Views
 -----

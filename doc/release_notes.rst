@@ -1,6 +1,72 @@
 Fallow-FAC release notes
 ========================
 
+1.2 and 2.1
+-----------
+
+Releases 1.2 (``fallow_fac``, configuration ``fallow_fac_eco1``) and 2.1
+(``fallow_fac_l4``) carry ECO 2, five mends of function on top of ECO 1, in
+``eco2/`` (Fallow-FAC design plan, section ECO 2):
+
+- After ``fe_aresetn`` the drop of alignment waits for the error of the slot
+  in progress, so the sample that the lanes finish in that slot counts before
+  the drop, and a collection that it completes is sent.
+- Each reference carrier's sign is decided against the held estimate of its
+  carrier and removed before it enters the estimate. With references that
+  change sign from symbol to symbol the soft symbols' sign decisions no longer
+  follow them (17.4% wrong against 0.00% on ``reference_bpsk``).
+- The FIFO write pointer is cleared while ``fe_aresetn`` is held, also when
+  the core has opened first.
+- The front-end and AXI4-Lite resets clear only their port copies at once,
+  and the state behind them on a clock edge, so no load enable moves inside
+  a setup window.
+- ``sym_tvalid`` follows ``core_rst_n``.
+
+The 169 new flip-flops need scan chains and a clock tree, so both blocks are
+laid out anew from the patched copy. ECO 1's edit of the 1.0.1 layout no
+longer builds (``flow/eco1.mk`` runs at commit 6a6b513). The bench's twelve
+runs are full, so ECO 2's runs stand in an extra bench of each configuration,
+and each of them fails on release 1.1's RTL (``make eco-bench-released``).
+The own check ``make reset-crossings`` stands in for sign-off's crossings
+check, which does not judge reset-domain crossings.
+
+Figures, from ``make signoff-eco`` and ``make l4-signoff-block`` (Sign-off
+runs, section Releases 1.2 and 2.1):
+
+=================================== ======================= =======================
+figure                              1.2                     2.1
+=================================== ======================= =======================
+cells                               115,410 synthesized     135,806 synthesized
+die                                 2,948.16 x 1,965.60 um  3,124.32 x 2,082.78 um
+utilization, routed                 62.0%                   62.3%
+setup slack, slow corner            +0.385 ns               +0.307 ns
+least hold slack                    +0.061 ns               +0.039 ns
+clock insertion, slow corner        2.19 to 2.50 ns         2.18 to 2.52 ns
+power, bench workload               90.6 mW                 111.4 mW
+static IR drop, ideal supplies      0.19%                   0.12%
+=================================== ======================= =======================
+
+Neither whole sign-off ended in ``SIGNOFF PASS``. Release 1.2's failed
+``faults`` on two planted faults whose commands were wrong, and release
+2.1's failed ``rebuilt`` on the release 2.0 views that were still committed.
+Both are mended, and ``--only faults`` and ``--only rebuilt`` then passed,
+but the whole runs were not repeated.
+
+Open in 1.2 and 2.1:
+
+- Review findings F1 (a write whose valid stays high on the first edge
+  after ``axil_aresetn`` falls can be carried out while the port reads not
+  ready), F2 (the reference decision's reach over window moves), F5, F7 and
+  F11 (Design review, section Review of ECO 2).
+- Global-route overflow that the detailed router clears: 32 tracks on 1.2, 13
+  on 2.1 (``tb/pending``).
+- On 2.1, the synthesis row of the stage losses and the Metal2 capacitance
+  of the layer fit (``tb/pending``).
+- The kit's extra DRC rules were not run on either new GDS, and no
+  ``--release`` run was made.
+- Sign-off's bench check runs the design's own runs, not the extra bench,
+  which ``make eco-bench`` and ``make l4-bench`` run.
+
 2.0
 ---
 

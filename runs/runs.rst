@@ -156,3 +156,41 @@ the tree stage's own global route; hold is the router's at the fast corner
 but in the extracted row. The clean-clone sign-off of 356d9fa failed
 ``placement`` on overlapping regions and ran out of memory beside the extra
 DRC rules; that of 5c4016a failed one planted fault, mended in 3e3ef09.
+
+ECO 2, both blocks laid out anew (``runs/eco2.rst``); the derivative's trials
+vary the FFT datapath channel (pin) and the equalizer channel, in um:
+
+============================== ============ ========= ========= ========== ========== ======= ==========
+run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC     area (mm2)
+============================== ============ ========= ========= ========== ========== ======= ==========
+three lanes, 508 rows          routed       +0.405    0         +0.075     32         0       5.79
+three lanes, sign-off          extracted    +0.385    0         +0.061     --         0       5.79
+four lanes, pin 240, eq. 240   routed       +0.247    0         +0.065     64         0       6.51
+four lanes, pin 240, eq. 260   routed       +0.064    0         +0.064     54         0       6.51
+T1: pin 260, eq. 260           routed       +0.344    0         +0.055     11         0       6.51
+T2: pin 250, eq. 250           routed       +0.281    0         +0.067     13         0       6.51
+T2, extracted                  extracted    +0.261    0         --         --         --      6.51
+T3: pin 250, eq. 260           placement    --        --        --         --         --      6.51
+T4: pin 250, eq. 255           routed       +0.152    0         +0.075     13         0       6.51
+T4, extracted                  extracted    -0.088    -0.088    --         --         --      6.51
+T5: pin 250, eq. 253           routed       +0.152    0         +0.075     13         0       6.51
+T6: pin 255, eq. 255           routed       +0.325    0         +0.062     20         0       6.51
+T6, extracted                  extracted    +0.307    0         +0.179     --         --      6.51
+release 2.1, T6's settings      routed       +0.325    0         +0.062     20         0       6.51
+(35b4e27)
+release 2.1, sign-off          extracted    +0.307    0         +0.039     --         0       6.51
+============================== ============ ========= ========= ========== ========== ======= ==========
+
+The three-lane run's overflow is its global route's. Of the derivative's:
+240/240 put the equalizer region at 72.2% routed, over 70%. 240/260 missed
+the clock check after extraction (skew 0.616 ns, FFT0's clock pin 62 ps after
+its earliest pin register) and hung FFT2's clock pin on the axil_aclk trunk,
+which the equivalence check found. T1 ran before the tree stage's fix and
+missed the clock check on FFT2's pin the same way. T2 left the equalizer
+region at 70.4%. T3 stopped in placement, where the scan stitching found the
+core reset synchronizer's first stage feeding no flop of its clock directly. T4 met
+every figure above but recovery on the core reset tree, a chain of some 40
+repair buffers into lane 1 (-0.088 ns extracted, with the kit's Liberty). T5
+came out as T4, since 253 and 255 um take the same rows. T6 met them all,
+and the derivative takes its channels. Extracted rows of the trials are the
+kit-Liberty check's at the slow corner (hold there too).

@@ -18,32 +18,32 @@ fallow_fac,wire_length_um,9.47169e+06
 fallow_fac_eco1,bench_cycles_per_sample,171
 fallow_fac_eco1,bench_fft_busy_cycles,13433
 fallow_fac_eco1,bench_updates_per_sample,128
-fallow_fac_eco1,cell_area_um2,2.23421e+06
-fallow_fac_eco1,core_area_um2,5.56264e+06
-fallow_fac_eco1,die_area_um2,5.7734e+06
-fallow_fac_eco1,excepted_endpoints,242
+fallow_fac_eco1,cell_area_um2,2.25961e+06
+fallow_fac_eco1,core_area_um2,5.58375e+06
+fallow_fac_eco1,die_area_um2,5.7949e+06
+fallow_fac_eco1,excepted_endpoints,236
 fallow_fac_eco1,exceptions,14
-fallow_fac_eco1,hold_slack_ns,0.001596
+fallow_fac_eco1,hold_slack_ns,0.060996
 fallow_fac_eco1,max_delays_ns,7.843
 fallow_fac_eco1,period_ns,7.843
-fallow_fac_eco1,power_mw,90.092
-fallow_fac_eco1,setup_slack_ns,0.062243
-fallow_fac_eco1,synth_cells,114724
-fallow_fac_eco1,timed_endpoints,102049
-fallow_fac_eco1,wire_length_um,9.47435e+06
+fallow_fac_eco1,power_mw,90.5865
+fallow_fac_eco1,setup_slack_ns,0.385389
+fallow_fac_eco1,synth_cells,115409
+fallow_fac_eco1,timed_endpoints,102695
+fallow_fac_eco1,wire_length_um,9.02523e+06
 fallow_fac_l4,bench_cycles_per_sample,171
 fallow_fac_l4,bench_fft_busy_cycles,13433
 fallow_fac_l4,bench_updates_per_sample,128
-fallow_fac_l4,cell_area_um2,2.64329e+06
+fallow_fac_l4,cell_area_um2,2.6621e+06
 fallow_fac_l4,core_area_um2,6.2834e+06
 fallow_fac_l4,die_area_um2,6.50727e+06
-fallow_fac_l4,excepted_endpoints,236
+fallow_fac_l4,excepted_endpoints,234
 fallow_fac_l4,exceptions,14
-fallow_fac_l4,hold_slack_ns,0.019351
+fallow_fac_l4,hold_slack_ns,0.038648
 fallow_fac_l4,max_delays_ns,7.843
 fallow_fac_l4,period_ns,7.843
-fallow_fac_l4,power_mw,111.909
-fallow_fac_l4,setup_slack_ns,0.326231
-fallow_fac_l4,synth_cells,135374
-fallow_fac_l4,timed_endpoints,122689
-fallow_fac_l4,wire_length_um,1.0366e+07
+fallow_fac_l4,power_mw,111.407
+fallow_fac_l4,setup_slack_ns,0.30736
+fallow_fac_l4,synth_cells,135806
+fallow_fac_l4,timed_endpoints,123335
+fallow_fac_l4,wire_length_um,1.01853e+07
