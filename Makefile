@@ -26,8 +26,10 @@ include tests/l4_bench.mk
 # sign-off's planted faults reuse what they build (extraction, the
 # global-route estimate, the clock report). A check that misses goes on to the
 # next, and the target fails at the end if any missed. Sign-off runs with no
-# make variables in its environment, so that its planted faults' commands
-# see the defaults, as from a shell.
+# make variables in its environment, those that name a block's build among
+# them, so that its planted faults' commands see the defaults, as from a
+# shell.
+BLOCK_VARIABLES := BLOCK BLOCK_DESIGN BUILD SIGNOFF_CONFIG THREADS NUM_LANES ECO_RUNS L4_RUNS
 OWN_CHECKS := check-clocks view-budgets check-correlation stage-losses fit-layer-rc check-utilization check-kit-liberty scan-sim \
               equivalence cross-clock $(BLOCK_CHECKS)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -46,5 +48,6 @@ signoff-block: gds views
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v EQUIV_NETLIST=$(FINAL).v \
 	        || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(BLOCK_VARIABLES)) \
+	    signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	exit $$status

@@ -49,8 +49,10 @@ static IR drop, ideal supplies      0.19%                   0.12%
 Neither whole sign-off ended in ``SIGNOFF PASS``. Release 1.2's failed
 ``faults`` on two planted faults whose commands were wrong, and release
 2.1's failed ``rebuilt`` on the release 2.0 views that were still committed.
-Both are mended, and ``--only faults`` and ``--only rebuilt`` then passed,
-but the whole runs were not repeated.
+Both are mended, and ``--only faults`` and ``--only rebuilt`` then passed.
+A second whole run of release 1.2 failed one planted fault again, whose
+command still took ``BUILD=build/eco`` from make's environment, and the
+mend of that was not run. No whole run of either ended in ``SIGNOFF PASS``.
 
 Open in 1.2 and 2.1:
 
