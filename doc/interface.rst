@@ -117,14 +117,19 @@ address   name              access reset        fields
 0x004     ``CONTROL``       RW     0x0000000B   [0] ``nb0_enable`` (upper, +200 kHz),
                                                 [1] ``nb1_enable`` (lower, -200 kHz),
                                                 [2] ``nb_source`` (0: antenna 0, 1: antenna 1),
-                                                [3] ``adapt_enable``
+                                                [3] ``adapt_enable``. Enable a neighbor only
+                                                while its station is on the air. With
+                                                none, its regenerator follows the wanted
+                                                sideband, and the canceller removes part
+                                                of it.
 0x008     ``STEP``          RW     0x00000C0C   [3:0] ``shift0``, [11:8] ``shift1``; step
                                                 size of neighbor k is 2^-shiftk
 0x00C     ``ALIGN``         RW     see note     [8:0] ``delay`` D in samples,
                                                 reset ``16 * NUM_LANES + 16``
 0x010     ``EQUALIZER``     RW     0x00090602   [2:0] ``smoothing``, [12:8] ``soft_shift``,
                                                 [20:16] ``weight_shift``
-0x014     ``COUNTER_CLEAR`` WO     --           [0] write 1 to clear every counter
+0x014     ``COUNTER_CLEAR`` WO     --           [0] write 1 to clear every counter;
+                                                reads 0
 0x020     ``STATUS``        mixed  0            [0] ``symbol_dropped`` W1C, [1]
                                                 ``symbol_skipped`` W1C, [8] ``aligned`` RO,
                                                 [9] ``initializing`` RO, [10]
@@ -138,7 +143,8 @@ address   name              access reset        fields
 0x040+4l  ``LANE_UPDATES``  RO     0            coefficient updates made by lane ``l``
 0x080     ``READBACK_SEL``  RW     0            [8:0] ``word``, [15:12] ``memory``: lane
                                                 0 to ``NUM_LANES``-1 (coefficients),
-                                                8 (EQ0), 9 (EQ1); a write starts a read-back
+                                                8 (EQ0), 9 (EQ1); a write starts a read-back.
+                                                For a lane, word bits 8:6 are ignored.
 0x084     ``READBACK_LO``   RO     0            bits 31:0 of the word read back
 0x088     ``READBACK_HI``   RO     0            bits 63:32 of the word read back
 ========= ================= ====== ============ ==========================================
@@ -166,7 +172,10 @@ When requests meet
   which it handles a sample. The neighbors, the delay and the derotator handle
   sample ``n`` in slot ``n``. The lanes and the error unit handle sample ``n`` in
   slot ``n + 1``, so a new ``STEP`` or ``adapt_enable`` written while the block
-  is idle applies from the sample before the next one taken.
+  is idle applies from the sample before the next one taken. The lanes take a
+  setting one core cycle before the front units, so a write that lands in that
+  cycle reaches the neighbors, the delay and the derotator in this slot, and
+  the lanes and the error unit in the next.
 - Clear against event: a W1C write that meets the event setting the same
   ``STATUS`` bit leaves the bit set. ``COUNTER_CLEAR`` that meets an increment
   leaves the counter at that increment.
@@ -240,5 +249,6 @@ their values through ``fe_aresetn`` and ``axil_aresetn``.
 Each reset leaves through a two-flop synchronizer, and the port's own view of
 the core passes a second one, so after ``axil_aresetn`` or ``fe_aresetn``
 rises the ready outputs of that port stay low for at least the first four edges
-of its clock. After ``core_rst_n`` rises the same four edges follow the two
-``core_clk`` edges of the core's synchronizer and the 512-cycle sweep.
+of its clock. After ``core_rst_n`` rises, ``fe_tready`` stays low for at least
+the first four ``fe_aclk`` edges after the sweep, and the AXI4-Lite ready
+signals for at least the first three ``axil_aclk`` edges after it.
