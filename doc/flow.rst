@@ -99,7 +99,9 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``lane_channel``             0                  40 um
 ``error_registers``          (none)             the error unit's outputs
 ``error_region_at``          (none)             ``fft_channel``
-``equalizer_pattern``        (none)             ``u_equalizer.*``
+``equalizer_pattern``        (none)             ``u_equalizer.*``,
+                                                ``u_egress.*``
+``equalizer_reach``          0 (default)        200 um
 ``adopt_subtrees``           (none)             1
 ``cts_repair_design``        1                  0
 ``clock_gates_to_loads``     (none)             1
@@ -110,13 +112,15 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 
 A setting that a block leaves out keeps the behaviour that the three-lane
 block was released with, so its final DEF and views stay byte for byte those
-of 3b87676 (checked at 5c4016a, ``runs/l4_closure.rst``). The plan's section
+of 3b87676 (checked at 5c4016a, ``runs/l4_closure.rst``, and again with the
+equalizer region's patterns and reach and the tree stage's wider search,
+``runs/eco2.rst``). The plan's section
 Four-lane derivative gives the reason for each of the derivative's values.
 
 A block may also bring its own stage margins and layer table as
 ``flow/blocks/<block>.margins.csv`` and ``<block>.layer_rc.csv``, which
 replace ``flow/setup/margins.csv`` and ``layer_rc.csv`` for it. The
-derivative has its own margins (synthesis 0.40 ns, placement 0.35 ns) and
+derivative has its own margins (synthesis 0.40 ns, placement 0.55 ns) and
 the common layer table.
 
 Where a block names ``sram_input_slew``, the weak-driver step after hold

@@ -333,9 +333,10 @@ proc hang_sram_clocks {lead max_lead} {
                 set note ", a level more would be over $max_lead ns early"
 
                 # A nearby ungated clock net may be early enough without
-                # being that early. Of the 24 nearest, the one that
+                # being that early. Of those within 600 um, the one that
                 # leaves the pin deepest inside its window wins, if it does
-                # better than the pin's own net.
+                # better than the pin's own net. The 24 nearest alone had
+                # left out a trunk net that fitted.
                 # Only nets of the SRAM's own clock qualify, since the
                 # axil_aclk trunk runs beside core_clk's.
                 set leaf_box [$leaf getBBox]
@@ -367,7 +368,7 @@ proc hang_sram_clocks {lead max_lead} {
                     return $margin
                 }
                 set best [list [window_margin $clock_pin $lead $max_lead] $from]
-                foreach entry [lrange [lsort -integer -index 0 $nearby] 0 23] {
+                foreach entry [lsort -integer -index 0 $nearby] {
                     $input disconnect
                     $input connect [lindex $entry 1]
                     estimate_parasitics -placement

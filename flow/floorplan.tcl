@@ -125,6 +125,9 @@ if {![info exists lanes_set_height]} {
 if {![info exists west_lane_reach]} {
     set west_lane_reach 0.0
 }
+if {![info exists equalizer_reach]} {
+    set equalizer_reach 0.0
+}
 set rows [expr {int(sqrt($core_area / $aspect) / $row_height)}]
 if {!$lanes_set_height} {
     # The margins make the core wider than 3:2, so the fewest rows lie below.
@@ -374,7 +377,9 @@ foreach l [lsort -integer [array names lane_path]] {
 # between the lane that feeds it partial sums and the FFT, since neither hop
 # has a register of its own. The sequencer stays beside the derotator. The
 # equalizer's logic may get a region along the foot of its SRAMs, from the
-# core's east edge west.
+# core's east edge west, and at most equalizer_reach past the FFT's west
+# halo. Its patterns may name other units that share the channel: the region
+# keeps every other cell out.
 proc area_of {insts} {
     set area 0.0
     foreach inst $insts {
@@ -383,11 +388,20 @@ proc area_of {insts} {
     return $area
 }
 
-proc members_of {pattern} {
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc members_of {patterns} {
     set members {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[[$inst getMaster] isBlock] || [info exists ::in_band($name)] || ![string match $pattern $name]} continue
+        if {[[$inst getMaster] isBlock] || [info exists ::in_band($name)] || ![matches_any $patterns $name]} continue
         if {[lsearch -glob [lmap l [array names ::lane_path] {expr {[string first "$::lane_path($l)." $name] == 0}}] 1] >= 0} continue
         lappend members $inst
     }
@@ -458,7 +472,7 @@ if {[info exists equalizer_region_density]} {
     set bands [expr {2 * $big_width * ($pin_reach - $halo)}]
     set width [snap [expr {([area_of $members] * (1 + $growth) / $equalizer_region_density + $bands) / ($y1 - $y0)}] \
                    $site_width]
-    set width [expr {min($width, $core_width - $fft_west + $halo)}]
+    set width [expr {min($width, $core_width - $fft_west + $halo + $equalizer_reach)}]
     set box [lmap value [list [expr {$margin_x + $core_width - $width}] [expr {$margin_y + $y0}] \
                              [expr {$margin_x + $core_width}] [expr {$margin_y + $y1}]] {
         expr {round($value * $dbu)}

@@ -147,15 +147,65 @@ clears on both blocks.
 Stage losses and layer fit
 --------------------------
 
-The derivative's synthesis row of ``make l4-stage-losses`` misses: a loss of
-0.812 ns at the 95th percentile against its 0.40 ns margin. The endpoints are
-the egress's ``sym_tdata`` registers, whose load enable ECO 2 takes through
-one more gate from ``sym_tready``. Synthesis gives them +1.1 to +1.8 ns, and
-placement's first timing -0.3 to -0.8 ns, which its own repair recovers. A
-margin that covers it would grow the netlist past the die bound, and was not
-tried. ``tb/pending`` lists the miss. On the 240 and 260 um layout the layer
-fit also missed (Metal2 capacitance 11.2% over the table), and on the 255 um
-one it passes.
+On the 255 and 255 um layout above, the derivative's synthesis row of
+``make l4-stage-losses`` missed: a loss of 0.812 ns at the 95th percentile
+against its 0.40 ns margin. The endpoints were the egress's ``sym_tdata``
+registers, whose load enable ECO 2 takes through one more gate from
+``sym_tready``: synthesis gave them +1.1 to +1.8 ns, and placement's first
+timing -0.3 to -0.8 ns, where a drive-1 port buffer drove 0.24 pF towards the
+egress. The egress's 448 cells stood from x = 987 to 2,983 um, with half of
+them west of x = 1,522 um, while its ``sym_*`` pins stand on the east edge at
+x = 3,124 um: the equalizer's region is a fence, and of the egress only 28
+cells had found room in the channel that the plan gave to both. On the 240
+and 260 um layout the layer fit also missed (Metal2 capacitance 11.2% over
+the table), and on the 255 um one it passes.
+
+The egress and the SRAM clock search
+------------------------------------
+
+The region's patterns became a list, and the derivative's names the egress
+beside the equalizer. Each run below is a clone with the same netlist
+(SHA-256 equal to the release layout's) and six threads; the losses are the
+95th percentiles of ``make l4-stage-losses``, against margins of 0.40 ns
+(synthesis) and 0.35 or 0.55 ns (placement):
+
+================================= ========= ========= =================================================
+run                               synth.    place     result
+================================= ========= ========= =================================================
+egress in the region, width held  0.151     0.437     equalizer region 70.9% routed (limit 70%), placement
+east of FFT2's halo                                   row over 0.35 ns; clock check passed
+and a reach of 200 um west        0.146     0.535     region 66.3% placed; placement row over 0.35 ns, the
+(``equalizer_reach``)                                 most in lane 2's ``write_word`` pin registers, clocked
+                                                      0.27 ns before the lane's logic; stopped
+and a placement margin of 0.55 ns 0.146     0.462     every own check passed but the clock check: lane 0's
+                                                      SRAM clock pin 0.008 ns after its earliest pin
+                                                      register at the fast corner after extraction (the
+                                                      tree stage's estimate was 0.024 ns ahead, under its
+                                                      0.03 ns aim, since a level up was over 0.30 ns early
+                                                      at the slow corner)
+and a level up with a weaker      0.146     0.462     lane 0 as before; stopped
+last buffer
+and a lead bound of 0.40 ns       0.146     0.462     lane 0 as before, a level up still over the bound;
+                                                      stopped
+and every net within 600 um in    0.146     0.458     lane 0 on a trunk net 514 um away, 0.189 and 0.089 ns
+the tree stage's search                               ahead by estimate, 0.138 and 0.044 ns after
+                                                      extraction; the release layout
+================================= ========= ========= =================================================
+
+A probe on the third run's tree stage hung lane 0's last buffer on each
+``core_clk`` net in turn, nearest first, and stopped at the 89th (540 um),
+a net that may not be touched. Of the 24 nearest, which the search had
+tried, none put the pin 0.03 to 0.30 ns ahead at both corners (the one most
+ahead at the fast corner, 0.300 ns, was 0.719 ns ahead at the slow one), and
+of the 88 only the trunk net ``clknet_5_0_0`` at 514 um did, with 0.185 and
+0.069 ns. The search now tries every net of the pin's own clock within
+600 um. The placement margin is the largest 95th percentile of the runs
+with the egress in the region, 0.535 ns, rounded up, as the table's rule
+says; the release layout loses 0.458 ns against it.
+
+The last two settings changed nothing in the three-lane layouts, which use
+neither: release 1.2's final DEF, netlist and GDS came out byte for byte as
+before (SHA-256), and so did the frozen block's (below).
 
 Not run
 -------

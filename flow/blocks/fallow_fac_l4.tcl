@@ -28,8 +28,9 @@ set error_scope {u_canceller.*}
 set error_region_height 300.0
 set error_region_at fft_channel ;# level with the FFT datapath channel, west of it
 set error_density 0.60
-set equalizer_pattern {u_equalizer.*}
+set equalizer_pattern {u_equalizer.* u_egress.*} ;# the egress shares the channel, beside its pins on the east edge
 set equalizer_region_density 0.62
+set equalizer_reach 200.0     ;# the region may reach this far west of the FFT's halo, into the front end
 set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
