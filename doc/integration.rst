@@ -546,8 +546,8 @@ south      Metal2  ``scan_*``                                     34     x 949.9
 
 Release 2.1 keeps release 2.0's outline, 3,124.32 x 2,082.78 um (539 rows),
 and its 265 signal pins on the same edges and layers, at these positions:
-``fe_*`` y 1,086.5 to 1,609.9 um (``fe_aclk`` at 1,353.7), ``sym_*`` y 922.7
-to 952.1, ``axil_*`` x 845.3 to 1,414.6, ``core_clk``, ``core_rst_n`` and
+``fe_*`` y 1,168.0 to 1,635.1 um (``fe_aclk`` at 1,397.3), ``sym_*`` y 1,008.4
+to 1,115.9, ``axil_*`` x 845.3 to 1,414.6, ``core_clk``, ``core_rst_n`` and
 ``axil_aclk`` at x 96.5, 179.0 and 180.0, and ``scan_*`` x 965.3 to 3,103.2.
 Release 1.2's ``fe_aclk`` is at y 1,034.5.
 
@@ -558,14 +558,14 @@ runs, section Releases 1.2 and 2.1):
 =================================== ======================= =======================
 figure                              release 1.2             release 2.1
 =================================== ======================= =======================
-setup slack, slow corner            +0.385 ns               +0.307 ns
-least hold slack                    +0.061 ns               +0.039 ns
-``core_clk`` insertion, mean        2.396 ns                2.362 ns
-earliest to latest sink             2.185 to 2.498 ns       2.183 to 2.520 ns
-skew over every sink                0.314 ns                0.337 ns
-``fe_aclk`` insertion, mean         2.432 ns                2.404 ns
-power, bench workload               90.6 mW                 111.4 mW
-static IR drop, ideal supplies      0.19% VDD, 0.16% VSS    0.12% VDD, 0.11% VSS
+setup slack, slow corner            +0.385 ns               +0.355 ns
+least hold slack                    +0.061 ns               +0.031 ns
+``core_clk`` insertion, mean        2.396 ns                2.399 ns
+earliest to latest sink             2.185 to 2.498 ns       2.095 to 2.509 ns
+skew over every sink                0.314 ns                0.415 ns
+``fe_aclk`` insertion, mean         2.432 ns                2.539 ns
+power, bench workload               90.6 mW                 110.8 mW
+static IR drop, ideal supplies      0.19% VDD, 0.16% VSS    0.14% VDD, 0.12% VSS
 =================================== ======================= =======================
 
 The view-budget and cross-clock checks passed on both layouts (``make

@@ -38,21 +38,20 @@ figure                              1.2                     2.1
 =================================== ======================= =======================
 cells                               115,410 synthesized     135,806 synthesized
 die                                 2,948.16 x 1,965.60 um  3,124.32 x 2,082.78 um
-utilization, routed                 62.0%                   62.3%
-setup slack, slow corner            +0.385 ns               +0.307 ns
-least hold slack                    +0.061 ns               +0.039 ns
-clock insertion, slow corner        2.19 to 2.50 ns         2.18 to 2.52 ns
-power, bench workload               90.6 mW                 111.4 mW
-static IR drop, ideal supplies      0.19%                   0.12%
+utilization, routed                 62.0%                   62.2%
+setup slack, slow corner            +0.385 ns               +0.355 ns
+least hold slack                    +0.061 ns               +0.031 ns
+clock insertion, slow corner        2.19 to 2.50 ns         2.10 to 2.51 ns
+power, bench workload               90.6 mW                 110.8 mW
+static IR drop, ideal supplies      0.19%                   0.14%
 =================================== ======================= =======================
 
-Neither whole sign-off ended in ``SIGNOFF PASS``. Release 1.2's failed
-``faults`` on two planted faults whose commands were wrong, and release
-2.1's failed ``rebuilt`` on the release 2.0 views that were still committed.
-Both are mended, and ``--only faults`` and ``--only rebuilt`` then passed.
-A second whole run of release 1.2 failed one planted fault again, whose
-command still took ``BUILD=build/eco`` from make's environment, and the
-mend of that was not run. No whole run of either ended in ``SIGNOFF PASS``.
+Both whole sign-offs ended in ``SIGNOFF PASS`` with every own check (1.2 at
+597056d, 2.1 at f41bcd8). Release 2.1's layout keeps the egress in the
+equalizer's region, beside its ``sym_*`` pins. Against release 2.0, the
+``sym_*`` pins stand at y 1,008.4 to 1,115.9 um on the east edge and the
+``fe_*`` pins at y 1,168.0 to 1,635.1 um on the west edge (Integration notes,
+section Releases 1.2 and 2.1).
 
 Open in 1.2 and 2.1:
 
@@ -60,10 +59,8 @@ Open in 1.2 and 2.1:
   after ``axil_aresetn`` falls can be carried out while the port reads not
   ready), F2 (the reference decision's reach over window moves), F5, F7 and
   F11 (Design review, section Review of ECO 2).
-- Global-route overflow that the detailed router clears: 32 tracks on 1.2, 13
+- Global-route overflow that the detailed router clears: 32 tracks on 1.2, 7
   on 2.1 (``tb/pending``).
-- On 2.1, the synthesis row of the stage losses and the Metal2 capacitance
-  of the layer fit (``tb/pending``).
 - The kit's extra DRC rules were not run on either new GDS, and no
   ``--release`` run was made.
 - Sign-off's bench check runs the design's own runs, not the extra bench,

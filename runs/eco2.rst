@@ -199,13 +199,15 @@ tried, none put the pin 0.03 to 0.30 ns ahead at both corners (the one most
 ahead at the fast corner, 0.300 ns, was 0.719 ns ahead at the slow one), and
 of the 88 only the trunk net ``clknet_5_0_0`` at 514 um did, with 0.185 and
 0.069 ns. The search now tries every net of the pin's own clock within
-600 um. The placement margin is the largest 95th percentile of the runs
+600 um. ``make l4-signoff-block`` on E6's layout at f41bcd8 passed every own
+check and ended in ``SIGNOFF PASS`` (``runs/signoff.rst``). The placement margin is the largest 95th percentile of the runs
 with the egress in the region, 0.535 ns, rounded up, as the table's rule
 says; the release layout loses 0.458 ns against it.
 
-The last two settings changed nothing in the three-lane layouts, which use
-neither: release 1.2's final DEF, netlist and GDS came out byte for byte as
-before (SHA-256), and so did the frozen block's (below).
+The three-lane layouts use none of these settings: with the new scripts,
+``make eco-gds`` and ``make gds`` ran the floorplan and tree stages again,
+which wrote the same databases, so no later stage ran, and release 1.2's and
+the frozen block's final DEF came out byte for byte as before (SHA-256).
 
 Not run
 -------

@@ -179,6 +179,13 @@ T6, extracted                  extracted    +0.307    0         +0.179     --   
 release 2.1, T6's settings      routed       +0.325    0         +0.062     20         0       6.51
 (35b4e27)
 release 2.1, sign-off          extracted    +0.307    0         +0.039     --         0       6.51
+E1: egress in the equalizer    routed       +0.361    0         +0.048     15         0       6.51
+region
+E2: E1, reach 200 um           global route --        --        --         19         --      6.51
+E3: E2, placement margin 0.55  routed       +0.383    0         +0.073     12         0       6.51
+E6: E3, SRAM clock search      routed       +0.384    0         +0.063     7          0       6.51
+within 600 um (f41bcd8)
+release 2.1, E6, sign-off      extracted    +0.355    0         +0.031     --         0       6.51
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 The three-lane run's overflow is its global route's. Of the derivative's:
@@ -194,3 +201,10 @@ repair buffers into lane 1 (-0.088 ns extracted, with the kit's Liberty). T5
 came out as T4, since 253 and 255 um take the same rows. T6 met them all,
 and the derivative takes its channels. Extracted rows of the trials are the
 kit-Liberty check's at the slow corner (hold there too).
+
+The E runs moved the egress into the equalizer's region (``runs/eco2.rst``,
+section The egress and the SRAM clock search). E1 routed the region at
+70.9% and lost 0.437 ns to the tree, E2 lost 0.535 ns to the tree and was
+stopped in detailed routing, E3 missed the clock check at lane 0's SRAM,
+and E4 and E5, which tried other leads for it, changed nothing and were
+stopped. E6 passed every own check and is release 2.1's layout.
