@@ -290,12 +290,14 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     arguments = parser.parse_args()
 
-    pdk = os.environ.get("PDK_ROOT")
-    liberty_root = os.path.join(pdk, "ihp-sg13g2", "libs.ref") if pdk else None
-    libraries = arguments.liberty or ([os.path.join(liberty_root, "sg13g2_stdcell", "lib",
-                                                    "sg13g2_stdcell_typ_1p20V_25C.lib")] if liberty_root else [])
-    if not libraries:
-        fail("no liberty file (set PDK_ROOT or give --liberty)")
+    # The kit's folder as the flow's own scripts find it.
+    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
+    liberty_root = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
+    libraries = arguments.liberty or [os.path.join(liberty_root, "sg13g2_stdcell", "lib",
+                                                   "sg13g2_stdcell_typ_1p20V_25C.lib")]
+    for library in libraries:
+        if not os.path.isfile(library):
+            fail("no liberty file %s (set PDK_ROOT or give --liberty)" % library)
     allowances = []
     for pair, reason in arguments.allow:
         if ":" not in pair or not reason.strip():
