@@ -61,9 +61,10 @@ Open in 1.2 and 2.1:
   F11 (Design review, section Review of ECO 2).
 - Global-route overflow that the detailed router clears: 32 tracks on 1.2, 7
   on 2.1 (``tb/pending``).
-- The kit's extra DRC rules were not run on either new GDS. Release 1.2's
-  ``--release`` run ended in ``SIGNOFF PASS`` (32 checks) on a clean clone of
-  e4b8039, and leaves them out, as every release of over 10,000 cells does.
+- The kit's extra DRC rules were not run on either new GDS. The
+  ``--release`` runs of both ended in ``SIGNOFF PASS`` (32 checks; 1.2 on a
+  clean clone of e4b8039, 2.1 at 4125aa8), and leave them out, as every
+  release of over 10,000 cells does.
 - Sign-off's bench check runs the design's own runs, not the extra bench,
   which ``make eco-bench`` and ``make l4-bench`` run.
 
