@@ -11,7 +11,7 @@ import gen_cases
 
 model = gen_cases.model
 
-REFERENCE_SIGNS = (1, -1, -1, 1, -1, 1)  # every reference of symbol m carries REFERENCE_SIGNS[m]
+REFERENCE_SIGNS = (1, -1, -1, 1, -1, 1)  # every reference of symbol m carries REFERENCE_SIGNS[m] (1 + j) / sqrt 2
 FIRST_BOUNDARY = 100
 CHECKED_SYMBOLS = range(2, 6)
 WRONG_LIMIT = 0.01
@@ -31,7 +31,7 @@ def reference_signal(rng, count, boundaries):
         for side in range(2):
             for j in range(model.SIDEBAND_CARRIERS):
                 if j % model.REFERENCE_SPACING == 0:
-                    value = float(sign)
+                    value = sign * (1 + 1j) / np.sqrt(2)
                 else:
                     parts = (int(rng.choice((-1, 1))), int(rng.choice((-1, 1))))
                     symbol[side][j] = parts

@@ -12,8 +12,8 @@ synth = "build/eco/synth/fallow_fac.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
-# ECO 2'S RUNS
-# The bench holds twelve runs at most, so the runs that ECO 2 adds stand in
+# ECO 2'S AND ECO 3'S RUNS
+# The bench holds twelve runs at most, so the runs that ECO 2 and ECO 3 add stand in
 # an extra bench of the same file. They count for coverage and mutants, and
 # make eco-bench and l4-bench run them after the design's own runs.
 [[extra_bench]]
@@ -25,7 +25,11 @@ plusargs = ["+test=fe_reset_slot",
             "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+14 +seed=14",
             "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+20 +seed=20",
             "+test=sym_reset",
-            "+test=reference_bpsk"]
+            "+test=reference_bpsk",
+            "+test=reference_constellation",
+            "+test=reference_sync",
+            "+test=reference_move",
+            "+test=reference_interference"]
 
 [[mode]]
 name = "func"
@@ -281,7 +285,7 @@ says = "MISS u_axil_port_reset: u_regs.port_open -> u_regs.request (D)"
 needs = ["build/eco/flow/final.v"]
 
 [[fault]]
-name = "eco2_reference_sign_left_out"
-build = "python3 tests/faults/drop_eco_hunk.py eco2/rtl.patch fac_equalizer.v"
-command = "make eco-bench ECO_RUNS=reference_bpsk"
-says = "reference_bpsk   FAIL"
+name = "reference_rule_left_out"
+build = "python3 tests/faults/drop_eco_hunk.py eco3/rtl.patch fac_equalizer.v"
+command = "make eco-bench ECO_RUNS=reference_sync"
+says = "reference_sync   FAIL"

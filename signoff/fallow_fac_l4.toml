@@ -11,8 +11,8 @@ synth = "build/l4/synth/fallow_fac_l4.v"
 def = "build/l4/flow/final.def"
 gds = "build/l4/flow/final.gds"
 
-# ECO 2'S RUNS
-# The bench holds twelve runs at most, so the runs that ECO 2 adds stand in
+# ECO 2'S AND ECO 3'S RUNS
+# The bench holds twelve runs at most, so the runs that ECO 2 and ECO 3 add stand in
 # an extra bench of the same file. They count for coverage and mutants, and
 # make eco-bench and l4-bench run them after the design's own runs.
 [[extra_bench]]
@@ -24,7 +24,11 @@ plusargs = ["+test=fe_reset_slot",
             "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+14 +seed=14",
             "+test=fe_late_release +verilator+rand+reset+2 +verilator+seed+20 +seed=20",
             "+test=sym_reset",
-            "+test=reference_bpsk"]
+            "+test=reference_bpsk",
+            "+test=reference_constellation",
+            "+test=reference_sync",
+            "+test=reference_move",
+            "+test=reference_interference"]
 
 [[mode]]
 name = "func"
