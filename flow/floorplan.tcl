@@ -151,8 +151,8 @@ while 1 {
 # DIE BOUND
 # Where the row count that holds the planned area gives a die over the
 # specification's bound, the largest row count within it is kept, as long as its
-# planned utilization stays inside the routed check's upper end (0.3 points
-# over the target).
+# planned utilization stays within planned_utilization_max (0.3 points over the
+# target unless the block names its own).
 if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
     set over [format "%.2f x %.2f um" $die_width $die_height]
     while {$die_width * $die_height > $die_area_max} {
@@ -164,7 +164,10 @@ if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
     }
     set region_width [expr {($core_width - $error_column) / $per_row}]
     set planned [expr {($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]
-    if {$planned > $utilization + 0.003} {
+    if {![info exists planned_utilization_max]} {
+        set planned_utilization_max [expr {$utilization + 0.003}]
+    }
+    if {$planned > $planned_utilization_max} {
         error [format "floorplan: die %s is over %.0f um2, and %d rows plan %.2f%%" \
                    $over $die_area_max $rows [expr {100 * $planned}]]
     }

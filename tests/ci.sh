@@ -96,8 +96,8 @@ step cancellation python3 scripts/check_cancellation.py
 # FUNCTION
 # The frozen design's RTL and bench are locked, so its coverage and mutants
 # run in make signoff alone. The three-lane block's patched copy gets them
-# here, and its bench must fail on the frozen RTL and, in the runs that ECO 2
-# adds, on release 1.1's RTL.
+# here, and its bench must fail on the frozen RTL, in the runs that ECO 2
+# adds on release 1.1's RTL, and in the runs that ECO 3 adds on release 1.2's.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
 # The patched copy and its cases are made once, ahead of every step that reads
 # them. Its coverage and mutants take the longest, so they run beside the
@@ -107,6 +107,9 @@ step_in_background eco_function signoff run signoff/fallow_fac_eco1.toml --only 
     --out build/signoff/eco_function
 step eco_frozen_rtl make eco-bench-frozen
 step eco_released_rtl make eco-bench-released
+step eco_release_12_rtl make eco-bench-release-1.2 \
+    ECO_RUNS='reference_constellation reference_sync reference_move reference_interference'
+step eco_model make eco-model
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
 step eco_xcheck make eco-xcheck

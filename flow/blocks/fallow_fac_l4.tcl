@@ -4,7 +4,8 @@ set top fallow_fac_l4
 set utilization 0.62
 set lanes_set_height 0      ;# the outline comes from the area alone, and the lanes take what the stack leaves
 set die_area_max 6530000    ;# um2, the specification's goal
-set routed_utilization_max 0.626 ;# the die bound plans up to 62.3%, and the tree and repairs add up to 0.5%
+set planned_utilization_max 0.625 ;# ECO 3 adds 9,200 um2 to the equalizer, which the die bound plans at 62.43%
+set routed_utilization_max 0.630 ;# the die bound plans up to 62.5%, and the tree and repairs add up to 0.5%
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
 set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on the rows
