@@ -35,7 +35,10 @@ sign-off and own checks      ``make signoff``   the sign-off, then              
 
 Each layout checkpoint is a database and a DEF (``.odb``, ``.def``), with the
 stage's reports beside it (worst paths, hold paths, electrical misses). The
-placement stage also writes its netlist and the scan stitch report. The
+placement stage also writes its netlist and the scan stitch report. It
+holds the output net of every synchronizer's first stage through global
+placement, whose timing-driven repair would otherwise buffer a long one and
+break the pair that the scan stitching shifts straight through. The
 stages from placement to global route write each endpoint's setup slack at
 their first timing and at their end (``.start.slack``, ``.end.slack``), and
 synthesis writes its own (``synth/endpoint_slack.txt``), for the stage
@@ -93,7 +96,8 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``lane_density``             0.62               0.65 (unused)
 ``lanes_set_height``         1 (default)        0
 ``die_area_max``             5,800,000 um2      6,530,000 um2
-``routed_utilization_max``   (0.623)            0.626
+``planned_utilization_max``  (0.623)            0.625
+``routed_utilization_max``   (0.623)            0.630
 ``west_lane_reach``          0 (default)        120 um
 ``lane_sram_ends``           east for each      west, middle, east, west
 ``lane_channel``             0                  40 um
@@ -101,7 +105,8 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``error_region_at``          (none)             ``fft_channel``
 ``equalizer_pattern``        (none)             ``u_equalizer.*``,
                                                 ``u_egress.*``
-``equalizer_reach``          0 (default)        200 um
+``equalizer_region_density`` (none)             0.60
+``equalizer_reach``          0 (default)        340 um
 ``adopt_subtrees``           (none)             1
 ``cts_repair_design``        1                  0
 ``clock_gates_to_loads``     (none)             1

@@ -6,7 +6,24 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
+# Timing-driven placement may buffer a long net, and a buffer behind a
+# synchronizer's first stage breaks the pair that the scan stitching below
+# shifts straight through, so the first stages' outputs are held for it.
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *first_stage* [$inst getName]] && [set q [$inst findITerm Q]] ne "NULL"
+        && [$q getNet] ne "NULL"} {
+        lappend held_nets [$q getNet]
+    }
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+puts "place: [llength $held_nets] synchronizer first stages held through global placement"
 
 # SCAN CHAINS
 # Stitched by location on the first global placement, ahead of the repairs,

@@ -30,8 +30,8 @@ set error_region_height 300.0
 set error_region_at fft_channel ;# level with the FFT datapath channel, west of it
 set error_density 0.60
 set equalizer_pattern {u_equalizer.* u_egress.*} ;# the egress shares the channel, beside its pins on the east edge
-set equalizer_region_density 0.62
-set equalizer_reach 260.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that ECO 3's equalizer plans at its density
+set equalizer_region_density 0.60 ;# ECO 3's equalizer planned at 62% routed the region at 70.0%
+set equalizer_reach 340.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that it plans at its density
 set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
