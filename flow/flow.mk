@@ -38,7 +38,11 @@ endef
 
 # SETUP
 # A block may bring its own stage margins and layer table.
-MARGINS := $(or $(wildcard flow/blocks/$(BLOCK).margins.csv),flow/setup/margins.csv)
+# The three-lane block's ECO build (BLOCK_DESIGN=eco/design.json) may take
+# margins of its own, so that the frozen design's build keeps the common ones.
+BLOCK_VARIANT := $(if $(filter eco/design.json,$(BLOCK_DESIGN)),_eco1)
+MARGINS := $(or $(wildcard flow/blocks/$(BLOCK)$(BLOCK_VARIANT).margins.csv),$(wildcard flow/blocks/$(BLOCK).margins.csv),\
+                flow/setup/margins.csv)
 LAYER_RC := $(or $(wildcard flow/blocks/$(BLOCK).layer_rc.csv),flow/setup/layer_rc.csv)
 SETUP_INPUTS := flow/setup/kit.py $(LAYER_RC) $(MARGINS) \
                 $(shell python3 flow/setup/kit.py --inputs)
@@ -151,11 +155,30 @@ FINAL := $(FLOW_DIR)/final
 
 gds: $(FINAL).gds
 
-$(FINAL).sum: flow/finish.tcl flow/gds.py $(ROUTED).odb $(LAYOUT_COMMON) FORCE
-	$(call inputs_sum,flow/finish.tcl flow/gds.py $(ROUTED).odb $(LAYOUT_COMMON))
+# The routed layout is first extracted and timed at the slow corner as
+# sign-off does it (scripts/extract.tcl, flow/slew_list.tcl). A net with a pin
+# over its slew limit there gets a buffer at its driver in the final stage
+# (flow/slew_eco.tcl); with none, the stage only writes the final files.
+SLEW_DIR := $(FLOW_DIR)/7_route_rc
+FINAL_INPUTS := flow/finish.tcl flow/gds.py flow/slew_list.tcl flow/slew_eco.tcl flow/eco1_wired_sites.py \
+                scripts/extract.tcl scripts/open_layout.tcl $(ROUTED).odb $(ROUTED).def
+
+$(FINAL).sum: $(FINAL_INPUTS) $(LAYOUT_COMMON) FORCE
+	$(call inputs_sum,$(FINAL_INPUTS) $(LAYOUT_COMMON))
 
 $(FINAL).gds: $(FINAL).sum
-	$(call place_and_route,flow/finish.tcl,$(FINAL).log)
+	rm -rf $(SLEW_DIR)
+	mkdir -p $(SLEW_DIR)
+	CHECK_DESIGN=$(ROUTED).def CHECK_PARASITICS=$(SLEW_DIR) \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/extract.tcl > $(SLEW_DIR)/extract.log 2>&1 \
+	    || { tail -n 20 $(SLEW_DIR)/extract.log; exit 1; }
+	CHECK_DESIGN=$(ROUTED).def CHECK_PARASITICS=$(SLEW_DIR) CHECK_SDC=$(SDC) SLEW_NETS=$(SLEW_DIR)/slew_nets.txt \
+	    openroad -threads $(THREADS) -no_splash -exit flow/slew_list.tcl > $(SLEW_DIR)/slew_list.log 2>&1 \
+	    || { tail -n 20 $(SLEW_DIR)/slew_list.log; exit 1; }
+	grep '^slew_list:' $(SLEW_DIR)/slew_list.log
+	python3 flow/eco1_wired_sites.py $(ROUTED).def -o $(SLEW_DIR)/wired_sites.txt
+	SLEW_NETS=$(SLEW_DIR)/slew_nets.txt SLEW_WIRED_SITES=$(SLEW_DIR)/wired_sites.txt \
+	    $(call place_and_route,flow/finish.tcl,$(FINAL).log)
 	klayout -zz -r flow/gds.py -rd kit_file=$(SETUP_DIR)/kit.tcl -rd def_file=$(FINAL).def -rd gds_file=$@ \
 	    2>&1 | tee $(FINAL).gds.log
 

@@ -4,7 +4,7 @@ set top fallow_fac_l4
 set utilization 0.62
 set lanes_set_height 0      ;# the outline comes from the area alone, and the lanes take what the stack leaves
 set die_area_max 6530000    ;# um2, the specification's goal
-set planned_utilization_max 0.625 ;# ECO 3 adds 9,200 um2 to the equalizer, which the die bound plans at 62.43%
+set planned_utilization_max 0.626 ;# ECO 3 grows the equalizer by some 13,000 um2, which the die bound plans at 62.54%
 set routed_utilization_max 0.630 ;# the die bound plans up to 62.5%, and the tree and repairs add up to 0.5%
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
@@ -30,8 +30,8 @@ set error_region_height 300.0
 set error_region_at fft_channel ;# level with the FFT datapath channel, west of it
 set error_density 0.60
 set equalizer_pattern {u_equalizer.* u_egress.*} ;# the egress shares the channel, beside its pins on the east edge
-set equalizer_region_density 0.60 ;# ECO 3's equalizer planned at 62% routed the region at 70.0%
-set equalizer_reach 340.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that it plans at its density
+set equalizer_region_density 0.61 ;# ECO 3's equalizer routed the region at 70.0% planned at 62%, and at 60% lost 0.49 ns to placement
+set equalizer_reach 300.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that it plans at its density
 set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
@@ -72,7 +72,7 @@ set sram_input_slew 0.45    ;# ns, SRAM input slew that gets a buffer at the dri
 set sram_output_load 0.045  ;# pF, SRAM output load that gets a buffer at the pin (limit 0.064)
 set cts_repair_design 0     ;# electrical repair after the tree
 set clock_gates_to_loads 1    ;# each clock gate to the middle of its registers before the tree
-set sram_clock_lead 0.03    ;# ns, SRAM clock pin ahead of its earliest pin register
+set sram_clock_lead 0.06    ;# ns, SRAM clock pin ahead of its earliest pin register; at 0.03 FFT2 ended 6 ps late after extraction
 set sram_clock_lead_max 0.30 ;# ns, and no further ahead at either corner
 
 # ROUTING

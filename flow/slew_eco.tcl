@@ -1,0 +1,180 @@
+# SLEW ECO ON THE ROUTED LAYOUT
+# Sourced by the final stage when slew_list.tcl found nets over their slew
+# limit on the kit's extraction. Each such net keeps its loads and its name,
+# and gets a strong buffer at its driver: the driver now drives a short new
+# net into the buffer, and the buffer the old net. The buffer takes the place
+# of fill cells near the driver, in the driver's fence or outside every fence,
+# and off the rows that other nets' Metal1 and Metal2 wiring covers. Only the
+# touched nets are routed again; every other wire is held.
+set slew_buffer sg13g2_buf_8
+
+set slew_nets {}
+set handle [open $env(SLEW_NETS)]
+while {[gets $handle line] >= 0} {
+    if {[string trim $line] ne ""} {
+        lappend slew_nets [string trim $line]
+    }
+}
+close $handle
+
+# FREE SITES
+set fill_spans {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    dict lappend fill_spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+dict for {row fills} $fill_spans {
+    dict set fill_spans $row [lsort -integer -index 0 $fills]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc inside_any_region {x y} {
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc site_allowed {group x y} {
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        return [inside_region $group $x $y]
+    }
+    return [expr {![inside_any_region $x $y]}]
+}
+
+set wired {}
+set handle [open $env(SLEW_WIRED_SITES)]
+while {[gets $handle line] >= 0} {
+    set spans [lassign $line row]
+    set lows {}
+    set highs {}
+    foreach {low high} $spans {
+        lappend lows $low
+        lappend highs $high
+    }
+    dict set wired $row [list $lows $highs]
+}
+close $handle
+
+proc wired_over {row low high} {
+    if {![dict exists $::wired $row]} {
+        return 0
+    }
+    lassign [dict get $::wired $row] lows highs
+    set index [lsearch -bisect -integer $lows [expr {$high - 1}]]
+    return [expr {$index >= 0 && [lindex $highs $index] > $low}]
+}
+
+proc place_in_fill {inst x y group} {
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    dict for {row fills} $::fill_spans {
+        if {abs($row - $y) > 12 * $::row_height} continue
+        set start {}
+        set previous_end {}
+        foreach fill [concat $fills [list {{} {} {}}]] {
+            lassign $fill fill_x fill_end fill_inst
+            if {$start ne "" && ($fill_x eq "" || $fill_x != $previous_end)} {
+                for {set cell_x $start} {$cell_x + $width <= $previous_end} {incr cell_x $::site_width} {
+                    set distance [expr {abs($cell_x + $width / 2 - $x) + abs($row - $y)}]
+                    if {[llength $best] && $distance >= [lindex $best 0]} continue
+                    if {[wired_over $row $cell_x [expr {$cell_x + $width}]]} continue
+                    if {![site_allowed $group [expr {$cell_x + $width / 2}] [expr {$row + $::row_height / 2}]]} continue
+                    set best [list $distance $row $cell_x]
+                }
+                set start {}
+            }
+            if {$fill_x eq ""} break
+            if {$start eq ""} {
+                set start $fill_x
+            }
+            set previous_end $fill_end
+        }
+    }
+    if {![llength $best]} {
+        error "slew_eco: no free sites for [$inst getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+    }
+    lassign $best distance row cell_x
+    set kept {}
+    set orient R0
+    foreach fill [dict get $::fill_spans $row] {
+        lassign $fill fill_x fill_end fill_inst
+        if {$fill_end > $cell_x && $fill_x < $cell_x + $width} {
+            set orient [$fill_inst getOrient]
+            odb::dbInst_destroy $fill_inst
+        } else {
+            lappend kept $fill
+        }
+    }
+    dict set ::fill_spans $row $kept
+    $inst setOrient $orient
+    $inst setLocation $cell_x $row
+    $inst setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
+    return [expr {$distance / double($::dbu)}]
+}
+
+# BUFFERS
+global_route -start_incremental
+set touched_nets {}
+set number 0
+foreach name $slew_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "slew_eco: net $name is not in the layout"
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "slew_eco: net $name has no cell driver"
+    }
+    set driver_inst [$driver getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_buffer] slew_eco_$number]
+    set feed [odb::dbNet_create $block slew_eco_${number}_a]
+    $driver disconnect
+    $driver connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    set box [$driver_inst getBBox]
+    set distance [place_in_fill $buffer [$box xCenter] [$box yCenter] [$driver_inst getGroup]]
+    puts [format "slew_eco: %s on net %s behind %s (%s), %.1f um from it" [$buffer getName] $name \
+              [$driver_inst getName] [[$driver_inst getMaster] getName] $distance]
+    lappend touched_nets $net $feed
+    incr number
+}
+global_connect
+foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+check_placement
+
+# DETAILED ROUTE OF THE TOUCHED NETS
+set_dont_touch [get_nets *]
+foreach net $touched_nets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+detailed_route -output_drc $env(FLOW_DIR)/slew_eco.drc.rpt -verbose 1
+unset_dont_touch [get_nets *]
+
+# FILL AND CHECKS
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $env(FLOW_DIR)/slew_eco.drc.rpt
+check_antennas -report_file $env(FLOW_DIR)/slew_eco.antenna.rpt
+puts "slew_eco: $number buffers, [llength $touched_nets] nets routed again"
