@@ -3,13 +3,18 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/open_stage.tcl
 
-# SLEW ECO
-# Only where the routed layout has nets over their slew limit on the kit's
-# extraction (flow/slew_list.tcl); else the final files are the routed ones.
-if {[file size $env(SLEW_NETS)] > 0} {
+# ECO
+# Only where the routed layout has nets over their slew limit or register
+# data pins under zero hold slack on the kit's extraction (flow/slew_list.tcl,
+# flow/hold_list.tcl); else the final files are the routed ones.
+set misses [file size $env(SLEW_NETS)]
+foreach path $env(HOLD_PINS) {
+    incr misses [file size $path]
+}
+if {$misses > 0} {
     set_routing_layers -signal $signal_layers
     set_dont_use $dont_use_cells
-    source flow/slew_eco.tcl
+    source flow/final_eco.tcl
 }
 
 # FINAL DATABASE

@@ -155,13 +155,16 @@ FINAL := $(FLOW_DIR)/final
 
 gds: $(FINAL).gds
 
-# The routed layout is first extracted and timed at the slow corner as
-# sign-off does it (scripts/extract.tcl, flow/slew_list.tcl). A net with a pin
-# over its slew limit there gets a buffer at its driver in the final stage
-# (flow/slew_eco.tcl); with none, the stage only writes the final files.
+# The routed layout is first extracted and timed as sign-off does it
+# (scripts/extract.tcl): at the slow corner for slew (flow/slew_list.tcl), at
+# the fast corner in both modes for hold (flow/hold_list.tcl). A net with a
+# pin over its slew limit gets a buffer at its driver, and a register data
+# pin under zero hold slack a delay cell, in the final stage
+# (flow/final_eco.tcl); with none, the stage only writes the final files.
 SLEW_DIR := $(FLOW_DIR)/7_route_rc
-FINAL_INPUTS := flow/finish.tcl flow/gds.py flow/slew_list.tcl flow/slew_eco.tcl flow/eco1_wired_sites.py \
-                scripts/extract.tcl scripts/open_layout.tcl $(ROUTED).odb $(ROUTED).def
+HOLD_PINS := $(SLEW_DIR)/hold_func.txt $(SLEW_DIR)/hold_shift.txt
+FINAL_INPUTS := flow/finish.tcl flow/gds.py flow/slew_list.tcl flow/hold_list.tcl flow/final_eco.tcl \
+                flow/eco1_wired_sites.py scripts/extract.tcl scripts/open_layout.tcl $(ROUTED).odb $(ROUTED).def
 
 $(FINAL).sum: $(FINAL_INPUTS) $(LAYOUT_COMMON) FORCE
 	$(call inputs_sum,$(FINAL_INPUTS) $(LAYOUT_COMMON))
@@ -176,8 +179,15 @@ $(FINAL).gds: $(FINAL).sum
 	    openroad -threads $(THREADS) -no_splash -exit flow/slew_list.tcl > $(SLEW_DIR)/slew_list.log 2>&1 \
 	    || { tail -n 20 $(SLEW_DIR)/slew_list.log; exit 1; }
 	grep '^slew_list:' $(SLEW_DIR)/slew_list.log
+	for mode in func shift; do \
+	    CHECK_DESIGN=$(ROUTED).def CHECK_PARASITICS=$(SLEW_DIR) CHECK_SDC=$(CONSTRAINTS)_$$mode.sdc \
+	        HOLD_PINS=$(SLEW_DIR)/hold_$$mode.txt \
+	        openroad -threads $(THREADS) -no_splash -exit flow/hold_list.tcl > $(SLEW_DIR)/hold_$$mode.log 2>&1 \
+	        || { tail -n 20 $(SLEW_DIR)/hold_$$mode.log; exit 1; }; \
+	    grep '^hold_list:' $(SLEW_DIR)/hold_$$mode.log; \
+	done
 	python3 flow/eco1_wired_sites.py $(ROUTED).def -o $(SLEW_DIR)/wired_sites.txt
-	SLEW_NETS=$(SLEW_DIR)/slew_nets.txt SLEW_WIRED_SITES=$(SLEW_DIR)/wired_sites.txt \
+	SLEW_NETS=$(SLEW_DIR)/slew_nets.txt HOLD_PINS="$(HOLD_PINS)" SLEW_WIRED_SITES=$(SLEW_DIR)/wired_sites.txt \
 	    $(call place_and_route,flow/finish.tcl,$(FINAL).log)
 	klayout -zz -r flow/gds.py -rd kit_file=$(SETUP_DIR)/kit.tcl -rd def_file=$(FINAL).def -rd gds_file=$@ \
 	    2>&1 | tee $(FINAL).gds.log

@@ -1,21 +1,30 @@
-# SLEW ECO ON THE ROUTED LAYOUT
+# ECO ON THE ROUTED LAYOUT
 # Sourced by the final stage when slew_list.tcl found nets over their slew
-# limit on the kit's extraction. Each such net keeps its loads and its name,
-# and gets a strong buffer at its driver: the driver now drives a short new
-# net into the buffer, and the buffer the old net. The buffer takes the place
-# of fill cells near the driver, in the driver's fence or outside every fence,
-# and off the rows that other nets' Metal1 and Metal2 wiring covers. Only the
-# touched nets are routed again; every other wire is held.
+# limit, or hold_list.tcl register data pins under zero hold slack, on the
+# kit's extraction. Each such net keeps its loads and its name, and gets a
+# strong buffer at its driver: the driver now drives a short new net into the
+# buffer, and the buffer the old net. Each such data pin gets a delay cell in
+# front of it, on a new net, as the global-route stage gives the ingress
+# synchronizers' first stages. A new cell takes the place of fill cells near
+# the cell it serves, in that cell's fence or outside every fence, and off the
+# rows that other nets' Metal1 and Metal2 wiring covers. Only the touched nets
+# are routed again; every other wire is held.
 set slew_buffer sg13g2_buf_8
+set hold_cell sg13g2_dlygate4sd2_1
 
-set slew_nets {}
-set handle [open $env(SLEW_NETS)]
-while {[gets $handle line] >= 0} {
-    if {[string trim $line] ne ""} {
-        lappend slew_nets [string trim $line]
+proc read_lines {path} {
+    set lines {}
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] ne ""} {
+            lappend lines [string trim $line]
+        }
     }
+    close $handle
+    return $lines
 }
-close $handle
+set slew_nets [read_lines $env(SLEW_NETS)]
+set hold_pins [concat {*}[lmap path $env(HOLD_PINS) {read_lines $path}]]
 
 # FREE SITES
 set fill_spans {}
@@ -98,7 +107,7 @@ proc place_in_fill {inst x y group} {
         }
     }
     if {![llength $best]} {
-        error "slew_eco: no free sites for [$inst getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+        error "final_eco: no free sites for [$inst getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
     }
     lassign $best distance row cell_x
     set kept {}
@@ -129,7 +138,7 @@ set number 0
 foreach name $slew_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "slew_eco: net $name is not in the layout"
+        error "final_eco: net $name is not in the layout"
     }
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -138,21 +147,48 @@ foreach name $slew_nets {
         }
     }
     if {$driver eq "NULL"} {
-        error "slew_eco: net $name has no cell driver"
+        error "final_eco: net $name has no cell driver"
     }
     set driver_inst [$driver getInst]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_buffer] slew_eco_$number]
     set feed [odb::dbNet_create $block slew_eco_${number}_a]
+    set distance 0
     $driver disconnect
     $driver connect $feed
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
     set box [$driver_inst getBBox]
     set distance [place_in_fill $buffer [$box xCenter] [$box yCenter] [$driver_inst getGroup]]
-    puts [format "slew_eco: %s on net %s behind %s (%s), %.1f um from it" [$buffer getName] $name \
+    puts [format "final_eco: %s on net %s behind %s (%s), %.1f um from it" [$buffer getName] $name \
               [$driver_inst getName] [[$driver_inst getMaster] getName] $distance]
     lappend touched_nets $net $feed
     incr number
+}
+set delays 0
+foreach name [lsort -unique $hold_pins] {
+    if {![regexp {^(.*)/D$} $name -> inst_name]} {
+        error "final_eco: $name is no data pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "final_eco: register $inst_name is not in the layout"
+    }
+    set pin [$inst findITerm D]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "final_eco: $name is not connected"
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] hold_eco_$delays]
+    set fed [odb::dbNet_create $block hold_eco_${delays}_x]
+    $pin disconnect
+    $pin connect $fed
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $fed
+    set box [$inst getBBox]
+    set distance [place_in_fill $cell [$box xCenter] [$box yCenter] [$inst getGroup]]
+    puts [format "final_eco: %s (%s) in front of %s, %.1f um from it" [$cell getName] $hold_cell $name $distance]
+    lappend touched_nets $net $fed
+    incr delays
 }
 global_connect
 foreach net $touched_nets {
@@ -168,13 +204,13 @@ set_dont_touch [get_nets *]
 foreach net $touched_nets {
     unset_dont_touch [get_nets [$net getName]]
 }
-detailed_route -output_drc $env(FLOW_DIR)/slew_eco.drc.rpt -verbose 1
+detailed_route -output_drc $env(FLOW_DIR)/final_eco.drc.rpt -verbose 1
 unset_dont_touch [get_nets *]
 
 # FILL AND CHECKS
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $env(FLOW_DIR)/slew_eco.drc.rpt
-check_antennas -report_file $env(FLOW_DIR)/slew_eco.antenna.rpt
-puts "slew_eco: $number buffers, [llength $touched_nets] nets routed again"
+detailed_route -check_only -output_drc $env(FLOW_DIR)/final_eco.drc.rpt
+check_antennas -report_file $env(FLOW_DIR)/final_eco.antenna.rpt
+puts "final_eco: $number buffers, $delays delay cells, [llength $touched_nets] nets routed again"
