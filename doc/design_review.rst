@@ -987,29 +987,36 @@ did not run the benches, timing or equivalence.
        Estimates then follow ``-H`` until a core reset, where the old rule
        re-converged by smoothing.
      - high
-     - Open. The plan's caveat now states the whole range. Rotating the held
-       estimate by the known move, or taking the references after a move
-       as on the first symbol after reset, would mend it, and neither was
-       made in this release.
+     - Mended in releases 1.3 and 2.2 (ECO 3): a symbol takes one sign from
+       all 30 references, which a move of one sample leaves on the right
+       side, and the estimates then follow the turned channel by smoothing
+       (run ``reference_move``). From a move of two samples the sum can
+       fall on the wrong side; every estimate then goes to ``-H`` together,
+       and the next block's sync turns them back. The held estimate is not
+       turned by the known move.
    * - F3
      - The soft symbols keep the global sign of the references of the first
        symbol after core reset, and the consumer is not told.
      - medium
-     - Stated in the chip integration notes, section Releases 1.2 and 2.1.
+     - Mended in releases 1.3 and 2.2 (ECO 3): the sync of each block fixes
+       the sign (run ``reference_sync``). Until the first sync after core
+       reset, at most 38 symbols, the sign is the first symbol's, as the
+       chip integration notes state.
    * - F4
      - The reference decision takes bit 33 of the full sum of both antennas
        (a tie gives +1), the byte-wise negation matches a saturating one on
        all 65,536 inputs, and a dropped symbol's references are still read,
        decided and stored.
      - --
-     - Confirmed.
+     - Confirmed for release 1.2. ECO 3 replaced this decision and the
+       negation in releases 1.3 and 2.2.
    * - F5
      - ``reference_bpsk`` drops no symbol and never negates -32768 in the
        RTL.
      - medium
-     - Open. The model's unit test covers the saturated negation, and the
-       reviewer checked the RTL function over all 65,536 inputs. No bench
-       run covers a dropped symbol's references.
+     - Open. No bench run covers a dropped symbol's references. Since ECO 3
+       a negative sign reads each part as its complement, which has no
+       saturating case.
    * - F6
      - The realignment mend is right in idle, during the FFT, back to back,
        on the last sample and with ``ALIGN`` not zero. ``aligned`` falls on

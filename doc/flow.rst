@@ -25,8 +25,12 @@ placement, scan chains       ``make place``     ``flow/place.tcl``,             
 clock tree, hold repair      ``make cts``       ``flow/cts.tcl``                    ``flow/5_cts``
 global route, antennas       ``make groute``    ``flow/groute.tcl``                 ``flow/6_groute``, ``6_groute.guide``
 fill, detailed route         ``make route``     ``flow/droute.tcl``                 ``flow/7_route``
-final database, GDS          ``make gds``       ``flow/finish.tcl``,                ``flow/final`` (``.odb``, ``.def``, ``.v``,
-                                                ``flow/gds.py``                     ``.gds``)
+ECO, final, GDS              ``make gds``       ``scripts/extract.tcl``,            ``flow/7_route_rc/`` (the misses),
+                                                ``flow/slew_list.tcl``,             ``flow/final`` (``.odb``, ``.def``, ``.v``,
+                                                ``flow/hold_list.tcl``,             ``.gds``)
+                                                ``flow/final_eco.tcl``,
+                                                ``flow/finish.tcl``,
+                                                ``flow/gds.py``
 hand-off views               ``make views``     ``flow/views.tcl``                  ``views/``
 early sign-off               ``make early``     the sign-off with ``--early``       ``signoff/early/``
 sign-off and own checks      ``make signoff``   the sign-off, then                  ``signoff/fallow_fac/``, ``checks/``
@@ -35,7 +39,14 @@ sign-off and own checks      ``make signoff``   the sign-off, then              
 
 Each layout checkpoint is a database and a DEF (``.odb``, ``.def``), with the
 stage's reports beside it (worst paths, hold paths, electrical misses). The
-placement stage also writes its netlist and the scan stitch report. It
+placement stage also writes its netlist and the scan stitch report. The
+final stage extracts the routed layout with the kit's rules and times it as
+sign-off does, at the slow corner for slew and at the fast corner in both
+modes for hold. Each net with a pin over its slew limit gets an
+``sg13g2_buf_8`` at its driver, and each register data pin under zero hold
+slack an ``sg13g2_dlygate4sd2_1`` in front of it, in fill cells, and only
+the touched nets are routed again. With no such net or pin the final files
+are the routed ones. The placement stage
 holds the output net of every synchronizer's first stage through global
 placement, whose timing-driven repair would otherwise buffer a long one and
 break the pair that the scan stitching shifts straight through. The
@@ -96,7 +107,7 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``lane_density``             0.62               0.65 (unused)
 ``lanes_set_height``         1 (default)        0
 ``die_area_max``             5,800,000 um2      6,530,000 um2
-``planned_utilization_max``  (0.623)            0.625
+``planned_utilization_max``  (0.623)            0.626
 ``routed_utilization_max``   (0.623)            0.630
 ``west_lane_reach``          0 (default)        120 um
 ``lane_sram_ends``           east for each      west, middle, east, west
@@ -105,8 +116,8 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``error_region_at``          (none)             ``fft_channel``
 ``equalizer_pattern``        (none)             ``u_equalizer.*``,
                                                 ``u_egress.*``
-``equalizer_region_density`` (none)             0.60
-``equalizer_reach``          0 (default)        340 um
+``equalizer_region_density`` (none)             0.61
+``equalizer_reach``          0 (default)        300 um
 ``adopt_subtrees``           (none)             1
 ``cts_repair_design``        1                  0
 ``clock_gates_to_loads``     (none)             1
@@ -126,7 +137,8 @@ A block may also bring its own stage margins and layer table as
 ``flow/blocks/<block>.margins.csv`` and ``<block>.layer_rc.csv``, which
 replace ``flow/setup/margins.csv`` and ``layer_rc.csv`` for it. The
 derivative has its own margins (synthesis 0.40 ns, placement 0.55 ns) and
-the common layer table.
+its own layer table, the common one with Metal2's capacitance at 0.1361
+fF/um, the mean of its fits on two ECO 3 layouts (``runs/eco3.rst``).
 
 Where a block names ``sram_input_slew``, the weak-driver step after hold
 repair also buffers every SRAM input whose estimated slew is over it. On the

@@ -1,6 +1,64 @@
 Fallow-FAC release notes
 ========================
 
+1.3 and 2.2
+-----------
+
+Releases 1.3 (``fallow_fac``, configuration ``fallow_fac_eco1``) and 2.2
+(``fallow_fac_l4``) carry ECO 3 on top of ECO 1 and ECO 2, in ``eco3/``
+(Fallow-FAC design plan, sections Equalizer and soft symbols and ECO 3):
+
+- Each reference is stored turned by -45 degrees, ``X (1 - j) / sqrt 2``,
+  so an estimate is the channel for references sent on the standard's points
+  ``+-(1 + j) / sqrt 2``, and the soft symbols' real and imaginary parts carry
+  the I and Q bits.
+- A symbol takes one sign from the sum of ``Re(conj(H) X (1 - j))`` over all
+  its references, so a window move of one sample, which turns the references
+  by 49 to 96 degrees, no longer negates the carriers past 90 degrees.
+- The seven sync symbols of each 32-symbol block fix the sign of the
+  estimates: read negated, they turn every estimate back at once. Until the
+  first sync after core reset, at most 38 symbols, the soft symbols carry the
+  sign of the first symbol's references.
+
+Four bench runs, one for each case of the defect, fail on release 1.2's RTL
+and pass on the patched copy (``make eco-bench-release-1.2``, ``make
+eco-bench``). Both blocks are laid out anew. The derivative plans 62.5% at
+its die bound (0.5 points over the 62% target), its equalizer region is
+1,968 um wide, its tree aims SRAM clock pins 0.06 ns ahead, and it has its
+own Metal2 capacitance estimate; the three-lane ECO build has its own
+clock-tree margin (0.15 ns). Placement holds each synchronizer's
+first-stage net, and the final stage mends slew and hold misses on the
+kit's extraction: none on 1.3, one hold miss of 7 ps in shift mode on 2.2.
+Pins moved on both blocks (Integration notes, section Releases 1.3 and
+2.2).
+
+Figures, from each block's sign-off after every own check passed (Sign-off
+runs, section Releases 1.3 and 2.2):
+
+=================================== ======================= =======================
+figure                              1.3                     2.2
+=================================== ======================= =======================
+cells                               116,270 synthesized     137,718 synthesized
+die                                 2,948.16 x 1,965.60 um  3,124.32 x 2,082.78 um
+utilization, routed                 62.0%                   62.5%
+setup slack, slow corner            +0.235 ns               --
+least hold slack                    +0.052 ns               --
+clock insertion, slow corner        2.30 to 2.53 ns         2.16 to 2.60 ns
+power, bench workload               90.0 mW                 --
+static IR drop, ideal supplies      0.14%                   --
+=================================== ======================= =======================
+
+Release 1.3 ended in ``SIGNOFF PASS`` at 6398934 (31 checks) after every own
+check passed. Release 2.2 passed every own check at 621c266; its sign-off
+had not ended at this commit.
+
+Open in 1.3 and 2.2: review finding F1, the rule's limits and the test gaps
+that the README lists, the ``tool:`` rows (extra DRC rules not run on the new
+GDS files, reset-domain crossings left to ``make reset-crossings``),
+global-route overflow that the detailed router clears (22 tracks on 1.3, 33
+on 2.2), two mutant survivors outside ECO 3's logic, and no ``--release``
+run of either.
+
 1.2 and 2.1
 -----------
 

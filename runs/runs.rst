@@ -208,3 +208,50 @@ section The egress and the SRAM clock search). E1 routed the region at
 stopped in detailed routing, E3 missed the clock check at lane 0's SRAM,
 and E4 and E5, which tried other leads for it, changed nothing and were
 stopped. E6 passed every own check and is release 2.1's layout.
+
+ECO 3, both blocks laid out anew (``runs/eco3.rst``); the derivative's
+trials vary its equalizer region (density planned, reach in um) and, in D4,
+its Metal2 capacitance estimate:
+
+============================== ============ ========= ========= ========== ========== ======= ==========
+run                            stage        WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC     area (mm2)
+============================== ============ ========= ========= ========== ========== ======= ==========
+three lanes, ECO 3 (43db779)   routed       +0.218    0         +0.033     52         0       5.79
+four lanes, all parts turned   floorplan    --        --        --         --         --      --
+at once
+D1: 62%, reach 200 (43db779)   routed       +0.334    0         +0.071     14         0       6.51
+D2: 62%, reach 260 (9ac4161)   routed       +0.284    0         +0.075     15         0       6.51
+D3: 60%, reach 340             placement    --        --        --         --         --      6.51
+D3 with the synchronizer nets  routed       +0.342    0         +0.042     48         0       6.51
+held (961c7eb)
+D4: 61%, reach 300, Metal2     routed       +0.299    0         +0.064     20         0       6.51
+0.1361 fF/um
+D5: D4 with the part write as  routed       +0.276    0         +0.058     32         0       6.51
+a case
+D5, clock lead 0.06 ns         routed       +0.424    0         +0.043     33         0       6.51
+(6398934)
+three lanes, part write as a   routed       -0.307    -0.634    +0.092     --         0       5.79
+case, common margins
+three lanes, clock-tree        routed       +0.319    0         +0.083     22         0       5.79
+margin 0.15 ns (6398934)
+============================== ============ ========= ========= ========== ========== ======= ==========
+
+The first four-lane try planned 62.60% under the die bound and stopped in
+the floorplan; the turn unit then went serial. D1 routed the equalizer
+region at 70.7% (held at 1,889 um by the reach), D2 at 70.0%, both over the
+check's 70%, and D2's Metal2 capacitance fitted 0.1387 fF/um, more than 10%
+over the table's 0.1201. D3 stopped in placement: timing-driven placement
+buffered the net from the core reset synchronizer's first stage to its
+second, 430 um apart, and the scan stitching refused the pair; placement
+now holds those nets. D3 then routed the region at 69.3%, but lost 0.490 ns
+from synthesis to placement against its 0.40 ns margin (the 95th of the 500
+worst endpoints, most of them in the FFT datapath beside the wider region),
+and Metal2 fitted 0.1335. D4 takes the middle width and the derivative's own
+layer table, the mean of D2's and D3's Metal2 fits, and passed every own
+check. The part write then became a case (the mutant check's reading, in
+``runs/eco3.rst``), which synthesizes anew: D5 first missed the clock check
+by 6 ps at FFT2's SRAM clock pin and, with the tree's lead at 0.06 ns, its
+kit-Liberty check by 7 ps of shift-mode hold at the fast corner, which the
+final stage's ECO now mends. The three-lane layout with the case routed at
+65.2% and missed the correlation check; with its own clock-tree margin it
+passed every own check.
