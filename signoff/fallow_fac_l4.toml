@@ -219,7 +219,7 @@ needs = ["build/l4/flow/7_route.def"]
 # so the clock check names them as old files.
 [[fault]]
 name = "clock_driver_weakened"
-build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_2_0_0_fe_aclk"
+build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_3_0_0_fe_aclk"
 command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
 says = "MISS fe_aclk func slow_1p08V_125C"
 needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
@@ -235,8 +235,8 @@ needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.
 
 [[fault]]
 name = "layer_capacitance_off"
-build = "python3 tests/faults/scale_layer_rc.py flow/setup/layer_rc.csv Metal3 cap_ff_per_um 2"
-command = "python3 scripts/fit_layer_rc.py build/l4/flow/final.def build/l4/checks/parasitics/typ_1p20V_25C.spef --kit build/l4/setup/kit.tcl --table flow/setup/layer_rc.csv"
+build = "python3 tests/faults/scale_layer_rc.py flow/blocks/fallow_fac_l4.layer_rc.csv Metal3 cap_ff_per_um 2"
+command = "python3 scripts/fit_layer_rc.py build/l4/flow/final.def build/l4/checks/parasitics/typ_1p20V_25C.spef --kit build/l4/setup/kit.tcl --table flow/blocks/fallow_fac_l4.layer_rc.csv"
 says = "Metal3 capacitance"
 needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/typ_1p20V_25C.spef"]
 
