@@ -567,14 +567,14 @@ runs, section Releases 1.3 and 2.2):
 =================================== ======================= =======================
 figure                              release 1.3             release 2.2
 =================================== ======================= =======================
-setup slack, slow corner            +0.235 ns               --
-least hold slack                    +0.052 ns               --
+setup slack, slow corner            +0.235 ns               +0.385 ns
+least hold slack                    +0.052 ns               +0.021 ns
 ``core_clk`` insertion, mean        2.416 ns                2.463 ns
 earliest to latest sink             2.302 to 2.525 ns       2.160 to 2.595 ns
 skew over every sink                0.222 ns                0.436 ns
 ``fe_aclk`` insertion, mean         2.346 ns                2.654 ns
-power, bench workload               90.0 mW                 --
-static IR drop, ideal supplies      0.12% VDD, 0.14% VSS    --
+power, bench workload               90.0 mW                 111.4 mW
+static IR drop, ideal supplies      0.12% VDD, 0.14% VSS    0.17% VDD, 0.13% VSS
 =================================== ======================= =======================
 
 The view-budget and cross-clock checks passed on both layouts (``make

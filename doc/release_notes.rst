@@ -41,16 +41,15 @@ figure                              1.3                     2.2
 cells                               116,270 synthesized     137,718 synthesized
 die                                 2,948.16 x 1,965.60 um  3,124.32 x 2,082.78 um
 utilization, routed                 62.0%                   62.5%
-setup slack, slow corner            +0.235 ns               --
-least hold slack                    +0.052 ns               --
+setup slack, slow corner            +0.235 ns               +0.385 ns
+least hold slack                    +0.052 ns               +0.021 ns
 clock insertion, slow corner        2.30 to 2.53 ns         2.16 to 2.60 ns
-power, bench workload               90.0 mW                 --
-static IR drop, ideal supplies      0.14%                   --
+power, bench workload               90.0 mW                 111.4 mW
+static IR drop, ideal supplies      0.14%                   0.17%
 =================================== ======================= =======================
 
-Release 1.3 ended in ``SIGNOFF PASS`` at 6398934 (31 checks) after every own
-check passed. Release 2.2 passed every own check at 621c266; its sign-off
-had not ended at this commit.
+Both sign-offs ended in ``SIGNOFF PASS`` after every own check passed (1.3
+at 6398934, 2.2 at d7d350b; 31 checks each).
 
 Open in 1.3 and 2.2: review finding F1, the rule's limits and the test gaps
 that the README lists, the ``tool:`` rows (extra DRC rules not run on the new

@@ -194,3 +194,28 @@ byte the same.
   kit-Liberty check then passed.
 - The release layouts of both blocks have no slew miss; the three-lane
   one has no hold miss.
+
+Release layouts and sign-off
+----------------------------
+
+- Release 1.3, the three-lane layout with its own clock-tree margin (working
+  build of 6398934): every own check passed. Routed utilization 62.0%, skew
+  0.222 ns and insertion 2.302 to 2.525 ns at the slow corner, correlation
+  within 123 ps, stage losses 0.181, 0.196, 0.075 and 0.054 ns against 0.20,
+  0.30, 0.15 and 0.10, global-route overflow 22 tracks on 22 edges. The final
+  stage found no slew or hold miss. ``signoff run
+  signoff/fallow_fac_eco1.toml --record`` then ended in ``SIGNOFF PASS`` (31
+  checks): setup +0.235 ns, hold +0.052 ns, 90.0 mW, IR 0.14%.
+- Release 2.2, D5 with the clock lead of 0.06 ns and the hold ECO (working
+  build of 621c266, made in a clone of 6398934 with the final stage's hold
+  part): every own check passed. Routed utilization 62.5%, equalizer region
+  69.8%, skew 0.436 ns and insertion 2.160 to 2.595 ns, correlation within
+  127 ps, stage losses 0.296, 0.407, 0.031 and 0.029 ns against 0.40, 0.55,
+  0.25 and 0.10, Metal2 fitted 0.1456 fF/um against its 0.1361, global-route
+  overflow 33 tracks on 32 edges. Its first sign-off failed two planted
+  faults, whose definitions named a buffer of the old tree and the common
+  layer table. With both updated (d7d350b), ``signoff run
+  signoff/fallow_fac_l4.toml --record`` ended in ``SIGNOFF PASS`` (31
+  checks): setup +0.385 ns, hold +0.021 ns, 111.4 mW, IR 0.17%.
+- A clean clone of 621c266 in an empty environment passed all 41 CI steps in
+  66 minutes and rebuilt both final DEFs and netlists byte for byte.

@@ -234,6 +234,10 @@ three lanes, part write as a   routed       -0.307    -0.634    +0.092     --   
 case, common margins
 three lanes, clock-tree        routed       +0.319    0         +0.083     22         0       5.79
 margin 0.15 ns (6398934)
+release 1.3, sign-off          extracted    +0.235    0         +0.052     --         0       5.79
+D5 with the final stage's      routed       +0.424    0         +0.043     33         0       6.51
+hold ECO (621c266)
+release 2.2, sign-off          extracted    +0.385    0         +0.021     --         0       6.51
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 The first four-lane try planned 62.60% under the die bound and stopped in
