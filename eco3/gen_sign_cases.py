@@ -2,7 +2,8 @@
 """Cases of the reference rule (Fallow-FAC design plan, section Equalizer and soft symbols):
 references on the standard's points, a block that opens at -(1 + j), a window move of one
 sample and both neighbors on air. Each case is written for the bench with the patched model's
-output, and the model's sign decisions are checked here first."""
+output, and the model's sign decisions are checked here first. The signal, the check against
+known references and the sequence that references carry serve ECO 4's cases too."""
 import argparse
 import sys
 from pathlib import Path
@@ -27,20 +28,57 @@ DATA_CARRIERS = [j for j in range(model.SIDEBAND_CARRIERS) if j % model.REFERENC
 POINT = (1 + 1j) / np.sqrt(2)           # a reference sent as +1
 
 
+# REFERENCE SEQUENCE
+def block_negative(identification, block_count=0, service_mode=1):
+    """Signs of a block's 32 symbols on a reference of this identification as sent, True for
+    -(1 + j) (NRSC-5, FM Layer 1, the system control data sequence): the sync 0110010, 0 and
+    its parity bit, 1, the identification's two bits and 0 with their parity bit, 0, 0 and the
+    block count with its parity bit, 11, 10 and the service mode with their parity bit,
+    differentially coded. Every block opens after a negative symbol."""
+    bits = [0, 1, 1, 0, 0, 1, 0, 0, 0, 1, identification >> 1 & 1, identification & 1, 0]
+    bits.append(bits[10] ^ bits[11] ^ bits[12])
+    count = [block_count >> (3 - i) & 1 for i in range(4)]
+    bits += [0, 0] + count + [sum(count) % 2]
+    mode = [service_mode >> (5 - i) & 1 for i in range(6)]
+    bits += [1, 1, 1, 0] + mode + [sum(mode) % 2]
+    negative = True
+    signs = []
+    for bit in bits:
+        negative ^= bool(bit)
+        signs.append(negative)
+    return signs
+
+
+def identified_signs(positions, block_count=0):
+    """Each symbol's reference signs, [symbol][r] = +-1, for block positions counted on from
+    the block of block_count (32 and on are the next block), each reference r with its own
+    identification r mod 4."""
+    return [tuple(-1 if block_negative(r % 4, block_count + position // 32)[position % 32] else 1
+                  for r in range(model.REFERENCE_COUNT)) for position in positions]
+
+
+def reference_signs(sign):
+    """One symbol's signs, [r] = +-1, from one sign for all references or one for each."""
+    return tuple(sign) if isinstance(sign, tuple) else (sign,) * model.REFERENCE_COUNT
+
+
 # SIGNAL
-def signal(rng, count, signs, neighbors=False):
-    """Both antennas over samples 0..count-1, symbol m from sample 2,160 m with every reference
-    at signs[m] (1 + j) / sqrt 2. Also returns the QPSK sent, [symbol][side][j] = signs."""
+def signal(rng, count, signs, neighbors=False, echo=None):
+    """Both antennas over samples 0..count-1, symbol m from sample 2,160 m with reference r at
+    signs[m][r] (1 + j) / sqrt 2, or every reference at signs[m]. echo = (delay, gain) adds to
+    each antenna the signal sent delay samples earlier at gain times its channel. Also returns
+    the QPSK sent, [symbol][side][j] = signs."""
     bins_level = LEVEL / np.sqrt(2 * model.SIDEBAND_CARRIERS)
     transmitted = np.zeros(count, dtype=complex)
     sent = []
     for m, sign in enumerate(signs):
+        sign = reference_signs(sign)
         bins = np.zeros(model.FFT_SIZE, dtype=complex)
         symbol = [{}, {}]
         for side in range(2):
             for j in range(model.SIDEBAND_CARRIERS):
                 if j % model.REFERENCE_SPACING == 0:
-                    value = sign * POINT
+                    value = sign[j // model.REFERENCE_SPACING] * POINT
                 else:
                     parts = (int(rng.choice((-1, 1))), int(rng.choice((-1, 1))))
                     symbol[side][j] = parts
@@ -54,6 +92,9 @@ def signal(rng, count, signs, neighbors=False):
             transmitted[start:stop] = whole[:stop - start]
         sent.append(symbol)
 
+    if echo is not None:
+        delay, gain = echo
+        transmitted[delay:] += gain * transmitted[:count - delay].copy()
     received = np.array([gain * transmitted for gain in CHANNELS])
     if neighbors:
         t = np.arange(count, dtype=float)
@@ -71,7 +112,7 @@ def signal(rng, count, signs, neighbors=False):
 
 # KNOWN REFERENCES
 class KnownEqualizer(model.Equalizer):
-    """The patched equalizer told each symbol's sign as sent, for comparison."""
+    """The patched equalizer told each symbol's reference signs as sent, for comparison."""
 
     def __init__(self, signs):
         self.signs = signs
@@ -80,29 +121,41 @@ class KnownEqualizer(model.Equalizer):
         super().reset()
         self.symbol = 0
 
-    def sign_decision(self, reference_sum):
-        negative = self.signs[self.symbol] < 0
+    def sign_decision(self, sums):
+        signs = reference_signs(self.signs[self.symbol])
+        negative = []
+        for c in range(len(sums)):
+            sent = {signs[r] for r in range(c, model.REFERENCE_COUNT, len(sums))}
+            assert len(sent) == 1, f"symbol {self.symbol}: identification {c} sent with both signs"
+            negative.append(sent.pop() < 0)
         self.symbol += 1
         return negative
 
 
 # CASE
-def run(name, lanes, seed, signs, flags, control, neighbors=False, known=False):
-    """Core reset, CONTROL, the symbols flagged at flags, and the estimates read back."""
+def run(name, lanes, seed, signs, flags, control, neighbors=False, known=False, echo=None, equalizer=None,
+        watch=None):
+    """Core reset, CONTROL and EQUALIZER (unless None), the symbols flagged at flags, and the
+    estimates read back. watch is an equalizer of the model's class to run in the case's model."""
     rng = np.random.default_rng(seed)
     case = gen_cases.Case(name, lanes)
     case.delay = model.align_reset(lanes)   # ALIGN keeps its reset value
     if known:
         case.model.equalizer = KnownEqualizer(signs)
         case.model.equalizer.reset()
+    elif watch is not None:
+        case.model.equalizer = watch
+        case.model.equalizer.reset()
     last = case.symbol_end(flags[-1])
-    received, sent = signal(rng, last + 1, signs, neighbors)
+    received, sent = signal(rng, last + 1, signs, neighbors, echo)
     words = gen_cases.pack_beats(received)
 
     case.reset(7)
     case.sink(1)
     if control is not None:
         case.write(model.CONTROL, control)
+    if equalizer is not None:
+        case.write(model.EQUALIZER, equalizer)
     case.stream(words, 0, last, {b: 0 for b in flags}, offset=0)
     case.drain()
     case.counters()
@@ -138,7 +191,8 @@ def wrong_shares(expected, sent):
 
 def report(name, shares, signs):
     for m, share in enumerate(shares):
-        print(f"{name}: symbol {m}, references {signs[m]:+d}: {100 * share:5.1f}% wrong sign decisions")
+        sent = "".join("+" if sign > 0 else "-" for sign in reference_signs(signs[m]))
+        print(f"{name}: symbol {m}, references {sent}: {100 * share:5.1f}% wrong sign decisions")
 
 
 def limit_check(name, shares, symbols):
@@ -159,14 +213,15 @@ def constellation(lanes):
 
 
 def sync(lanes):
-    """A block's seven sync symbols from the first symbol, then two of its control data. The
-    sign of the first symbols cannot be known before the sync has passed; from the symbol after
-    it every decision must be right."""
-    signs = (-1, 1, -1, -1, -1, 1, 1, 1, -1)
+    """A block from its first symbol, each reference with its own identification: the sync,
+    the identification and two symbols more. The sign of the first symbols cannot be known
+    before the frame, sync and identification, has passed; from the symbol after it every
+    decision must be right."""
+    signs = identified_signs(range(15))
     case, sent = run("reference_sync", lanes, SEED + 1, signs, [SPACING * m for m in range(len(signs))], 0)
     shares = wrong_shares(case.expected, sent)
     report(case.name, shares, signs)
-    return case, limit_check(case.name, shares, range(7, 9))
+    return case, limit_check(case.name, shares, range(13, 15))
 
 
 def move(lanes):

@@ -1,6 +1,6 @@
-# THREE-LANE BLOCK WITH ITS FUNCTIONAL CHANGES (RELEASE 1.3)
+# THREE-LANE BLOCK WITH ITS FUNCTIONAL CHANGES (RELEASE 1.4)
 # The frozen RTL, bench and model (rtl/, tb/, model/) are never edited. The
-# patches of ECO 1 (eco/), ECO 2 (eco2/) and ECO 3 (eco3/) are applied in that order to a
+# patches of ECO 1 (eco/), ECO 2 (eco2/), ECO 3 (eco3/) and ECO 4 (eco4/) are applied in that order to a
 # copy under the block's own build folder, and every stage of the flow runs on
 # that copy, in a make of its own with BUILD = $(ECO_BUILD): make eco-TARGET
 # runs TARGET so, for example make eco-place or make eco-gds. ECO 1's edit of
@@ -11,11 +11,13 @@ ECO_DIR := $(ECO_BUILD)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/fallow_fac_$(ECO).toml
-ECO_RTL_PATCHES := eco/rtl.patch eco2/rtl.patch eco3/rtl.patch
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard eco3/*.patch))
+ECO_RTL_PATCHES := eco/rtl.patch eco2/rtl.patch eco3/rtl.patch eco4/rtl.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard eco3/*.patch)) \
+               $(sort $(wildcard eco4/*.patch))
 ECO_COPIED := $(RTL_FILES) tb/fallow_fac_tb.sv $(wildcard model/*.py) scripts/gen_tables.py
 
-.PHONY: eco-src eco-cases eco-bench eco-bench-frozen eco-bench-released eco-bench-release-1.2 eco-model signoff-eco
+.PHONY: eco-src eco-cases eco-bench eco-bench-frozen eco-bench-released eco-bench-release-1.2 eco-bench-release-1.3 \
+        eco-model signoff-eco
 
 # PATCHED COPY
 # The copy is made again whenever a frozen file or a patch changes. A patch
@@ -51,7 +53,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/src.sum
 # model and not the frozen one.
 ECO_CASES := $(ECO_BUILD)/cases
 ECO_CASES_GEN := $(ECO_BUILD)/cases_gen
-ECO_GENERATORS := scripts/gen_cases.py eco2/gen_reference_cases.py eco3/gen_sign_cases.py
+ECO_GENERATORS := scripts/gen_cases.py eco2/gen_reference_cases.py eco3/gen_sign_cases.py eco4/gen_identification_cases.py
 
 eco-cases: $(ECO_CASES_GEN)/written
 
@@ -66,6 +68,7 @@ $(ECO_CASES_GEN)/written: $(ECO_CASES_GEN)/cases.sum
 	python3 $(ECO_CASES_GEN)/scripts/gen_cases.py --lanes 3 --out $(ECO_CASES) | tee $(ECO_CASES_GEN)/cases.log
 	python3 $(ECO_CASES_GEN)/scripts/gen_reference_cases.py --lanes 3 --out $(ECO_CASES) | tee -a $(ECO_CASES_GEN)/cases.log
 	python3 $(ECO_CASES_GEN)/scripts/gen_sign_cases.py --lanes 3 --out $(ECO_CASES) | tee -a $(ECO_CASES_GEN)/cases.log
+	python3 $(ECO_CASES_GEN)/scripts/gen_identification_cases.py --lanes 3 --out $(ECO_CASES) | tee -a $(ECO_CASES_GEN)/cases.log
 	touch $@
 
 # The patched model's own tests.
@@ -128,21 +131,29 @@ ECO_FROZEN := $(ECO_BUILD)/frozen
 eco-bench-frozen: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CASES_GEN)/written
 	$(call bench_without,$(ECO_FROZEN),$(ECO_RTL_PATCHES),,eco-bench-frozen)
 
-# On release 1.1's RTL, with ECO 1's RTL change and without ECO 2's or ECO 3's.
+# On release 1.1's RTL, with ECO 1's RTL change and without ECO 2's, ECO 3's or ECO 4's.
 # Each run that ECO 2 adds must fail there.
 ECO_RELEASED := $(ECO_BUILD)/released
 ECO2_RUNS := fe_reset_slot fe_late_release sym_reset reference_bpsk
 
 eco-bench-released: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CASES_GEN)/written
-	$(call bench_without,$(ECO_RELEASED),eco2/rtl.patch eco3/rtl.patch,$(ECO2_RUNS),eco-bench-released)
+	$(call bench_without,$(ECO_RELEASED),eco2/rtl.patch eco3/rtl.patch eco4/rtl.patch,$(ECO2_RUNS),eco-bench-released)
 
-# On release 1.2's RTL, with ECO 1's and ECO 2's RTL changes and without ECO 3's.
+# On release 1.2's RTL, with ECO 1's and ECO 2's RTL changes and without ECO 3's or ECO 4's.
 # Each run that ECO 3 adds must fail there.
 ECO_RELEASE_12 := $(ECO_BUILD)/release_1.2
 ECO3_RUNS := reference_constellation reference_sync reference_move reference_interference
 
 eco-bench-release-1.2: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CASES_GEN)/written
-	$(call bench_without,$(ECO_RELEASE_12),eco3/rtl.patch,$(ECO3_RUNS),eco-bench-release-1.2)
+	$(call bench_without,$(ECO_RELEASE_12),eco3/rtl.patch eco4/rtl.patch,$(ECO3_RUNS),eco-bench-release-1.2)
+
+# On release 1.3's RTL, with the RTL changes of ECO 1 to ECO 3 and without ECO 4's.
+# Each run that ECO 4 adds must fail there.
+ECO_RELEASE_13 := $(ECO_BUILD)/release_1.3
+ECO4_RUNS := reference_identification reference_identification_unsmoothed reference_echo
+
+eco-bench-release-1.3: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CASES_GEN)/written
+	$(call bench_without,$(ECO_RELEASE_13),eco4/rtl.patch,$(ECO4_RUNS),eco-bench-release-1.3)
 
 # LAYOUT AND SIGN-OFF
 # The block's own checks add the four-state and reset-order benches on the

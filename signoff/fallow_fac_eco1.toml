@@ -29,7 +29,10 @@ plusargs = ["+test=fe_reset_slot",
             "+test=reference_constellation",
             "+test=reference_sync",
             "+test=reference_move",
-            "+test=reference_interference"]
+            "+test=reference_interference",
+            "+test=reference_identification",
+            "+test=reference_identification_unsmoothed",
+            "+test=reference_echo"]
 
 [[mode]]
 name = "func"
@@ -286,6 +289,6 @@ needs = ["build/eco/flow/final.v"]
 
 [[fault]]
 name = "reference_rule_left_out"
-build = "python3 tests/faults/drop_eco_hunk.py eco3/rtl.patch fac_equalizer.v"
-command = "make eco-bench ECO_RUNS=reference_sync"
-says = "reference_sync   FAIL"
+build = "python3 tests/faults/drop_eco_hunk.py eco4/rtl.patch fac_equalizer.v"
+command = "make eco-bench ECO_RUNS=reference_identification"
+says = "reference_identification FAIL"

@@ -28,7 +28,10 @@ plusargs = ["+test=fe_reset_slot",
             "+test=reference_constellation",
             "+test=reference_sync",
             "+test=reference_move",
-            "+test=reference_interference"]
+            "+test=reference_interference",
+            "+test=reference_identification",
+            "+test=reference_identification_unsmoothed",
+            "+test=reference_echo"]
 
 [[mode]]
 name = "func"

@@ -97,7 +97,8 @@ step cancellation python3 scripts/check_cancellation.py
 # The frozen design's RTL and bench are locked, so its coverage and mutants
 # run in make signoff alone. The three-lane block's patched copy gets them
 # here, and its bench must fail on the frozen RTL, in the runs that ECO 2
-# adds on release 1.1's RTL, and in the runs that ECO 3 adds on release 1.2's.
+# adds on release 1.1's RTL, in the runs that ECO 3 adds on release 1.2's,
+# and in the runs that ECO 4 adds on release 1.3's.
 step function signoff run signoff/fallow_fac.toml --only lock,design,bench --out build/signoff/function
 # The patched copy and its cases are made once, ahead of every step that reads
 # them. Its coverage and mutants take the longest, so they run beside the
@@ -109,6 +110,8 @@ step eco_frozen_rtl make eco-bench-frozen
 step eco_released_rtl make eco-bench-released
 step eco_release_12_rtl make eco-bench-release-1.2 \
     ECO_RUNS='reference_constellation reference_sync reference_move reference_interference'
+step eco_release_13_rtl make eco-bench-release-1.3 \
+    ECO_RUNS='reference_identification reference_identification_unsmoothed reference_echo'
 step eco_model make eco-model
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh

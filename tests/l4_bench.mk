@@ -11,7 +11,8 @@ L4_CASES_GEN := $(L4_BUILD)/cases_gen
 # The three-lane block's cases at four lanes, and the derivative's own. The
 # generators run beside the patched model of the derivative's source copy,
 # so that they import that model and not the frozen one.
-L4_GENERATORS := scripts/gen_cases.py eco2/gen_reference_cases.py eco3/gen_sign_cases.py l4/gen_extra_cases.py
+L4_GENERATORS := scripts/gen_cases.py eco2/gen_reference_cases.py eco3/gen_sign_cases.py eco4/gen_identification_cases.py \
+                 l4/gen_extra_cases.py
 
 l4-cases: $(L4_CASES_GEN)/written
 
@@ -27,6 +28,7 @@ $(L4_CASES_GEN)/written: $(L4_CASES_GEN)/cases.sum
 	python3 $(L4_CASES_GEN)/scripts/gen_extra_cases.py --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
 	python3 $(L4_CASES_GEN)/scripts/gen_reference_cases.py --lanes 4 --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
 	python3 $(L4_CASES_GEN)/scripts/gen_sign_cases.py --lanes 4 --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
+	python3 $(L4_CASES_GEN)/scripts/gen_identification_cases.py --lanes 4 --out $(L4_CASES) | tee -a $(L4_CASES_GEN)/cases.log
 	touch $@
 
 # RUNS
