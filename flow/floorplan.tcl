@@ -472,16 +472,9 @@ if {[info exists equalizer_region_density]} {
     set members [members_of $equalizer_pattern]
     set y0 [expr {$lane_rows * $region_height + $rows_off}]
     set y1 [expr {$equalizer_row - $halo}]
-    set bands [expr {2 * $big_width * ($pin_reach - $halo)}]
-    set width [snap [expr {([area_of $members] * (1 + $growth) / $equalizer_region_density + $bands) / ($y1 - $y0)}] \
-                   $site_width]
-    set width [expr {min($width, $core_width - $fft_west + $halo + $equalizer_reach)}]
-    set box [lmap value [list [expr {$margin_x + $core_width - $width}] [expr {$margin_y + $y0}] \
-                             [expr {$margin_x + $core_width}] [expr {$margin_y + $y1}]] {
-        expr {round($value * $dbu)}
-    }]
-    # The west column's lanes may reach under the stack's west end, so their
-    # boxes, with half a channel, come out of the region as its pin bands do.
+    # The pin bands, and the west column's lanes, which may reach under the
+    # stack's west end, come out of the region, each lane box with half a
+    # channel around it.
     set holes [list $band(equalizer0) $band(equalizer1)]
     set side_dbu [expr {round(ceil($lane_channel / 2.0 / $site_width) * $site_width * $dbu)}]
     set rows_dbu [expr {round($rows_off * $dbu)}]
@@ -489,21 +482,43 @@ if {[info exists equalizer_region_density]} {
         lassign $lane_box($l) lx0 ly0 lx1 ly1
         lappend holes [list [expr {$lx0 - $side_dbu}] [expr {$ly0 - $rows_dbu}] [expr {$lx1 + $side_dbu}] [expr {$ly1 + $rows_dbu}]]
     }
-    set parts [list $box]
-    foreach hole_box $holes {
-        set parts [concat {*}[lmap part $parts {
+    # The region's rows, less its holes, hold its cells with their growth at
+    # equalizer_region_density. It grows west from the core's east edge until
+    # they do, by whole sites, and at most equalizer_reach past the FFT's west
+    # halo.
+    set need [expr {[area_of $members] * (1 + $growth) / $equalizer_region_density}]
+    set width_max [expr {$core_width - $fft_west + $halo + $equalizer_reach}]
+    set width [snap [expr {$need / ($y1 - $y0)}] $site_width]
+    while 1 {
+        set width [expr {min($width, $width_max)}]
+        set box [lmap value [list [expr {$margin_x + $core_width - $width}] [expr {$margin_y + $y0}] \
+                                 [expr {$margin_x + $core_width}] [expr {$margin_y + $y1}]] {
+            expr {round($value * $dbu)}
+        }]
+        set parts [list $box]
+        foreach hole_box $holes {
+            set parts [concat {*}[lmap part $parts {
+                lassign $part px0 py0 px1 py1
+                lassign $hole_box hx0 hy0 hx1 hy1
+                set hole [list [expr {max($px0, $hx0)}] [expr {max($py0, $hy0)}] [expr {min($px1, $hx1)}] \
+                              [expr {min($py1, $hy1)}]]
+                expr {[lindex $hole 2] > [lindex $hole 0] && [lindex $hole 3] > [lindex $hole 1]
+                      ? [carve $part $hole] : [list $part]}
+            }]]
+        }
+        set free 0.0
+        foreach part $parts {
             lassign $part px0 py0 px1 py1
-            lassign $hole_box hx0 hy0 hx1 hy1
-            set hole [list [expr {max($px0, $hx0)}] [expr {max($py0, $hy0)}] [expr {min($px1, $hx1)}] \
-                          [expr {min($py1, $hy1)}]]
-            expr {[lindex $hole 2] > [lindex $hole 0] && [lindex $hole 3] > [lindex $hole 1]
-                  ? [carve $part $hole] : [list $part]}
-        }]]
+            set free [expr {$free + double($px1 - $px0) * ($py1 - $py0) / $dbu / $dbu}]
+        }
+        if {$free >= $need || $width >= $width_max} {
+            break
+        }
+        set width [expr {$width + max([snap [expr {($need - $free) / ($y1 - $y0)}] $site_width], $site_width)}]
     }
     make_region equalizer $parts $members
-    set free [expr {$width * ($y1 - $y0) - $bands}]
-    puts [format "floorplan: region equalizer %.0f x %.0f um, %d cells, planned density %.1f%% with growth" \
-              $width [expr {$y1 - $y0}] [llength $members] [expr {100 * [area_of $members] * (1 + $growth) / $free}]]
+    puts [format "floorplan: region equalizer %.0f x %.0f um, %.0f um2 of rows, %d cells, planned density %.1f%% with growth" \
+              $width [expr {$y1 - $y0}] $free [llength $members] [expr {100 * [area_of $members] * (1 + $growth) / $free}]]
 }
 
 # KEEP-OUTS

@@ -4,8 +4,12 @@
 # folder of its own; the constraints are common to all blocks.
 BLOCK ?= fallow_fac
 TOP := $(BLOCK)
-BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
 BLOCK_DESIGN ?= design.json
+# The three-lane block's ECO build (BLOCK_DESIGN=eco/design.json) may take
+# settings and margins of its own, so that the frozen design's build keeps
+# the common ones: its settings file sources the block's and sets what differs.
+BLOCK_VARIANT := $(if $(filter eco/design.json,$(BLOCK_DESIGN)),_eco1)
+BLOCK_SETTINGS := $(or $(wildcard flow/blocks/$(BLOCK)$(BLOCK_VARIANT).tcl),flow/blocks/$(BLOCK).tcl)
 CONSTRAINTS := constraints/fallow_fac
 SETUP_DIR := $(BUILD)/setup
 SYNTH_DIR := $(BUILD)/synth
@@ -37,10 +41,8 @@ endef
 .PHONY: setup synth floorplan place picture routed-picture early scan-sim FORCE
 
 # SETUP
-# A block may bring its own stage margins and layer table.
-# The three-lane block's ECO build (BLOCK_DESIGN=eco/design.json) may take
-# margins of its own, so that the frozen design's build keeps the common ones.
-BLOCK_VARIANT := $(if $(filter eco/design.json,$(BLOCK_DESIGN)),_eco1)
+# A block may bring its own stage margins and layer table, and the three-lane
+# block's ECO build its own margins (BLOCK_VARIANT above).
 MARGINS := $(or $(wildcard flow/blocks/$(BLOCK)$(BLOCK_VARIANT).margins.csv),$(wildcard flow/blocks/$(BLOCK).margins.csv),\
                 flow/setup/margins.csv)
 LAYER_RC := $(or $(wildcard flow/blocks/$(BLOCK).layer_rc.csv),flow/setup/layer_rc.csv)
@@ -78,7 +80,7 @@ $(NETLIST) $(SYNTH_DIR)/unit_counts.md &: $(SYNTH_DIR)/synth.sum
 
 # FLOORPLAN, PINS AND POWER GRID
 export NETLIST
-STAGE_COMMON := $(BLOCK_SETTINGS) $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) $(HOOK_FILES)
+STAGE_COMMON := $(sort $(BLOCK_SETTINGS) flow/blocks/$(BLOCK).tcl) $(SDC) $(SIGNOFF_HELPER) $(SETUP_FILES) $(HOOK_FILES)
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 

@@ -195,7 +195,11 @@ proc join_pairs {order} {
 # change of clock as lockup_penalty.
 # The scan ports are timed against core_clk, so a block of another clock
 # never opens or closes a chain. One front-end block did, and the link from
-# its scan input became a crossing into fe_aclk that missed by 4.6 ns.
+# its scan input became a crossing into fe_aclk that missed by 4.6 ns. For
+# the same reason the port domain's flops keep the chain's order wherever it
+# has any, even where another domain is the column's largest: a derivative
+# column with more fe_aclk flops than core_clk ones opened its chain with
+# fe_aclk, and the link from scan_in missed by 5.6 ns at placement.
 set port_domain core_clk
 
 proc domain_at {chain k} {
@@ -208,6 +212,9 @@ proc place_domains {order from to} {
         dict incr sizes $::domain($inst)
     }
     set ranked [lmap entry [lsort -integer -decreasing -index 1 [lmap {d n} $sizes {list $d $n}]] {lindex $entry 0}]
+    if {[lsearch -exact $ranked $::port_domain] > 0} {
+        set ranked [linsert [lsearch -all -inline -not -exact $ranked $::port_domain] 0 $::port_domain]
+    }
     set chain {}
     set blocks {}
     foreach inst $order {

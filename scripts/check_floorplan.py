@@ -13,8 +13,14 @@ FILLER = re.compile(r"_(fill|decap|tap)")
 
 
 def read_settings(path):
+    """The settings that a Tcl file sets, in order, with those of the files it sources (by
+    a path from the repository's root) read where the source line stands."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"\s*source\s+(flow/\S+\.tcl)\s*(;.*)?$", line)
+        if sourced:
+            settings.update(read_settings(sourced.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+(?:\(\w+\))?)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")

@@ -28,7 +28,7 @@ $(CORNER_SPEFS) &: $(CHECK_LAYOUT) scripts/extract.tcl $(SETUP_DIR)/kit.tcl
 # Both modes at every corner. Before routing, give CLOCK_PARASITICS=placement.
 # A block whose settings lead the SRAM clock pins also has each pin held
 # ahead of every register on the SRAM's pins.
-SRAM_ORDER := $(if $(shell grep -s '^set sram_clock_lead ' $(BLOCK_SETTINGS)),1,0)
+SRAM_ORDER := $(if $(shell grep -s '^set sram_clock_lead ' $(BLOCK_SETTINGS) flow/blocks/$(BLOCK).tcl),1,0)
 
 check-clocks: $(if $(filter placement global_routing,$(CLOCK_PARASITICS)),,$(CORNER_SPEFS))
 	mkdir -p $(CHECKS_DIR)

@@ -177,14 +177,14 @@ extra_rules = false
 [[fault]]
 name = "pin_on_wrong_side"
 build = "python3 tests/faults/move_pin.py build/eco/flow/4_place.def fe_tvalid east"
-command = "python3 scripts/check_floorplan.py build/eco/flow/4_place.def --settings flow/blocks/fallow_fac.tcl --kit build/eco/setup/kit.tcl"
+command = "python3 scripts/check_floorplan.py build/eco/flow/4_place.def --settings flow/blocks/fallow_fac_eco1.tcl --kit build/eco/setup/kit.tcl"
 says = "pins on their sides: fe_tvalid"
 needs = ["build/eco/flow/4_place.def"]
 
 [[fault]]
 name = "sram_turned"
 build = "python3 tests/faults/turn_sram.py build/eco/flow/4_place.def u_delay.samples.u_macro"
-command = "python3 scripts/check_floorplan.py build/eco/flow/4_place.def --settings flow/blocks/fallow_fac.tcl --kit build/eco/setup/kit.tcl"
+command = "python3 scripts/check_floorplan.py build/eco/flow/4_place.def --settings flow/blocks/fallow_fac_eco1.tcl --kit build/eco/setup/kit.tcl"
 says = "u_delay.samples.u_macro stands S"
 needs = ["build/eco/flow/4_place.def"]
 
@@ -243,7 +243,7 @@ needs = ["build/eco/flow/final.v"]
 [[fault]]
 name = "band_crowded"
 build = "python3 tests/faults/crowd_region.py build/eco/flow/final.def lane2_pins 300"
-command = "python3 scripts/check_floorplan.py build/eco/flow/final.def --routed --settings flow/blocks/fallow_fac.tcl --kit build/eco/setup/kit.tcl"
+command = "python3 scripts/check_floorplan.py build/eco/flow/final.def --routed --settings flow/blocks/fallow_fac_eco1.tcl --kit build/eco/setup/kit.tcl"
 says = "MISS region lane2_pins density"
 needs = ["build/eco/flow/final.def"]
 

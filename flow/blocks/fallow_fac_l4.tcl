@@ -4,8 +4,8 @@ set top fallow_fac_l4
 set utilization 0.62
 set lanes_set_height 0      ;# the outline comes from the area alone, and the lanes take what the stack leaves
 set die_area_max 6530000    ;# um2, the specification's goal
-set planned_utilization_max 0.626 ;# ECO 3 grows the equalizer by some 13,000 um2, which the die bound plans at 62.54%
-set routed_utilization_max 0.630 ;# the die bound plans up to 62.5%, and the tree and repairs add up to 0.5%
+set planned_utilization_max 0.630 ;# ECO 4's equalizer plans 62.95% at the die bound (539 rows)
+set routed_utilization_max 0.635 ;# the die bound plans up to 63.0%, and the tree and repairs add up to 0.5%
 set growth 0.08             ;# cell area that the clock tree and repairs add, as measured
 set aspect 1.5              ;# die width over height
 set core_margin {20.16 22.68} ;# about 20 um, x on the Metal2 tracks and y on the rows
@@ -30,8 +30,8 @@ set error_region_height 300.0
 set error_region_at fft_channel ;# level with the FFT datapath channel, west of it
 set error_density 0.60
 set equalizer_pattern {u_equalizer.* u_egress.*} ;# the egress shares the channel, beside its pins on the east edge
-set equalizer_region_density 0.61 ;# ECO 3's equalizer routed the region at 70.0% planned at 62%, and at 60% lost 0.49 ns to placement
-set equalizer_reach 300.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that it plans at its density
+set equalizer_region_density 0.67 ;# of the region's rows less its holes; release 2.2's region, measured so, planned 70.1%, placed 67.8% and routed 69.8%
+set equalizer_reach 700.0     ;# the region may reach this far west of the FFT's halo, into the front end, so that it plans at its density
 set lane_channel 40.0       ;# unfenced channel between facing lane regions
 
 # Instance names of the SRAM macros, by role.
