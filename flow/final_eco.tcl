@@ -1,14 +1,17 @@
 # ECO ON THE ROUTED LAYOUT
 # Sourced by the final stage when slew_list.tcl found nets over their slew
 # limit, or hold_list.tcl register data pins under zero hold slack, on the
-# kit's extraction. Each such net keeps its loads and its name, and gets a
-# strong buffer at its driver: the driver now drives a short new net into the
-# buffer, and the buffer the old net. Each such data pin gets a delay cell in
-# front of it, on a new net, as the global-route stage gives the ingress
-# synchronizers' first stages. A new cell takes the place of fill cells near
-# the cell it serves, in that cell's fence or outside every fence, and off the
-# rows that other nets' Metal1 and Metal2 wiring covers. Only the touched nets
-# are routed again; every other wire is held.
+# kit's extraction, or antenna_list.tcl pins that break an antenna rule. Each
+# such net keeps its loads and its name, and gets a strong buffer at its
+# driver: the driver now drives a short new net into the buffer, and the
+# buffer the old net. Each such data pin gets a delay cell in front of it, on
+# a new net, as the global-route stage gives the ingress synchronizers' first
+# stages. Each such antenna pin gets the block's antenna diode on its net,
+# as near the pin as fill allows. A new cell takes the place of fill cells
+# near the cell or pin it serves, in that cell's fence or outside every fence
+# (a diode: in any, and it joins the fence of its site), and off the rows that other nets'
+# Metal1 and Metal2 wiring covers. Only the touched nets are routed again;
+# every other wire is held.
 set slew_buffer sg13g2_buf_8
 set hold_cell sg13g2_dlygate4sd2_1
 
@@ -25,6 +28,7 @@ proc read_lines {path} {
 }
 set slew_nets [read_lines $env(SLEW_NETS)]
 set hold_pins [concat {*}[lmap path $env(HOLD_PINS) {read_lines $path}]]
+set antenna_pins [read_lines $env(ANTENNA_PINS)]
 
 # FREE SITES
 set fill_spans {}
@@ -50,7 +54,20 @@ proc inside_any_region {x y} {
     return 0
 }
 
+# The fence whose region holds a point, or none.
+proc group_at {x y} {
+    foreach group [$::block getGroups] {
+        if {[$group getRegion] ne "NULL" && [inside_region $group $x $y]} {
+            return $group
+        }
+    }
+    return "NULL"
+}
+
 proc site_allowed {group x y} {
+    if {$group eq "ANY"} {
+        return 1
+    }
     if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
         return [inside_region $group $x $y]
     }
@@ -125,6 +142,10 @@ proc place_in_fill {inst x y group} {
     $inst setOrient $orient
     $inst setLocation $cell_x $row
     $inst setPlacementStatus PLACED
+    if {$group eq "ANY"} {
+        # a diode joins the fence of the site it takes
+        set group [group_at [expr {$cell_x + $width / 2}] [expr {$row + $::row_height / 2}]]
+    }
     if {$group ne "NULL"} {
         $group addInst $inst
     }
@@ -190,6 +211,30 @@ foreach name [lsort -unique $hold_pins] {
     lappend touched_nets $net $fed
     incr delays
 }
+set diodes 0
+foreach name [lsort -unique $antenna_pins] {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        error "final_eco: $name is no pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "final_eco: instance $inst_name is not in the layout"
+    }
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "final_eco: $name is not a connected pin"
+    }
+    set net [$pin getNet]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] antenna_eco_$diodes]
+    [$diode findITerm A] connect $net
+    set box [$pin getBBox]
+    set distance [place_in_fill $diode [$box xCenter] [$box yCenter] ANY]
+    set group [$diode getGroup]
+    puts [format "final_eco: %s (%s) on net %s at %s, %.1f um from it, %s" [$diode getName] $antenna_cell \
+              [$net getName] $name $distance [expr {$group eq "NULL" ? "outside every fence" : "in [$group getName]"}]]
+    lappend touched_nets $net
+    incr diodes
+}
 global_connect
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
@@ -213,4 +258,4 @@ global_connect
 check_placement
 detailed_route -check_only -output_drc $env(FLOW_DIR)/final_eco.drc.rpt
 check_antennas -report_file $env(FLOW_DIR)/final_eco.antenna.rpt
-puts "final_eco: $number buffers, $delays delay cells, [llength $touched_nets] nets routed again"
+puts "final_eco: $number buffers, $delays delay cells, $diodes antenna diodes, [llength [lsort -unique $touched_nets]] nets routed again"

@@ -6,9 +6,10 @@ source flow/open_stage.tcl
 # ECO
 # Only where the routed layout has nets over their slew limit or register
 # data pins under zero hold slack on the kit's extraction (flow/slew_list.tcl,
-# flow/hold_list.tcl); else the final files are the routed ones.
+# flow/hold_list.tcl), or pins that break an antenna rule
+# (flow/antenna_list.tcl); else the final files are the routed ones.
 set misses [file size $env(SLEW_NETS)]
-foreach path $env(HOLD_PINS) {
+foreach path [concat $env(HOLD_PINS) $env(ANTENNA_PINS)] {
     incr misses [file size $path]
 }
 if {$misses > 0} {

@@ -159,13 +159,15 @@ gds: $(FINAL).gds
 
 # The routed layout is first extracted and timed as sign-off does it
 # (scripts/extract.tcl): at the slow corner for slew (flow/slew_list.tcl), at
-# the fast corner in both modes for hold (flow/hold_list.tcl). A net with a
-# pin over its slew limit gets a buffer at its driver, and a register data
-# pin under zero hold slack a delay cell, in the final stage
-# (flow/final_eco.tcl); with none, the stage only writes the final files.
+# the fast corner in both modes for hold (flow/hold_list.tcl), and checked for
+# antennas as sign-off checks it (flow/antenna_list.tcl). A net with a pin over
+# its slew limit gets a buffer at its driver, a register data pin under zero
+# hold slack a delay cell, and a pin that breaks an antenna rule a diode, in
+# the final stage (flow/final_eco.tcl); with none, the stage only writes the
+# final files.
 SLEW_DIR := $(FLOW_DIR)/7_route_rc
 HOLD_PINS := $(SLEW_DIR)/hold_func.txt $(SLEW_DIR)/hold_shift.txt
-FINAL_INPUTS := flow/finish.tcl flow/gds.py flow/slew_list.tcl flow/hold_list.tcl flow/final_eco.tcl \
+FINAL_INPUTS := flow/finish.tcl flow/gds.py flow/slew_list.tcl flow/hold_list.tcl flow/antenna_list.tcl flow/final_eco.tcl \
                 flow/eco1_wired_sites.py scripts/extract.tcl scripts/open_layout.tcl $(ROUTED).odb $(ROUTED).def
 
 $(FINAL).sum: $(FINAL_INPUTS) $(LAYOUT_COMMON) FORCE
@@ -188,8 +190,13 @@ $(FINAL).gds: $(FINAL).sum
 	        || { tail -n 20 $(SLEW_DIR)/hold_$$mode.log; exit 1; }; \
 	    grep '^hold_list:' $(SLEW_DIR)/hold_$$mode.log; \
 	done
+	CHECK_DESIGN=$(ROUTED).def ANTENNA_REPORT=$(SLEW_DIR)/antenna.rpt ANTENNA_PINS=$(SLEW_DIR)/antenna_pins.txt \
+	    openroad -threads $(THREADS) -no_splash -exit flow/antenna_list.tcl > $(SLEW_DIR)/antenna_list.log 2>&1 \
+	    || { tail -n 20 $(SLEW_DIR)/antenna_list.log; exit 1; }
+	grep '^antenna_list:' $(SLEW_DIR)/antenna_list.log
 	python3 flow/eco1_wired_sites.py $(ROUTED).def -o $(SLEW_DIR)/wired_sites.txt
-	SLEW_NETS=$(SLEW_DIR)/slew_nets.txt HOLD_PINS="$(HOLD_PINS)" SLEW_WIRED_SITES=$(SLEW_DIR)/wired_sites.txt \
+	SLEW_NETS=$(SLEW_DIR)/slew_nets.txt HOLD_PINS="$(HOLD_PINS)" ANTENNA_PINS=$(SLEW_DIR)/antenna_pins.txt \
+	    SLEW_WIRED_SITES=$(SLEW_DIR)/wired_sites.txt \
 	    $(call place_and_route,flow/finish.tcl,$(FINAL).log)
 	klayout -zz -r flow/gds.py -rd kit_file=$(SETUP_DIR)/kit.tcl -rd def_file=$(FINAL).def -rd gds_file=$@ \
 	    2>&1 | tee $(FINAL).gds.log
