@@ -220,7 +220,7 @@ needs = ["build/eco/flow/7_route.def"]
 # files, so the checks name them as old files.
 [[fault]]
 name = "clock_driver_weakened"
-build = "python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_2_0_0_fe_aclk"
+build = "python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/eco/flow/final.def clkbuf_3_0_0_fe_aclk"
 command = "make BLOCK=fallow_fac BLOCK_DESIGN=eco/design.json BUILD=build/eco SIGNOFF_CONFIG=signoff/fallow_fac_eco1.toml check-clocks CHECK_MODES=func -o build/eco/checks/parasitics/slow_1p08V_125C.spef -o build/eco/checks/parasitics/typ_1p20V_25C.spef -o build/eco/checks/parasitics/fast_1p32V_m40C.spef"
 says = "MISS fe_aclk func slow_1p08V_125C"
 needs = ["build/eco/flow/final.def", "build/eco/checks/parasitics/slow_1p08V_125C.spef",

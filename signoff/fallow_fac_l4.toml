@@ -222,7 +222,7 @@ needs = ["build/l4/flow/7_route.def"]
 # so the clock check names them as old files.
 [[fault]]
 name = "clock_driver_weakened"
-build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_3_0_0_fe_aclk"
+build = "python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_0_fe_aclk && python3 tests/faults/weaken_clock_driver.py build/l4/flow/final.def clkbuf_1_0_0_fe_aclk"
 command = "make BLOCK=fallow_fac_l4 BLOCK_DESIGN=l4/design.json BUILD=build/l4 check-clocks CHECK_MODES=func -o build/l4/checks/parasitics/slow_1p08V_125C.spef -o build/l4/checks/parasitics/typ_1p20V_25C.spef -o build/l4/checks/parasitics/fast_1p32V_m40C.spef"
 says = "MISS fe_aclk func slow_1p08V_125C"
 needs = ["build/l4/flow/final.def", "build/l4/checks/parasitics/slow_1p08V_125C.spef",
