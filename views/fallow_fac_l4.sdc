@@ -19,538 +19,538 @@ create_clock -name fe_aclk -period 20.9960 [get_ports {fe_aclk}]
 set_clock_uncertainty -setup 0.2350 fe_aclk
 set_clock_uncertainty -hold 0.0500 fe_aclk
 set_propagated_clock [get_clocks {fe_aclk}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[0]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[10]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[11]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[1]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[2]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[3]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[4]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[5]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[6]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[7]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[8]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[9]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_arvalid}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_arvalid}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[0]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[10]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[11]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[1]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[2]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[3]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[4]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[5]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[6]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[7]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[8]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[9]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awvalid}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awvalid}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bready}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bready}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rready}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rready}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[0]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[10]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[11]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[12]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[13]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[14]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[15]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[16]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[17]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[18]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[19]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[1]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[20]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[21]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[22]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[23]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[24]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[25]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[26]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[27]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[28]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[29]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[2]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[30]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[31]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[3]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[4]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[5]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[6]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[7]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[8]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[9]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[0]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[0]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[1]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[1]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[2]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[2]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[3]}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[3]}]
-set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wvalid}]
-set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wvalid}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[0]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[10]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[11]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[12]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[13]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[14]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[15]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[16]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[17]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[18]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[19]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[1]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[20]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[21]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[22]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[23]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[24]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[25]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[26]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[27]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[28]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[29]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[2]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[30]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[31]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[32]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[33]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[34]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[35]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[36]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[37]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[38]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[39]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[3]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[40]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[41]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[42]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[43]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[44]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[45]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[46]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[47]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[48]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[49]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[4]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[50]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[51]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[52]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[53]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[54]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[55]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[56]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[57]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[58]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[59]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[5]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[60]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[61]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[62]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[63]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[6]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[7]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[8]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[9]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[0]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[0]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[10]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[10]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[11]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[11]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[12]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[12]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[13]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[13]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[14]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[14]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[15]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[15]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[16]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[16]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[1]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[1]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[2]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[2]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[3]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[3]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[4]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[4]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[5]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[5]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[6]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[6]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[7]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[7]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[8]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[8]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[9]}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[9]}]
-set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tvalid}]
-set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tready}]
-set_input_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tready}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_arready}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_arready}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awready}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_awready}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[0]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[1]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bvalid}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_bvalid}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[0]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[10]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[11]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[12]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[13]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[14]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[15]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[16]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[17]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[18]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[19]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[1]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[20]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[21]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[22]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[23]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[24]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[25]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[26]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[27]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[28]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[29]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[2]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[30]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[31]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[3]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[4]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[5]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[6]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[7]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[8]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[9]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[0]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[0]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[1]}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[1]}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rvalid}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_rvalid}]
-set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wready}]
-set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {axil_wready}]
-set_output_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tready}]
-set_output_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][31]$_DFFE_PP_/CLK}] [get_ports {fe_tready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[0]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[10]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[11]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[12]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[13]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[14]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[15]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[16]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[17]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[18]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[19]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[1]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[20]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[21]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[22]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[23]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[24]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[25]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[26]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[27]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[28]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[29]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[2]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[30]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[31]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[3]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[4]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[5]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[6]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[7]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[8]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[9]}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tlast}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tuser}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tuser}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tvalid}]
-set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_equalizer.operand_real[6]$_DFF_P_/CLK}] [get_ports {sym_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[0]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[10]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[11]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[1]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[2]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[3]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[4]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[5]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[6]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[7]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[8]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[9]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_araddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_arvalid}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_arvalid}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[0]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[10]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[11]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[1]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[2]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[3]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[4]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[5]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[6]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[7]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[8]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[9]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awaddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awvalid}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awvalid}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bready}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bready}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rready}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rready}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[0]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[10]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[11]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[12]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[13]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[14]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[15]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[16]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[17]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[18]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[19]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[1]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[20]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[21]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[22]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[23]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[24]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[25]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[26]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[27]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[28]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[29]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[2]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[30]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[31]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[3]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[4]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[5]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[6]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[7]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[8]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[9]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[0]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[0]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[1]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[1]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[2]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[2]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[3]}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wstrb[3]}]
+set_input_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wvalid}]
+set_input_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wvalid}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[0]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[10]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[11]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[12]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[13]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[14]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[15]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[16]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[17]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[18]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[19]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[1]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[20]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[21]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[22]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[23]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[24]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[25]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[26]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[27]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[28]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[29]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[2]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[30]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[31]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[32]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[33]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[34]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[35]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[36]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[37]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[38]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[39]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[3]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[40]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[41]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[42]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[43]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[44]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[45]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[46]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[47]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[48]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[49]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[4]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[50]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[51]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[52]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[53]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[54]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[55]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[56]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[57]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[58]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[59]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[5]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[60]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[61]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[62]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[63]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[6]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[7]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[8]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[9]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[0]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[0]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[10]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[10]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[11]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[11]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[12]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[12]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[13]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[13]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[14]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[14]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[15]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[15]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[16]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[16]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[1]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[1]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[2]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[2]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[3]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[3]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[4]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[4]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[5]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[5]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[6]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[6]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[7]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[7]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[8]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[8]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[9]}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tuser[9]}]
+set_input_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tvalid}]
+set_input_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tready}]
+set_input_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tready}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_arready}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_arready}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awready}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_awready}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[0]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[1]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bresp[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bvalid}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_bvalid}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[0]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[10]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[11]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[12]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[13]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[14]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[15]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[16]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[17]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[18]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[19]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[1]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[20]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[21]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[22]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[23]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[24]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[25]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[26]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[27]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[28]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[29]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[2]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[30]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[31]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[3]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[4]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[5]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[6]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[7]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[8]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[9]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[0]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[0]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[1]}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rresp[1]}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rvalid}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_rvalid}]
+set_output_delay 0.0000 -clock [get_clocks {axil_aclk}] -min -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wready}]
+set_output_delay 7.8000 -clock [get_clocks {axil_aclk}] -max -add_delay -reference_pin [get_pins {u_regs.axil_rdata[1]$_DFFE_PN0P_/CLK}] [get_ports {axil_wready}]
+set_output_delay 0.0000 -clock [get_clocks {fe_aclk}] -min -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tready}]
+set_output_delay 8.4000 -clock [get_clocks {fe_aclk}] -max -add_delay -reference_pin [get_pins {u_ingress.storage[0][41]$_DFFE_PP_/CLK}] [get_ports {fe_tready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 3.9000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[0]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[10]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[11]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[12]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[13]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[14]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[15]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[16]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[17]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[18]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[19]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[1]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[20]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[21]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[22]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[23]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[24]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[25]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[26]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[27]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[28]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[29]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[2]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[30]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[31]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[3]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[4]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[5]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[6]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[7]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[8]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[9]}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tlast}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tuser}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tuser}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tvalid}]
+set_output_delay 3.5000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_egress.pair_lower[13]$_DFF_P_/CLK}] [get_ports {sym_tvalid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P__28256}]\
+           [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P__28595}]\
            [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P__28258}]\
+           [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P__28597}]\
            [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P__28260}]\
+           [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P__28599}]\
            [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P__28262}]\
+           [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P__28601}]\
            [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P__28912}]\
+           [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P__29251}]\
            [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P__28914}]] 7.8430
+           [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P__29253}]] 7.8430
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {fe_aclk}]\
     -to [list [get_cells {u_ingress.g_write_sync[0].u_sync.first_stage$_DFF_PN0_}]\
@@ -558,1305 +558,1305 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingress.g_write_sync[2].u_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_ingress.g_write_sync[3].u_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P__28916}]\
+           [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P__25153}]\
            [get_cells {u_ingress.u_request_sync.first_stage$_DFF_PN1_}]] 7.8430
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_ingress.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][0]$_DFFE_PP__28264}]\
+           [get_cells {u_ingress.storage[0][0]$_DFFE_PP__28603}]\
            [get_cells {u_ingress.storage[0][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][10]$_DFFE_PP__28265}]\
+           [get_cells {u_ingress.storage[0][10]$_DFFE_PP__28604}]\
            [get_cells {u_ingress.storage[0][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][11]$_DFFE_PP__28266}]\
+           [get_cells {u_ingress.storage[0][11]$_DFFE_PP__28605}]\
            [get_cells {u_ingress.storage[0][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][12]$_DFFE_PP__28267}]\
+           [get_cells {u_ingress.storage[0][12]$_DFFE_PP__28606}]\
            [get_cells {u_ingress.storage[0][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][13]$_DFFE_PP__28268}]\
+           [get_cells {u_ingress.storage[0][13]$_DFFE_PP__28607}]\
            [get_cells {u_ingress.storage[0][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][14]$_DFFE_PP__28269}]\
+           [get_cells {u_ingress.storage[0][14]$_DFFE_PP__28608}]\
            [get_cells {u_ingress.storage[0][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][15]$_DFFE_PP__28270}]\
+           [get_cells {u_ingress.storage[0][15]$_DFFE_PP__28609}]\
            [get_cells {u_ingress.storage[0][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][16]$_DFFE_PP__28271}]\
+           [get_cells {u_ingress.storage[0][16]$_DFFE_PP__28610}]\
            [get_cells {u_ingress.storage[0][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][17]$_DFFE_PP__28272}]\
+           [get_cells {u_ingress.storage[0][17]$_DFFE_PP__28611}]\
            [get_cells {u_ingress.storage[0][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][18]$_DFFE_PP__28273}]\
+           [get_cells {u_ingress.storage[0][18]$_DFFE_PP__28612}]\
            [get_cells {u_ingress.storage[0][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][19]$_DFFE_PP__28274}]\
+           [get_cells {u_ingress.storage[0][19]$_DFFE_PP__28613}]\
            [get_cells {u_ingress.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][1]$_DFFE_PP__28275}]\
+           [get_cells {u_ingress.storage[0][1]$_DFFE_PP__28614}]\
            [get_cells {u_ingress.storage[0][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][20]$_DFFE_PP__28276}]\
+           [get_cells {u_ingress.storage[0][20]$_DFFE_PP__28615}]\
            [get_cells {u_ingress.storage[0][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][21]$_DFFE_PP__28277}]\
+           [get_cells {u_ingress.storage[0][21]$_DFFE_PP__28616}]\
            [get_cells {u_ingress.storage[0][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][22]$_DFFE_PP__28278}]\
+           [get_cells {u_ingress.storage[0][22]$_DFFE_PP__28617}]\
            [get_cells {u_ingress.storage[0][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][23]$_DFFE_PP__28279}]\
+           [get_cells {u_ingress.storage[0][23]$_DFFE_PP__28618}]\
            [get_cells {u_ingress.storage[0][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][24]$_DFFE_PP__28280}]\
+           [get_cells {u_ingress.storage[0][24]$_DFFE_PP__28619}]\
            [get_cells {u_ingress.storage[0][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][25]$_DFFE_PP__28281}]\
+           [get_cells {u_ingress.storage[0][25]$_DFFE_PP__28620}]\
            [get_cells {u_ingress.storage[0][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][26]$_DFFE_PP__28282}]\
+           [get_cells {u_ingress.storage[0][26]$_DFFE_PP__28621}]\
            [get_cells {u_ingress.storage[0][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][27]$_DFFE_PP__28283}]\
+           [get_cells {u_ingress.storage[0][27]$_DFFE_PP__28622}]\
            [get_cells {u_ingress.storage[0][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][28]$_DFFE_PP__28284}]\
+           [get_cells {u_ingress.storage[0][28]$_DFFE_PP__28623}]\
            [get_cells {u_ingress.storage[0][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][29]$_DFFE_PP__28285}]\
+           [get_cells {u_ingress.storage[0][29]$_DFFE_PP__28624}]\
            [get_cells {u_ingress.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][2]$_DFFE_PP__28286}]\
+           [get_cells {u_ingress.storage[0][2]$_DFFE_PP__28625}]\
            [get_cells {u_ingress.storage[0][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][30]$_DFFE_PP__28287}]\
+           [get_cells {u_ingress.storage[0][30]$_DFFE_PP__28626}]\
            [get_cells {u_ingress.storage[0][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][31]$_DFFE_PP__28288}]\
+           [get_cells {u_ingress.storage[0][31]$_DFFE_PP__28627}]\
            [get_cells {u_ingress.storage[0][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][32]$_DFFE_PP__28289}]\
+           [get_cells {u_ingress.storage[0][32]$_DFFE_PP__28628}]\
            [get_cells {u_ingress.storage[0][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][33]$_DFFE_PP__28290}]\
+           [get_cells {u_ingress.storage[0][33]$_DFFE_PP__28629}]\
            [get_cells {u_ingress.storage[0][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][34]$_DFFE_PP__28291}]\
+           [get_cells {u_ingress.storage[0][34]$_DFFE_PP__28630}]\
            [get_cells {u_ingress.storage[0][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][35]$_DFFE_PP__28292}]\
+           [get_cells {u_ingress.storage[0][35]$_DFFE_PP__28631}]\
            [get_cells {u_ingress.storage[0][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][36]$_DFFE_PP__28293}]\
+           [get_cells {u_ingress.storage[0][36]$_DFFE_PP__28632}]\
            [get_cells {u_ingress.storage[0][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][37]$_DFFE_PP__28294}]\
+           [get_cells {u_ingress.storage[0][37]$_DFFE_PP__28633}]\
            [get_cells {u_ingress.storage[0][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][38]$_DFFE_PP__28295}]\
+           [get_cells {u_ingress.storage[0][38]$_DFFE_PP__28634}]\
            [get_cells {u_ingress.storage[0][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][39]$_DFFE_PP__28296}]\
+           [get_cells {u_ingress.storage[0][39]$_DFFE_PP__28635}]\
            [get_cells {u_ingress.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][3]$_DFFE_PP__28297}]\
+           [get_cells {u_ingress.storage[0][3]$_DFFE_PP__28636}]\
            [get_cells {u_ingress.storage[0][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][40]$_DFFE_PP__28298}]\
+           [get_cells {u_ingress.storage[0][40]$_DFFE_PP__28637}]\
            [get_cells {u_ingress.storage[0][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][41]$_DFFE_PP__28299}]\
+           [get_cells {u_ingress.storage[0][41]$_DFFE_PP__28638}]\
            [get_cells {u_ingress.storage[0][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][42]$_DFFE_PP__28300}]\
+           [get_cells {u_ingress.storage[0][42]$_DFFE_PP__28639}]\
            [get_cells {u_ingress.storage[0][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][43]$_DFFE_PP__28301}]\
+           [get_cells {u_ingress.storage[0][43]$_DFFE_PP__28640}]\
            [get_cells {u_ingress.storage[0][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][44]$_DFFE_PP__28302}]\
+           [get_cells {u_ingress.storage[0][44]$_DFFE_PP__28641}]\
            [get_cells {u_ingress.storage[0][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][45]$_DFFE_PP__28303}]\
+           [get_cells {u_ingress.storage[0][45]$_DFFE_PP__28642}]\
            [get_cells {u_ingress.storage[0][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][46]$_DFFE_PP__28304}]\
+           [get_cells {u_ingress.storage[0][46]$_DFFE_PP__28643}]\
            [get_cells {u_ingress.storage[0][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][47]$_DFFE_PP__28305}]\
+           [get_cells {u_ingress.storage[0][47]$_DFFE_PP__28644}]\
            [get_cells {u_ingress.storage[0][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][48]$_DFFE_PP__28306}]\
+           [get_cells {u_ingress.storage[0][48]$_DFFE_PP__28645}]\
            [get_cells {u_ingress.storage[0][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][49]$_DFFE_PP__28307}]\
+           [get_cells {u_ingress.storage[0][49]$_DFFE_PP__28646}]\
            [get_cells {u_ingress.storage[0][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][4]$_DFFE_PP__28308}]\
+           [get_cells {u_ingress.storage[0][4]$_DFFE_PP__28647}]\
            [get_cells {u_ingress.storage[0][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][50]$_DFFE_PP__28309}]\
+           [get_cells {u_ingress.storage[0][50]$_DFFE_PP__28648}]\
            [get_cells {u_ingress.storage[0][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][51]$_DFFE_PP__28310}]\
+           [get_cells {u_ingress.storage[0][51]$_DFFE_PP__28649}]\
            [get_cells {u_ingress.storage[0][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][52]$_DFFE_PP__28311}]\
+           [get_cells {u_ingress.storage[0][52]$_DFFE_PP__28650}]\
            [get_cells {u_ingress.storage[0][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][53]$_DFFE_PP__28312}]\
+           [get_cells {u_ingress.storage[0][53]$_DFFE_PP__28651}]\
            [get_cells {u_ingress.storage[0][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][54]$_DFFE_PP__28313}]\
+           [get_cells {u_ingress.storage[0][54]$_DFFE_PP__28652}]\
            [get_cells {u_ingress.storage[0][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][55]$_DFFE_PP__28314}]\
+           [get_cells {u_ingress.storage[0][55]$_DFFE_PP__28653}]\
            [get_cells {u_ingress.storage[0][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][56]$_DFFE_PP__28315}]\
+           [get_cells {u_ingress.storage[0][56]$_DFFE_PP__28654}]\
            [get_cells {u_ingress.storage[0][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][57]$_DFFE_PP__28316}]\
+           [get_cells {u_ingress.storage[0][57]$_DFFE_PP__28655}]\
            [get_cells {u_ingress.storage[0][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][58]$_DFFE_PP__28317}]\
+           [get_cells {u_ingress.storage[0][58]$_DFFE_PP__28656}]\
            [get_cells {u_ingress.storage[0][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][59]$_DFFE_PP__28318}]\
+           [get_cells {u_ingress.storage[0][59]$_DFFE_PP__28657}]\
            [get_cells {u_ingress.storage[0][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][5]$_DFFE_PP__28319}]\
+           [get_cells {u_ingress.storage[0][5]$_DFFE_PP__28658}]\
            [get_cells {u_ingress.storage[0][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][60]$_DFFE_PP__28320}]\
+           [get_cells {u_ingress.storage[0][60]$_DFFE_PP__28659}]\
            [get_cells {u_ingress.storage[0][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][61]$_DFFE_PP__28321}]\
+           [get_cells {u_ingress.storage[0][61]$_DFFE_PP__28660}]\
            [get_cells {u_ingress.storage[0][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][62]$_DFFE_PP__28322}]\
+           [get_cells {u_ingress.storage[0][62]$_DFFE_PP__28661}]\
            [get_cells {u_ingress.storage[0][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][63]$_DFFE_PP__28323}]\
+           [get_cells {u_ingress.storage[0][63]$_DFFE_PP__28662}]\
            [get_cells {u_ingress.storage[0][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][64]$_DFFE_PP__28324}]\
+           [get_cells {u_ingress.storage[0][64]$_DFFE_PP__28663}]\
            [get_cells {u_ingress.storage[0][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][65]$_DFFE_PP__28325}]\
+           [get_cells {u_ingress.storage[0][65]$_DFFE_PP__28664}]\
            [get_cells {u_ingress.storage[0][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][66]$_DFFE_PP__28326}]\
+           [get_cells {u_ingress.storage[0][66]$_DFFE_PP__28665}]\
            [get_cells {u_ingress.storage[0][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][67]$_DFFE_PP__28327}]\
+           [get_cells {u_ingress.storage[0][67]$_DFFE_PP__28666}]\
            [get_cells {u_ingress.storage[0][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][68]$_DFFE_PP__28328}]\
+           [get_cells {u_ingress.storage[0][68]$_DFFE_PP__28667}]\
            [get_cells {u_ingress.storage[0][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][69]$_DFFE_PP__28329}]\
+           [get_cells {u_ingress.storage[0][69]$_DFFE_PP__28668}]\
            [get_cells {u_ingress.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][6]$_DFFE_PP__28330}]\
+           [get_cells {u_ingress.storage[0][6]$_DFFE_PP__28669}]\
            [get_cells {u_ingress.storage[0][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][70]$_DFFE_PP__28331}]\
+           [get_cells {u_ingress.storage[0][70]$_DFFE_PP__28670}]\
            [get_cells {u_ingress.storage[0][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][71]$_DFFE_PP__28332}]\
+           [get_cells {u_ingress.storage[0][71]$_DFFE_PP__28671}]\
            [get_cells {u_ingress.storage[0][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][72]$_DFFE_PP__28333}]\
+           [get_cells {u_ingress.storage[0][72]$_DFFE_PP__28672}]\
            [get_cells {u_ingress.storage[0][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][73]$_DFFE_PP__28334}]\
+           [get_cells {u_ingress.storage[0][73]$_DFFE_PP__28673}]\
            [get_cells {u_ingress.storage[0][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][74]$_DFFE_PP__28335}]\
+           [get_cells {u_ingress.storage[0][74]$_DFFE_PP__28674}]\
            [get_cells {u_ingress.storage[0][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][75]$_DFFE_PP__28336}]\
+           [get_cells {u_ingress.storage[0][75]$_DFFE_PP__28675}]\
            [get_cells {u_ingress.storage[0][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][76]$_DFFE_PP__28337}]\
+           [get_cells {u_ingress.storage[0][76]$_DFFE_PP__28676}]\
            [get_cells {u_ingress.storage[0][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][77]$_DFFE_PP__28338}]\
+           [get_cells {u_ingress.storage[0][77]$_DFFE_PP__28677}]\
            [get_cells {u_ingress.storage[0][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][78]$_DFFE_PP__28339}]\
+           [get_cells {u_ingress.storage[0][78]$_DFFE_PP__28678}]\
            [get_cells {u_ingress.storage[0][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][79]$_DFFE_PP__28340}]\
+           [get_cells {u_ingress.storage[0][79]$_DFFE_PP__28679}]\
            [get_cells {u_ingress.storage[0][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][7]$_DFFE_PP__28341}]\
+           [get_cells {u_ingress.storage[0][7]$_DFFE_PP__28680}]\
            [get_cells {u_ingress.storage[0][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][80]$_DFFE_PP__28342}]\
+           [get_cells {u_ingress.storage[0][80]$_DFFE_PP__28681}]\
            [get_cells {u_ingress.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][8]$_DFFE_PP__28343}]\
+           [get_cells {u_ingress.storage[0][8]$_DFFE_PP__28682}]\
            [get_cells {u_ingress.storage[0][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][9]$_DFFE_PP__28344}]\
+           [get_cells {u_ingress.storage[0][9]$_DFFE_PP__28683}]\
            [get_cells {u_ingress.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][0]$_DFFE_PP__28345}]\
+           [get_cells {u_ingress.storage[1][0]$_DFFE_PP__28684}]\
            [get_cells {u_ingress.storage[1][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][10]$_DFFE_PP__28346}]\
+           [get_cells {u_ingress.storage[1][10]$_DFFE_PP__28685}]\
            [get_cells {u_ingress.storage[1][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][11]$_DFFE_PP__28347}]\
+           [get_cells {u_ingress.storage[1][11]$_DFFE_PP__28686}]\
            [get_cells {u_ingress.storage[1][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][12]$_DFFE_PP__28348}]\
+           [get_cells {u_ingress.storage[1][12]$_DFFE_PP__28687}]\
            [get_cells {u_ingress.storage[1][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][13]$_DFFE_PP__28349}]\
+           [get_cells {u_ingress.storage[1][13]$_DFFE_PP__28688}]\
            [get_cells {u_ingress.storage[1][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][14]$_DFFE_PP__28350}]\
+           [get_cells {u_ingress.storage[1][14]$_DFFE_PP__28689}]\
            [get_cells {u_ingress.storage[1][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][15]$_DFFE_PP__28351}]\
+           [get_cells {u_ingress.storage[1][15]$_DFFE_PP__28690}]\
            [get_cells {u_ingress.storage[1][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][16]$_DFFE_PP__28352}]\
+           [get_cells {u_ingress.storage[1][16]$_DFFE_PP__28691}]\
            [get_cells {u_ingress.storage[1][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][17]$_DFFE_PP__28353}]\
+           [get_cells {u_ingress.storage[1][17]$_DFFE_PP__28692}]\
            [get_cells {u_ingress.storage[1][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][18]$_DFFE_PP__28354}]\
+           [get_cells {u_ingress.storage[1][18]$_DFFE_PP__28693}]\
            [get_cells {u_ingress.storage[1][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][19]$_DFFE_PP__28355}]\
+           [get_cells {u_ingress.storage[1][19]$_DFFE_PP__28694}]\
            [get_cells {u_ingress.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][1]$_DFFE_PP__28356}]\
+           [get_cells {u_ingress.storage[1][1]$_DFFE_PP__28695}]\
            [get_cells {u_ingress.storage[1][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][20]$_DFFE_PP__28357}]\
+           [get_cells {u_ingress.storage[1][20]$_DFFE_PP__28696}]\
            [get_cells {u_ingress.storage[1][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][21]$_DFFE_PP__28358}]\
+           [get_cells {u_ingress.storage[1][21]$_DFFE_PP__28697}]\
            [get_cells {u_ingress.storage[1][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][22]$_DFFE_PP__28359}]\
+           [get_cells {u_ingress.storage[1][22]$_DFFE_PP__28698}]\
            [get_cells {u_ingress.storage[1][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][23]$_DFFE_PP__28360}]\
+           [get_cells {u_ingress.storage[1][23]$_DFFE_PP__28699}]\
            [get_cells {u_ingress.storage[1][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][24]$_DFFE_PP__28361}]\
+           [get_cells {u_ingress.storage[1][24]$_DFFE_PP__28700}]\
            [get_cells {u_ingress.storage[1][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][25]$_DFFE_PP__28362}]\
+           [get_cells {u_ingress.storage[1][25]$_DFFE_PP__28701}]\
            [get_cells {u_ingress.storage[1][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][26]$_DFFE_PP__28363}]\
+           [get_cells {u_ingress.storage[1][26]$_DFFE_PP__28702}]\
            [get_cells {u_ingress.storage[1][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][27]$_DFFE_PP__28364}]\
+           [get_cells {u_ingress.storage[1][27]$_DFFE_PP__28703}]\
            [get_cells {u_ingress.storage[1][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][28]$_DFFE_PP__28365}]\
+           [get_cells {u_ingress.storage[1][28]$_DFFE_PP__28704}]\
            [get_cells {u_ingress.storage[1][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][29]$_DFFE_PP__28366}]\
+           [get_cells {u_ingress.storage[1][29]$_DFFE_PP__28705}]\
            [get_cells {u_ingress.storage[1][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][2]$_DFFE_PP__28367}]\
+           [get_cells {u_ingress.storage[1][2]$_DFFE_PP__28706}]\
            [get_cells {u_ingress.storage[1][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][30]$_DFFE_PP__28368}]\
+           [get_cells {u_ingress.storage[1][30]$_DFFE_PP__28707}]\
            [get_cells {u_ingress.storage[1][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][31]$_DFFE_PP__28369}]\
+           [get_cells {u_ingress.storage[1][31]$_DFFE_PP__28708}]\
            [get_cells {u_ingress.storage[1][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][32]$_DFFE_PP__28370}]\
+           [get_cells {u_ingress.storage[1][32]$_DFFE_PP__28709}]\
            [get_cells {u_ingress.storage[1][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][33]$_DFFE_PP__28371}]\
+           [get_cells {u_ingress.storage[1][33]$_DFFE_PP__28710}]\
            [get_cells {u_ingress.storage[1][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][34]$_DFFE_PP__28372}]\
+           [get_cells {u_ingress.storage[1][34]$_DFFE_PP__28711}]\
            [get_cells {u_ingress.storage[1][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][35]$_DFFE_PP__28373}]\
+           [get_cells {u_ingress.storage[1][35]$_DFFE_PP__28712}]\
            [get_cells {u_ingress.storage[1][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][36]$_DFFE_PP__28374}]\
+           [get_cells {u_ingress.storage[1][36]$_DFFE_PP__28713}]\
            [get_cells {u_ingress.storage[1][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][37]$_DFFE_PP__28375}]\
+           [get_cells {u_ingress.storage[1][37]$_DFFE_PP__28714}]\
            [get_cells {u_ingress.storage[1][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][38]$_DFFE_PP__28376}]\
+           [get_cells {u_ingress.storage[1][38]$_DFFE_PP__28715}]\
            [get_cells {u_ingress.storage[1][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][39]$_DFFE_PP__28377}]\
+           [get_cells {u_ingress.storage[1][39]$_DFFE_PP__28716}]\
            [get_cells {u_ingress.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][3]$_DFFE_PP__28378}]\
+           [get_cells {u_ingress.storage[1][3]$_DFFE_PP__28717}]\
            [get_cells {u_ingress.storage[1][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][40]$_DFFE_PP__28379}]\
+           [get_cells {u_ingress.storage[1][40]$_DFFE_PP__28718}]\
            [get_cells {u_ingress.storage[1][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][41]$_DFFE_PP__28380}]\
+           [get_cells {u_ingress.storage[1][41]$_DFFE_PP__28719}]\
            [get_cells {u_ingress.storage[1][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][42]$_DFFE_PP__28381}]\
+           [get_cells {u_ingress.storage[1][42]$_DFFE_PP__28720}]\
            [get_cells {u_ingress.storage[1][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][43]$_DFFE_PP__28382}]\
+           [get_cells {u_ingress.storage[1][43]$_DFFE_PP__28721}]\
            [get_cells {u_ingress.storage[1][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][44]$_DFFE_PP__28383}]\
+           [get_cells {u_ingress.storage[1][44]$_DFFE_PP__28722}]\
            [get_cells {u_ingress.storage[1][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][45]$_DFFE_PP__28384}]\
+           [get_cells {u_ingress.storage[1][45]$_DFFE_PP__28723}]\
            [get_cells {u_ingress.storage[1][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][46]$_DFFE_PP__28385}]\
+           [get_cells {u_ingress.storage[1][46]$_DFFE_PP__28724}]\
            [get_cells {u_ingress.storage[1][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][47]$_DFFE_PP__28386}]\
+           [get_cells {u_ingress.storage[1][47]$_DFFE_PP__28725}]\
            [get_cells {u_ingress.storage[1][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][48]$_DFFE_PP__28387}]\
+           [get_cells {u_ingress.storage[1][48]$_DFFE_PP__28726}]\
            [get_cells {u_ingress.storage[1][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][49]$_DFFE_PP__28388}]\
+           [get_cells {u_ingress.storage[1][49]$_DFFE_PP__28727}]\
            [get_cells {u_ingress.storage[1][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][4]$_DFFE_PP__28389}]\
+           [get_cells {u_ingress.storage[1][4]$_DFFE_PP__28728}]\
            [get_cells {u_ingress.storage[1][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][50]$_DFFE_PP__28390}]\
+           [get_cells {u_ingress.storage[1][50]$_DFFE_PP__28729}]\
            [get_cells {u_ingress.storage[1][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][51]$_DFFE_PP__28391}]\
+           [get_cells {u_ingress.storage[1][51]$_DFFE_PP__28730}]\
            [get_cells {u_ingress.storage[1][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][52]$_DFFE_PP__28392}]\
+           [get_cells {u_ingress.storage[1][52]$_DFFE_PP__28731}]\
            [get_cells {u_ingress.storage[1][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][53]$_DFFE_PP__28393}]\
+           [get_cells {u_ingress.storage[1][53]$_DFFE_PP__28732}]\
            [get_cells {u_ingress.storage[1][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][54]$_DFFE_PP__28394}]\
+           [get_cells {u_ingress.storage[1][54]$_DFFE_PP__28733}]\
            [get_cells {u_ingress.storage[1][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][55]$_DFFE_PP__28395}]\
+           [get_cells {u_ingress.storage[1][55]$_DFFE_PP__28734}]\
            [get_cells {u_ingress.storage[1][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][56]$_DFFE_PP__28396}]\
+           [get_cells {u_ingress.storage[1][56]$_DFFE_PP__28735}]\
            [get_cells {u_ingress.storage[1][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][57]$_DFFE_PP__28397}]\
+           [get_cells {u_ingress.storage[1][57]$_DFFE_PP__28736}]\
            [get_cells {u_ingress.storage[1][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][58]$_DFFE_PP__28398}]\
+           [get_cells {u_ingress.storage[1][58]$_DFFE_PP__28737}]\
            [get_cells {u_ingress.storage[1][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][59]$_DFFE_PP__28399}]\
+           [get_cells {u_ingress.storage[1][59]$_DFFE_PP__28738}]\
            [get_cells {u_ingress.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][5]$_DFFE_PP__28400}]\
+           [get_cells {u_ingress.storage[1][5]$_DFFE_PP__28739}]\
            [get_cells {u_ingress.storage[1][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][60]$_DFFE_PP__28401}]\
+           [get_cells {u_ingress.storage[1][60]$_DFFE_PP__28740}]\
            [get_cells {u_ingress.storage[1][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][61]$_DFFE_PP__28402}]\
+           [get_cells {u_ingress.storage[1][61]$_DFFE_PP__28741}]\
            [get_cells {u_ingress.storage[1][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][62]$_DFFE_PP__28403}]\
+           [get_cells {u_ingress.storage[1][62]$_DFFE_PP__28742}]\
            [get_cells {u_ingress.storage[1][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][63]$_DFFE_PP__28404}]\
+           [get_cells {u_ingress.storage[1][63]$_DFFE_PP__28743}]\
            [get_cells {u_ingress.storage[1][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][64]$_DFFE_PP__28405}]\
+           [get_cells {u_ingress.storage[1][64]$_DFFE_PP__28744}]\
            [get_cells {u_ingress.storage[1][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][65]$_DFFE_PP__28406}]\
+           [get_cells {u_ingress.storage[1][65]$_DFFE_PP__28745}]\
            [get_cells {u_ingress.storage[1][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][66]$_DFFE_PP__28407}]\
+           [get_cells {u_ingress.storage[1][66]$_DFFE_PP__28746}]\
            [get_cells {u_ingress.storage[1][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][67]$_DFFE_PP__28408}]\
+           [get_cells {u_ingress.storage[1][67]$_DFFE_PP__28747}]\
            [get_cells {u_ingress.storage[1][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][68]$_DFFE_PP__28409}]\
+           [get_cells {u_ingress.storage[1][68]$_DFFE_PP__28748}]\
            [get_cells {u_ingress.storage[1][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][69]$_DFFE_PP__28410}]\
+           [get_cells {u_ingress.storage[1][69]$_DFFE_PP__28749}]\
            [get_cells {u_ingress.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][6]$_DFFE_PP__28411}]\
+           [get_cells {u_ingress.storage[1][6]$_DFFE_PP__28750}]\
            [get_cells {u_ingress.storage[1][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][70]$_DFFE_PP__28412}]\
+           [get_cells {u_ingress.storage[1][70]$_DFFE_PP__28751}]\
            [get_cells {u_ingress.storage[1][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][71]$_DFFE_PP__28413}]\
+           [get_cells {u_ingress.storage[1][71]$_DFFE_PP__28752}]\
            [get_cells {u_ingress.storage[1][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][72]$_DFFE_PP__28414}]\
+           [get_cells {u_ingress.storage[1][72]$_DFFE_PP__28753}]\
            [get_cells {u_ingress.storage[1][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][73]$_DFFE_PP__28415}]\
+           [get_cells {u_ingress.storage[1][73]$_DFFE_PP__28754}]\
            [get_cells {u_ingress.storage[1][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][74]$_DFFE_PP__28416}]\
+           [get_cells {u_ingress.storage[1][74]$_DFFE_PP__28755}]\
            [get_cells {u_ingress.storage[1][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][75]$_DFFE_PP__28417}]\
+           [get_cells {u_ingress.storage[1][75]$_DFFE_PP__28756}]\
            [get_cells {u_ingress.storage[1][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][76]$_DFFE_PP__28418}]\
+           [get_cells {u_ingress.storage[1][76]$_DFFE_PP__28757}]\
            [get_cells {u_ingress.storage[1][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][77]$_DFFE_PP__28419}]\
+           [get_cells {u_ingress.storage[1][77]$_DFFE_PP__28758}]\
            [get_cells {u_ingress.storage[1][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][78]$_DFFE_PP__28420}]\
+           [get_cells {u_ingress.storage[1][78]$_DFFE_PP__28759}]\
            [get_cells {u_ingress.storage[1][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][79]$_DFFE_PP__28421}]\
+           [get_cells {u_ingress.storage[1][79]$_DFFE_PP__28760}]\
            [get_cells {u_ingress.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][7]$_DFFE_PP__28422}]\
+           [get_cells {u_ingress.storage[1][7]$_DFFE_PP__28761}]\
            [get_cells {u_ingress.storage[1][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][80]$_DFFE_PP__28423}]\
+           [get_cells {u_ingress.storage[1][80]$_DFFE_PP__28762}]\
            [get_cells {u_ingress.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][8]$_DFFE_PP__28424}]\
+           [get_cells {u_ingress.storage[1][8]$_DFFE_PP__28763}]\
            [get_cells {u_ingress.storage[1][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][9]$_DFFE_PP__28425}]\
+           [get_cells {u_ingress.storage[1][9]$_DFFE_PP__28764}]\
            [get_cells {u_ingress.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][0]$_DFFE_PP__28426}]\
+           [get_cells {u_ingress.storage[2][0]$_DFFE_PP__28765}]\
            [get_cells {u_ingress.storage[2][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][10]$_DFFE_PP__28427}]\
+           [get_cells {u_ingress.storage[2][10]$_DFFE_PP__28766}]\
            [get_cells {u_ingress.storage[2][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][11]$_DFFE_PP__28428}]\
+           [get_cells {u_ingress.storage[2][11]$_DFFE_PP__28767}]\
            [get_cells {u_ingress.storage[2][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][12]$_DFFE_PP__28429}]\
+           [get_cells {u_ingress.storage[2][12]$_DFFE_PP__28768}]\
            [get_cells {u_ingress.storage[2][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][13]$_DFFE_PP__28430}]\
+           [get_cells {u_ingress.storage[2][13]$_DFFE_PP__28769}]\
            [get_cells {u_ingress.storage[2][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][14]$_DFFE_PP__28431}]\
+           [get_cells {u_ingress.storage[2][14]$_DFFE_PP__28770}]\
            [get_cells {u_ingress.storage[2][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][15]$_DFFE_PP__28432}]\
+           [get_cells {u_ingress.storage[2][15]$_DFFE_PP__28771}]\
            [get_cells {u_ingress.storage[2][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][16]$_DFFE_PP__28433}]\
+           [get_cells {u_ingress.storage[2][16]$_DFFE_PP__28772}]\
            [get_cells {u_ingress.storage[2][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][17]$_DFFE_PP__28434}]\
+           [get_cells {u_ingress.storage[2][17]$_DFFE_PP__28773}]\
            [get_cells {u_ingress.storage[2][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][18]$_DFFE_PP__28435}]\
+           [get_cells {u_ingress.storage[2][18]$_DFFE_PP__28774}]\
            [get_cells {u_ingress.storage[2][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][19]$_DFFE_PP__28436}]\
+           [get_cells {u_ingress.storage[2][19]$_DFFE_PP__28775}]\
            [get_cells {u_ingress.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][1]$_DFFE_PP__28437}]\
+           [get_cells {u_ingress.storage[2][1]$_DFFE_PP__28776}]\
            [get_cells {u_ingress.storage[2][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][20]$_DFFE_PP__28438}]\
+           [get_cells {u_ingress.storage[2][20]$_DFFE_PP__28777}]\
            [get_cells {u_ingress.storage[2][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][21]$_DFFE_PP__28439}]\
+           [get_cells {u_ingress.storage[2][21]$_DFFE_PP__28778}]\
            [get_cells {u_ingress.storage[2][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][22]$_DFFE_PP__28440}]\
+           [get_cells {u_ingress.storage[2][22]$_DFFE_PP__28779}]\
            [get_cells {u_ingress.storage[2][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][23]$_DFFE_PP__28441}]\
+           [get_cells {u_ingress.storage[2][23]$_DFFE_PP__28780}]\
            [get_cells {u_ingress.storage[2][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][24]$_DFFE_PP__28442}]\
+           [get_cells {u_ingress.storage[2][24]$_DFFE_PP__28781}]\
            [get_cells {u_ingress.storage[2][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][25]$_DFFE_PP__28443}]\
+           [get_cells {u_ingress.storage[2][25]$_DFFE_PP__28782}]\
            [get_cells {u_ingress.storage[2][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][26]$_DFFE_PP__28444}]\
+           [get_cells {u_ingress.storage[2][26]$_DFFE_PP__28783}]\
            [get_cells {u_ingress.storage[2][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][27]$_DFFE_PP__28445}]\
+           [get_cells {u_ingress.storage[2][27]$_DFFE_PP__28784}]\
            [get_cells {u_ingress.storage[2][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][28]$_DFFE_PP__28446}]\
+           [get_cells {u_ingress.storage[2][28]$_DFFE_PP__28785}]\
            [get_cells {u_ingress.storage[2][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][29]$_DFFE_PP__28447}]\
+           [get_cells {u_ingress.storage[2][29]$_DFFE_PP__28786}]\
            [get_cells {u_ingress.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][2]$_DFFE_PP__28448}]\
+           [get_cells {u_ingress.storage[2][2]$_DFFE_PP__28787}]\
            [get_cells {u_ingress.storage[2][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][30]$_DFFE_PP__28449}]\
+           [get_cells {u_ingress.storage[2][30]$_DFFE_PP__28788}]\
            [get_cells {u_ingress.storage[2][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][31]$_DFFE_PP__28450}]\
+           [get_cells {u_ingress.storage[2][31]$_DFFE_PP__28789}]\
            [get_cells {u_ingress.storage[2][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][32]$_DFFE_PP__28451}]\
+           [get_cells {u_ingress.storage[2][32]$_DFFE_PP__28790}]\
            [get_cells {u_ingress.storage[2][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][33]$_DFFE_PP__28452}]\
+           [get_cells {u_ingress.storage[2][33]$_DFFE_PP__28791}]\
            [get_cells {u_ingress.storage[2][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][34]$_DFFE_PP__28453}]\
+           [get_cells {u_ingress.storage[2][34]$_DFFE_PP__28792}]\
            [get_cells {u_ingress.storage[2][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][35]$_DFFE_PP__28454}]\
+           [get_cells {u_ingress.storage[2][35]$_DFFE_PP__28793}]\
            [get_cells {u_ingress.storage[2][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][36]$_DFFE_PP__28455}]\
+           [get_cells {u_ingress.storage[2][36]$_DFFE_PP__28794}]\
            [get_cells {u_ingress.storage[2][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][37]$_DFFE_PP__28456}]\
+           [get_cells {u_ingress.storage[2][37]$_DFFE_PP__28795}]\
            [get_cells {u_ingress.storage[2][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][38]$_DFFE_PP__28457}]\
+           [get_cells {u_ingress.storage[2][38]$_DFFE_PP__28796}]\
            [get_cells {u_ingress.storage[2][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][39]$_DFFE_PP__28458}]\
+           [get_cells {u_ingress.storage[2][39]$_DFFE_PP__28797}]\
            [get_cells {u_ingress.storage[2][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][3]$_DFFE_PP__28459}]\
+           [get_cells {u_ingress.storage[2][3]$_DFFE_PP__28798}]\
            [get_cells {u_ingress.storage[2][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][40]$_DFFE_PP__28460}]\
+           [get_cells {u_ingress.storage[2][40]$_DFFE_PP__28799}]\
            [get_cells {u_ingress.storage[2][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][41]$_DFFE_PP__28461}]\
+           [get_cells {u_ingress.storage[2][41]$_DFFE_PP__28800}]\
            [get_cells {u_ingress.storage[2][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][42]$_DFFE_PP__28462}]\
+           [get_cells {u_ingress.storage[2][42]$_DFFE_PP__28801}]\
            [get_cells {u_ingress.storage[2][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][43]$_DFFE_PP__28463}]\
+           [get_cells {u_ingress.storage[2][43]$_DFFE_PP__28802}]\
            [get_cells {u_ingress.storage[2][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][44]$_DFFE_PP__28464}]\
+           [get_cells {u_ingress.storage[2][44]$_DFFE_PP__28803}]\
            [get_cells {u_ingress.storage[2][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][45]$_DFFE_PP__28465}]\
+           [get_cells {u_ingress.storage[2][45]$_DFFE_PP__28804}]\
            [get_cells {u_ingress.storage[2][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][46]$_DFFE_PP__28466}]\
+           [get_cells {u_ingress.storage[2][46]$_DFFE_PP__28805}]\
            [get_cells {u_ingress.storage[2][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][47]$_DFFE_PP__28467}]\
+           [get_cells {u_ingress.storage[2][47]$_DFFE_PP__28806}]\
            [get_cells {u_ingress.storage[2][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][48]$_DFFE_PP__28468}]\
+           [get_cells {u_ingress.storage[2][48]$_DFFE_PP__28807}]\
            [get_cells {u_ingress.storage[2][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][49]$_DFFE_PP__28469}]\
+           [get_cells {u_ingress.storage[2][49]$_DFFE_PP__28808}]\
            [get_cells {u_ingress.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][4]$_DFFE_PP__28470}]\
+           [get_cells {u_ingress.storage[2][4]$_DFFE_PP__28809}]\
            [get_cells {u_ingress.storage[2][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][50]$_DFFE_PP__28471}]\
+           [get_cells {u_ingress.storage[2][50]$_DFFE_PP__28810}]\
            [get_cells {u_ingress.storage[2][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][51]$_DFFE_PP__28472}]\
+           [get_cells {u_ingress.storage[2][51]$_DFFE_PP__28811}]\
            [get_cells {u_ingress.storage[2][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][52]$_DFFE_PP__28473}]\
+           [get_cells {u_ingress.storage[2][52]$_DFFE_PP__28812}]\
            [get_cells {u_ingress.storage[2][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][53]$_DFFE_PP__28474}]\
+           [get_cells {u_ingress.storage[2][53]$_DFFE_PP__28813}]\
            [get_cells {u_ingress.storage[2][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][54]$_DFFE_PP__28475}]\
+           [get_cells {u_ingress.storage[2][54]$_DFFE_PP__28814}]\
            [get_cells {u_ingress.storage[2][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][55]$_DFFE_PP__28476}]\
+           [get_cells {u_ingress.storage[2][55]$_DFFE_PP__28815}]\
            [get_cells {u_ingress.storage[2][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][56]$_DFFE_PP__28477}]\
+           [get_cells {u_ingress.storage[2][56]$_DFFE_PP__28816}]\
            [get_cells {u_ingress.storage[2][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][57]$_DFFE_PP__28478}]\
+           [get_cells {u_ingress.storage[2][57]$_DFFE_PP__28817}]\
            [get_cells {u_ingress.storage[2][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][58]$_DFFE_PP__28479}]\
+           [get_cells {u_ingress.storage[2][58]$_DFFE_PP__28818}]\
            [get_cells {u_ingress.storage[2][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][59]$_DFFE_PP__28480}]\
+           [get_cells {u_ingress.storage[2][59]$_DFFE_PP__28819}]\
            [get_cells {u_ingress.storage[2][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][5]$_DFFE_PP__28481}]\
+           [get_cells {u_ingress.storage[2][5]$_DFFE_PP__28820}]\
            [get_cells {u_ingress.storage[2][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][60]$_DFFE_PP__28482}]\
+           [get_cells {u_ingress.storage[2][60]$_DFFE_PP__28821}]\
            [get_cells {u_ingress.storage[2][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][61]$_DFFE_PP__28483}]\
+           [get_cells {u_ingress.storage[2][61]$_DFFE_PP__28822}]\
            [get_cells {u_ingress.storage[2][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][62]$_DFFE_PP__28484}]\
+           [get_cells {u_ingress.storage[2][62]$_DFFE_PP__28823}]\
            [get_cells {u_ingress.storage[2][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][63]$_DFFE_PP__28485}]\
+           [get_cells {u_ingress.storage[2][63]$_DFFE_PP__28824}]\
            [get_cells {u_ingress.storage[2][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][64]$_DFFE_PP__28486}]\
+           [get_cells {u_ingress.storage[2][64]$_DFFE_PP__28825}]\
            [get_cells {u_ingress.storage[2][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][65]$_DFFE_PP__28487}]\
+           [get_cells {u_ingress.storage[2][65]$_DFFE_PP__28826}]\
            [get_cells {u_ingress.storage[2][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][66]$_DFFE_PP__28488}]\
+           [get_cells {u_ingress.storage[2][66]$_DFFE_PP__28827}]\
            [get_cells {u_ingress.storage[2][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][67]$_DFFE_PP__28489}]\
+           [get_cells {u_ingress.storage[2][67]$_DFFE_PP__28828}]\
            [get_cells {u_ingress.storage[2][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][68]$_DFFE_PP__28490}]\
+           [get_cells {u_ingress.storage[2][68]$_DFFE_PP__28829}]\
            [get_cells {u_ingress.storage[2][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][69]$_DFFE_PP__28491}]\
+           [get_cells {u_ingress.storage[2][69]$_DFFE_PP__28830}]\
            [get_cells {u_ingress.storage[2][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][6]$_DFFE_PP__28492}]\
+           [get_cells {u_ingress.storage[2][6]$_DFFE_PP__28831}]\
            [get_cells {u_ingress.storage[2][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][70]$_DFFE_PP__28493}]\
+           [get_cells {u_ingress.storage[2][70]$_DFFE_PP__28832}]\
            [get_cells {u_ingress.storage[2][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][71]$_DFFE_PP__28494}]\
+           [get_cells {u_ingress.storage[2][71]$_DFFE_PP__28833}]\
            [get_cells {u_ingress.storage[2][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][72]$_DFFE_PP__28495}]\
+           [get_cells {u_ingress.storage[2][72]$_DFFE_PP__28834}]\
            [get_cells {u_ingress.storage[2][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][73]$_DFFE_PP__28496}]\
+           [get_cells {u_ingress.storage[2][73]$_DFFE_PP__28835}]\
            [get_cells {u_ingress.storage[2][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][74]$_DFFE_PP__28497}]\
+           [get_cells {u_ingress.storage[2][74]$_DFFE_PP__28836}]\
            [get_cells {u_ingress.storage[2][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][75]$_DFFE_PP__28498}]\
+           [get_cells {u_ingress.storage[2][75]$_DFFE_PP__28837}]\
            [get_cells {u_ingress.storage[2][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][76]$_DFFE_PP__28499}]\
+           [get_cells {u_ingress.storage[2][76]$_DFFE_PP__28838}]\
            [get_cells {u_ingress.storage[2][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][77]$_DFFE_PP__28500}]\
+           [get_cells {u_ingress.storage[2][77]$_DFFE_PP__28839}]\
            [get_cells {u_ingress.storage[2][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][78]$_DFFE_PP__28501}]\
+           [get_cells {u_ingress.storage[2][78]$_DFFE_PP__28840}]\
            [get_cells {u_ingress.storage[2][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][79]$_DFFE_PP__28502}]\
+           [get_cells {u_ingress.storage[2][79]$_DFFE_PP__28841}]\
            [get_cells {u_ingress.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][7]$_DFFE_PP__28503}]\
+           [get_cells {u_ingress.storage[2][7]$_DFFE_PP__28842}]\
            [get_cells {u_ingress.storage[2][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][80]$_DFFE_PP__28504}]\
+           [get_cells {u_ingress.storage[2][80]$_DFFE_PP__28843}]\
            [get_cells {u_ingress.storage[2][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][8]$_DFFE_PP__28505}]\
+           [get_cells {u_ingress.storage[2][8]$_DFFE_PP__28844}]\
            [get_cells {u_ingress.storage[2][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][9]$_DFFE_PP__28506}]\
+           [get_cells {u_ingress.storage[2][9]$_DFFE_PP__28845}]\
            [get_cells {u_ingress.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][0]$_DFFE_PP__28507}]\
+           [get_cells {u_ingress.storage[3][0]$_DFFE_PP__28846}]\
            [get_cells {u_ingress.storage[3][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][10]$_DFFE_PP__28508}]\
+           [get_cells {u_ingress.storage[3][10]$_DFFE_PP__28847}]\
            [get_cells {u_ingress.storage[3][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][11]$_DFFE_PP__28509}]\
+           [get_cells {u_ingress.storage[3][11]$_DFFE_PP__28848}]\
            [get_cells {u_ingress.storage[3][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][12]$_DFFE_PP__28510}]\
+           [get_cells {u_ingress.storage[3][12]$_DFFE_PP__28849}]\
            [get_cells {u_ingress.storage[3][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][13]$_DFFE_PP__28511}]\
+           [get_cells {u_ingress.storage[3][13]$_DFFE_PP__28850}]\
            [get_cells {u_ingress.storage[3][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][14]$_DFFE_PP__28512}]\
+           [get_cells {u_ingress.storage[3][14]$_DFFE_PP__28851}]\
            [get_cells {u_ingress.storage[3][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][15]$_DFFE_PP__28513}]\
+           [get_cells {u_ingress.storage[3][15]$_DFFE_PP__28852}]\
            [get_cells {u_ingress.storage[3][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][16]$_DFFE_PP__28514}]\
+           [get_cells {u_ingress.storage[3][16]$_DFFE_PP__28853}]\
            [get_cells {u_ingress.storage[3][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][17]$_DFFE_PP__28515}]\
+           [get_cells {u_ingress.storage[3][17]$_DFFE_PP__28854}]\
            [get_cells {u_ingress.storage[3][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][18]$_DFFE_PP__28516}]\
+           [get_cells {u_ingress.storage[3][18]$_DFFE_PP__28855}]\
            [get_cells {u_ingress.storage[3][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][19]$_DFFE_PP__28517}]\
+           [get_cells {u_ingress.storage[3][19]$_DFFE_PP__28856}]\
            [get_cells {u_ingress.storage[3][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][1]$_DFFE_PP__28518}]\
+           [get_cells {u_ingress.storage[3][1]$_DFFE_PP__28857}]\
            [get_cells {u_ingress.storage[3][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][20]$_DFFE_PP__28519}]\
+           [get_cells {u_ingress.storage[3][20]$_DFFE_PP__28858}]\
            [get_cells {u_ingress.storage[3][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][21]$_DFFE_PP__28520}]\
+           [get_cells {u_ingress.storage[3][21]$_DFFE_PP__28859}]\
            [get_cells {u_ingress.storage[3][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][22]$_DFFE_PP__28521}]\
+           [get_cells {u_ingress.storage[3][22]$_DFFE_PP__28860}]\
            [get_cells {u_ingress.storage[3][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][23]$_DFFE_PP__28522}]\
+           [get_cells {u_ingress.storage[3][23]$_DFFE_PP__28861}]\
            [get_cells {u_ingress.storage[3][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][24]$_DFFE_PP__28523}]\
+           [get_cells {u_ingress.storage[3][24]$_DFFE_PP__28862}]\
            [get_cells {u_ingress.storage[3][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][25]$_DFFE_PP__28524}]\
+           [get_cells {u_ingress.storage[3][25]$_DFFE_PP__28863}]\
            [get_cells {u_ingress.storage[3][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][26]$_DFFE_PP__28525}]\
+           [get_cells {u_ingress.storage[3][26]$_DFFE_PP__28864}]\
            [get_cells {u_ingress.storage[3][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][27]$_DFFE_PP__28526}]\
+           [get_cells {u_ingress.storage[3][27]$_DFFE_PP__28865}]\
            [get_cells {u_ingress.storage[3][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][28]$_DFFE_PP__28527}]\
+           [get_cells {u_ingress.storage[3][28]$_DFFE_PP__28866}]\
            [get_cells {u_ingress.storage[3][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][29]$_DFFE_PP__28528}]\
+           [get_cells {u_ingress.storage[3][29]$_DFFE_PP__28867}]\
            [get_cells {u_ingress.storage[3][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][2]$_DFFE_PP__28529}]\
+           [get_cells {u_ingress.storage[3][2]$_DFFE_PP__28868}]\
            [get_cells {u_ingress.storage[3][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][30]$_DFFE_PP__28530}]\
+           [get_cells {u_ingress.storage[3][30]$_DFFE_PP__28869}]\
            [get_cells {u_ingress.storage[3][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][31]$_DFFE_PP__28531}]\
+           [get_cells {u_ingress.storage[3][31]$_DFFE_PP__28870}]\
            [get_cells {u_ingress.storage[3][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][32]$_DFFE_PP__28532}]\
+           [get_cells {u_ingress.storage[3][32]$_DFFE_PP__28871}]\
            [get_cells {u_ingress.storage[3][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][33]$_DFFE_PP__28533}]\
+           [get_cells {u_ingress.storage[3][33]$_DFFE_PP__28872}]\
            [get_cells {u_ingress.storage[3][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][34]$_DFFE_PP__28534}]\
+           [get_cells {u_ingress.storage[3][34]$_DFFE_PP__28873}]\
            [get_cells {u_ingress.storage[3][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][35]$_DFFE_PP__28535}]\
+           [get_cells {u_ingress.storage[3][35]$_DFFE_PP__28874}]\
            [get_cells {u_ingress.storage[3][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][36]$_DFFE_PP__28536}]\
+           [get_cells {u_ingress.storage[3][36]$_DFFE_PP__28875}]\
            [get_cells {u_ingress.storage[3][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][37]$_DFFE_PP__28537}]\
+           [get_cells {u_ingress.storage[3][37]$_DFFE_PP__28876}]\
            [get_cells {u_ingress.storage[3][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][38]$_DFFE_PP__28538}]\
+           [get_cells {u_ingress.storage[3][38]$_DFFE_PP__28877}]\
            [get_cells {u_ingress.storage[3][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][39]$_DFFE_PP__28539}]\
+           [get_cells {u_ingress.storage[3][39]$_DFFE_PP__28878}]\
            [get_cells {u_ingress.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][3]$_DFFE_PP__28540}]\
+           [get_cells {u_ingress.storage[3][3]$_DFFE_PP__28879}]\
            [get_cells {u_ingress.storage[3][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][40]$_DFFE_PP__28541}]\
+           [get_cells {u_ingress.storage[3][40]$_DFFE_PP__28880}]\
            [get_cells {u_ingress.storage[3][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][41]$_DFFE_PP__28542}]\
+           [get_cells {u_ingress.storage[3][41]$_DFFE_PP__28881}]\
            [get_cells {u_ingress.storage[3][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][42]$_DFFE_PP__28543}]\
+           [get_cells {u_ingress.storage[3][42]$_DFFE_PP__28882}]\
            [get_cells {u_ingress.storage[3][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][43]$_DFFE_PP__28544}]\
+           [get_cells {u_ingress.storage[3][43]$_DFFE_PP__28883}]\
            [get_cells {u_ingress.storage[3][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][44]$_DFFE_PP__28545}]\
+           [get_cells {u_ingress.storage[3][44]$_DFFE_PP__28884}]\
            [get_cells {u_ingress.storage[3][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][45]$_DFFE_PP__28546}]\
+           [get_cells {u_ingress.storage[3][45]$_DFFE_PP__28885}]\
            [get_cells {u_ingress.storage[3][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][46]$_DFFE_PP__28547}]\
+           [get_cells {u_ingress.storage[3][46]$_DFFE_PP__28886}]\
            [get_cells {u_ingress.storage[3][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][47]$_DFFE_PP__28548}]\
+           [get_cells {u_ingress.storage[3][47]$_DFFE_PP__28887}]\
            [get_cells {u_ingress.storage[3][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][48]$_DFFE_PP__28549}]\
+           [get_cells {u_ingress.storage[3][48]$_DFFE_PP__28888}]\
            [get_cells {u_ingress.storage[3][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][49]$_DFFE_PP__28550}]\
+           [get_cells {u_ingress.storage[3][49]$_DFFE_PP__28889}]\
            [get_cells {u_ingress.storage[3][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][4]$_DFFE_PP__28551}]\
+           [get_cells {u_ingress.storage[3][4]$_DFFE_PP__28890}]\
            [get_cells {u_ingress.storage[3][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][50]$_DFFE_PP__28552}]\
+           [get_cells {u_ingress.storage[3][50]$_DFFE_PP__28891}]\
            [get_cells {u_ingress.storage[3][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][51]$_DFFE_PP__28553}]\
+           [get_cells {u_ingress.storage[3][51]$_DFFE_PP__28892}]\
            [get_cells {u_ingress.storage[3][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][52]$_DFFE_PP__28554}]\
+           [get_cells {u_ingress.storage[3][52]$_DFFE_PP__28893}]\
            [get_cells {u_ingress.storage[3][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][53]$_DFFE_PP__28555}]\
+           [get_cells {u_ingress.storage[3][53]$_DFFE_PP__28894}]\
            [get_cells {u_ingress.storage[3][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][54]$_DFFE_PP__28556}]\
+           [get_cells {u_ingress.storage[3][54]$_DFFE_PP__28895}]\
            [get_cells {u_ingress.storage[3][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][55]$_DFFE_PP__28557}]\
+           [get_cells {u_ingress.storage[3][55]$_DFFE_PP__28896}]\
            [get_cells {u_ingress.storage[3][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][56]$_DFFE_PP__28558}]\
+           [get_cells {u_ingress.storage[3][56]$_DFFE_PP__28897}]\
            [get_cells {u_ingress.storage[3][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][57]$_DFFE_PP__28559}]\
+           [get_cells {u_ingress.storage[3][57]$_DFFE_PP__28898}]\
            [get_cells {u_ingress.storage[3][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][58]$_DFFE_PP__28560}]\
+           [get_cells {u_ingress.storage[3][58]$_DFFE_PP__28899}]\
            [get_cells {u_ingress.storage[3][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][59]$_DFFE_PP__28561}]\
+           [get_cells {u_ingress.storage[3][59]$_DFFE_PP__28900}]\
            [get_cells {u_ingress.storage[3][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][5]$_DFFE_PP__28562}]\
+           [get_cells {u_ingress.storage[3][5]$_DFFE_PP__28901}]\
            [get_cells {u_ingress.storage[3][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][60]$_DFFE_PP__28563}]\
+           [get_cells {u_ingress.storage[3][60]$_DFFE_PP__28902}]\
            [get_cells {u_ingress.storage[3][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][61]$_DFFE_PP__28564}]\
+           [get_cells {u_ingress.storage[3][61]$_DFFE_PP__28903}]\
            [get_cells {u_ingress.storage[3][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][62]$_DFFE_PP__28565}]\
+           [get_cells {u_ingress.storage[3][62]$_DFFE_PP__28904}]\
            [get_cells {u_ingress.storage[3][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][63]$_DFFE_PP__28566}]\
+           [get_cells {u_ingress.storage[3][63]$_DFFE_PP__28905}]\
            [get_cells {u_ingress.storage[3][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][64]$_DFFE_PP__28567}]\
+           [get_cells {u_ingress.storage[3][64]$_DFFE_PP__28906}]\
            [get_cells {u_ingress.storage[3][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][65]$_DFFE_PP__28568}]\
+           [get_cells {u_ingress.storage[3][65]$_DFFE_PP__28907}]\
            [get_cells {u_ingress.storage[3][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][66]$_DFFE_PP__28569}]\
+           [get_cells {u_ingress.storage[3][66]$_DFFE_PP__28908}]\
            [get_cells {u_ingress.storage[3][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][67]$_DFFE_PP__28570}]\
+           [get_cells {u_ingress.storage[3][67]$_DFFE_PP__28909}]\
            [get_cells {u_ingress.storage[3][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][68]$_DFFE_PP__28571}]\
+           [get_cells {u_ingress.storage[3][68]$_DFFE_PP__28910}]\
            [get_cells {u_ingress.storage[3][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][69]$_DFFE_PP__28572}]\
+           [get_cells {u_ingress.storage[3][69]$_DFFE_PP__28911}]\
            [get_cells {u_ingress.storage[3][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][6]$_DFFE_PP__28573}]\
+           [get_cells {u_ingress.storage[3][6]$_DFFE_PP__28912}]\
            [get_cells {u_ingress.storage[3][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][70]$_DFFE_PP__28574}]\
+           [get_cells {u_ingress.storage[3][70]$_DFFE_PP__28913}]\
            [get_cells {u_ingress.storage[3][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][71]$_DFFE_PP__28575}]\
+           [get_cells {u_ingress.storage[3][71]$_DFFE_PP__28914}]\
            [get_cells {u_ingress.storage[3][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][72]$_DFFE_PP__28576}]\
+           [get_cells {u_ingress.storage[3][72]$_DFFE_PP__28915}]\
            [get_cells {u_ingress.storage[3][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][73]$_DFFE_PP__28577}]\
+           [get_cells {u_ingress.storage[3][73]$_DFFE_PP__28916}]\
            [get_cells {u_ingress.storage[3][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][74]$_DFFE_PP__28578}]\
+           [get_cells {u_ingress.storage[3][74]$_DFFE_PP__28917}]\
            [get_cells {u_ingress.storage[3][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][75]$_DFFE_PP__28579}]\
+           [get_cells {u_ingress.storage[3][75]$_DFFE_PP__28918}]\
            [get_cells {u_ingress.storage[3][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][76]$_DFFE_PP__28580}]\
+           [get_cells {u_ingress.storage[3][76]$_DFFE_PP__28919}]\
            [get_cells {u_ingress.storage[3][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][77]$_DFFE_PP__28581}]\
+           [get_cells {u_ingress.storage[3][77]$_DFFE_PP__28920}]\
            [get_cells {u_ingress.storage[3][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][78]$_DFFE_PP__28582}]\
+           [get_cells {u_ingress.storage[3][78]$_DFFE_PP__28921}]\
            [get_cells {u_ingress.storage[3][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][79]$_DFFE_PP__28583}]\
+           [get_cells {u_ingress.storage[3][79]$_DFFE_PP__28922}]\
            [get_cells {u_ingress.storage[3][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][7]$_DFFE_PP__28584}]\
+           [get_cells {u_ingress.storage[3][7]$_DFFE_PP__28923}]\
            [get_cells {u_ingress.storage[3][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][80]$_DFFE_PP__28585}]\
+           [get_cells {u_ingress.storage[3][80]$_DFFE_PP__28924}]\
            [get_cells {u_ingress.storage[3][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][8]$_DFFE_PP__28586}]\
+           [get_cells {u_ingress.storage[3][8]$_DFFE_PP__28925}]\
            [get_cells {u_ingress.storage[3][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][9]$_DFFE_PP__28587}]\
+           [get_cells {u_ingress.storage[3][9]$_DFFE_PP__28926}]\
            [get_cells {u_ingress.storage[4][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][0]$_DFFE_PP__28588}]\
+           [get_cells {u_ingress.storage[4][0]$_DFFE_PP__28927}]\
            [get_cells {u_ingress.storage[4][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][10]$_DFFE_PP__28589}]\
+           [get_cells {u_ingress.storage[4][10]$_DFFE_PP__28928}]\
            [get_cells {u_ingress.storage[4][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][11]$_DFFE_PP__28590}]\
+           [get_cells {u_ingress.storage[4][11]$_DFFE_PP__28929}]\
            [get_cells {u_ingress.storage[4][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][12]$_DFFE_PP__28591}]\
+           [get_cells {u_ingress.storage[4][12]$_DFFE_PP__28930}]\
            [get_cells {u_ingress.storage[4][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][13]$_DFFE_PP__28592}]\
+           [get_cells {u_ingress.storage[4][13]$_DFFE_PP__28931}]\
            [get_cells {u_ingress.storage[4][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][14]$_DFFE_PP__28593}]\
+           [get_cells {u_ingress.storage[4][14]$_DFFE_PP__28932}]\
            [get_cells {u_ingress.storage[4][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][15]$_DFFE_PP__28594}]\
+           [get_cells {u_ingress.storage[4][15]$_DFFE_PP__28933}]\
            [get_cells {u_ingress.storage[4][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][16]$_DFFE_PP__28595}]\
+           [get_cells {u_ingress.storage[4][16]$_DFFE_PP__28934}]\
            [get_cells {u_ingress.storage[4][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][17]$_DFFE_PP__28596}]\
+           [get_cells {u_ingress.storage[4][17]$_DFFE_PP__28935}]\
            [get_cells {u_ingress.storage[4][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][18]$_DFFE_PP__28597}]\
+           [get_cells {u_ingress.storage[4][18]$_DFFE_PP__28936}]\
            [get_cells {u_ingress.storage[4][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][19]$_DFFE_PP__28598}]\
+           [get_cells {u_ingress.storage[4][19]$_DFFE_PP__28937}]\
            [get_cells {u_ingress.storage[4][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][1]$_DFFE_PP__28599}]\
+           [get_cells {u_ingress.storage[4][1]$_DFFE_PP__28938}]\
            [get_cells {u_ingress.storage[4][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][20]$_DFFE_PP__28600}]\
+           [get_cells {u_ingress.storage[4][20]$_DFFE_PP__28939}]\
            [get_cells {u_ingress.storage[4][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][21]$_DFFE_PP__28601}]\
+           [get_cells {u_ingress.storage[4][21]$_DFFE_PP__28940}]\
            [get_cells {u_ingress.storage[4][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][22]$_DFFE_PP__28602}]\
+           [get_cells {u_ingress.storage[4][22]$_DFFE_PP__28941}]\
            [get_cells {u_ingress.storage[4][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][23]$_DFFE_PP__28603}]\
+           [get_cells {u_ingress.storage[4][23]$_DFFE_PP__28942}]\
            [get_cells {u_ingress.storage[4][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][24]$_DFFE_PP__28604}]\
+           [get_cells {u_ingress.storage[4][24]$_DFFE_PP__28943}]\
            [get_cells {u_ingress.storage[4][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][25]$_DFFE_PP__28605}]\
+           [get_cells {u_ingress.storage[4][25]$_DFFE_PP__28944}]\
            [get_cells {u_ingress.storage[4][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][26]$_DFFE_PP__28606}]\
+           [get_cells {u_ingress.storage[4][26]$_DFFE_PP__28945}]\
            [get_cells {u_ingress.storage[4][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][27]$_DFFE_PP__28607}]\
+           [get_cells {u_ingress.storage[4][27]$_DFFE_PP__28946}]\
            [get_cells {u_ingress.storage[4][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][28]$_DFFE_PP__28608}]\
+           [get_cells {u_ingress.storage[4][28]$_DFFE_PP__28947}]\
            [get_cells {u_ingress.storage[4][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][29]$_DFFE_PP__28609}]\
+           [get_cells {u_ingress.storage[4][29]$_DFFE_PP__28948}]\
            [get_cells {u_ingress.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][2]$_DFFE_PP__28610}]\
+           [get_cells {u_ingress.storage[4][2]$_DFFE_PP__28949}]\
            [get_cells {u_ingress.storage[4][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][30]$_DFFE_PP__28611}]\
+           [get_cells {u_ingress.storage[4][30]$_DFFE_PP__28950}]\
            [get_cells {u_ingress.storage[4][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][31]$_DFFE_PP__28612}]\
+           [get_cells {u_ingress.storage[4][31]$_DFFE_PP__28951}]\
            [get_cells {u_ingress.storage[4][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][32]$_DFFE_PP__28613}]\
+           [get_cells {u_ingress.storage[4][32]$_DFFE_PP__28952}]\
            [get_cells {u_ingress.storage[4][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][33]$_DFFE_PP__28614}]\
+           [get_cells {u_ingress.storage[4][33]$_DFFE_PP__28953}]\
            [get_cells {u_ingress.storage[4][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][34]$_DFFE_PP__28615}]\
+           [get_cells {u_ingress.storage[4][34]$_DFFE_PP__28954}]\
            [get_cells {u_ingress.storage[4][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][35]$_DFFE_PP__28616}]\
+           [get_cells {u_ingress.storage[4][35]$_DFFE_PP__28955}]\
            [get_cells {u_ingress.storage[4][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][36]$_DFFE_PP__28617}]\
+           [get_cells {u_ingress.storage[4][36]$_DFFE_PP__28956}]\
            [get_cells {u_ingress.storage[4][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][37]$_DFFE_PP__28618}]\
+           [get_cells {u_ingress.storage[4][37]$_DFFE_PP__28957}]\
            [get_cells {u_ingress.storage[4][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][38]$_DFFE_PP__28619}]\
+           [get_cells {u_ingress.storage[4][38]$_DFFE_PP__28958}]\
            [get_cells {u_ingress.storage[4][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][39]$_DFFE_PP__28620}]\
+           [get_cells {u_ingress.storage[4][39]$_DFFE_PP__28959}]\
            [get_cells {u_ingress.storage[4][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][3]$_DFFE_PP__28621}]\
+           [get_cells {u_ingress.storage[4][3]$_DFFE_PP__28960}]\
            [get_cells {u_ingress.storage[4][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][40]$_DFFE_PP__28622}]\
+           [get_cells {u_ingress.storage[4][40]$_DFFE_PP__28961}]\
            [get_cells {u_ingress.storage[4][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][41]$_DFFE_PP__28623}]\
+           [get_cells {u_ingress.storage[4][41]$_DFFE_PP__28962}]\
            [get_cells {u_ingress.storage[4][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][42]$_DFFE_PP__28624}]\
+           [get_cells {u_ingress.storage[4][42]$_DFFE_PP__28963}]\
            [get_cells {u_ingress.storage[4][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][43]$_DFFE_PP__28625}]\
+           [get_cells {u_ingress.storage[4][43]$_DFFE_PP__28964}]\
            [get_cells {u_ingress.storage[4][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][44]$_DFFE_PP__28626}]\
+           [get_cells {u_ingress.storage[4][44]$_DFFE_PP__28965}]\
            [get_cells {u_ingress.storage[4][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][45]$_DFFE_PP__28627}]\
+           [get_cells {u_ingress.storage[4][45]$_DFFE_PP__28966}]\
            [get_cells {u_ingress.storage[4][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][46]$_DFFE_PP__28628}]\
+           [get_cells {u_ingress.storage[4][46]$_DFFE_PP__28967}]\
            [get_cells {u_ingress.storage[4][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][47]$_DFFE_PP__28629}]\
+           [get_cells {u_ingress.storage[4][47]$_DFFE_PP__28968}]\
            [get_cells {u_ingress.storage[4][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][48]$_DFFE_PP__28630}]\
+           [get_cells {u_ingress.storage[4][48]$_DFFE_PP__28969}]\
            [get_cells {u_ingress.storage[4][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][49]$_DFFE_PP__28631}]\
+           [get_cells {u_ingress.storage[4][49]$_DFFE_PP__28970}]\
            [get_cells {u_ingress.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][4]$_DFFE_PP__28632}]\
+           [get_cells {u_ingress.storage[4][4]$_DFFE_PP__28971}]\
            [get_cells {u_ingress.storage[4][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][50]$_DFFE_PP__28633}]\
+           [get_cells {u_ingress.storage[4][50]$_DFFE_PP__28972}]\
            [get_cells {u_ingress.storage[4][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][51]$_DFFE_PP__28634}]\
+           [get_cells {u_ingress.storage[4][51]$_DFFE_PP__28973}]\
            [get_cells {u_ingress.storage[4][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][52]$_DFFE_PP__28635}]\
+           [get_cells {u_ingress.storage[4][52]$_DFFE_PP__28974}]\
            [get_cells {u_ingress.storage[4][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][53]$_DFFE_PP__28636}]\
+           [get_cells {u_ingress.storage[4][53]$_DFFE_PP__28975}]\
            [get_cells {u_ingress.storage[4][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][54]$_DFFE_PP__28637}]\
+           [get_cells {u_ingress.storage[4][54]$_DFFE_PP__28976}]\
            [get_cells {u_ingress.storage[4][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][55]$_DFFE_PP__28638}]\
+           [get_cells {u_ingress.storage[4][55]$_DFFE_PP__28977}]\
            [get_cells {u_ingress.storage[4][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][56]$_DFFE_PP__28639}]\
+           [get_cells {u_ingress.storage[4][56]$_DFFE_PP__28978}]\
            [get_cells {u_ingress.storage[4][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][57]$_DFFE_PP__28640}]\
+           [get_cells {u_ingress.storage[4][57]$_DFFE_PP__28979}]\
            [get_cells {u_ingress.storage[4][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][58]$_DFFE_PP__28641}]\
+           [get_cells {u_ingress.storage[4][58]$_DFFE_PP__28980}]\
            [get_cells {u_ingress.storage[4][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][59]$_DFFE_PP__28642}]\
+           [get_cells {u_ingress.storage[4][59]$_DFFE_PP__28981}]\
            [get_cells {u_ingress.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][5]$_DFFE_PP__28643}]\
+           [get_cells {u_ingress.storage[4][5]$_DFFE_PP__28982}]\
            [get_cells {u_ingress.storage[4][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][60]$_DFFE_PP__28644}]\
+           [get_cells {u_ingress.storage[4][60]$_DFFE_PP__28983}]\
            [get_cells {u_ingress.storage[4][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][61]$_DFFE_PP__28645}]\
+           [get_cells {u_ingress.storage[4][61]$_DFFE_PP__28984}]\
            [get_cells {u_ingress.storage[4][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][62]$_DFFE_PP__28646}]\
+           [get_cells {u_ingress.storage[4][62]$_DFFE_PP__28985}]\
            [get_cells {u_ingress.storage[4][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][63]$_DFFE_PP__28647}]\
+           [get_cells {u_ingress.storage[4][63]$_DFFE_PP__28986}]\
            [get_cells {u_ingress.storage[4][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][64]$_DFFE_PP__28648}]\
+           [get_cells {u_ingress.storage[4][64]$_DFFE_PP__28987}]\
            [get_cells {u_ingress.storage[4][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][65]$_DFFE_PP__28649}]\
+           [get_cells {u_ingress.storage[4][65]$_DFFE_PP__28988}]\
            [get_cells {u_ingress.storage[4][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][66]$_DFFE_PP__28650}]\
+           [get_cells {u_ingress.storage[4][66]$_DFFE_PP__28989}]\
            [get_cells {u_ingress.storage[4][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][67]$_DFFE_PP__28651}]\
+           [get_cells {u_ingress.storage[4][67]$_DFFE_PP__28990}]\
            [get_cells {u_ingress.storage[4][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][68]$_DFFE_PP__28652}]\
+           [get_cells {u_ingress.storage[4][68]$_DFFE_PP__28991}]\
            [get_cells {u_ingress.storage[4][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][69]$_DFFE_PP__28653}]\
+           [get_cells {u_ingress.storage[4][69]$_DFFE_PP__28992}]\
            [get_cells {u_ingress.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][6]$_DFFE_PP__28654}]\
+           [get_cells {u_ingress.storage[4][6]$_DFFE_PP__28993}]\
            [get_cells {u_ingress.storage[4][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][70]$_DFFE_PP__28655}]\
+           [get_cells {u_ingress.storage[4][70]$_DFFE_PP__28994}]\
            [get_cells {u_ingress.storage[4][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][71]$_DFFE_PP__28656}]\
+           [get_cells {u_ingress.storage[4][71]$_DFFE_PP__28995}]\
            [get_cells {u_ingress.storage[4][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][72]$_DFFE_PP__28657}]\
+           [get_cells {u_ingress.storage[4][72]$_DFFE_PP__28996}]\
            [get_cells {u_ingress.storage[4][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][73]$_DFFE_PP__28658}]\
+           [get_cells {u_ingress.storage[4][73]$_DFFE_PP__28997}]\
            [get_cells {u_ingress.storage[4][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][74]$_DFFE_PP__28659}]\
+           [get_cells {u_ingress.storage[4][74]$_DFFE_PP__28998}]\
            [get_cells {u_ingress.storage[4][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][75]$_DFFE_PP__28660}]\
+           [get_cells {u_ingress.storage[4][75]$_DFFE_PP__28999}]\
            [get_cells {u_ingress.storage[4][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][76]$_DFFE_PP__28661}]\
+           [get_cells {u_ingress.storage[4][76]$_DFFE_PP__29000}]\
            [get_cells {u_ingress.storage[4][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][77]$_DFFE_PP__28662}]\
+           [get_cells {u_ingress.storage[4][77]$_DFFE_PP__29001}]\
            [get_cells {u_ingress.storage[4][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][78]$_DFFE_PP__28663}]\
+           [get_cells {u_ingress.storage[4][78]$_DFFE_PP__29002}]\
            [get_cells {u_ingress.storage[4][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][79]$_DFFE_PP__28664}]\
+           [get_cells {u_ingress.storage[4][79]$_DFFE_PP__29003}]\
            [get_cells {u_ingress.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][7]$_DFFE_PP__28665}]\
+           [get_cells {u_ingress.storage[4][7]$_DFFE_PP__29004}]\
            [get_cells {u_ingress.storage[4][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][80]$_DFFE_PP__28666}]\
+           [get_cells {u_ingress.storage[4][80]$_DFFE_PP__29005}]\
            [get_cells {u_ingress.storage[4][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][8]$_DFFE_PP__28667}]\
+           [get_cells {u_ingress.storage[4][8]$_DFFE_PP__29006}]\
            [get_cells {u_ingress.storage[4][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][9]$_DFFE_PP__28668}]\
+           [get_cells {u_ingress.storage[4][9]$_DFFE_PP__29007}]\
            [get_cells {u_ingress.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][0]$_DFFE_PP__28669}]\
+           [get_cells {u_ingress.storage[5][0]$_DFFE_PP__29008}]\
            [get_cells {u_ingress.storage[5][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][10]$_DFFE_PP__28670}]\
+           [get_cells {u_ingress.storage[5][10]$_DFFE_PP__29009}]\
            [get_cells {u_ingress.storage[5][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][11]$_DFFE_PP__28671}]\
+           [get_cells {u_ingress.storage[5][11]$_DFFE_PP__29010}]\
            [get_cells {u_ingress.storage[5][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][12]$_DFFE_PP__28672}]\
+           [get_cells {u_ingress.storage[5][12]$_DFFE_PP__29011}]\
            [get_cells {u_ingress.storage[5][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][13]$_DFFE_PP__28673}]\
+           [get_cells {u_ingress.storage[5][13]$_DFFE_PP__29012}]\
            [get_cells {u_ingress.storage[5][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][14]$_DFFE_PP__28674}]\
+           [get_cells {u_ingress.storage[5][14]$_DFFE_PP__29013}]\
            [get_cells {u_ingress.storage[5][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][15]$_DFFE_PP__28675}]\
+           [get_cells {u_ingress.storage[5][15]$_DFFE_PP__29014}]\
            [get_cells {u_ingress.storage[5][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][16]$_DFFE_PP__28676}]\
+           [get_cells {u_ingress.storage[5][16]$_DFFE_PP__29015}]\
            [get_cells {u_ingress.storage[5][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][17]$_DFFE_PP__28677}]\
+           [get_cells {u_ingress.storage[5][17]$_DFFE_PP__29016}]\
            [get_cells {u_ingress.storage[5][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][18]$_DFFE_PP__28678}]\
+           [get_cells {u_ingress.storage[5][18]$_DFFE_PP__29017}]\
            [get_cells {u_ingress.storage[5][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][19]$_DFFE_PP__28679}]\
+           [get_cells {u_ingress.storage[5][19]$_DFFE_PP__29018}]\
            [get_cells {u_ingress.storage[5][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][1]$_DFFE_PP__28680}]\
+           [get_cells {u_ingress.storage[5][1]$_DFFE_PP__29019}]\
            [get_cells {u_ingress.storage[5][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][20]$_DFFE_PP__28681}]\
+           [get_cells {u_ingress.storage[5][20]$_DFFE_PP__29020}]\
            [get_cells {u_ingress.storage[5][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][21]$_DFFE_PP__28682}]\
+           [get_cells {u_ingress.storage[5][21]$_DFFE_PP__29021}]\
            [get_cells {u_ingress.storage[5][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][22]$_DFFE_PP__28683}]\
+           [get_cells {u_ingress.storage[5][22]$_DFFE_PP__29022}]\
            [get_cells {u_ingress.storage[5][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][23]$_DFFE_PP__28684}]\
+           [get_cells {u_ingress.storage[5][23]$_DFFE_PP__29023}]\
            [get_cells {u_ingress.storage[5][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][24]$_DFFE_PP__28685}]\
+           [get_cells {u_ingress.storage[5][24]$_DFFE_PP__29024}]\
            [get_cells {u_ingress.storage[5][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][25]$_DFFE_PP__28686}]\
+           [get_cells {u_ingress.storage[5][25]$_DFFE_PP__29025}]\
            [get_cells {u_ingress.storage[5][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][26]$_DFFE_PP__28687}]\
+           [get_cells {u_ingress.storage[5][26]$_DFFE_PP__29026}]\
            [get_cells {u_ingress.storage[5][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][27]$_DFFE_PP__28688}]\
+           [get_cells {u_ingress.storage[5][27]$_DFFE_PP__29027}]\
            [get_cells {u_ingress.storage[5][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][28]$_DFFE_PP__28689}]\
+           [get_cells {u_ingress.storage[5][28]$_DFFE_PP__29028}]\
            [get_cells {u_ingress.storage[5][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][29]$_DFFE_PP__28690}]\
+           [get_cells {u_ingress.storage[5][29]$_DFFE_PP__29029}]\
            [get_cells {u_ingress.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][2]$_DFFE_PP__28691}]\
+           [get_cells {u_ingress.storage[5][2]$_DFFE_PP__29030}]\
            [get_cells {u_ingress.storage[5][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][30]$_DFFE_PP__28692}]\
+           [get_cells {u_ingress.storage[5][30]$_DFFE_PP__29031}]\
            [get_cells {u_ingress.storage[5][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][31]$_DFFE_PP__28693}]\
+           [get_cells {u_ingress.storage[5][31]$_DFFE_PP__29032}]\
            [get_cells {u_ingress.storage[5][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][32]$_DFFE_PP__28694}]\
+           [get_cells {u_ingress.storage[5][32]$_DFFE_PP__29033}]\
            [get_cells {u_ingress.storage[5][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][33]$_DFFE_PP__28695}]\
+           [get_cells {u_ingress.storage[5][33]$_DFFE_PP__29034}]\
            [get_cells {u_ingress.storage[5][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][34]$_DFFE_PP__28696}]\
+           [get_cells {u_ingress.storage[5][34]$_DFFE_PP__29035}]\
            [get_cells {u_ingress.storage[5][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][35]$_DFFE_PP__28697}]\
+           [get_cells {u_ingress.storage[5][35]$_DFFE_PP__29036}]\
            [get_cells {u_ingress.storage[5][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][36]$_DFFE_PP__28698}]\
+           [get_cells {u_ingress.storage[5][36]$_DFFE_PP__29037}]\
            [get_cells {u_ingress.storage[5][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][37]$_DFFE_PP__28699}]\
+           [get_cells {u_ingress.storage[5][37]$_DFFE_PP__29038}]\
            [get_cells {u_ingress.storage[5][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][38]$_DFFE_PP__28700}]\
+           [get_cells {u_ingress.storage[5][38]$_DFFE_PP__29039}]\
            [get_cells {u_ingress.storage[5][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][39]$_DFFE_PP__28701}]\
+           [get_cells {u_ingress.storage[5][39]$_DFFE_PP__29040}]\
            [get_cells {u_ingress.storage[5][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][3]$_DFFE_PP__28702}]\
+           [get_cells {u_ingress.storage[5][3]$_DFFE_PP__29041}]\
            [get_cells {u_ingress.storage[5][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][40]$_DFFE_PP__28703}]\
+           [get_cells {u_ingress.storage[5][40]$_DFFE_PP__29042}]\
            [get_cells {u_ingress.storage[5][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][41]$_DFFE_PP__28704}]\
+           [get_cells {u_ingress.storage[5][41]$_DFFE_PP__29043}]\
            [get_cells {u_ingress.storage[5][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][42]$_DFFE_PP__28705}]\
+           [get_cells {u_ingress.storage[5][42]$_DFFE_PP__29044}]\
            [get_cells {u_ingress.storage[5][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][43]$_DFFE_PP__28706}]\
+           [get_cells {u_ingress.storage[5][43]$_DFFE_PP__29045}]\
            [get_cells {u_ingress.storage[5][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][44]$_DFFE_PP__28707}]\
+           [get_cells {u_ingress.storage[5][44]$_DFFE_PP__29046}]\
            [get_cells {u_ingress.storage[5][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][45]$_DFFE_PP__28708}]\
+           [get_cells {u_ingress.storage[5][45]$_DFFE_PP__29047}]\
            [get_cells {u_ingress.storage[5][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][46]$_DFFE_PP__28709}]\
+           [get_cells {u_ingress.storage[5][46]$_DFFE_PP__29048}]\
            [get_cells {u_ingress.storage[5][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][47]$_DFFE_PP__28710}]\
+           [get_cells {u_ingress.storage[5][47]$_DFFE_PP__29049}]\
            [get_cells {u_ingress.storage[5][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][48]$_DFFE_PP__28711}]\
+           [get_cells {u_ingress.storage[5][48]$_DFFE_PP__29050}]\
            [get_cells {u_ingress.storage[5][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][49]$_DFFE_PP__28712}]\
+           [get_cells {u_ingress.storage[5][49]$_DFFE_PP__29051}]\
            [get_cells {u_ingress.storage[5][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][4]$_DFFE_PP__28713}]\
+           [get_cells {u_ingress.storage[5][4]$_DFFE_PP__29052}]\
            [get_cells {u_ingress.storage[5][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][50]$_DFFE_PP__28714}]\
+           [get_cells {u_ingress.storage[5][50]$_DFFE_PP__29053}]\
            [get_cells {u_ingress.storage[5][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][51]$_DFFE_PP__28715}]\
+           [get_cells {u_ingress.storage[5][51]$_DFFE_PP__29054}]\
            [get_cells {u_ingress.storage[5][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][52]$_DFFE_PP__28716}]\
+           [get_cells {u_ingress.storage[5][52]$_DFFE_PP__29055}]\
            [get_cells {u_ingress.storage[5][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][53]$_DFFE_PP__28717}]\
+           [get_cells {u_ingress.storage[5][53]$_DFFE_PP__29056}]\
            [get_cells {u_ingress.storage[5][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][54]$_DFFE_PP__28718}]\
+           [get_cells {u_ingress.storage[5][54]$_DFFE_PP__29057}]\
            [get_cells {u_ingress.storage[5][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][55]$_DFFE_PP__28719}]\
+           [get_cells {u_ingress.storage[5][55]$_DFFE_PP__29058}]\
            [get_cells {u_ingress.storage[5][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][56]$_DFFE_PP__28720}]\
+           [get_cells {u_ingress.storage[5][56]$_DFFE_PP__29059}]\
            [get_cells {u_ingress.storage[5][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][57]$_DFFE_PP__28721}]\
+           [get_cells {u_ingress.storage[5][57]$_DFFE_PP__29060}]\
            [get_cells {u_ingress.storage[5][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][58]$_DFFE_PP__28722}]\
+           [get_cells {u_ingress.storage[5][58]$_DFFE_PP__29061}]\
            [get_cells {u_ingress.storage[5][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][59]$_DFFE_PP__28723}]\
+           [get_cells {u_ingress.storage[5][59]$_DFFE_PP__29062}]\
            [get_cells {u_ingress.storage[5][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][5]$_DFFE_PP__28724}]\
+           [get_cells {u_ingress.storage[5][5]$_DFFE_PP__29063}]\
            [get_cells {u_ingress.storage[5][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][60]$_DFFE_PP__28725}]\
+           [get_cells {u_ingress.storage[5][60]$_DFFE_PP__29064}]\
            [get_cells {u_ingress.storage[5][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][61]$_DFFE_PP__28726}]\
+           [get_cells {u_ingress.storage[5][61]$_DFFE_PP__29065}]\
            [get_cells {u_ingress.storage[5][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][62]$_DFFE_PP__28727}]\
+           [get_cells {u_ingress.storage[5][62]$_DFFE_PP__29066}]\
            [get_cells {u_ingress.storage[5][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][63]$_DFFE_PP__28728}]\
+           [get_cells {u_ingress.storage[5][63]$_DFFE_PP__29067}]\
            [get_cells {u_ingress.storage[5][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][64]$_DFFE_PP__28729}]\
+           [get_cells {u_ingress.storage[5][64]$_DFFE_PP__29068}]\
            [get_cells {u_ingress.storage[5][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][65]$_DFFE_PP__28730}]\
+           [get_cells {u_ingress.storage[5][65]$_DFFE_PP__29069}]\
            [get_cells {u_ingress.storage[5][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][66]$_DFFE_PP__28731}]\
+           [get_cells {u_ingress.storage[5][66]$_DFFE_PP__29070}]\
            [get_cells {u_ingress.storage[5][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][67]$_DFFE_PP__28732}]\
+           [get_cells {u_ingress.storage[5][67]$_DFFE_PP__29071}]\
            [get_cells {u_ingress.storage[5][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][68]$_DFFE_PP__28733}]\
+           [get_cells {u_ingress.storage[5][68]$_DFFE_PP__29072}]\
            [get_cells {u_ingress.storage[5][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][69]$_DFFE_PP__28734}]\
+           [get_cells {u_ingress.storage[5][69]$_DFFE_PP__29073}]\
            [get_cells {u_ingress.storage[5][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][6]$_DFFE_PP__28735}]\
+           [get_cells {u_ingress.storage[5][6]$_DFFE_PP__29074}]\
            [get_cells {u_ingress.storage[5][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][70]$_DFFE_PP__28736}]\
+           [get_cells {u_ingress.storage[5][70]$_DFFE_PP__29075}]\
            [get_cells {u_ingress.storage[5][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][71]$_DFFE_PP__28737}]\
+           [get_cells {u_ingress.storage[5][71]$_DFFE_PP__29076}]\
            [get_cells {u_ingress.storage[5][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][72]$_DFFE_PP__28738}]\
+           [get_cells {u_ingress.storage[5][72]$_DFFE_PP__29077}]\
            [get_cells {u_ingress.storage[5][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][73]$_DFFE_PP__28739}]\
+           [get_cells {u_ingress.storage[5][73]$_DFFE_PP__29078}]\
            [get_cells {u_ingress.storage[5][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][74]$_DFFE_PP__28740}]\
+           [get_cells {u_ingress.storage[5][74]$_DFFE_PP__29079}]\
            [get_cells {u_ingress.storage[5][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][75]$_DFFE_PP__28741}]\
+           [get_cells {u_ingress.storage[5][75]$_DFFE_PP__29080}]\
            [get_cells {u_ingress.storage[5][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][76]$_DFFE_PP__28742}]\
+           [get_cells {u_ingress.storage[5][76]$_DFFE_PP__29081}]\
            [get_cells {u_ingress.storage[5][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][77]$_DFFE_PP__28743}]\
+           [get_cells {u_ingress.storage[5][77]$_DFFE_PP__29082}]\
            [get_cells {u_ingress.storage[5][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][78]$_DFFE_PP__28744}]\
+           [get_cells {u_ingress.storage[5][78]$_DFFE_PP__29083}]\
            [get_cells {u_ingress.storage[5][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][79]$_DFFE_PP__28745}]\
+           [get_cells {u_ingress.storage[5][79]$_DFFE_PP__29084}]\
            [get_cells {u_ingress.storage[5][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][7]$_DFFE_PP__28746}]\
+           [get_cells {u_ingress.storage[5][7]$_DFFE_PP__29085}]\
            [get_cells {u_ingress.storage[5][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][80]$_DFFE_PP__28747}]\
+           [get_cells {u_ingress.storage[5][80]$_DFFE_PP__29086}]\
            [get_cells {u_ingress.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][8]$_DFFE_PP__28748}]\
+           [get_cells {u_ingress.storage[5][8]$_DFFE_PP__29087}]\
            [get_cells {u_ingress.storage[5][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][9]$_DFFE_PP__28749}]\
+           [get_cells {u_ingress.storage[5][9]$_DFFE_PP__29088}]\
            [get_cells {u_ingress.storage[6][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][0]$_DFFE_PP__28750}]\
+           [get_cells {u_ingress.storage[6][0]$_DFFE_PP__29089}]\
            [get_cells {u_ingress.storage[6][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][10]$_DFFE_PP__28751}]\
+           [get_cells {u_ingress.storage[6][10]$_DFFE_PP__29090}]\
            [get_cells {u_ingress.storage[6][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][11]$_DFFE_PP__28752}]\
+           [get_cells {u_ingress.storage[6][11]$_DFFE_PP__29091}]\
            [get_cells {u_ingress.storage[6][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][12]$_DFFE_PP__28753}]\
+           [get_cells {u_ingress.storage[6][12]$_DFFE_PP__29092}]\
            [get_cells {u_ingress.storage[6][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][13]$_DFFE_PP__28754}]\
+           [get_cells {u_ingress.storage[6][13]$_DFFE_PP__29093}]\
            [get_cells {u_ingress.storage[6][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][14]$_DFFE_PP__28755}]\
+           [get_cells {u_ingress.storage[6][14]$_DFFE_PP__29094}]\
            [get_cells {u_ingress.storage[6][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][15]$_DFFE_PP__28756}]\
+           [get_cells {u_ingress.storage[6][15]$_DFFE_PP__29095}]\
            [get_cells {u_ingress.storage[6][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][16]$_DFFE_PP__28757}]\
+           [get_cells {u_ingress.storage[6][16]$_DFFE_PP__29096}]\
            [get_cells {u_ingress.storage[6][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][17]$_DFFE_PP__28758}]\
+           [get_cells {u_ingress.storage[6][17]$_DFFE_PP__29097}]\
            [get_cells {u_ingress.storage[6][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][18]$_DFFE_PP__28759}]\
+           [get_cells {u_ingress.storage[6][18]$_DFFE_PP__29098}]\
            [get_cells {u_ingress.storage[6][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][19]$_DFFE_PP__28760}]\
+           [get_cells {u_ingress.storage[6][19]$_DFFE_PP__29099}]\
            [get_cells {u_ingress.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][1]$_DFFE_PP__28761}]\
+           [get_cells {u_ingress.storage[6][1]$_DFFE_PP__29100}]\
            [get_cells {u_ingress.storage[6][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][20]$_DFFE_PP__28762}]\
+           [get_cells {u_ingress.storage[6][20]$_DFFE_PP__29101}]\
            [get_cells {u_ingress.storage[6][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][21]$_DFFE_PP__28763}]\
+           [get_cells {u_ingress.storage[6][21]$_DFFE_PP__29102}]\
            [get_cells {u_ingress.storage[6][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][22]$_DFFE_PP__28764}]\
+           [get_cells {u_ingress.storage[6][22]$_DFFE_PP__29103}]\
            [get_cells {u_ingress.storage[6][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][23]$_DFFE_PP__28765}]\
+           [get_cells {u_ingress.storage[6][23]$_DFFE_PP__29104}]\
            [get_cells {u_ingress.storage[6][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][24]$_DFFE_PP__28766}]\
+           [get_cells {u_ingress.storage[6][24]$_DFFE_PP__29105}]\
            [get_cells {u_ingress.storage[6][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][25]$_DFFE_PP__28767}]\
+           [get_cells {u_ingress.storage[6][25]$_DFFE_PP__29106}]\
            [get_cells {u_ingress.storage[6][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][26]$_DFFE_PP__28768}]\
+           [get_cells {u_ingress.storage[6][26]$_DFFE_PP__29107}]\
            [get_cells {u_ingress.storage[6][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][27]$_DFFE_PP__28769}]\
+           [get_cells {u_ingress.storage[6][27]$_DFFE_PP__29108}]\
            [get_cells {u_ingress.storage[6][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][28]$_DFFE_PP__28770}]\
+           [get_cells {u_ingress.storage[6][28]$_DFFE_PP__29109}]\
            [get_cells {u_ingress.storage[6][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][29]$_DFFE_PP__28771}]\
+           [get_cells {u_ingress.storage[6][29]$_DFFE_PP__29110}]\
            [get_cells {u_ingress.storage[6][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][2]$_DFFE_PP__28772}]\
+           [get_cells {u_ingress.storage[6][2]$_DFFE_PP__29111}]\
            [get_cells {u_ingress.storage[6][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][30]$_DFFE_PP__28773}]\
+           [get_cells {u_ingress.storage[6][30]$_DFFE_PP__29112}]\
            [get_cells {u_ingress.storage[6][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][31]$_DFFE_PP__28774}]\
+           [get_cells {u_ingress.storage[6][31]$_DFFE_PP__29113}]\
            [get_cells {u_ingress.storage[6][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][32]$_DFFE_PP__28775}]\
+           [get_cells {u_ingress.storage[6][32]$_DFFE_PP__29114}]\
            [get_cells {u_ingress.storage[6][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][33]$_DFFE_PP__28776}]\
+           [get_cells {u_ingress.storage[6][33]$_DFFE_PP__29115}]\
            [get_cells {u_ingress.storage[6][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][34]$_DFFE_PP__28777}]\
+           [get_cells {u_ingress.storage[6][34]$_DFFE_PP__29116}]\
            [get_cells {u_ingress.storage[6][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][35]$_DFFE_PP__28778}]\
+           [get_cells {u_ingress.storage[6][35]$_DFFE_PP__29117}]\
            [get_cells {u_ingress.storage[6][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][36]$_DFFE_PP__28779}]\
+           [get_cells {u_ingress.storage[6][36]$_DFFE_PP__29118}]\
            [get_cells {u_ingress.storage[6][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][37]$_DFFE_PP__28780}]\
+           [get_cells {u_ingress.storage[6][37]$_DFFE_PP__29119}]\
            [get_cells {u_ingress.storage[6][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][38]$_DFFE_PP__28781}]\
+           [get_cells {u_ingress.storage[6][38]$_DFFE_PP__29120}]\
            [get_cells {u_ingress.storage[6][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][39]$_DFFE_PP__28782}]\
+           [get_cells {u_ingress.storage[6][39]$_DFFE_PP__29121}]\
            [get_cells {u_ingress.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][3]$_DFFE_PP__28783}]\
+           [get_cells {u_ingress.storage[6][3]$_DFFE_PP__29122}]\
            [get_cells {u_ingress.storage[6][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][40]$_DFFE_PP__28784}]\
+           [get_cells {u_ingress.storage[6][40]$_DFFE_PP__29123}]\
            [get_cells {u_ingress.storage[6][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][41]$_DFFE_PP__28785}]\
+           [get_cells {u_ingress.storage[6][41]$_DFFE_PP__29124}]\
            [get_cells {u_ingress.storage[6][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][42]$_DFFE_PP__28786}]\
+           [get_cells {u_ingress.storage[6][42]$_DFFE_PP__29125}]\
            [get_cells {u_ingress.storage[6][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][43]$_DFFE_PP__28787}]\
+           [get_cells {u_ingress.storage[6][43]$_DFFE_PP__29126}]\
            [get_cells {u_ingress.storage[6][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][44]$_DFFE_PP__28788}]\
+           [get_cells {u_ingress.storage[6][44]$_DFFE_PP__29127}]\
            [get_cells {u_ingress.storage[6][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][45]$_DFFE_PP__28789}]\
+           [get_cells {u_ingress.storage[6][45]$_DFFE_PP__29128}]\
            [get_cells {u_ingress.storage[6][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][46]$_DFFE_PP__28790}]\
+           [get_cells {u_ingress.storage[6][46]$_DFFE_PP__29129}]\
            [get_cells {u_ingress.storage[6][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][47]$_DFFE_PP__28791}]\
+           [get_cells {u_ingress.storage[6][47]$_DFFE_PP__29130}]\
            [get_cells {u_ingress.storage[6][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][48]$_DFFE_PP__28792}]\
+           [get_cells {u_ingress.storage[6][48]$_DFFE_PP__29131}]\
            [get_cells {u_ingress.storage[6][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][49]$_DFFE_PP__28793}]\
+           [get_cells {u_ingress.storage[6][49]$_DFFE_PP__29132}]\
            [get_cells {u_ingress.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][4]$_DFFE_PP__28794}]\
+           [get_cells {u_ingress.storage[6][4]$_DFFE_PP__29133}]\
            [get_cells {u_ingress.storage[6][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][50]$_DFFE_PP__28795}]\
+           [get_cells {u_ingress.storage[6][50]$_DFFE_PP__29134}]\
            [get_cells {u_ingress.storage[6][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][51]$_DFFE_PP__28796}]\
+           [get_cells {u_ingress.storage[6][51]$_DFFE_PP__29135}]\
            [get_cells {u_ingress.storage[6][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][52]$_DFFE_PP__28797}]\
+           [get_cells {u_ingress.storage[6][52]$_DFFE_PP__29136}]\
            [get_cells {u_ingress.storage[6][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][53]$_DFFE_PP__28798}]\
+           [get_cells {u_ingress.storage[6][53]$_DFFE_PP__29137}]\
            [get_cells {u_ingress.storage[6][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][54]$_DFFE_PP__28799}]\
+           [get_cells {u_ingress.storage[6][54]$_DFFE_PP__29138}]\
            [get_cells {u_ingress.storage[6][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][55]$_DFFE_PP__28800}]\
+           [get_cells {u_ingress.storage[6][55]$_DFFE_PP__29139}]\
            [get_cells {u_ingress.storage[6][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][56]$_DFFE_PP__28801}]\
+           [get_cells {u_ingress.storage[6][56]$_DFFE_PP__29140}]\
            [get_cells {u_ingress.storage[6][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][57]$_DFFE_PP__28802}]\
+           [get_cells {u_ingress.storage[6][57]$_DFFE_PP__29141}]\
            [get_cells {u_ingress.storage[6][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][58]$_DFFE_PP__28803}]\
+           [get_cells {u_ingress.storage[6][58]$_DFFE_PP__29142}]\
            [get_cells {u_ingress.storage[6][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][59]$_DFFE_PP__28804}]\
+           [get_cells {u_ingress.storage[6][59]$_DFFE_PP__29143}]\
            [get_cells {u_ingress.storage[6][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][5]$_DFFE_PP__28805}]\
+           [get_cells {u_ingress.storage[6][5]$_DFFE_PP__29144}]\
            [get_cells {u_ingress.storage[6][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][60]$_DFFE_PP__28806}]\
+           [get_cells {u_ingress.storage[6][60]$_DFFE_PP__29145}]\
            [get_cells {u_ingress.storage[6][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][61]$_DFFE_PP__28807}]\
+           [get_cells {u_ingress.storage[6][61]$_DFFE_PP__29146}]\
            [get_cells {u_ingress.storage[6][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][62]$_DFFE_PP__28808}]\
+           [get_cells {u_ingress.storage[6][62]$_DFFE_PP__29147}]\
            [get_cells {u_ingress.storage[6][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][63]$_DFFE_PP__28809}]\
+           [get_cells {u_ingress.storage[6][63]$_DFFE_PP__29148}]\
            [get_cells {u_ingress.storage[6][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][64]$_DFFE_PP__28810}]\
+           [get_cells {u_ingress.storage[6][64]$_DFFE_PP__29149}]\
            [get_cells {u_ingress.storage[6][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][65]$_DFFE_PP__28811}]\
+           [get_cells {u_ingress.storage[6][65]$_DFFE_PP__29150}]\
            [get_cells {u_ingress.storage[6][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][66]$_DFFE_PP__28812}]\
+           [get_cells {u_ingress.storage[6][66]$_DFFE_PP__29151}]\
            [get_cells {u_ingress.storage[6][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][67]$_DFFE_PP__28813}]\
+           [get_cells {u_ingress.storage[6][67]$_DFFE_PP__29152}]\
            [get_cells {u_ingress.storage[6][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][68]$_DFFE_PP__28814}]\
+           [get_cells {u_ingress.storage[6][68]$_DFFE_PP__29153}]\
            [get_cells {u_ingress.storage[6][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][69]$_DFFE_PP__28815}]\
+           [get_cells {u_ingress.storage[6][69]$_DFFE_PP__29154}]\
            [get_cells {u_ingress.storage[6][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][6]$_DFFE_PP__28816}]\
+           [get_cells {u_ingress.storage[6][6]$_DFFE_PP__29155}]\
            [get_cells {u_ingress.storage[6][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][70]$_DFFE_PP__28817}]\
+           [get_cells {u_ingress.storage[6][70]$_DFFE_PP__29156}]\
            [get_cells {u_ingress.storage[6][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][71]$_DFFE_PP__28818}]\
+           [get_cells {u_ingress.storage[6][71]$_DFFE_PP__29157}]\
            [get_cells {u_ingress.storage[6][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][72]$_DFFE_PP__28819}]\
+           [get_cells {u_ingress.storage[6][72]$_DFFE_PP__29158}]\
            [get_cells {u_ingress.storage[6][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][73]$_DFFE_PP__28820}]\
+           [get_cells {u_ingress.storage[6][73]$_DFFE_PP__29159}]\
            [get_cells {u_ingress.storage[6][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][74]$_DFFE_PP__28821}]\
+           [get_cells {u_ingress.storage[6][74]$_DFFE_PP__29160}]\
            [get_cells {u_ingress.storage[6][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][75]$_DFFE_PP__28822}]\
+           [get_cells {u_ingress.storage[6][75]$_DFFE_PP__29161}]\
            [get_cells {u_ingress.storage[6][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][76]$_DFFE_PP__28823}]\
+           [get_cells {u_ingress.storage[6][76]$_DFFE_PP__29162}]\
            [get_cells {u_ingress.storage[6][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][77]$_DFFE_PP__28824}]\
+           [get_cells {u_ingress.storage[6][77]$_DFFE_PP__29163}]\
            [get_cells {u_ingress.storage[6][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][78]$_DFFE_PP__28825}]\
+           [get_cells {u_ingress.storage[6][78]$_DFFE_PP__29164}]\
            [get_cells {u_ingress.storage[6][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][79]$_DFFE_PP__28826}]\
+           [get_cells {u_ingress.storage[6][79]$_DFFE_PP__29165}]\
            [get_cells {u_ingress.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][7]$_DFFE_PP__28827}]\
+           [get_cells {u_ingress.storage[6][7]$_DFFE_PP__29166}]\
            [get_cells {u_ingress.storage[6][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][80]$_DFFE_PP__28828}]\
+           [get_cells {u_ingress.storage[6][80]$_DFFE_PP__29167}]\
            [get_cells {u_ingress.storage[6][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][8]$_DFFE_PP__28829}]\
+           [get_cells {u_ingress.storage[6][8]$_DFFE_PP__29168}]\
            [get_cells {u_ingress.storage[6][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][9]$_DFFE_PP__28830}]\
+           [get_cells {u_ingress.storage[6][9]$_DFFE_PP__29169}]\
            [get_cells {u_ingress.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][0]$_DFFE_PP__28831}]\
+           [get_cells {u_ingress.storage[7][0]$_DFFE_PP__29170}]\
            [get_cells {u_ingress.storage[7][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][10]$_DFFE_PP__28832}]\
+           [get_cells {u_ingress.storage[7][10]$_DFFE_PP__29171}]\
            [get_cells {u_ingress.storage[7][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][11]$_DFFE_PP__28833}]\
+           [get_cells {u_ingress.storage[7][11]$_DFFE_PP__29172}]\
            [get_cells {u_ingress.storage[7][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][12]$_DFFE_PP__28834}]\
+           [get_cells {u_ingress.storage[7][12]$_DFFE_PP__29173}]\
            [get_cells {u_ingress.storage[7][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][13]$_DFFE_PP__28835}]\
+           [get_cells {u_ingress.storage[7][13]$_DFFE_PP__29174}]\
            [get_cells {u_ingress.storage[7][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][14]$_DFFE_PP__28836}]\
+           [get_cells {u_ingress.storage[7][14]$_DFFE_PP__29175}]\
            [get_cells {u_ingress.storage[7][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][15]$_DFFE_PP__28837}]\
+           [get_cells {u_ingress.storage[7][15]$_DFFE_PP__29176}]\
            [get_cells {u_ingress.storage[7][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][16]$_DFFE_PP__28838}]\
+           [get_cells {u_ingress.storage[7][16]$_DFFE_PP__29177}]\
            [get_cells {u_ingress.storage[7][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][17]$_DFFE_PP__28839}]\
+           [get_cells {u_ingress.storage[7][17]$_DFFE_PP__29178}]\
            [get_cells {u_ingress.storage[7][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][18]$_DFFE_PP__28840}]\
+           [get_cells {u_ingress.storage[7][18]$_DFFE_PP__29179}]\
            [get_cells {u_ingress.storage[7][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][19]$_DFFE_PP__28841}]\
+           [get_cells {u_ingress.storage[7][19]$_DFFE_PP__29180}]\
            [get_cells {u_ingress.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][1]$_DFFE_PP__28842}]\
+           [get_cells {u_ingress.storage[7][1]$_DFFE_PP__29181}]\
            [get_cells {u_ingress.storage[7][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][20]$_DFFE_PP__28843}]\
+           [get_cells {u_ingress.storage[7][20]$_DFFE_PP__29182}]\
            [get_cells {u_ingress.storage[7][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][21]$_DFFE_PP__28844}]\
+           [get_cells {u_ingress.storage[7][21]$_DFFE_PP__29183}]\
            [get_cells {u_ingress.storage[7][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][22]$_DFFE_PP__28845}]\
+           [get_cells {u_ingress.storage[7][22]$_DFFE_PP__29184}]\
            [get_cells {u_ingress.storage[7][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][23]$_DFFE_PP__28846}]\
+           [get_cells {u_ingress.storage[7][23]$_DFFE_PP__29185}]\
            [get_cells {u_ingress.storage[7][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][24]$_DFFE_PP__28847}]\
+           [get_cells {u_ingress.storage[7][24]$_DFFE_PP__29186}]\
            [get_cells {u_ingress.storage[7][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][25]$_DFFE_PP__28848}]\
+           [get_cells {u_ingress.storage[7][25]$_DFFE_PP__29187}]\
            [get_cells {u_ingress.storage[7][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][26]$_DFFE_PP__28849}]\
+           [get_cells {u_ingress.storage[7][26]$_DFFE_PP__29188}]\
            [get_cells {u_ingress.storage[7][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][27]$_DFFE_PP__28850}]\
+           [get_cells {u_ingress.storage[7][27]$_DFFE_PP__29189}]\
            [get_cells {u_ingress.storage[7][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][28]$_DFFE_PP__28851}]\
+           [get_cells {u_ingress.storage[7][28]$_DFFE_PP__29190}]\
            [get_cells {u_ingress.storage[7][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][29]$_DFFE_PP__28852}]\
+           [get_cells {u_ingress.storage[7][29]$_DFFE_PP__29191}]\
            [get_cells {u_ingress.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][2]$_DFFE_PP__28853}]\
+           [get_cells {u_ingress.storage[7][2]$_DFFE_PP__29192}]\
            [get_cells {u_ingress.storage[7][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][30]$_DFFE_PP__28854}]\
+           [get_cells {u_ingress.storage[7][30]$_DFFE_PP__29193}]\
            [get_cells {u_ingress.storage[7][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][31]$_DFFE_PP__28855}]\
+           [get_cells {u_ingress.storage[7][31]$_DFFE_PP__29194}]\
            [get_cells {u_ingress.storage[7][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][32]$_DFFE_PP__28856}]\
+           [get_cells {u_ingress.storage[7][32]$_DFFE_PP__29195}]\
            [get_cells {u_ingress.storage[7][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][33]$_DFFE_PP__28857}]\
+           [get_cells {u_ingress.storage[7][33]$_DFFE_PP__29196}]\
            [get_cells {u_ingress.storage[7][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][34]$_DFFE_PP__28858}]\
+           [get_cells {u_ingress.storage[7][34]$_DFFE_PP__29197}]\
            [get_cells {u_ingress.storage[7][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][35]$_DFFE_PP__28859}]\
+           [get_cells {u_ingress.storage[7][35]$_DFFE_PP__29198}]\
            [get_cells {u_ingress.storage[7][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][36]$_DFFE_PP__28860}]\
+           [get_cells {u_ingress.storage[7][36]$_DFFE_PP__29199}]\
            [get_cells {u_ingress.storage[7][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][37]$_DFFE_PP__28861}]\
+           [get_cells {u_ingress.storage[7][37]$_DFFE_PP__29200}]\
            [get_cells {u_ingress.storage[7][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][38]$_DFFE_PP__28862}]\
+           [get_cells {u_ingress.storage[7][38]$_DFFE_PP__29201}]\
            [get_cells {u_ingress.storage[7][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][39]$_DFFE_PP__28863}]\
+           [get_cells {u_ingress.storage[7][39]$_DFFE_PP__29202}]\
            [get_cells {u_ingress.storage[7][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][3]$_DFFE_PP__28864}]\
+           [get_cells {u_ingress.storage[7][3]$_DFFE_PP__29203}]\
            [get_cells {u_ingress.storage[7][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][40]$_DFFE_PP__28865}]\
+           [get_cells {u_ingress.storage[7][40]$_DFFE_PP__29204}]\
            [get_cells {u_ingress.storage[7][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][41]$_DFFE_PP__28866}]\
+           [get_cells {u_ingress.storage[7][41]$_DFFE_PP__29205}]\
            [get_cells {u_ingress.storage[7][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][42]$_DFFE_PP__28867}]\
+           [get_cells {u_ingress.storage[7][42]$_DFFE_PP__29206}]\
            [get_cells {u_ingress.storage[7][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][43]$_DFFE_PP__28868}]\
+           [get_cells {u_ingress.storage[7][43]$_DFFE_PP__29207}]\
            [get_cells {u_ingress.storage[7][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][44]$_DFFE_PP__28869}]\
+           [get_cells {u_ingress.storage[7][44]$_DFFE_PP__29208}]\
            [get_cells {u_ingress.storage[7][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][45]$_DFFE_PP__28870}]\
+           [get_cells {u_ingress.storage[7][45]$_DFFE_PP__29209}]\
            [get_cells {u_ingress.storage[7][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][46]$_DFFE_PP__28871}]\
+           [get_cells {u_ingress.storage[7][46]$_DFFE_PP__29210}]\
            [get_cells {u_ingress.storage[7][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][47]$_DFFE_PP__28872}]\
+           [get_cells {u_ingress.storage[7][47]$_DFFE_PP__29211}]\
            [get_cells {u_ingress.storage[7][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][48]$_DFFE_PP__28873}]\
+           [get_cells {u_ingress.storage[7][48]$_DFFE_PP__29212}]\
            [get_cells {u_ingress.storage[7][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][49]$_DFFE_PP__28874}]\
+           [get_cells {u_ingress.storage[7][49]$_DFFE_PP__29213}]\
            [get_cells {u_ingress.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][4]$_DFFE_PP__28875}]\
+           [get_cells {u_ingress.storage[7][4]$_DFFE_PP__29214}]\
            [get_cells {u_ingress.storage[7][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][50]$_DFFE_PP__28876}]\
+           [get_cells {u_ingress.storage[7][50]$_DFFE_PP__29215}]\
            [get_cells {u_ingress.storage[7][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][51]$_DFFE_PP__28877}]\
+           [get_cells {u_ingress.storage[7][51]$_DFFE_PP__29216}]\
            [get_cells {u_ingress.storage[7][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][52]$_DFFE_PP__28878}]\
+           [get_cells {u_ingress.storage[7][52]$_DFFE_PP__29217}]\
            [get_cells {u_ingress.storage[7][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][53]$_DFFE_PP__28879}]\
+           [get_cells {u_ingress.storage[7][53]$_DFFE_PP__29218}]\
            [get_cells {u_ingress.storage[7][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][54]$_DFFE_PP__28880}]\
+           [get_cells {u_ingress.storage[7][54]$_DFFE_PP__29219}]\
            [get_cells {u_ingress.storage[7][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][55]$_DFFE_PP__28881}]\
+           [get_cells {u_ingress.storage[7][55]$_DFFE_PP__29220}]\
            [get_cells {u_ingress.storage[7][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][56]$_DFFE_PP__28882}]\
+           [get_cells {u_ingress.storage[7][56]$_DFFE_PP__29221}]\
            [get_cells {u_ingress.storage[7][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][57]$_DFFE_PP__28883}]\
+           [get_cells {u_ingress.storage[7][57]$_DFFE_PP__29222}]\
            [get_cells {u_ingress.storage[7][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][58]$_DFFE_PP__28884}]\
+           [get_cells {u_ingress.storage[7][58]$_DFFE_PP__29223}]\
            [get_cells {u_ingress.storage[7][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][59]$_DFFE_PP__28885}]\
+           [get_cells {u_ingress.storage[7][59]$_DFFE_PP__29224}]\
            [get_cells {u_ingress.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][5]$_DFFE_PP__28886}]\
+           [get_cells {u_ingress.storage[7][5]$_DFFE_PP__29225}]\
            [get_cells {u_ingress.storage[7][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][60]$_DFFE_PP__28887}]\
+           [get_cells {u_ingress.storage[7][60]$_DFFE_PP__29226}]\
            [get_cells {u_ingress.storage[7][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][61]$_DFFE_PP__28888}]\
+           [get_cells {u_ingress.storage[7][61]$_DFFE_PP__29227}]\
            [get_cells {u_ingress.storage[7][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][62]$_DFFE_PP__28889}]\
+           [get_cells {u_ingress.storage[7][62]$_DFFE_PP__29228}]\
            [get_cells {u_ingress.storage[7][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][63]$_DFFE_PP__28890}]\
+           [get_cells {u_ingress.storage[7][63]$_DFFE_PP__29229}]\
            [get_cells {u_ingress.storage[7][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][64]$_DFFE_PP__28891}]\
+           [get_cells {u_ingress.storage[7][64]$_DFFE_PP__29230}]\
            [get_cells {u_ingress.storage[7][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][65]$_DFFE_PP__28892}]\
+           [get_cells {u_ingress.storage[7][65]$_DFFE_PP__29231}]\
            [get_cells {u_ingress.storage[7][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][66]$_DFFE_PP__28893}]\
+           [get_cells {u_ingress.storage[7][66]$_DFFE_PP__29232}]\
            [get_cells {u_ingress.storage[7][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][67]$_DFFE_PP__28894}]\
+           [get_cells {u_ingress.storage[7][67]$_DFFE_PP__29233}]\
            [get_cells {u_ingress.storage[7][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][68]$_DFFE_PP__28895}]\
+           [get_cells {u_ingress.storage[7][68]$_DFFE_PP__29234}]\
            [get_cells {u_ingress.storage[7][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][69]$_DFFE_PP__28896}]\
+           [get_cells {u_ingress.storage[7][69]$_DFFE_PP__29235}]\
            [get_cells {u_ingress.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][6]$_DFFE_PP__28897}]\
+           [get_cells {u_ingress.storage[7][6]$_DFFE_PP__29236}]\
            [get_cells {u_ingress.storage[7][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][70]$_DFFE_PP__28898}]\
+           [get_cells {u_ingress.storage[7][70]$_DFFE_PP__29237}]\
            [get_cells {u_ingress.storage[7][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][71]$_DFFE_PP__28899}]\
+           [get_cells {u_ingress.storage[7][71]$_DFFE_PP__29238}]\
            [get_cells {u_ingress.storage[7][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][72]$_DFFE_PP__28900}]\
+           [get_cells {u_ingress.storage[7][72]$_DFFE_PP__29239}]\
            [get_cells {u_ingress.storage[7][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][73]$_DFFE_PP__28901}]\
+           [get_cells {u_ingress.storage[7][73]$_DFFE_PP__29240}]\
            [get_cells {u_ingress.storage[7][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][74]$_DFFE_PP__28902}]\
+           [get_cells {u_ingress.storage[7][74]$_DFFE_PP__29241}]\
            [get_cells {u_ingress.storage[7][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][75]$_DFFE_PP__28903}]\
+           [get_cells {u_ingress.storage[7][75]$_DFFE_PP__29242}]\
            [get_cells {u_ingress.storage[7][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][76]$_DFFE_PP__28904}]\
+           [get_cells {u_ingress.storage[7][76]$_DFFE_PP__29243}]\
            [get_cells {u_ingress.storage[7][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][77]$_DFFE_PP__28905}]\
+           [get_cells {u_ingress.storage[7][77]$_DFFE_PP__29244}]\
            [get_cells {u_ingress.storage[7][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][78]$_DFFE_PP__28906}]\
+           [get_cells {u_ingress.storage[7][78]$_DFFE_PP__29245}]\
            [get_cells {u_ingress.storage[7][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][79]$_DFFE_PP__28907}]\
+           [get_cells {u_ingress.storage[7][79]$_DFFE_PP__29246}]\
            [get_cells {u_ingress.storage[7][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][7]$_DFFE_PP__28908}]\
+           [get_cells {u_ingress.storage[7][7]$_DFFE_PP__29247}]\
            [get_cells {u_ingress.storage[7][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][80]$_DFFE_PP__28909}]\
+           [get_cells {u_ingress.storage[7][80]$_DFFE_PP__29248}]\
            [get_cells {u_ingress.storage[7][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][8]$_DFFE_PP__28910}]\
+           [get_cells {u_ingress.storage[7][8]$_DFFE_PP__29249}]\
            [get_cells {u_ingress.storage[7][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][9]$_DFFE_PP__28911}]]\
+           [get_cells {u_ingress.storage[7][9]$_DFFE_PP__29250}]]\
     -to [get_clocks {core_clk}] 7.8430
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {axil_aresetn}]\
@@ -1878,17 +1878,17 @@ set_max_delay -ignore_clock_latency\
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P__28256}]\
+           [get_cells {u_ingress.g_read_sync[0].u_sync.first_stage$_DFF_P__28595}]\
            [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P__28258}]\
+           [get_cells {u_ingress.g_read_sync[1].u_sync.first_stage$_DFF_P__28597}]\
            [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P__28260}]\
+           [get_cells {u_ingress.g_read_sync[2].u_sync.first_stage$_DFF_P__28599}]\
            [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P__28262}]\
+           [get_cells {u_ingress.g_read_sync[3].u_sync.first_stage$_DFF_P__28601}]\
            [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P__28912}]\
+           [get_cells {u_ingress.u_ack_sync.first_stage$_DFF_P__29251}]\
            [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P__28914}]]
+           [get_cells {u_ingress.u_open_sync.first_stage$_DFF_P__29253}]]
 set_false_path -hold\
     -from [get_clocks {fe_aclk}]\
     -to [list [get_cells {u_ingress.g_write_sync[0].u_sync.first_stage$_DFF_PN0_}]\
@@ -1896,1305 +1896,1305 @@ set_false_path -hold\
            [get_cells {u_ingress.g_write_sync[2].u_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_ingress.g_write_sync[3].u_sync.first_stage$_DFF_PN0_}]\
            [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P_}]\
-           [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P__28916}]\
+           [get_cells {u_ingress.u_port_sync.first_stage$_DFF_P__25153}]\
            [get_cells {u_ingress.u_request_sync.first_stage$_DFF_PN1_}]]
 set_false_path -hold\
     -from [list [get_cells {u_ingress.storage[0][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][0]$_DFFE_PP__28264}]\
+           [get_cells {u_ingress.storage[0][0]$_DFFE_PP__28603}]\
            [get_cells {u_ingress.storage[0][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][10]$_DFFE_PP__28265}]\
+           [get_cells {u_ingress.storage[0][10]$_DFFE_PP__28604}]\
            [get_cells {u_ingress.storage[0][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][11]$_DFFE_PP__28266}]\
+           [get_cells {u_ingress.storage[0][11]$_DFFE_PP__28605}]\
            [get_cells {u_ingress.storage[0][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][12]$_DFFE_PP__28267}]\
+           [get_cells {u_ingress.storage[0][12]$_DFFE_PP__28606}]\
            [get_cells {u_ingress.storage[0][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][13]$_DFFE_PP__28268}]\
+           [get_cells {u_ingress.storage[0][13]$_DFFE_PP__28607}]\
            [get_cells {u_ingress.storage[0][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][14]$_DFFE_PP__28269}]\
+           [get_cells {u_ingress.storage[0][14]$_DFFE_PP__28608}]\
            [get_cells {u_ingress.storage[0][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][15]$_DFFE_PP__28270}]\
+           [get_cells {u_ingress.storage[0][15]$_DFFE_PP__28609}]\
            [get_cells {u_ingress.storage[0][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][16]$_DFFE_PP__28271}]\
+           [get_cells {u_ingress.storage[0][16]$_DFFE_PP__28610}]\
            [get_cells {u_ingress.storage[0][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][17]$_DFFE_PP__28272}]\
+           [get_cells {u_ingress.storage[0][17]$_DFFE_PP__28611}]\
            [get_cells {u_ingress.storage[0][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][18]$_DFFE_PP__28273}]\
+           [get_cells {u_ingress.storage[0][18]$_DFFE_PP__28612}]\
            [get_cells {u_ingress.storage[0][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][19]$_DFFE_PP__28274}]\
+           [get_cells {u_ingress.storage[0][19]$_DFFE_PP__28613}]\
            [get_cells {u_ingress.storage[0][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][1]$_DFFE_PP__28275}]\
+           [get_cells {u_ingress.storage[0][1]$_DFFE_PP__28614}]\
            [get_cells {u_ingress.storage[0][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][20]$_DFFE_PP__28276}]\
+           [get_cells {u_ingress.storage[0][20]$_DFFE_PP__28615}]\
            [get_cells {u_ingress.storage[0][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][21]$_DFFE_PP__28277}]\
+           [get_cells {u_ingress.storage[0][21]$_DFFE_PP__28616}]\
            [get_cells {u_ingress.storage[0][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][22]$_DFFE_PP__28278}]\
+           [get_cells {u_ingress.storage[0][22]$_DFFE_PP__28617}]\
            [get_cells {u_ingress.storage[0][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][23]$_DFFE_PP__28279}]\
+           [get_cells {u_ingress.storage[0][23]$_DFFE_PP__28618}]\
            [get_cells {u_ingress.storage[0][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][24]$_DFFE_PP__28280}]\
+           [get_cells {u_ingress.storage[0][24]$_DFFE_PP__28619}]\
            [get_cells {u_ingress.storage[0][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][25]$_DFFE_PP__28281}]\
+           [get_cells {u_ingress.storage[0][25]$_DFFE_PP__28620}]\
            [get_cells {u_ingress.storage[0][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][26]$_DFFE_PP__28282}]\
+           [get_cells {u_ingress.storage[0][26]$_DFFE_PP__28621}]\
            [get_cells {u_ingress.storage[0][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][27]$_DFFE_PP__28283}]\
+           [get_cells {u_ingress.storage[0][27]$_DFFE_PP__28622}]\
            [get_cells {u_ingress.storage[0][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][28]$_DFFE_PP__28284}]\
+           [get_cells {u_ingress.storage[0][28]$_DFFE_PP__28623}]\
            [get_cells {u_ingress.storage[0][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][29]$_DFFE_PP__28285}]\
+           [get_cells {u_ingress.storage[0][29]$_DFFE_PP__28624}]\
            [get_cells {u_ingress.storage[0][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][2]$_DFFE_PP__28286}]\
+           [get_cells {u_ingress.storage[0][2]$_DFFE_PP__28625}]\
            [get_cells {u_ingress.storage[0][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][30]$_DFFE_PP__28287}]\
+           [get_cells {u_ingress.storage[0][30]$_DFFE_PP__28626}]\
            [get_cells {u_ingress.storage[0][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][31]$_DFFE_PP__28288}]\
+           [get_cells {u_ingress.storage[0][31]$_DFFE_PP__28627}]\
            [get_cells {u_ingress.storage[0][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][32]$_DFFE_PP__28289}]\
+           [get_cells {u_ingress.storage[0][32]$_DFFE_PP__28628}]\
            [get_cells {u_ingress.storage[0][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][33]$_DFFE_PP__28290}]\
+           [get_cells {u_ingress.storage[0][33]$_DFFE_PP__28629}]\
            [get_cells {u_ingress.storage[0][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][34]$_DFFE_PP__28291}]\
+           [get_cells {u_ingress.storage[0][34]$_DFFE_PP__28630}]\
            [get_cells {u_ingress.storage[0][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][35]$_DFFE_PP__28292}]\
+           [get_cells {u_ingress.storage[0][35]$_DFFE_PP__28631}]\
            [get_cells {u_ingress.storage[0][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][36]$_DFFE_PP__28293}]\
+           [get_cells {u_ingress.storage[0][36]$_DFFE_PP__28632}]\
            [get_cells {u_ingress.storage[0][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][37]$_DFFE_PP__28294}]\
+           [get_cells {u_ingress.storage[0][37]$_DFFE_PP__28633}]\
            [get_cells {u_ingress.storage[0][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][38]$_DFFE_PP__28295}]\
+           [get_cells {u_ingress.storage[0][38]$_DFFE_PP__28634}]\
            [get_cells {u_ingress.storage[0][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][39]$_DFFE_PP__28296}]\
+           [get_cells {u_ingress.storage[0][39]$_DFFE_PP__28635}]\
            [get_cells {u_ingress.storage[0][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][3]$_DFFE_PP__28297}]\
+           [get_cells {u_ingress.storage[0][3]$_DFFE_PP__28636}]\
            [get_cells {u_ingress.storage[0][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][40]$_DFFE_PP__28298}]\
+           [get_cells {u_ingress.storage[0][40]$_DFFE_PP__28637}]\
            [get_cells {u_ingress.storage[0][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][41]$_DFFE_PP__28299}]\
+           [get_cells {u_ingress.storage[0][41]$_DFFE_PP__28638}]\
            [get_cells {u_ingress.storage[0][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][42]$_DFFE_PP__28300}]\
+           [get_cells {u_ingress.storage[0][42]$_DFFE_PP__28639}]\
            [get_cells {u_ingress.storage[0][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][43]$_DFFE_PP__28301}]\
+           [get_cells {u_ingress.storage[0][43]$_DFFE_PP__28640}]\
            [get_cells {u_ingress.storage[0][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][44]$_DFFE_PP__28302}]\
+           [get_cells {u_ingress.storage[0][44]$_DFFE_PP__28641}]\
            [get_cells {u_ingress.storage[0][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][45]$_DFFE_PP__28303}]\
+           [get_cells {u_ingress.storage[0][45]$_DFFE_PP__28642}]\
            [get_cells {u_ingress.storage[0][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][46]$_DFFE_PP__28304}]\
+           [get_cells {u_ingress.storage[0][46]$_DFFE_PP__28643}]\
            [get_cells {u_ingress.storage[0][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][47]$_DFFE_PP__28305}]\
+           [get_cells {u_ingress.storage[0][47]$_DFFE_PP__28644}]\
            [get_cells {u_ingress.storage[0][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][48]$_DFFE_PP__28306}]\
+           [get_cells {u_ingress.storage[0][48]$_DFFE_PP__28645}]\
            [get_cells {u_ingress.storage[0][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][49]$_DFFE_PP__28307}]\
+           [get_cells {u_ingress.storage[0][49]$_DFFE_PP__28646}]\
            [get_cells {u_ingress.storage[0][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][4]$_DFFE_PP__28308}]\
+           [get_cells {u_ingress.storage[0][4]$_DFFE_PP__28647}]\
            [get_cells {u_ingress.storage[0][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][50]$_DFFE_PP__28309}]\
+           [get_cells {u_ingress.storage[0][50]$_DFFE_PP__28648}]\
            [get_cells {u_ingress.storage[0][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][51]$_DFFE_PP__28310}]\
+           [get_cells {u_ingress.storage[0][51]$_DFFE_PP__28649}]\
            [get_cells {u_ingress.storage[0][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][52]$_DFFE_PP__28311}]\
+           [get_cells {u_ingress.storage[0][52]$_DFFE_PP__28650}]\
            [get_cells {u_ingress.storage[0][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][53]$_DFFE_PP__28312}]\
+           [get_cells {u_ingress.storage[0][53]$_DFFE_PP__28651}]\
            [get_cells {u_ingress.storage[0][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][54]$_DFFE_PP__28313}]\
+           [get_cells {u_ingress.storage[0][54]$_DFFE_PP__28652}]\
            [get_cells {u_ingress.storage[0][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][55]$_DFFE_PP__28314}]\
+           [get_cells {u_ingress.storage[0][55]$_DFFE_PP__28653}]\
            [get_cells {u_ingress.storage[0][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][56]$_DFFE_PP__28315}]\
+           [get_cells {u_ingress.storage[0][56]$_DFFE_PP__28654}]\
            [get_cells {u_ingress.storage[0][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][57]$_DFFE_PP__28316}]\
+           [get_cells {u_ingress.storage[0][57]$_DFFE_PP__28655}]\
            [get_cells {u_ingress.storage[0][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][58]$_DFFE_PP__28317}]\
+           [get_cells {u_ingress.storage[0][58]$_DFFE_PP__28656}]\
            [get_cells {u_ingress.storage[0][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][59]$_DFFE_PP__28318}]\
+           [get_cells {u_ingress.storage[0][59]$_DFFE_PP__28657}]\
            [get_cells {u_ingress.storage[0][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][5]$_DFFE_PP__28319}]\
+           [get_cells {u_ingress.storage[0][5]$_DFFE_PP__28658}]\
            [get_cells {u_ingress.storage[0][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][60]$_DFFE_PP__28320}]\
+           [get_cells {u_ingress.storage[0][60]$_DFFE_PP__28659}]\
            [get_cells {u_ingress.storage[0][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][61]$_DFFE_PP__28321}]\
+           [get_cells {u_ingress.storage[0][61]$_DFFE_PP__28660}]\
            [get_cells {u_ingress.storage[0][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][62]$_DFFE_PP__28322}]\
+           [get_cells {u_ingress.storage[0][62]$_DFFE_PP__28661}]\
            [get_cells {u_ingress.storage[0][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][63]$_DFFE_PP__28323}]\
+           [get_cells {u_ingress.storage[0][63]$_DFFE_PP__28662}]\
            [get_cells {u_ingress.storage[0][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][64]$_DFFE_PP__28324}]\
+           [get_cells {u_ingress.storage[0][64]$_DFFE_PP__28663}]\
            [get_cells {u_ingress.storage[0][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][65]$_DFFE_PP__28325}]\
+           [get_cells {u_ingress.storage[0][65]$_DFFE_PP__28664}]\
            [get_cells {u_ingress.storage[0][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][66]$_DFFE_PP__28326}]\
+           [get_cells {u_ingress.storage[0][66]$_DFFE_PP__28665}]\
            [get_cells {u_ingress.storage[0][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][67]$_DFFE_PP__28327}]\
+           [get_cells {u_ingress.storage[0][67]$_DFFE_PP__28666}]\
            [get_cells {u_ingress.storage[0][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][68]$_DFFE_PP__28328}]\
+           [get_cells {u_ingress.storage[0][68]$_DFFE_PP__28667}]\
            [get_cells {u_ingress.storage[0][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][69]$_DFFE_PP__28329}]\
+           [get_cells {u_ingress.storage[0][69]$_DFFE_PP__28668}]\
            [get_cells {u_ingress.storage[0][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][6]$_DFFE_PP__28330}]\
+           [get_cells {u_ingress.storage[0][6]$_DFFE_PP__28669}]\
            [get_cells {u_ingress.storage[0][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][70]$_DFFE_PP__28331}]\
+           [get_cells {u_ingress.storage[0][70]$_DFFE_PP__28670}]\
            [get_cells {u_ingress.storage[0][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][71]$_DFFE_PP__28332}]\
+           [get_cells {u_ingress.storage[0][71]$_DFFE_PP__28671}]\
            [get_cells {u_ingress.storage[0][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][72]$_DFFE_PP__28333}]\
+           [get_cells {u_ingress.storage[0][72]$_DFFE_PP__28672}]\
            [get_cells {u_ingress.storage[0][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][73]$_DFFE_PP__28334}]\
+           [get_cells {u_ingress.storage[0][73]$_DFFE_PP__28673}]\
            [get_cells {u_ingress.storage[0][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][74]$_DFFE_PP__28335}]\
+           [get_cells {u_ingress.storage[0][74]$_DFFE_PP__28674}]\
            [get_cells {u_ingress.storage[0][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][75]$_DFFE_PP__28336}]\
+           [get_cells {u_ingress.storage[0][75]$_DFFE_PP__28675}]\
            [get_cells {u_ingress.storage[0][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][76]$_DFFE_PP__28337}]\
+           [get_cells {u_ingress.storage[0][76]$_DFFE_PP__28676}]\
            [get_cells {u_ingress.storage[0][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][77]$_DFFE_PP__28338}]\
+           [get_cells {u_ingress.storage[0][77]$_DFFE_PP__28677}]\
            [get_cells {u_ingress.storage[0][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][78]$_DFFE_PP__28339}]\
+           [get_cells {u_ingress.storage[0][78]$_DFFE_PP__28678}]\
            [get_cells {u_ingress.storage[0][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][79]$_DFFE_PP__28340}]\
+           [get_cells {u_ingress.storage[0][79]$_DFFE_PP__28679}]\
            [get_cells {u_ingress.storage[0][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][7]$_DFFE_PP__28341}]\
+           [get_cells {u_ingress.storage[0][7]$_DFFE_PP__28680}]\
            [get_cells {u_ingress.storage[0][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][80]$_DFFE_PP__28342}]\
+           [get_cells {u_ingress.storage[0][80]$_DFFE_PP__28681}]\
            [get_cells {u_ingress.storage[0][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][8]$_DFFE_PP__28343}]\
+           [get_cells {u_ingress.storage[0][8]$_DFFE_PP__28682}]\
            [get_cells {u_ingress.storage[0][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[0][9]$_DFFE_PP__28344}]\
+           [get_cells {u_ingress.storage[0][9]$_DFFE_PP__28683}]\
            [get_cells {u_ingress.storage[1][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][0]$_DFFE_PP__28345}]\
+           [get_cells {u_ingress.storage[1][0]$_DFFE_PP__28684}]\
            [get_cells {u_ingress.storage[1][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][10]$_DFFE_PP__28346}]\
+           [get_cells {u_ingress.storage[1][10]$_DFFE_PP__28685}]\
            [get_cells {u_ingress.storage[1][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][11]$_DFFE_PP__28347}]\
+           [get_cells {u_ingress.storage[1][11]$_DFFE_PP__28686}]\
            [get_cells {u_ingress.storage[1][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][12]$_DFFE_PP__28348}]\
+           [get_cells {u_ingress.storage[1][12]$_DFFE_PP__28687}]\
            [get_cells {u_ingress.storage[1][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][13]$_DFFE_PP__28349}]\
+           [get_cells {u_ingress.storage[1][13]$_DFFE_PP__28688}]\
            [get_cells {u_ingress.storage[1][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][14]$_DFFE_PP__28350}]\
+           [get_cells {u_ingress.storage[1][14]$_DFFE_PP__28689}]\
            [get_cells {u_ingress.storage[1][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][15]$_DFFE_PP__28351}]\
+           [get_cells {u_ingress.storage[1][15]$_DFFE_PP__28690}]\
            [get_cells {u_ingress.storage[1][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][16]$_DFFE_PP__28352}]\
+           [get_cells {u_ingress.storage[1][16]$_DFFE_PP__28691}]\
            [get_cells {u_ingress.storage[1][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][17]$_DFFE_PP__28353}]\
+           [get_cells {u_ingress.storage[1][17]$_DFFE_PP__28692}]\
            [get_cells {u_ingress.storage[1][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][18]$_DFFE_PP__28354}]\
+           [get_cells {u_ingress.storage[1][18]$_DFFE_PP__28693}]\
            [get_cells {u_ingress.storage[1][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][19]$_DFFE_PP__28355}]\
+           [get_cells {u_ingress.storage[1][19]$_DFFE_PP__28694}]\
            [get_cells {u_ingress.storage[1][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][1]$_DFFE_PP__28356}]\
+           [get_cells {u_ingress.storage[1][1]$_DFFE_PP__28695}]\
            [get_cells {u_ingress.storage[1][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][20]$_DFFE_PP__28357}]\
+           [get_cells {u_ingress.storage[1][20]$_DFFE_PP__28696}]\
            [get_cells {u_ingress.storage[1][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][21]$_DFFE_PP__28358}]\
+           [get_cells {u_ingress.storage[1][21]$_DFFE_PP__28697}]\
            [get_cells {u_ingress.storage[1][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][22]$_DFFE_PP__28359}]\
+           [get_cells {u_ingress.storage[1][22]$_DFFE_PP__28698}]\
            [get_cells {u_ingress.storage[1][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][23]$_DFFE_PP__28360}]\
+           [get_cells {u_ingress.storage[1][23]$_DFFE_PP__28699}]\
            [get_cells {u_ingress.storage[1][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][24]$_DFFE_PP__28361}]\
+           [get_cells {u_ingress.storage[1][24]$_DFFE_PP__28700}]\
            [get_cells {u_ingress.storage[1][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][25]$_DFFE_PP__28362}]\
+           [get_cells {u_ingress.storage[1][25]$_DFFE_PP__28701}]\
            [get_cells {u_ingress.storage[1][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][26]$_DFFE_PP__28363}]\
+           [get_cells {u_ingress.storage[1][26]$_DFFE_PP__28702}]\
            [get_cells {u_ingress.storage[1][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][27]$_DFFE_PP__28364}]\
+           [get_cells {u_ingress.storage[1][27]$_DFFE_PP__28703}]\
            [get_cells {u_ingress.storage[1][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][28]$_DFFE_PP__28365}]\
+           [get_cells {u_ingress.storage[1][28]$_DFFE_PP__28704}]\
            [get_cells {u_ingress.storage[1][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][29]$_DFFE_PP__28366}]\
+           [get_cells {u_ingress.storage[1][29]$_DFFE_PP__28705}]\
            [get_cells {u_ingress.storage[1][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][2]$_DFFE_PP__28367}]\
+           [get_cells {u_ingress.storage[1][2]$_DFFE_PP__28706}]\
            [get_cells {u_ingress.storage[1][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][30]$_DFFE_PP__28368}]\
+           [get_cells {u_ingress.storage[1][30]$_DFFE_PP__28707}]\
            [get_cells {u_ingress.storage[1][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][31]$_DFFE_PP__28369}]\
+           [get_cells {u_ingress.storage[1][31]$_DFFE_PP__28708}]\
            [get_cells {u_ingress.storage[1][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][32]$_DFFE_PP__28370}]\
+           [get_cells {u_ingress.storage[1][32]$_DFFE_PP__28709}]\
            [get_cells {u_ingress.storage[1][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][33]$_DFFE_PP__28371}]\
+           [get_cells {u_ingress.storage[1][33]$_DFFE_PP__28710}]\
            [get_cells {u_ingress.storage[1][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][34]$_DFFE_PP__28372}]\
+           [get_cells {u_ingress.storage[1][34]$_DFFE_PP__28711}]\
            [get_cells {u_ingress.storage[1][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][35]$_DFFE_PP__28373}]\
+           [get_cells {u_ingress.storage[1][35]$_DFFE_PP__28712}]\
            [get_cells {u_ingress.storage[1][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][36]$_DFFE_PP__28374}]\
+           [get_cells {u_ingress.storage[1][36]$_DFFE_PP__28713}]\
            [get_cells {u_ingress.storage[1][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][37]$_DFFE_PP__28375}]\
+           [get_cells {u_ingress.storage[1][37]$_DFFE_PP__28714}]\
            [get_cells {u_ingress.storage[1][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][38]$_DFFE_PP__28376}]\
+           [get_cells {u_ingress.storage[1][38]$_DFFE_PP__28715}]\
            [get_cells {u_ingress.storage[1][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][39]$_DFFE_PP__28377}]\
+           [get_cells {u_ingress.storage[1][39]$_DFFE_PP__28716}]\
            [get_cells {u_ingress.storage[1][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][3]$_DFFE_PP__28378}]\
+           [get_cells {u_ingress.storage[1][3]$_DFFE_PP__28717}]\
            [get_cells {u_ingress.storage[1][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][40]$_DFFE_PP__28379}]\
+           [get_cells {u_ingress.storage[1][40]$_DFFE_PP__28718}]\
            [get_cells {u_ingress.storage[1][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][41]$_DFFE_PP__28380}]\
+           [get_cells {u_ingress.storage[1][41]$_DFFE_PP__28719}]\
            [get_cells {u_ingress.storage[1][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][42]$_DFFE_PP__28381}]\
+           [get_cells {u_ingress.storage[1][42]$_DFFE_PP__28720}]\
            [get_cells {u_ingress.storage[1][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][43]$_DFFE_PP__28382}]\
+           [get_cells {u_ingress.storage[1][43]$_DFFE_PP__28721}]\
            [get_cells {u_ingress.storage[1][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][44]$_DFFE_PP__28383}]\
+           [get_cells {u_ingress.storage[1][44]$_DFFE_PP__28722}]\
            [get_cells {u_ingress.storage[1][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][45]$_DFFE_PP__28384}]\
+           [get_cells {u_ingress.storage[1][45]$_DFFE_PP__28723}]\
            [get_cells {u_ingress.storage[1][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][46]$_DFFE_PP__28385}]\
+           [get_cells {u_ingress.storage[1][46]$_DFFE_PP__28724}]\
            [get_cells {u_ingress.storage[1][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][47]$_DFFE_PP__28386}]\
+           [get_cells {u_ingress.storage[1][47]$_DFFE_PP__28725}]\
            [get_cells {u_ingress.storage[1][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][48]$_DFFE_PP__28387}]\
+           [get_cells {u_ingress.storage[1][48]$_DFFE_PP__28726}]\
            [get_cells {u_ingress.storage[1][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][49]$_DFFE_PP__28388}]\
+           [get_cells {u_ingress.storage[1][49]$_DFFE_PP__28727}]\
            [get_cells {u_ingress.storage[1][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][4]$_DFFE_PP__28389}]\
+           [get_cells {u_ingress.storage[1][4]$_DFFE_PP__28728}]\
            [get_cells {u_ingress.storage[1][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][50]$_DFFE_PP__28390}]\
+           [get_cells {u_ingress.storage[1][50]$_DFFE_PP__28729}]\
            [get_cells {u_ingress.storage[1][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][51]$_DFFE_PP__28391}]\
+           [get_cells {u_ingress.storage[1][51]$_DFFE_PP__28730}]\
            [get_cells {u_ingress.storage[1][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][52]$_DFFE_PP__28392}]\
+           [get_cells {u_ingress.storage[1][52]$_DFFE_PP__28731}]\
            [get_cells {u_ingress.storage[1][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][53]$_DFFE_PP__28393}]\
+           [get_cells {u_ingress.storage[1][53]$_DFFE_PP__28732}]\
            [get_cells {u_ingress.storage[1][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][54]$_DFFE_PP__28394}]\
+           [get_cells {u_ingress.storage[1][54]$_DFFE_PP__28733}]\
            [get_cells {u_ingress.storage[1][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][55]$_DFFE_PP__28395}]\
+           [get_cells {u_ingress.storage[1][55]$_DFFE_PP__28734}]\
            [get_cells {u_ingress.storage[1][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][56]$_DFFE_PP__28396}]\
+           [get_cells {u_ingress.storage[1][56]$_DFFE_PP__28735}]\
            [get_cells {u_ingress.storage[1][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][57]$_DFFE_PP__28397}]\
+           [get_cells {u_ingress.storage[1][57]$_DFFE_PP__28736}]\
            [get_cells {u_ingress.storage[1][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][58]$_DFFE_PP__28398}]\
+           [get_cells {u_ingress.storage[1][58]$_DFFE_PP__28737}]\
            [get_cells {u_ingress.storage[1][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][59]$_DFFE_PP__28399}]\
+           [get_cells {u_ingress.storage[1][59]$_DFFE_PP__28738}]\
            [get_cells {u_ingress.storage[1][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][5]$_DFFE_PP__28400}]\
+           [get_cells {u_ingress.storage[1][5]$_DFFE_PP__28739}]\
            [get_cells {u_ingress.storage[1][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][60]$_DFFE_PP__28401}]\
+           [get_cells {u_ingress.storage[1][60]$_DFFE_PP__28740}]\
            [get_cells {u_ingress.storage[1][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][61]$_DFFE_PP__28402}]\
+           [get_cells {u_ingress.storage[1][61]$_DFFE_PP__28741}]\
            [get_cells {u_ingress.storage[1][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][62]$_DFFE_PP__28403}]\
+           [get_cells {u_ingress.storage[1][62]$_DFFE_PP__28742}]\
            [get_cells {u_ingress.storage[1][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][63]$_DFFE_PP__28404}]\
+           [get_cells {u_ingress.storage[1][63]$_DFFE_PP__28743}]\
            [get_cells {u_ingress.storage[1][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][64]$_DFFE_PP__28405}]\
+           [get_cells {u_ingress.storage[1][64]$_DFFE_PP__28744}]\
            [get_cells {u_ingress.storage[1][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][65]$_DFFE_PP__28406}]\
+           [get_cells {u_ingress.storage[1][65]$_DFFE_PP__28745}]\
            [get_cells {u_ingress.storage[1][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][66]$_DFFE_PP__28407}]\
+           [get_cells {u_ingress.storage[1][66]$_DFFE_PP__28746}]\
            [get_cells {u_ingress.storage[1][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][67]$_DFFE_PP__28408}]\
+           [get_cells {u_ingress.storage[1][67]$_DFFE_PP__28747}]\
            [get_cells {u_ingress.storage[1][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][68]$_DFFE_PP__28409}]\
+           [get_cells {u_ingress.storage[1][68]$_DFFE_PP__28748}]\
            [get_cells {u_ingress.storage[1][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][69]$_DFFE_PP__28410}]\
+           [get_cells {u_ingress.storage[1][69]$_DFFE_PP__28749}]\
            [get_cells {u_ingress.storage[1][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][6]$_DFFE_PP__28411}]\
+           [get_cells {u_ingress.storage[1][6]$_DFFE_PP__28750}]\
            [get_cells {u_ingress.storage[1][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][70]$_DFFE_PP__28412}]\
+           [get_cells {u_ingress.storage[1][70]$_DFFE_PP__28751}]\
            [get_cells {u_ingress.storage[1][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][71]$_DFFE_PP__28413}]\
+           [get_cells {u_ingress.storage[1][71]$_DFFE_PP__28752}]\
            [get_cells {u_ingress.storage[1][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][72]$_DFFE_PP__28414}]\
+           [get_cells {u_ingress.storage[1][72]$_DFFE_PP__28753}]\
            [get_cells {u_ingress.storage[1][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][73]$_DFFE_PP__28415}]\
+           [get_cells {u_ingress.storage[1][73]$_DFFE_PP__28754}]\
            [get_cells {u_ingress.storage[1][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][74]$_DFFE_PP__28416}]\
+           [get_cells {u_ingress.storage[1][74]$_DFFE_PP__28755}]\
            [get_cells {u_ingress.storage[1][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][75]$_DFFE_PP__28417}]\
+           [get_cells {u_ingress.storage[1][75]$_DFFE_PP__28756}]\
            [get_cells {u_ingress.storage[1][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][76]$_DFFE_PP__28418}]\
+           [get_cells {u_ingress.storage[1][76]$_DFFE_PP__28757}]\
            [get_cells {u_ingress.storage[1][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][77]$_DFFE_PP__28419}]\
+           [get_cells {u_ingress.storage[1][77]$_DFFE_PP__28758}]\
            [get_cells {u_ingress.storage[1][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][78]$_DFFE_PP__28420}]\
+           [get_cells {u_ingress.storage[1][78]$_DFFE_PP__28759}]\
            [get_cells {u_ingress.storage[1][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][79]$_DFFE_PP__28421}]\
+           [get_cells {u_ingress.storage[1][79]$_DFFE_PP__28760}]\
            [get_cells {u_ingress.storage[1][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][7]$_DFFE_PP__28422}]\
+           [get_cells {u_ingress.storage[1][7]$_DFFE_PP__28761}]\
            [get_cells {u_ingress.storage[1][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][80]$_DFFE_PP__28423}]\
+           [get_cells {u_ingress.storage[1][80]$_DFFE_PP__28762}]\
            [get_cells {u_ingress.storage[1][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][8]$_DFFE_PP__28424}]\
+           [get_cells {u_ingress.storage[1][8]$_DFFE_PP__28763}]\
            [get_cells {u_ingress.storage[1][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[1][9]$_DFFE_PP__28425}]\
+           [get_cells {u_ingress.storage[1][9]$_DFFE_PP__28764}]\
            [get_cells {u_ingress.storage[2][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][0]$_DFFE_PP__28426}]\
+           [get_cells {u_ingress.storage[2][0]$_DFFE_PP__28765}]\
            [get_cells {u_ingress.storage[2][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][10]$_DFFE_PP__28427}]\
+           [get_cells {u_ingress.storage[2][10]$_DFFE_PP__28766}]\
            [get_cells {u_ingress.storage[2][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][11]$_DFFE_PP__28428}]\
+           [get_cells {u_ingress.storage[2][11]$_DFFE_PP__28767}]\
            [get_cells {u_ingress.storage[2][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][12]$_DFFE_PP__28429}]\
+           [get_cells {u_ingress.storage[2][12]$_DFFE_PP__28768}]\
            [get_cells {u_ingress.storage[2][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][13]$_DFFE_PP__28430}]\
+           [get_cells {u_ingress.storage[2][13]$_DFFE_PP__28769}]\
            [get_cells {u_ingress.storage[2][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][14]$_DFFE_PP__28431}]\
+           [get_cells {u_ingress.storage[2][14]$_DFFE_PP__28770}]\
            [get_cells {u_ingress.storage[2][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][15]$_DFFE_PP__28432}]\
+           [get_cells {u_ingress.storage[2][15]$_DFFE_PP__28771}]\
            [get_cells {u_ingress.storage[2][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][16]$_DFFE_PP__28433}]\
+           [get_cells {u_ingress.storage[2][16]$_DFFE_PP__28772}]\
            [get_cells {u_ingress.storage[2][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][17]$_DFFE_PP__28434}]\
+           [get_cells {u_ingress.storage[2][17]$_DFFE_PP__28773}]\
            [get_cells {u_ingress.storage[2][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][18]$_DFFE_PP__28435}]\
+           [get_cells {u_ingress.storage[2][18]$_DFFE_PP__28774}]\
            [get_cells {u_ingress.storage[2][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][19]$_DFFE_PP__28436}]\
+           [get_cells {u_ingress.storage[2][19]$_DFFE_PP__28775}]\
            [get_cells {u_ingress.storage[2][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][1]$_DFFE_PP__28437}]\
+           [get_cells {u_ingress.storage[2][1]$_DFFE_PP__28776}]\
            [get_cells {u_ingress.storage[2][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][20]$_DFFE_PP__28438}]\
+           [get_cells {u_ingress.storage[2][20]$_DFFE_PP__28777}]\
            [get_cells {u_ingress.storage[2][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][21]$_DFFE_PP__28439}]\
+           [get_cells {u_ingress.storage[2][21]$_DFFE_PP__28778}]\
            [get_cells {u_ingress.storage[2][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][22]$_DFFE_PP__28440}]\
+           [get_cells {u_ingress.storage[2][22]$_DFFE_PP__28779}]\
            [get_cells {u_ingress.storage[2][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][23]$_DFFE_PP__28441}]\
+           [get_cells {u_ingress.storage[2][23]$_DFFE_PP__28780}]\
            [get_cells {u_ingress.storage[2][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][24]$_DFFE_PP__28442}]\
+           [get_cells {u_ingress.storage[2][24]$_DFFE_PP__28781}]\
            [get_cells {u_ingress.storage[2][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][25]$_DFFE_PP__28443}]\
+           [get_cells {u_ingress.storage[2][25]$_DFFE_PP__28782}]\
            [get_cells {u_ingress.storage[2][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][26]$_DFFE_PP__28444}]\
+           [get_cells {u_ingress.storage[2][26]$_DFFE_PP__28783}]\
            [get_cells {u_ingress.storage[2][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][27]$_DFFE_PP__28445}]\
+           [get_cells {u_ingress.storage[2][27]$_DFFE_PP__28784}]\
            [get_cells {u_ingress.storage[2][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][28]$_DFFE_PP__28446}]\
+           [get_cells {u_ingress.storage[2][28]$_DFFE_PP__28785}]\
            [get_cells {u_ingress.storage[2][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][29]$_DFFE_PP__28447}]\
+           [get_cells {u_ingress.storage[2][29]$_DFFE_PP__28786}]\
            [get_cells {u_ingress.storage[2][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][2]$_DFFE_PP__28448}]\
+           [get_cells {u_ingress.storage[2][2]$_DFFE_PP__28787}]\
            [get_cells {u_ingress.storage[2][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][30]$_DFFE_PP__28449}]\
+           [get_cells {u_ingress.storage[2][30]$_DFFE_PP__28788}]\
            [get_cells {u_ingress.storage[2][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][31]$_DFFE_PP__28450}]\
+           [get_cells {u_ingress.storage[2][31]$_DFFE_PP__28789}]\
            [get_cells {u_ingress.storage[2][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][32]$_DFFE_PP__28451}]\
+           [get_cells {u_ingress.storage[2][32]$_DFFE_PP__28790}]\
            [get_cells {u_ingress.storage[2][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][33]$_DFFE_PP__28452}]\
+           [get_cells {u_ingress.storage[2][33]$_DFFE_PP__28791}]\
            [get_cells {u_ingress.storage[2][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][34]$_DFFE_PP__28453}]\
+           [get_cells {u_ingress.storage[2][34]$_DFFE_PP__28792}]\
            [get_cells {u_ingress.storage[2][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][35]$_DFFE_PP__28454}]\
+           [get_cells {u_ingress.storage[2][35]$_DFFE_PP__28793}]\
            [get_cells {u_ingress.storage[2][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][36]$_DFFE_PP__28455}]\
+           [get_cells {u_ingress.storage[2][36]$_DFFE_PP__28794}]\
            [get_cells {u_ingress.storage[2][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][37]$_DFFE_PP__28456}]\
+           [get_cells {u_ingress.storage[2][37]$_DFFE_PP__28795}]\
            [get_cells {u_ingress.storage[2][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][38]$_DFFE_PP__28457}]\
+           [get_cells {u_ingress.storage[2][38]$_DFFE_PP__28796}]\
            [get_cells {u_ingress.storage[2][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][39]$_DFFE_PP__28458}]\
+           [get_cells {u_ingress.storage[2][39]$_DFFE_PP__28797}]\
            [get_cells {u_ingress.storage[2][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][3]$_DFFE_PP__28459}]\
+           [get_cells {u_ingress.storage[2][3]$_DFFE_PP__28798}]\
            [get_cells {u_ingress.storage[2][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][40]$_DFFE_PP__28460}]\
+           [get_cells {u_ingress.storage[2][40]$_DFFE_PP__28799}]\
            [get_cells {u_ingress.storage[2][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][41]$_DFFE_PP__28461}]\
+           [get_cells {u_ingress.storage[2][41]$_DFFE_PP__28800}]\
            [get_cells {u_ingress.storage[2][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][42]$_DFFE_PP__28462}]\
+           [get_cells {u_ingress.storage[2][42]$_DFFE_PP__28801}]\
            [get_cells {u_ingress.storage[2][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][43]$_DFFE_PP__28463}]\
+           [get_cells {u_ingress.storage[2][43]$_DFFE_PP__28802}]\
            [get_cells {u_ingress.storage[2][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][44]$_DFFE_PP__28464}]\
+           [get_cells {u_ingress.storage[2][44]$_DFFE_PP__28803}]\
            [get_cells {u_ingress.storage[2][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][45]$_DFFE_PP__28465}]\
+           [get_cells {u_ingress.storage[2][45]$_DFFE_PP__28804}]\
            [get_cells {u_ingress.storage[2][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][46]$_DFFE_PP__28466}]\
+           [get_cells {u_ingress.storage[2][46]$_DFFE_PP__28805}]\
            [get_cells {u_ingress.storage[2][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][47]$_DFFE_PP__28467}]\
+           [get_cells {u_ingress.storage[2][47]$_DFFE_PP__28806}]\
            [get_cells {u_ingress.storage[2][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][48]$_DFFE_PP__28468}]\
+           [get_cells {u_ingress.storage[2][48]$_DFFE_PP__28807}]\
            [get_cells {u_ingress.storage[2][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][49]$_DFFE_PP__28469}]\
+           [get_cells {u_ingress.storage[2][49]$_DFFE_PP__28808}]\
            [get_cells {u_ingress.storage[2][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][4]$_DFFE_PP__28470}]\
+           [get_cells {u_ingress.storage[2][4]$_DFFE_PP__28809}]\
            [get_cells {u_ingress.storage[2][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][50]$_DFFE_PP__28471}]\
+           [get_cells {u_ingress.storage[2][50]$_DFFE_PP__28810}]\
            [get_cells {u_ingress.storage[2][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][51]$_DFFE_PP__28472}]\
+           [get_cells {u_ingress.storage[2][51]$_DFFE_PP__28811}]\
            [get_cells {u_ingress.storage[2][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][52]$_DFFE_PP__28473}]\
+           [get_cells {u_ingress.storage[2][52]$_DFFE_PP__28812}]\
            [get_cells {u_ingress.storage[2][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][53]$_DFFE_PP__28474}]\
+           [get_cells {u_ingress.storage[2][53]$_DFFE_PP__28813}]\
            [get_cells {u_ingress.storage[2][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][54]$_DFFE_PP__28475}]\
+           [get_cells {u_ingress.storage[2][54]$_DFFE_PP__28814}]\
            [get_cells {u_ingress.storage[2][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][55]$_DFFE_PP__28476}]\
+           [get_cells {u_ingress.storage[2][55]$_DFFE_PP__28815}]\
            [get_cells {u_ingress.storage[2][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][56]$_DFFE_PP__28477}]\
+           [get_cells {u_ingress.storage[2][56]$_DFFE_PP__28816}]\
            [get_cells {u_ingress.storage[2][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][57]$_DFFE_PP__28478}]\
+           [get_cells {u_ingress.storage[2][57]$_DFFE_PP__28817}]\
            [get_cells {u_ingress.storage[2][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][58]$_DFFE_PP__28479}]\
+           [get_cells {u_ingress.storage[2][58]$_DFFE_PP__28818}]\
            [get_cells {u_ingress.storage[2][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][59]$_DFFE_PP__28480}]\
+           [get_cells {u_ingress.storage[2][59]$_DFFE_PP__28819}]\
            [get_cells {u_ingress.storage[2][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][5]$_DFFE_PP__28481}]\
+           [get_cells {u_ingress.storage[2][5]$_DFFE_PP__28820}]\
            [get_cells {u_ingress.storage[2][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][60]$_DFFE_PP__28482}]\
+           [get_cells {u_ingress.storage[2][60]$_DFFE_PP__28821}]\
            [get_cells {u_ingress.storage[2][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][61]$_DFFE_PP__28483}]\
+           [get_cells {u_ingress.storage[2][61]$_DFFE_PP__28822}]\
            [get_cells {u_ingress.storage[2][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][62]$_DFFE_PP__28484}]\
+           [get_cells {u_ingress.storage[2][62]$_DFFE_PP__28823}]\
            [get_cells {u_ingress.storage[2][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][63]$_DFFE_PP__28485}]\
+           [get_cells {u_ingress.storage[2][63]$_DFFE_PP__28824}]\
            [get_cells {u_ingress.storage[2][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][64]$_DFFE_PP__28486}]\
+           [get_cells {u_ingress.storage[2][64]$_DFFE_PP__28825}]\
            [get_cells {u_ingress.storage[2][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][65]$_DFFE_PP__28487}]\
+           [get_cells {u_ingress.storage[2][65]$_DFFE_PP__28826}]\
            [get_cells {u_ingress.storage[2][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][66]$_DFFE_PP__28488}]\
+           [get_cells {u_ingress.storage[2][66]$_DFFE_PP__28827}]\
            [get_cells {u_ingress.storage[2][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][67]$_DFFE_PP__28489}]\
+           [get_cells {u_ingress.storage[2][67]$_DFFE_PP__28828}]\
            [get_cells {u_ingress.storage[2][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][68]$_DFFE_PP__28490}]\
+           [get_cells {u_ingress.storage[2][68]$_DFFE_PP__28829}]\
            [get_cells {u_ingress.storage[2][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][69]$_DFFE_PP__28491}]\
+           [get_cells {u_ingress.storage[2][69]$_DFFE_PP__28830}]\
            [get_cells {u_ingress.storage[2][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][6]$_DFFE_PP__28492}]\
+           [get_cells {u_ingress.storage[2][6]$_DFFE_PP__28831}]\
            [get_cells {u_ingress.storage[2][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][70]$_DFFE_PP__28493}]\
+           [get_cells {u_ingress.storage[2][70]$_DFFE_PP__28832}]\
            [get_cells {u_ingress.storage[2][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][71]$_DFFE_PP__28494}]\
+           [get_cells {u_ingress.storage[2][71]$_DFFE_PP__28833}]\
            [get_cells {u_ingress.storage[2][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][72]$_DFFE_PP__28495}]\
+           [get_cells {u_ingress.storage[2][72]$_DFFE_PP__28834}]\
            [get_cells {u_ingress.storage[2][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][73]$_DFFE_PP__28496}]\
+           [get_cells {u_ingress.storage[2][73]$_DFFE_PP__28835}]\
            [get_cells {u_ingress.storage[2][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][74]$_DFFE_PP__28497}]\
+           [get_cells {u_ingress.storage[2][74]$_DFFE_PP__28836}]\
            [get_cells {u_ingress.storage[2][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][75]$_DFFE_PP__28498}]\
+           [get_cells {u_ingress.storage[2][75]$_DFFE_PP__28837}]\
            [get_cells {u_ingress.storage[2][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][76]$_DFFE_PP__28499}]\
+           [get_cells {u_ingress.storage[2][76]$_DFFE_PP__28838}]\
            [get_cells {u_ingress.storage[2][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][77]$_DFFE_PP__28500}]\
+           [get_cells {u_ingress.storage[2][77]$_DFFE_PP__28839}]\
            [get_cells {u_ingress.storage[2][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][78]$_DFFE_PP__28501}]\
+           [get_cells {u_ingress.storage[2][78]$_DFFE_PP__28840}]\
            [get_cells {u_ingress.storage[2][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][79]$_DFFE_PP__28502}]\
+           [get_cells {u_ingress.storage[2][79]$_DFFE_PP__28841}]\
            [get_cells {u_ingress.storage[2][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][7]$_DFFE_PP__28503}]\
+           [get_cells {u_ingress.storage[2][7]$_DFFE_PP__28842}]\
            [get_cells {u_ingress.storage[2][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][80]$_DFFE_PP__28504}]\
+           [get_cells {u_ingress.storage[2][80]$_DFFE_PP__28843}]\
            [get_cells {u_ingress.storage[2][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][8]$_DFFE_PP__28505}]\
+           [get_cells {u_ingress.storage[2][8]$_DFFE_PP__28844}]\
            [get_cells {u_ingress.storage[2][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[2][9]$_DFFE_PP__28506}]\
+           [get_cells {u_ingress.storage[2][9]$_DFFE_PP__28845}]\
            [get_cells {u_ingress.storage[3][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][0]$_DFFE_PP__28507}]\
+           [get_cells {u_ingress.storage[3][0]$_DFFE_PP__28846}]\
            [get_cells {u_ingress.storage[3][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][10]$_DFFE_PP__28508}]\
+           [get_cells {u_ingress.storage[3][10]$_DFFE_PP__28847}]\
            [get_cells {u_ingress.storage[3][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][11]$_DFFE_PP__28509}]\
+           [get_cells {u_ingress.storage[3][11]$_DFFE_PP__28848}]\
            [get_cells {u_ingress.storage[3][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][12]$_DFFE_PP__28510}]\
+           [get_cells {u_ingress.storage[3][12]$_DFFE_PP__28849}]\
            [get_cells {u_ingress.storage[3][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][13]$_DFFE_PP__28511}]\
+           [get_cells {u_ingress.storage[3][13]$_DFFE_PP__28850}]\
            [get_cells {u_ingress.storage[3][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][14]$_DFFE_PP__28512}]\
+           [get_cells {u_ingress.storage[3][14]$_DFFE_PP__28851}]\
            [get_cells {u_ingress.storage[3][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][15]$_DFFE_PP__28513}]\
+           [get_cells {u_ingress.storage[3][15]$_DFFE_PP__28852}]\
            [get_cells {u_ingress.storage[3][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][16]$_DFFE_PP__28514}]\
+           [get_cells {u_ingress.storage[3][16]$_DFFE_PP__28853}]\
            [get_cells {u_ingress.storage[3][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][17]$_DFFE_PP__28515}]\
+           [get_cells {u_ingress.storage[3][17]$_DFFE_PP__28854}]\
            [get_cells {u_ingress.storage[3][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][18]$_DFFE_PP__28516}]\
+           [get_cells {u_ingress.storage[3][18]$_DFFE_PP__28855}]\
            [get_cells {u_ingress.storage[3][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][19]$_DFFE_PP__28517}]\
+           [get_cells {u_ingress.storage[3][19]$_DFFE_PP__28856}]\
            [get_cells {u_ingress.storage[3][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][1]$_DFFE_PP__28518}]\
+           [get_cells {u_ingress.storage[3][1]$_DFFE_PP__28857}]\
            [get_cells {u_ingress.storage[3][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][20]$_DFFE_PP__28519}]\
+           [get_cells {u_ingress.storage[3][20]$_DFFE_PP__28858}]\
            [get_cells {u_ingress.storage[3][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][21]$_DFFE_PP__28520}]\
+           [get_cells {u_ingress.storage[3][21]$_DFFE_PP__28859}]\
            [get_cells {u_ingress.storage[3][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][22]$_DFFE_PP__28521}]\
+           [get_cells {u_ingress.storage[3][22]$_DFFE_PP__28860}]\
            [get_cells {u_ingress.storage[3][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][23]$_DFFE_PP__28522}]\
+           [get_cells {u_ingress.storage[3][23]$_DFFE_PP__28861}]\
            [get_cells {u_ingress.storage[3][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][24]$_DFFE_PP__28523}]\
+           [get_cells {u_ingress.storage[3][24]$_DFFE_PP__28862}]\
            [get_cells {u_ingress.storage[3][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][25]$_DFFE_PP__28524}]\
+           [get_cells {u_ingress.storage[3][25]$_DFFE_PP__28863}]\
            [get_cells {u_ingress.storage[3][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][26]$_DFFE_PP__28525}]\
+           [get_cells {u_ingress.storage[3][26]$_DFFE_PP__28864}]\
            [get_cells {u_ingress.storage[3][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][27]$_DFFE_PP__28526}]\
+           [get_cells {u_ingress.storage[3][27]$_DFFE_PP__28865}]\
            [get_cells {u_ingress.storage[3][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][28]$_DFFE_PP__28527}]\
+           [get_cells {u_ingress.storage[3][28]$_DFFE_PP__28866}]\
            [get_cells {u_ingress.storage[3][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][29]$_DFFE_PP__28528}]\
+           [get_cells {u_ingress.storage[3][29]$_DFFE_PP__28867}]\
            [get_cells {u_ingress.storage[3][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][2]$_DFFE_PP__28529}]\
+           [get_cells {u_ingress.storage[3][2]$_DFFE_PP__28868}]\
            [get_cells {u_ingress.storage[3][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][30]$_DFFE_PP__28530}]\
+           [get_cells {u_ingress.storage[3][30]$_DFFE_PP__28869}]\
            [get_cells {u_ingress.storage[3][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][31]$_DFFE_PP__28531}]\
+           [get_cells {u_ingress.storage[3][31]$_DFFE_PP__28870}]\
            [get_cells {u_ingress.storage[3][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][32]$_DFFE_PP__28532}]\
+           [get_cells {u_ingress.storage[3][32]$_DFFE_PP__28871}]\
            [get_cells {u_ingress.storage[3][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][33]$_DFFE_PP__28533}]\
+           [get_cells {u_ingress.storage[3][33]$_DFFE_PP__28872}]\
            [get_cells {u_ingress.storage[3][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][34]$_DFFE_PP__28534}]\
+           [get_cells {u_ingress.storage[3][34]$_DFFE_PP__28873}]\
            [get_cells {u_ingress.storage[3][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][35]$_DFFE_PP__28535}]\
+           [get_cells {u_ingress.storage[3][35]$_DFFE_PP__28874}]\
            [get_cells {u_ingress.storage[3][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][36]$_DFFE_PP__28536}]\
+           [get_cells {u_ingress.storage[3][36]$_DFFE_PP__28875}]\
            [get_cells {u_ingress.storage[3][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][37]$_DFFE_PP__28537}]\
+           [get_cells {u_ingress.storage[3][37]$_DFFE_PP__28876}]\
            [get_cells {u_ingress.storage[3][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][38]$_DFFE_PP__28538}]\
+           [get_cells {u_ingress.storage[3][38]$_DFFE_PP__28877}]\
            [get_cells {u_ingress.storage[3][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][39]$_DFFE_PP__28539}]\
+           [get_cells {u_ingress.storage[3][39]$_DFFE_PP__28878}]\
            [get_cells {u_ingress.storage[3][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][3]$_DFFE_PP__28540}]\
+           [get_cells {u_ingress.storage[3][3]$_DFFE_PP__28879}]\
            [get_cells {u_ingress.storage[3][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][40]$_DFFE_PP__28541}]\
+           [get_cells {u_ingress.storage[3][40]$_DFFE_PP__28880}]\
            [get_cells {u_ingress.storage[3][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][41]$_DFFE_PP__28542}]\
+           [get_cells {u_ingress.storage[3][41]$_DFFE_PP__28881}]\
            [get_cells {u_ingress.storage[3][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][42]$_DFFE_PP__28543}]\
+           [get_cells {u_ingress.storage[3][42]$_DFFE_PP__28882}]\
            [get_cells {u_ingress.storage[3][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][43]$_DFFE_PP__28544}]\
+           [get_cells {u_ingress.storage[3][43]$_DFFE_PP__28883}]\
            [get_cells {u_ingress.storage[3][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][44]$_DFFE_PP__28545}]\
+           [get_cells {u_ingress.storage[3][44]$_DFFE_PP__28884}]\
            [get_cells {u_ingress.storage[3][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][45]$_DFFE_PP__28546}]\
+           [get_cells {u_ingress.storage[3][45]$_DFFE_PP__28885}]\
            [get_cells {u_ingress.storage[3][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][46]$_DFFE_PP__28547}]\
+           [get_cells {u_ingress.storage[3][46]$_DFFE_PP__28886}]\
            [get_cells {u_ingress.storage[3][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][47]$_DFFE_PP__28548}]\
+           [get_cells {u_ingress.storage[3][47]$_DFFE_PP__28887}]\
            [get_cells {u_ingress.storage[3][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][48]$_DFFE_PP__28549}]\
+           [get_cells {u_ingress.storage[3][48]$_DFFE_PP__28888}]\
            [get_cells {u_ingress.storage[3][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][49]$_DFFE_PP__28550}]\
+           [get_cells {u_ingress.storage[3][49]$_DFFE_PP__28889}]\
            [get_cells {u_ingress.storage[3][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][4]$_DFFE_PP__28551}]\
+           [get_cells {u_ingress.storage[3][4]$_DFFE_PP__28890}]\
            [get_cells {u_ingress.storage[3][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][50]$_DFFE_PP__28552}]\
+           [get_cells {u_ingress.storage[3][50]$_DFFE_PP__28891}]\
            [get_cells {u_ingress.storage[3][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][51]$_DFFE_PP__28553}]\
+           [get_cells {u_ingress.storage[3][51]$_DFFE_PP__28892}]\
            [get_cells {u_ingress.storage[3][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][52]$_DFFE_PP__28554}]\
+           [get_cells {u_ingress.storage[3][52]$_DFFE_PP__28893}]\
            [get_cells {u_ingress.storage[3][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][53]$_DFFE_PP__28555}]\
+           [get_cells {u_ingress.storage[3][53]$_DFFE_PP__28894}]\
            [get_cells {u_ingress.storage[3][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][54]$_DFFE_PP__28556}]\
+           [get_cells {u_ingress.storage[3][54]$_DFFE_PP__28895}]\
            [get_cells {u_ingress.storage[3][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][55]$_DFFE_PP__28557}]\
+           [get_cells {u_ingress.storage[3][55]$_DFFE_PP__28896}]\
            [get_cells {u_ingress.storage[3][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][56]$_DFFE_PP__28558}]\
+           [get_cells {u_ingress.storage[3][56]$_DFFE_PP__28897}]\
            [get_cells {u_ingress.storage[3][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][57]$_DFFE_PP__28559}]\
+           [get_cells {u_ingress.storage[3][57]$_DFFE_PP__28898}]\
            [get_cells {u_ingress.storage[3][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][58]$_DFFE_PP__28560}]\
+           [get_cells {u_ingress.storage[3][58]$_DFFE_PP__28899}]\
            [get_cells {u_ingress.storage[3][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][59]$_DFFE_PP__28561}]\
+           [get_cells {u_ingress.storage[3][59]$_DFFE_PP__28900}]\
            [get_cells {u_ingress.storage[3][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][5]$_DFFE_PP__28562}]\
+           [get_cells {u_ingress.storage[3][5]$_DFFE_PP__28901}]\
            [get_cells {u_ingress.storage[3][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][60]$_DFFE_PP__28563}]\
+           [get_cells {u_ingress.storage[3][60]$_DFFE_PP__28902}]\
            [get_cells {u_ingress.storage[3][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][61]$_DFFE_PP__28564}]\
+           [get_cells {u_ingress.storage[3][61]$_DFFE_PP__28903}]\
            [get_cells {u_ingress.storage[3][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][62]$_DFFE_PP__28565}]\
+           [get_cells {u_ingress.storage[3][62]$_DFFE_PP__28904}]\
            [get_cells {u_ingress.storage[3][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][63]$_DFFE_PP__28566}]\
+           [get_cells {u_ingress.storage[3][63]$_DFFE_PP__28905}]\
            [get_cells {u_ingress.storage[3][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][64]$_DFFE_PP__28567}]\
+           [get_cells {u_ingress.storage[3][64]$_DFFE_PP__28906}]\
            [get_cells {u_ingress.storage[3][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][65]$_DFFE_PP__28568}]\
+           [get_cells {u_ingress.storage[3][65]$_DFFE_PP__28907}]\
            [get_cells {u_ingress.storage[3][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][66]$_DFFE_PP__28569}]\
+           [get_cells {u_ingress.storage[3][66]$_DFFE_PP__28908}]\
            [get_cells {u_ingress.storage[3][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][67]$_DFFE_PP__28570}]\
+           [get_cells {u_ingress.storage[3][67]$_DFFE_PP__28909}]\
            [get_cells {u_ingress.storage[3][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][68]$_DFFE_PP__28571}]\
+           [get_cells {u_ingress.storage[3][68]$_DFFE_PP__28910}]\
            [get_cells {u_ingress.storage[3][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][69]$_DFFE_PP__28572}]\
+           [get_cells {u_ingress.storage[3][69]$_DFFE_PP__28911}]\
            [get_cells {u_ingress.storage[3][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][6]$_DFFE_PP__28573}]\
+           [get_cells {u_ingress.storage[3][6]$_DFFE_PP__28912}]\
            [get_cells {u_ingress.storage[3][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][70]$_DFFE_PP__28574}]\
+           [get_cells {u_ingress.storage[3][70]$_DFFE_PP__28913}]\
            [get_cells {u_ingress.storage[3][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][71]$_DFFE_PP__28575}]\
+           [get_cells {u_ingress.storage[3][71]$_DFFE_PP__28914}]\
            [get_cells {u_ingress.storage[3][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][72]$_DFFE_PP__28576}]\
+           [get_cells {u_ingress.storage[3][72]$_DFFE_PP__28915}]\
            [get_cells {u_ingress.storage[3][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][73]$_DFFE_PP__28577}]\
+           [get_cells {u_ingress.storage[3][73]$_DFFE_PP__28916}]\
            [get_cells {u_ingress.storage[3][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][74]$_DFFE_PP__28578}]\
+           [get_cells {u_ingress.storage[3][74]$_DFFE_PP__28917}]\
            [get_cells {u_ingress.storage[3][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][75]$_DFFE_PP__28579}]\
+           [get_cells {u_ingress.storage[3][75]$_DFFE_PP__28918}]\
            [get_cells {u_ingress.storage[3][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][76]$_DFFE_PP__28580}]\
+           [get_cells {u_ingress.storage[3][76]$_DFFE_PP__28919}]\
            [get_cells {u_ingress.storage[3][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][77]$_DFFE_PP__28581}]\
+           [get_cells {u_ingress.storage[3][77]$_DFFE_PP__28920}]\
            [get_cells {u_ingress.storage[3][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][78]$_DFFE_PP__28582}]\
+           [get_cells {u_ingress.storage[3][78]$_DFFE_PP__28921}]\
            [get_cells {u_ingress.storage[3][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][79]$_DFFE_PP__28583}]\
+           [get_cells {u_ingress.storage[3][79]$_DFFE_PP__28922}]\
            [get_cells {u_ingress.storage[3][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][7]$_DFFE_PP__28584}]\
+           [get_cells {u_ingress.storage[3][7]$_DFFE_PP__28923}]\
            [get_cells {u_ingress.storage[3][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][80]$_DFFE_PP__28585}]\
+           [get_cells {u_ingress.storage[3][80]$_DFFE_PP__28924}]\
            [get_cells {u_ingress.storage[3][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][8]$_DFFE_PP__28586}]\
+           [get_cells {u_ingress.storage[3][8]$_DFFE_PP__28925}]\
            [get_cells {u_ingress.storage[3][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[3][9]$_DFFE_PP__28587}]\
+           [get_cells {u_ingress.storage[3][9]$_DFFE_PP__28926}]\
            [get_cells {u_ingress.storage[4][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][0]$_DFFE_PP__28588}]\
+           [get_cells {u_ingress.storage[4][0]$_DFFE_PP__28927}]\
            [get_cells {u_ingress.storage[4][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][10]$_DFFE_PP__28589}]\
+           [get_cells {u_ingress.storage[4][10]$_DFFE_PP__28928}]\
            [get_cells {u_ingress.storage[4][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][11]$_DFFE_PP__28590}]\
+           [get_cells {u_ingress.storage[4][11]$_DFFE_PP__28929}]\
            [get_cells {u_ingress.storage[4][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][12]$_DFFE_PP__28591}]\
+           [get_cells {u_ingress.storage[4][12]$_DFFE_PP__28930}]\
            [get_cells {u_ingress.storage[4][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][13]$_DFFE_PP__28592}]\
+           [get_cells {u_ingress.storage[4][13]$_DFFE_PP__28931}]\
            [get_cells {u_ingress.storage[4][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][14]$_DFFE_PP__28593}]\
+           [get_cells {u_ingress.storage[4][14]$_DFFE_PP__28932}]\
            [get_cells {u_ingress.storage[4][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][15]$_DFFE_PP__28594}]\
+           [get_cells {u_ingress.storage[4][15]$_DFFE_PP__28933}]\
            [get_cells {u_ingress.storage[4][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][16]$_DFFE_PP__28595}]\
+           [get_cells {u_ingress.storage[4][16]$_DFFE_PP__28934}]\
            [get_cells {u_ingress.storage[4][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][17]$_DFFE_PP__28596}]\
+           [get_cells {u_ingress.storage[4][17]$_DFFE_PP__28935}]\
            [get_cells {u_ingress.storage[4][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][18]$_DFFE_PP__28597}]\
+           [get_cells {u_ingress.storage[4][18]$_DFFE_PP__28936}]\
            [get_cells {u_ingress.storage[4][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][19]$_DFFE_PP__28598}]\
+           [get_cells {u_ingress.storage[4][19]$_DFFE_PP__28937}]\
            [get_cells {u_ingress.storage[4][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][1]$_DFFE_PP__28599}]\
+           [get_cells {u_ingress.storage[4][1]$_DFFE_PP__28938}]\
            [get_cells {u_ingress.storage[4][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][20]$_DFFE_PP__28600}]\
+           [get_cells {u_ingress.storage[4][20]$_DFFE_PP__28939}]\
            [get_cells {u_ingress.storage[4][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][21]$_DFFE_PP__28601}]\
+           [get_cells {u_ingress.storage[4][21]$_DFFE_PP__28940}]\
            [get_cells {u_ingress.storage[4][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][22]$_DFFE_PP__28602}]\
+           [get_cells {u_ingress.storage[4][22]$_DFFE_PP__28941}]\
            [get_cells {u_ingress.storage[4][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][23]$_DFFE_PP__28603}]\
+           [get_cells {u_ingress.storage[4][23]$_DFFE_PP__28942}]\
            [get_cells {u_ingress.storage[4][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][24]$_DFFE_PP__28604}]\
+           [get_cells {u_ingress.storage[4][24]$_DFFE_PP__28943}]\
            [get_cells {u_ingress.storage[4][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][25]$_DFFE_PP__28605}]\
+           [get_cells {u_ingress.storage[4][25]$_DFFE_PP__28944}]\
            [get_cells {u_ingress.storage[4][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][26]$_DFFE_PP__28606}]\
+           [get_cells {u_ingress.storage[4][26]$_DFFE_PP__28945}]\
            [get_cells {u_ingress.storage[4][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][27]$_DFFE_PP__28607}]\
+           [get_cells {u_ingress.storage[4][27]$_DFFE_PP__28946}]\
            [get_cells {u_ingress.storage[4][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][28]$_DFFE_PP__28608}]\
+           [get_cells {u_ingress.storage[4][28]$_DFFE_PP__28947}]\
            [get_cells {u_ingress.storage[4][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][29]$_DFFE_PP__28609}]\
+           [get_cells {u_ingress.storage[4][29]$_DFFE_PP__28948}]\
            [get_cells {u_ingress.storage[4][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][2]$_DFFE_PP__28610}]\
+           [get_cells {u_ingress.storage[4][2]$_DFFE_PP__28949}]\
            [get_cells {u_ingress.storage[4][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][30]$_DFFE_PP__28611}]\
+           [get_cells {u_ingress.storage[4][30]$_DFFE_PP__28950}]\
            [get_cells {u_ingress.storage[4][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][31]$_DFFE_PP__28612}]\
+           [get_cells {u_ingress.storage[4][31]$_DFFE_PP__28951}]\
            [get_cells {u_ingress.storage[4][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][32]$_DFFE_PP__28613}]\
+           [get_cells {u_ingress.storage[4][32]$_DFFE_PP__28952}]\
            [get_cells {u_ingress.storage[4][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][33]$_DFFE_PP__28614}]\
+           [get_cells {u_ingress.storage[4][33]$_DFFE_PP__28953}]\
            [get_cells {u_ingress.storage[4][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][34]$_DFFE_PP__28615}]\
+           [get_cells {u_ingress.storage[4][34]$_DFFE_PP__28954}]\
            [get_cells {u_ingress.storage[4][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][35]$_DFFE_PP__28616}]\
+           [get_cells {u_ingress.storage[4][35]$_DFFE_PP__28955}]\
            [get_cells {u_ingress.storage[4][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][36]$_DFFE_PP__28617}]\
+           [get_cells {u_ingress.storage[4][36]$_DFFE_PP__28956}]\
            [get_cells {u_ingress.storage[4][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][37]$_DFFE_PP__28618}]\
+           [get_cells {u_ingress.storage[4][37]$_DFFE_PP__28957}]\
            [get_cells {u_ingress.storage[4][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][38]$_DFFE_PP__28619}]\
+           [get_cells {u_ingress.storage[4][38]$_DFFE_PP__28958}]\
            [get_cells {u_ingress.storage[4][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][39]$_DFFE_PP__28620}]\
+           [get_cells {u_ingress.storage[4][39]$_DFFE_PP__28959}]\
            [get_cells {u_ingress.storage[4][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][3]$_DFFE_PP__28621}]\
+           [get_cells {u_ingress.storage[4][3]$_DFFE_PP__28960}]\
            [get_cells {u_ingress.storage[4][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][40]$_DFFE_PP__28622}]\
+           [get_cells {u_ingress.storage[4][40]$_DFFE_PP__28961}]\
            [get_cells {u_ingress.storage[4][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][41]$_DFFE_PP__28623}]\
+           [get_cells {u_ingress.storage[4][41]$_DFFE_PP__28962}]\
            [get_cells {u_ingress.storage[4][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][42]$_DFFE_PP__28624}]\
+           [get_cells {u_ingress.storage[4][42]$_DFFE_PP__28963}]\
            [get_cells {u_ingress.storage[4][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][43]$_DFFE_PP__28625}]\
+           [get_cells {u_ingress.storage[4][43]$_DFFE_PP__28964}]\
            [get_cells {u_ingress.storage[4][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][44]$_DFFE_PP__28626}]\
+           [get_cells {u_ingress.storage[4][44]$_DFFE_PP__28965}]\
            [get_cells {u_ingress.storage[4][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][45]$_DFFE_PP__28627}]\
+           [get_cells {u_ingress.storage[4][45]$_DFFE_PP__28966}]\
            [get_cells {u_ingress.storage[4][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][46]$_DFFE_PP__28628}]\
+           [get_cells {u_ingress.storage[4][46]$_DFFE_PP__28967}]\
            [get_cells {u_ingress.storage[4][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][47]$_DFFE_PP__28629}]\
+           [get_cells {u_ingress.storage[4][47]$_DFFE_PP__28968}]\
            [get_cells {u_ingress.storage[4][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][48]$_DFFE_PP__28630}]\
+           [get_cells {u_ingress.storage[4][48]$_DFFE_PP__28969}]\
            [get_cells {u_ingress.storage[4][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][49]$_DFFE_PP__28631}]\
+           [get_cells {u_ingress.storage[4][49]$_DFFE_PP__28970}]\
            [get_cells {u_ingress.storage[4][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][4]$_DFFE_PP__28632}]\
+           [get_cells {u_ingress.storage[4][4]$_DFFE_PP__28971}]\
            [get_cells {u_ingress.storage[4][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][50]$_DFFE_PP__28633}]\
+           [get_cells {u_ingress.storage[4][50]$_DFFE_PP__28972}]\
            [get_cells {u_ingress.storage[4][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][51]$_DFFE_PP__28634}]\
+           [get_cells {u_ingress.storage[4][51]$_DFFE_PP__28973}]\
            [get_cells {u_ingress.storage[4][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][52]$_DFFE_PP__28635}]\
+           [get_cells {u_ingress.storage[4][52]$_DFFE_PP__28974}]\
            [get_cells {u_ingress.storage[4][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][53]$_DFFE_PP__28636}]\
+           [get_cells {u_ingress.storage[4][53]$_DFFE_PP__28975}]\
            [get_cells {u_ingress.storage[4][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][54]$_DFFE_PP__28637}]\
+           [get_cells {u_ingress.storage[4][54]$_DFFE_PP__28976}]\
            [get_cells {u_ingress.storage[4][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][55]$_DFFE_PP__28638}]\
+           [get_cells {u_ingress.storage[4][55]$_DFFE_PP__28977}]\
            [get_cells {u_ingress.storage[4][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][56]$_DFFE_PP__28639}]\
+           [get_cells {u_ingress.storage[4][56]$_DFFE_PP__28978}]\
            [get_cells {u_ingress.storage[4][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][57]$_DFFE_PP__28640}]\
+           [get_cells {u_ingress.storage[4][57]$_DFFE_PP__28979}]\
            [get_cells {u_ingress.storage[4][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][58]$_DFFE_PP__28641}]\
+           [get_cells {u_ingress.storage[4][58]$_DFFE_PP__28980}]\
            [get_cells {u_ingress.storage[4][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][59]$_DFFE_PP__28642}]\
+           [get_cells {u_ingress.storage[4][59]$_DFFE_PP__28981}]\
            [get_cells {u_ingress.storage[4][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][5]$_DFFE_PP__28643}]\
+           [get_cells {u_ingress.storage[4][5]$_DFFE_PP__28982}]\
            [get_cells {u_ingress.storage[4][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][60]$_DFFE_PP__28644}]\
+           [get_cells {u_ingress.storage[4][60]$_DFFE_PP__28983}]\
            [get_cells {u_ingress.storage[4][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][61]$_DFFE_PP__28645}]\
+           [get_cells {u_ingress.storage[4][61]$_DFFE_PP__28984}]\
            [get_cells {u_ingress.storage[4][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][62]$_DFFE_PP__28646}]\
+           [get_cells {u_ingress.storage[4][62]$_DFFE_PP__28985}]\
            [get_cells {u_ingress.storage[4][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][63]$_DFFE_PP__28647}]\
+           [get_cells {u_ingress.storage[4][63]$_DFFE_PP__28986}]\
            [get_cells {u_ingress.storage[4][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][64]$_DFFE_PP__28648}]\
+           [get_cells {u_ingress.storage[4][64]$_DFFE_PP__28987}]\
            [get_cells {u_ingress.storage[4][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][65]$_DFFE_PP__28649}]\
+           [get_cells {u_ingress.storage[4][65]$_DFFE_PP__28988}]\
            [get_cells {u_ingress.storage[4][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][66]$_DFFE_PP__28650}]\
+           [get_cells {u_ingress.storage[4][66]$_DFFE_PP__28989}]\
            [get_cells {u_ingress.storage[4][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][67]$_DFFE_PP__28651}]\
+           [get_cells {u_ingress.storage[4][67]$_DFFE_PP__28990}]\
            [get_cells {u_ingress.storage[4][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][68]$_DFFE_PP__28652}]\
+           [get_cells {u_ingress.storage[4][68]$_DFFE_PP__28991}]\
            [get_cells {u_ingress.storage[4][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][69]$_DFFE_PP__28653}]\
+           [get_cells {u_ingress.storage[4][69]$_DFFE_PP__28992}]\
            [get_cells {u_ingress.storage[4][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][6]$_DFFE_PP__28654}]\
+           [get_cells {u_ingress.storage[4][6]$_DFFE_PP__28993}]\
            [get_cells {u_ingress.storage[4][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][70]$_DFFE_PP__28655}]\
+           [get_cells {u_ingress.storage[4][70]$_DFFE_PP__28994}]\
            [get_cells {u_ingress.storage[4][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][71]$_DFFE_PP__28656}]\
+           [get_cells {u_ingress.storage[4][71]$_DFFE_PP__28995}]\
            [get_cells {u_ingress.storage[4][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][72]$_DFFE_PP__28657}]\
+           [get_cells {u_ingress.storage[4][72]$_DFFE_PP__28996}]\
            [get_cells {u_ingress.storage[4][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][73]$_DFFE_PP__28658}]\
+           [get_cells {u_ingress.storage[4][73]$_DFFE_PP__28997}]\
            [get_cells {u_ingress.storage[4][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][74]$_DFFE_PP__28659}]\
+           [get_cells {u_ingress.storage[4][74]$_DFFE_PP__28998}]\
            [get_cells {u_ingress.storage[4][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][75]$_DFFE_PP__28660}]\
+           [get_cells {u_ingress.storage[4][75]$_DFFE_PP__28999}]\
            [get_cells {u_ingress.storage[4][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][76]$_DFFE_PP__28661}]\
+           [get_cells {u_ingress.storage[4][76]$_DFFE_PP__29000}]\
            [get_cells {u_ingress.storage[4][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][77]$_DFFE_PP__28662}]\
+           [get_cells {u_ingress.storage[4][77]$_DFFE_PP__29001}]\
            [get_cells {u_ingress.storage[4][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][78]$_DFFE_PP__28663}]\
+           [get_cells {u_ingress.storage[4][78]$_DFFE_PP__29002}]\
            [get_cells {u_ingress.storage[4][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][79]$_DFFE_PP__28664}]\
+           [get_cells {u_ingress.storage[4][79]$_DFFE_PP__29003}]\
            [get_cells {u_ingress.storage[4][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][7]$_DFFE_PP__28665}]\
+           [get_cells {u_ingress.storage[4][7]$_DFFE_PP__29004}]\
            [get_cells {u_ingress.storage[4][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][80]$_DFFE_PP__28666}]\
+           [get_cells {u_ingress.storage[4][80]$_DFFE_PP__29005}]\
            [get_cells {u_ingress.storage[4][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][8]$_DFFE_PP__28667}]\
+           [get_cells {u_ingress.storage[4][8]$_DFFE_PP__29006}]\
            [get_cells {u_ingress.storage[4][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[4][9]$_DFFE_PP__28668}]\
+           [get_cells {u_ingress.storage[4][9]$_DFFE_PP__29007}]\
            [get_cells {u_ingress.storage[5][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][0]$_DFFE_PP__28669}]\
+           [get_cells {u_ingress.storage[5][0]$_DFFE_PP__29008}]\
            [get_cells {u_ingress.storage[5][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][10]$_DFFE_PP__28670}]\
+           [get_cells {u_ingress.storage[5][10]$_DFFE_PP__29009}]\
            [get_cells {u_ingress.storage[5][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][11]$_DFFE_PP__28671}]\
+           [get_cells {u_ingress.storage[5][11]$_DFFE_PP__29010}]\
            [get_cells {u_ingress.storage[5][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][12]$_DFFE_PP__28672}]\
+           [get_cells {u_ingress.storage[5][12]$_DFFE_PP__29011}]\
            [get_cells {u_ingress.storage[5][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][13]$_DFFE_PP__28673}]\
+           [get_cells {u_ingress.storage[5][13]$_DFFE_PP__29012}]\
            [get_cells {u_ingress.storage[5][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][14]$_DFFE_PP__28674}]\
+           [get_cells {u_ingress.storage[5][14]$_DFFE_PP__29013}]\
            [get_cells {u_ingress.storage[5][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][15]$_DFFE_PP__28675}]\
+           [get_cells {u_ingress.storage[5][15]$_DFFE_PP__29014}]\
            [get_cells {u_ingress.storage[5][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][16]$_DFFE_PP__28676}]\
+           [get_cells {u_ingress.storage[5][16]$_DFFE_PP__29015}]\
            [get_cells {u_ingress.storage[5][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][17]$_DFFE_PP__28677}]\
+           [get_cells {u_ingress.storage[5][17]$_DFFE_PP__29016}]\
            [get_cells {u_ingress.storage[5][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][18]$_DFFE_PP__28678}]\
+           [get_cells {u_ingress.storage[5][18]$_DFFE_PP__29017}]\
            [get_cells {u_ingress.storage[5][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][19]$_DFFE_PP__28679}]\
+           [get_cells {u_ingress.storage[5][19]$_DFFE_PP__29018}]\
            [get_cells {u_ingress.storage[5][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][1]$_DFFE_PP__28680}]\
+           [get_cells {u_ingress.storage[5][1]$_DFFE_PP__29019}]\
            [get_cells {u_ingress.storage[5][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][20]$_DFFE_PP__28681}]\
+           [get_cells {u_ingress.storage[5][20]$_DFFE_PP__29020}]\
            [get_cells {u_ingress.storage[5][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][21]$_DFFE_PP__28682}]\
+           [get_cells {u_ingress.storage[5][21]$_DFFE_PP__29021}]\
            [get_cells {u_ingress.storage[5][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][22]$_DFFE_PP__28683}]\
+           [get_cells {u_ingress.storage[5][22]$_DFFE_PP__29022}]\
            [get_cells {u_ingress.storage[5][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][23]$_DFFE_PP__28684}]\
+           [get_cells {u_ingress.storage[5][23]$_DFFE_PP__29023}]\
            [get_cells {u_ingress.storage[5][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][24]$_DFFE_PP__28685}]\
+           [get_cells {u_ingress.storage[5][24]$_DFFE_PP__29024}]\
            [get_cells {u_ingress.storage[5][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][25]$_DFFE_PP__28686}]\
+           [get_cells {u_ingress.storage[5][25]$_DFFE_PP__29025}]\
            [get_cells {u_ingress.storage[5][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][26]$_DFFE_PP__28687}]\
+           [get_cells {u_ingress.storage[5][26]$_DFFE_PP__29026}]\
            [get_cells {u_ingress.storage[5][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][27]$_DFFE_PP__28688}]\
+           [get_cells {u_ingress.storage[5][27]$_DFFE_PP__29027}]\
            [get_cells {u_ingress.storage[5][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][28]$_DFFE_PP__28689}]\
+           [get_cells {u_ingress.storage[5][28]$_DFFE_PP__29028}]\
            [get_cells {u_ingress.storage[5][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][29]$_DFFE_PP__28690}]\
+           [get_cells {u_ingress.storage[5][29]$_DFFE_PP__29029}]\
            [get_cells {u_ingress.storage[5][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][2]$_DFFE_PP__28691}]\
+           [get_cells {u_ingress.storage[5][2]$_DFFE_PP__29030}]\
            [get_cells {u_ingress.storage[5][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][30]$_DFFE_PP__28692}]\
+           [get_cells {u_ingress.storage[5][30]$_DFFE_PP__29031}]\
            [get_cells {u_ingress.storage[5][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][31]$_DFFE_PP__28693}]\
+           [get_cells {u_ingress.storage[5][31]$_DFFE_PP__29032}]\
            [get_cells {u_ingress.storage[5][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][32]$_DFFE_PP__28694}]\
+           [get_cells {u_ingress.storage[5][32]$_DFFE_PP__29033}]\
            [get_cells {u_ingress.storage[5][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][33]$_DFFE_PP__28695}]\
+           [get_cells {u_ingress.storage[5][33]$_DFFE_PP__29034}]\
            [get_cells {u_ingress.storage[5][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][34]$_DFFE_PP__28696}]\
+           [get_cells {u_ingress.storage[5][34]$_DFFE_PP__29035}]\
            [get_cells {u_ingress.storage[5][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][35]$_DFFE_PP__28697}]\
+           [get_cells {u_ingress.storage[5][35]$_DFFE_PP__29036}]\
            [get_cells {u_ingress.storage[5][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][36]$_DFFE_PP__28698}]\
+           [get_cells {u_ingress.storage[5][36]$_DFFE_PP__29037}]\
            [get_cells {u_ingress.storage[5][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][37]$_DFFE_PP__28699}]\
+           [get_cells {u_ingress.storage[5][37]$_DFFE_PP__29038}]\
            [get_cells {u_ingress.storage[5][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][38]$_DFFE_PP__28700}]\
+           [get_cells {u_ingress.storage[5][38]$_DFFE_PP__29039}]\
            [get_cells {u_ingress.storage[5][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][39]$_DFFE_PP__28701}]\
+           [get_cells {u_ingress.storage[5][39]$_DFFE_PP__29040}]\
            [get_cells {u_ingress.storage[5][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][3]$_DFFE_PP__28702}]\
+           [get_cells {u_ingress.storage[5][3]$_DFFE_PP__29041}]\
            [get_cells {u_ingress.storage[5][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][40]$_DFFE_PP__28703}]\
+           [get_cells {u_ingress.storage[5][40]$_DFFE_PP__29042}]\
            [get_cells {u_ingress.storage[5][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][41]$_DFFE_PP__28704}]\
+           [get_cells {u_ingress.storage[5][41]$_DFFE_PP__29043}]\
            [get_cells {u_ingress.storage[5][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][42]$_DFFE_PP__28705}]\
+           [get_cells {u_ingress.storage[5][42]$_DFFE_PP__29044}]\
            [get_cells {u_ingress.storage[5][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][43]$_DFFE_PP__28706}]\
+           [get_cells {u_ingress.storage[5][43]$_DFFE_PP__29045}]\
            [get_cells {u_ingress.storage[5][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][44]$_DFFE_PP__28707}]\
+           [get_cells {u_ingress.storage[5][44]$_DFFE_PP__29046}]\
            [get_cells {u_ingress.storage[5][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][45]$_DFFE_PP__28708}]\
+           [get_cells {u_ingress.storage[5][45]$_DFFE_PP__29047}]\
            [get_cells {u_ingress.storage[5][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][46]$_DFFE_PP__28709}]\
+           [get_cells {u_ingress.storage[5][46]$_DFFE_PP__29048}]\
            [get_cells {u_ingress.storage[5][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][47]$_DFFE_PP__28710}]\
+           [get_cells {u_ingress.storage[5][47]$_DFFE_PP__29049}]\
            [get_cells {u_ingress.storage[5][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][48]$_DFFE_PP__28711}]\
+           [get_cells {u_ingress.storage[5][48]$_DFFE_PP__29050}]\
            [get_cells {u_ingress.storage[5][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][49]$_DFFE_PP__28712}]\
+           [get_cells {u_ingress.storage[5][49]$_DFFE_PP__29051}]\
            [get_cells {u_ingress.storage[5][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][4]$_DFFE_PP__28713}]\
+           [get_cells {u_ingress.storage[5][4]$_DFFE_PP__29052}]\
            [get_cells {u_ingress.storage[5][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][50]$_DFFE_PP__28714}]\
+           [get_cells {u_ingress.storage[5][50]$_DFFE_PP__29053}]\
            [get_cells {u_ingress.storage[5][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][51]$_DFFE_PP__28715}]\
+           [get_cells {u_ingress.storage[5][51]$_DFFE_PP__29054}]\
            [get_cells {u_ingress.storage[5][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][52]$_DFFE_PP__28716}]\
+           [get_cells {u_ingress.storage[5][52]$_DFFE_PP__29055}]\
            [get_cells {u_ingress.storage[5][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][53]$_DFFE_PP__28717}]\
+           [get_cells {u_ingress.storage[5][53]$_DFFE_PP__29056}]\
            [get_cells {u_ingress.storage[5][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][54]$_DFFE_PP__28718}]\
+           [get_cells {u_ingress.storage[5][54]$_DFFE_PP__29057}]\
            [get_cells {u_ingress.storage[5][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][55]$_DFFE_PP__28719}]\
+           [get_cells {u_ingress.storage[5][55]$_DFFE_PP__29058}]\
            [get_cells {u_ingress.storage[5][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][56]$_DFFE_PP__28720}]\
+           [get_cells {u_ingress.storage[5][56]$_DFFE_PP__29059}]\
            [get_cells {u_ingress.storage[5][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][57]$_DFFE_PP__28721}]\
+           [get_cells {u_ingress.storage[5][57]$_DFFE_PP__29060}]\
            [get_cells {u_ingress.storage[5][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][58]$_DFFE_PP__28722}]\
+           [get_cells {u_ingress.storage[5][58]$_DFFE_PP__29061}]\
            [get_cells {u_ingress.storage[5][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][59]$_DFFE_PP__28723}]\
+           [get_cells {u_ingress.storage[5][59]$_DFFE_PP__29062}]\
            [get_cells {u_ingress.storage[5][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][5]$_DFFE_PP__28724}]\
+           [get_cells {u_ingress.storage[5][5]$_DFFE_PP__29063}]\
            [get_cells {u_ingress.storage[5][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][60]$_DFFE_PP__28725}]\
+           [get_cells {u_ingress.storage[5][60]$_DFFE_PP__29064}]\
            [get_cells {u_ingress.storage[5][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][61]$_DFFE_PP__28726}]\
+           [get_cells {u_ingress.storage[5][61]$_DFFE_PP__29065}]\
            [get_cells {u_ingress.storage[5][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][62]$_DFFE_PP__28727}]\
+           [get_cells {u_ingress.storage[5][62]$_DFFE_PP__29066}]\
            [get_cells {u_ingress.storage[5][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][63]$_DFFE_PP__28728}]\
+           [get_cells {u_ingress.storage[5][63]$_DFFE_PP__29067}]\
            [get_cells {u_ingress.storage[5][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][64]$_DFFE_PP__28729}]\
+           [get_cells {u_ingress.storage[5][64]$_DFFE_PP__29068}]\
            [get_cells {u_ingress.storage[5][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][65]$_DFFE_PP__28730}]\
+           [get_cells {u_ingress.storage[5][65]$_DFFE_PP__29069}]\
            [get_cells {u_ingress.storage[5][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][66]$_DFFE_PP__28731}]\
+           [get_cells {u_ingress.storage[5][66]$_DFFE_PP__29070}]\
            [get_cells {u_ingress.storage[5][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][67]$_DFFE_PP__28732}]\
+           [get_cells {u_ingress.storage[5][67]$_DFFE_PP__29071}]\
            [get_cells {u_ingress.storage[5][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][68]$_DFFE_PP__28733}]\
+           [get_cells {u_ingress.storage[5][68]$_DFFE_PP__29072}]\
            [get_cells {u_ingress.storage[5][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][69]$_DFFE_PP__28734}]\
+           [get_cells {u_ingress.storage[5][69]$_DFFE_PP__29073}]\
            [get_cells {u_ingress.storage[5][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][6]$_DFFE_PP__28735}]\
+           [get_cells {u_ingress.storage[5][6]$_DFFE_PP__29074}]\
            [get_cells {u_ingress.storage[5][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][70]$_DFFE_PP__28736}]\
+           [get_cells {u_ingress.storage[5][70]$_DFFE_PP__29075}]\
            [get_cells {u_ingress.storage[5][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][71]$_DFFE_PP__28737}]\
+           [get_cells {u_ingress.storage[5][71]$_DFFE_PP__29076}]\
            [get_cells {u_ingress.storage[5][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][72]$_DFFE_PP__28738}]\
+           [get_cells {u_ingress.storage[5][72]$_DFFE_PP__29077}]\
            [get_cells {u_ingress.storage[5][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][73]$_DFFE_PP__28739}]\
+           [get_cells {u_ingress.storage[5][73]$_DFFE_PP__29078}]\
            [get_cells {u_ingress.storage[5][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][74]$_DFFE_PP__28740}]\
+           [get_cells {u_ingress.storage[5][74]$_DFFE_PP__29079}]\
            [get_cells {u_ingress.storage[5][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][75]$_DFFE_PP__28741}]\
+           [get_cells {u_ingress.storage[5][75]$_DFFE_PP__29080}]\
            [get_cells {u_ingress.storage[5][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][76]$_DFFE_PP__28742}]\
+           [get_cells {u_ingress.storage[5][76]$_DFFE_PP__29081}]\
            [get_cells {u_ingress.storage[5][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][77]$_DFFE_PP__28743}]\
+           [get_cells {u_ingress.storage[5][77]$_DFFE_PP__29082}]\
            [get_cells {u_ingress.storage[5][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][78]$_DFFE_PP__28744}]\
+           [get_cells {u_ingress.storage[5][78]$_DFFE_PP__29083}]\
            [get_cells {u_ingress.storage[5][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][79]$_DFFE_PP__28745}]\
+           [get_cells {u_ingress.storage[5][79]$_DFFE_PP__29084}]\
            [get_cells {u_ingress.storage[5][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][7]$_DFFE_PP__28746}]\
+           [get_cells {u_ingress.storage[5][7]$_DFFE_PP__29085}]\
            [get_cells {u_ingress.storage[5][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][80]$_DFFE_PP__28747}]\
+           [get_cells {u_ingress.storage[5][80]$_DFFE_PP__29086}]\
            [get_cells {u_ingress.storage[5][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][8]$_DFFE_PP__28748}]\
+           [get_cells {u_ingress.storage[5][8]$_DFFE_PP__29087}]\
            [get_cells {u_ingress.storage[5][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[5][9]$_DFFE_PP__28749}]\
+           [get_cells {u_ingress.storage[5][9]$_DFFE_PP__29088}]\
            [get_cells {u_ingress.storage[6][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][0]$_DFFE_PP__28750}]\
+           [get_cells {u_ingress.storage[6][0]$_DFFE_PP__29089}]\
            [get_cells {u_ingress.storage[6][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][10]$_DFFE_PP__28751}]\
+           [get_cells {u_ingress.storage[6][10]$_DFFE_PP__29090}]\
            [get_cells {u_ingress.storage[6][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][11]$_DFFE_PP__28752}]\
+           [get_cells {u_ingress.storage[6][11]$_DFFE_PP__29091}]\
            [get_cells {u_ingress.storage[6][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][12]$_DFFE_PP__28753}]\
+           [get_cells {u_ingress.storage[6][12]$_DFFE_PP__29092}]\
            [get_cells {u_ingress.storage[6][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][13]$_DFFE_PP__28754}]\
+           [get_cells {u_ingress.storage[6][13]$_DFFE_PP__29093}]\
            [get_cells {u_ingress.storage[6][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][14]$_DFFE_PP__28755}]\
+           [get_cells {u_ingress.storage[6][14]$_DFFE_PP__29094}]\
            [get_cells {u_ingress.storage[6][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][15]$_DFFE_PP__28756}]\
+           [get_cells {u_ingress.storage[6][15]$_DFFE_PP__29095}]\
            [get_cells {u_ingress.storage[6][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][16]$_DFFE_PP__28757}]\
+           [get_cells {u_ingress.storage[6][16]$_DFFE_PP__29096}]\
            [get_cells {u_ingress.storage[6][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][17]$_DFFE_PP__28758}]\
+           [get_cells {u_ingress.storage[6][17]$_DFFE_PP__29097}]\
            [get_cells {u_ingress.storage[6][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][18]$_DFFE_PP__28759}]\
+           [get_cells {u_ingress.storage[6][18]$_DFFE_PP__29098}]\
            [get_cells {u_ingress.storage[6][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][19]$_DFFE_PP__28760}]\
+           [get_cells {u_ingress.storage[6][19]$_DFFE_PP__29099}]\
            [get_cells {u_ingress.storage[6][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][1]$_DFFE_PP__28761}]\
+           [get_cells {u_ingress.storage[6][1]$_DFFE_PP__29100}]\
            [get_cells {u_ingress.storage[6][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][20]$_DFFE_PP__28762}]\
+           [get_cells {u_ingress.storage[6][20]$_DFFE_PP__29101}]\
            [get_cells {u_ingress.storage[6][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][21]$_DFFE_PP__28763}]\
+           [get_cells {u_ingress.storage[6][21]$_DFFE_PP__29102}]\
            [get_cells {u_ingress.storage[6][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][22]$_DFFE_PP__28764}]\
+           [get_cells {u_ingress.storage[6][22]$_DFFE_PP__29103}]\
            [get_cells {u_ingress.storage[6][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][23]$_DFFE_PP__28765}]\
+           [get_cells {u_ingress.storage[6][23]$_DFFE_PP__29104}]\
            [get_cells {u_ingress.storage[6][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][24]$_DFFE_PP__28766}]\
+           [get_cells {u_ingress.storage[6][24]$_DFFE_PP__29105}]\
            [get_cells {u_ingress.storage[6][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][25]$_DFFE_PP__28767}]\
+           [get_cells {u_ingress.storage[6][25]$_DFFE_PP__29106}]\
            [get_cells {u_ingress.storage[6][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][26]$_DFFE_PP__28768}]\
+           [get_cells {u_ingress.storage[6][26]$_DFFE_PP__29107}]\
            [get_cells {u_ingress.storage[6][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][27]$_DFFE_PP__28769}]\
+           [get_cells {u_ingress.storage[6][27]$_DFFE_PP__29108}]\
            [get_cells {u_ingress.storage[6][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][28]$_DFFE_PP__28770}]\
+           [get_cells {u_ingress.storage[6][28]$_DFFE_PP__29109}]\
            [get_cells {u_ingress.storage[6][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][29]$_DFFE_PP__28771}]\
+           [get_cells {u_ingress.storage[6][29]$_DFFE_PP__29110}]\
            [get_cells {u_ingress.storage[6][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][2]$_DFFE_PP__28772}]\
+           [get_cells {u_ingress.storage[6][2]$_DFFE_PP__29111}]\
            [get_cells {u_ingress.storage[6][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][30]$_DFFE_PP__28773}]\
+           [get_cells {u_ingress.storage[6][30]$_DFFE_PP__29112}]\
            [get_cells {u_ingress.storage[6][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][31]$_DFFE_PP__28774}]\
+           [get_cells {u_ingress.storage[6][31]$_DFFE_PP__29113}]\
            [get_cells {u_ingress.storage[6][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][32]$_DFFE_PP__28775}]\
+           [get_cells {u_ingress.storage[6][32]$_DFFE_PP__29114}]\
            [get_cells {u_ingress.storage[6][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][33]$_DFFE_PP__28776}]\
+           [get_cells {u_ingress.storage[6][33]$_DFFE_PP__29115}]\
            [get_cells {u_ingress.storage[6][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][34]$_DFFE_PP__28777}]\
+           [get_cells {u_ingress.storage[6][34]$_DFFE_PP__29116}]\
            [get_cells {u_ingress.storage[6][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][35]$_DFFE_PP__28778}]\
+           [get_cells {u_ingress.storage[6][35]$_DFFE_PP__29117}]\
            [get_cells {u_ingress.storage[6][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][36]$_DFFE_PP__28779}]\
+           [get_cells {u_ingress.storage[6][36]$_DFFE_PP__29118}]\
            [get_cells {u_ingress.storage[6][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][37]$_DFFE_PP__28780}]\
+           [get_cells {u_ingress.storage[6][37]$_DFFE_PP__29119}]\
            [get_cells {u_ingress.storage[6][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][38]$_DFFE_PP__28781}]\
+           [get_cells {u_ingress.storage[6][38]$_DFFE_PP__29120}]\
            [get_cells {u_ingress.storage[6][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][39]$_DFFE_PP__28782}]\
+           [get_cells {u_ingress.storage[6][39]$_DFFE_PP__29121}]\
            [get_cells {u_ingress.storage[6][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][3]$_DFFE_PP__28783}]\
+           [get_cells {u_ingress.storage[6][3]$_DFFE_PP__29122}]\
            [get_cells {u_ingress.storage[6][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][40]$_DFFE_PP__28784}]\
+           [get_cells {u_ingress.storage[6][40]$_DFFE_PP__29123}]\
            [get_cells {u_ingress.storage[6][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][41]$_DFFE_PP__28785}]\
+           [get_cells {u_ingress.storage[6][41]$_DFFE_PP__29124}]\
            [get_cells {u_ingress.storage[6][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][42]$_DFFE_PP__28786}]\
+           [get_cells {u_ingress.storage[6][42]$_DFFE_PP__29125}]\
            [get_cells {u_ingress.storage[6][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][43]$_DFFE_PP__28787}]\
+           [get_cells {u_ingress.storage[6][43]$_DFFE_PP__29126}]\
            [get_cells {u_ingress.storage[6][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][44]$_DFFE_PP__28788}]\
+           [get_cells {u_ingress.storage[6][44]$_DFFE_PP__29127}]\
            [get_cells {u_ingress.storage[6][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][45]$_DFFE_PP__28789}]\
+           [get_cells {u_ingress.storage[6][45]$_DFFE_PP__29128}]\
            [get_cells {u_ingress.storage[6][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][46]$_DFFE_PP__28790}]\
+           [get_cells {u_ingress.storage[6][46]$_DFFE_PP__29129}]\
            [get_cells {u_ingress.storage[6][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][47]$_DFFE_PP__28791}]\
+           [get_cells {u_ingress.storage[6][47]$_DFFE_PP__29130}]\
            [get_cells {u_ingress.storage[6][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][48]$_DFFE_PP__28792}]\
+           [get_cells {u_ingress.storage[6][48]$_DFFE_PP__29131}]\
            [get_cells {u_ingress.storage[6][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][49]$_DFFE_PP__28793}]\
+           [get_cells {u_ingress.storage[6][49]$_DFFE_PP__29132}]\
            [get_cells {u_ingress.storage[6][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][4]$_DFFE_PP__28794}]\
+           [get_cells {u_ingress.storage[6][4]$_DFFE_PP__29133}]\
            [get_cells {u_ingress.storage[6][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][50]$_DFFE_PP__28795}]\
+           [get_cells {u_ingress.storage[6][50]$_DFFE_PP__29134}]\
            [get_cells {u_ingress.storage[6][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][51]$_DFFE_PP__28796}]\
+           [get_cells {u_ingress.storage[6][51]$_DFFE_PP__29135}]\
            [get_cells {u_ingress.storage[6][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][52]$_DFFE_PP__28797}]\
+           [get_cells {u_ingress.storage[6][52]$_DFFE_PP__29136}]\
            [get_cells {u_ingress.storage[6][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][53]$_DFFE_PP__28798}]\
+           [get_cells {u_ingress.storage[6][53]$_DFFE_PP__29137}]\
            [get_cells {u_ingress.storage[6][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][54]$_DFFE_PP__28799}]\
+           [get_cells {u_ingress.storage[6][54]$_DFFE_PP__29138}]\
            [get_cells {u_ingress.storage[6][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][55]$_DFFE_PP__28800}]\
+           [get_cells {u_ingress.storage[6][55]$_DFFE_PP__29139}]\
            [get_cells {u_ingress.storage[6][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][56]$_DFFE_PP__28801}]\
+           [get_cells {u_ingress.storage[6][56]$_DFFE_PP__29140}]\
            [get_cells {u_ingress.storage[6][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][57]$_DFFE_PP__28802}]\
+           [get_cells {u_ingress.storage[6][57]$_DFFE_PP__29141}]\
            [get_cells {u_ingress.storage[6][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][58]$_DFFE_PP__28803}]\
+           [get_cells {u_ingress.storage[6][58]$_DFFE_PP__29142}]\
            [get_cells {u_ingress.storage[6][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][59]$_DFFE_PP__28804}]\
+           [get_cells {u_ingress.storage[6][59]$_DFFE_PP__29143}]\
            [get_cells {u_ingress.storage[6][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][5]$_DFFE_PP__28805}]\
+           [get_cells {u_ingress.storage[6][5]$_DFFE_PP__29144}]\
            [get_cells {u_ingress.storage[6][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][60]$_DFFE_PP__28806}]\
+           [get_cells {u_ingress.storage[6][60]$_DFFE_PP__29145}]\
            [get_cells {u_ingress.storage[6][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][61]$_DFFE_PP__28807}]\
+           [get_cells {u_ingress.storage[6][61]$_DFFE_PP__29146}]\
            [get_cells {u_ingress.storage[6][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][62]$_DFFE_PP__28808}]\
+           [get_cells {u_ingress.storage[6][62]$_DFFE_PP__29147}]\
            [get_cells {u_ingress.storage[6][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][63]$_DFFE_PP__28809}]\
+           [get_cells {u_ingress.storage[6][63]$_DFFE_PP__29148}]\
            [get_cells {u_ingress.storage[6][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][64]$_DFFE_PP__28810}]\
+           [get_cells {u_ingress.storage[6][64]$_DFFE_PP__29149}]\
            [get_cells {u_ingress.storage[6][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][65]$_DFFE_PP__28811}]\
+           [get_cells {u_ingress.storage[6][65]$_DFFE_PP__29150}]\
            [get_cells {u_ingress.storage[6][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][66]$_DFFE_PP__28812}]\
+           [get_cells {u_ingress.storage[6][66]$_DFFE_PP__29151}]\
            [get_cells {u_ingress.storage[6][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][67]$_DFFE_PP__28813}]\
+           [get_cells {u_ingress.storage[6][67]$_DFFE_PP__29152}]\
            [get_cells {u_ingress.storage[6][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][68]$_DFFE_PP__28814}]\
+           [get_cells {u_ingress.storage[6][68]$_DFFE_PP__29153}]\
            [get_cells {u_ingress.storage[6][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][69]$_DFFE_PP__28815}]\
+           [get_cells {u_ingress.storage[6][69]$_DFFE_PP__29154}]\
            [get_cells {u_ingress.storage[6][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][6]$_DFFE_PP__28816}]\
+           [get_cells {u_ingress.storage[6][6]$_DFFE_PP__29155}]\
            [get_cells {u_ingress.storage[6][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][70]$_DFFE_PP__28817}]\
+           [get_cells {u_ingress.storage[6][70]$_DFFE_PP__29156}]\
            [get_cells {u_ingress.storage[6][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][71]$_DFFE_PP__28818}]\
+           [get_cells {u_ingress.storage[6][71]$_DFFE_PP__29157}]\
            [get_cells {u_ingress.storage[6][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][72]$_DFFE_PP__28819}]\
+           [get_cells {u_ingress.storage[6][72]$_DFFE_PP__29158}]\
            [get_cells {u_ingress.storage[6][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][73]$_DFFE_PP__28820}]\
+           [get_cells {u_ingress.storage[6][73]$_DFFE_PP__29159}]\
            [get_cells {u_ingress.storage[6][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][74]$_DFFE_PP__28821}]\
+           [get_cells {u_ingress.storage[6][74]$_DFFE_PP__29160}]\
            [get_cells {u_ingress.storage[6][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][75]$_DFFE_PP__28822}]\
+           [get_cells {u_ingress.storage[6][75]$_DFFE_PP__29161}]\
            [get_cells {u_ingress.storage[6][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][76]$_DFFE_PP__28823}]\
+           [get_cells {u_ingress.storage[6][76]$_DFFE_PP__29162}]\
            [get_cells {u_ingress.storage[6][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][77]$_DFFE_PP__28824}]\
+           [get_cells {u_ingress.storage[6][77]$_DFFE_PP__29163}]\
            [get_cells {u_ingress.storage[6][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][78]$_DFFE_PP__28825}]\
+           [get_cells {u_ingress.storage[6][78]$_DFFE_PP__29164}]\
            [get_cells {u_ingress.storage[6][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][79]$_DFFE_PP__28826}]\
+           [get_cells {u_ingress.storage[6][79]$_DFFE_PP__29165}]\
            [get_cells {u_ingress.storage[6][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][7]$_DFFE_PP__28827}]\
+           [get_cells {u_ingress.storage[6][7]$_DFFE_PP__29166}]\
            [get_cells {u_ingress.storage[6][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][80]$_DFFE_PP__28828}]\
+           [get_cells {u_ingress.storage[6][80]$_DFFE_PP__29167}]\
            [get_cells {u_ingress.storage[6][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][8]$_DFFE_PP__28829}]\
+           [get_cells {u_ingress.storage[6][8]$_DFFE_PP__29168}]\
            [get_cells {u_ingress.storage[6][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[6][9]$_DFFE_PP__28830}]\
+           [get_cells {u_ingress.storage[6][9]$_DFFE_PP__29169}]\
            [get_cells {u_ingress.storage[7][0]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][0]$_DFFE_PP__28831}]\
+           [get_cells {u_ingress.storage[7][0]$_DFFE_PP__29170}]\
            [get_cells {u_ingress.storage[7][10]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][10]$_DFFE_PP__28832}]\
+           [get_cells {u_ingress.storage[7][10]$_DFFE_PP__29171}]\
            [get_cells {u_ingress.storage[7][11]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][11]$_DFFE_PP__28833}]\
+           [get_cells {u_ingress.storage[7][11]$_DFFE_PP__29172}]\
            [get_cells {u_ingress.storage[7][12]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][12]$_DFFE_PP__28834}]\
+           [get_cells {u_ingress.storage[7][12]$_DFFE_PP__29173}]\
            [get_cells {u_ingress.storage[7][13]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][13]$_DFFE_PP__28835}]\
+           [get_cells {u_ingress.storage[7][13]$_DFFE_PP__29174}]\
            [get_cells {u_ingress.storage[7][14]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][14]$_DFFE_PP__28836}]\
+           [get_cells {u_ingress.storage[7][14]$_DFFE_PP__29175}]\
            [get_cells {u_ingress.storage[7][15]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][15]$_DFFE_PP__28837}]\
+           [get_cells {u_ingress.storage[7][15]$_DFFE_PP__29176}]\
            [get_cells {u_ingress.storage[7][16]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][16]$_DFFE_PP__28838}]\
+           [get_cells {u_ingress.storage[7][16]$_DFFE_PP__29177}]\
            [get_cells {u_ingress.storage[7][17]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][17]$_DFFE_PP__28839}]\
+           [get_cells {u_ingress.storage[7][17]$_DFFE_PP__29178}]\
            [get_cells {u_ingress.storage[7][18]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][18]$_DFFE_PP__28840}]\
+           [get_cells {u_ingress.storage[7][18]$_DFFE_PP__29179}]\
            [get_cells {u_ingress.storage[7][19]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][19]$_DFFE_PP__28841}]\
+           [get_cells {u_ingress.storage[7][19]$_DFFE_PP__29180}]\
            [get_cells {u_ingress.storage[7][1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][1]$_DFFE_PP__28842}]\
+           [get_cells {u_ingress.storage[7][1]$_DFFE_PP__29181}]\
            [get_cells {u_ingress.storage[7][20]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][20]$_DFFE_PP__28843}]\
+           [get_cells {u_ingress.storage[7][20]$_DFFE_PP__29182}]\
            [get_cells {u_ingress.storage[7][21]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][21]$_DFFE_PP__28844}]\
+           [get_cells {u_ingress.storage[7][21]$_DFFE_PP__29183}]\
            [get_cells {u_ingress.storage[7][22]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][22]$_DFFE_PP__28845}]\
+           [get_cells {u_ingress.storage[7][22]$_DFFE_PP__29184}]\
            [get_cells {u_ingress.storage[7][23]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][23]$_DFFE_PP__28846}]\
+           [get_cells {u_ingress.storage[7][23]$_DFFE_PP__29185}]\
            [get_cells {u_ingress.storage[7][24]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][24]$_DFFE_PP__28847}]\
+           [get_cells {u_ingress.storage[7][24]$_DFFE_PP__29186}]\
            [get_cells {u_ingress.storage[7][25]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][25]$_DFFE_PP__28848}]\
+           [get_cells {u_ingress.storage[7][25]$_DFFE_PP__29187}]\
            [get_cells {u_ingress.storage[7][26]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][26]$_DFFE_PP__28849}]\
+           [get_cells {u_ingress.storage[7][26]$_DFFE_PP__29188}]\
            [get_cells {u_ingress.storage[7][27]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][27]$_DFFE_PP__28850}]\
+           [get_cells {u_ingress.storage[7][27]$_DFFE_PP__29189}]\
            [get_cells {u_ingress.storage[7][28]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][28]$_DFFE_PP__28851}]\
+           [get_cells {u_ingress.storage[7][28]$_DFFE_PP__29190}]\
            [get_cells {u_ingress.storage[7][29]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][29]$_DFFE_PP__28852}]\
+           [get_cells {u_ingress.storage[7][29]$_DFFE_PP__29191}]\
            [get_cells {u_ingress.storage[7][2]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][2]$_DFFE_PP__28853}]\
+           [get_cells {u_ingress.storage[7][2]$_DFFE_PP__29192}]\
            [get_cells {u_ingress.storage[7][30]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][30]$_DFFE_PP__28854}]\
+           [get_cells {u_ingress.storage[7][30]$_DFFE_PP__29193}]\
            [get_cells {u_ingress.storage[7][31]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][31]$_DFFE_PP__28855}]\
+           [get_cells {u_ingress.storage[7][31]$_DFFE_PP__29194}]\
            [get_cells {u_ingress.storage[7][32]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][32]$_DFFE_PP__28856}]\
+           [get_cells {u_ingress.storage[7][32]$_DFFE_PP__29195}]\
            [get_cells {u_ingress.storage[7][33]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][33]$_DFFE_PP__28857}]\
+           [get_cells {u_ingress.storage[7][33]$_DFFE_PP__29196}]\
            [get_cells {u_ingress.storage[7][34]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][34]$_DFFE_PP__28858}]\
+           [get_cells {u_ingress.storage[7][34]$_DFFE_PP__29197}]\
            [get_cells {u_ingress.storage[7][35]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][35]$_DFFE_PP__28859}]\
+           [get_cells {u_ingress.storage[7][35]$_DFFE_PP__29198}]\
            [get_cells {u_ingress.storage[7][36]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][36]$_DFFE_PP__28860}]\
+           [get_cells {u_ingress.storage[7][36]$_DFFE_PP__29199}]\
            [get_cells {u_ingress.storage[7][37]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][37]$_DFFE_PP__28861}]\
+           [get_cells {u_ingress.storage[7][37]$_DFFE_PP__29200}]\
            [get_cells {u_ingress.storage[7][38]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][38]$_DFFE_PP__28862}]\
+           [get_cells {u_ingress.storage[7][38]$_DFFE_PP__29201}]\
            [get_cells {u_ingress.storage[7][39]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][39]$_DFFE_PP__28863}]\
+           [get_cells {u_ingress.storage[7][39]$_DFFE_PP__29202}]\
            [get_cells {u_ingress.storage[7][3]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][3]$_DFFE_PP__28864}]\
+           [get_cells {u_ingress.storage[7][3]$_DFFE_PP__29203}]\
            [get_cells {u_ingress.storage[7][40]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][40]$_DFFE_PP__28865}]\
+           [get_cells {u_ingress.storage[7][40]$_DFFE_PP__29204}]\
            [get_cells {u_ingress.storage[7][41]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][41]$_DFFE_PP__28866}]\
+           [get_cells {u_ingress.storage[7][41]$_DFFE_PP__29205}]\
            [get_cells {u_ingress.storage[7][42]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][42]$_DFFE_PP__28867}]\
+           [get_cells {u_ingress.storage[7][42]$_DFFE_PP__29206}]\
            [get_cells {u_ingress.storage[7][43]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][43]$_DFFE_PP__28868}]\
+           [get_cells {u_ingress.storage[7][43]$_DFFE_PP__29207}]\
            [get_cells {u_ingress.storage[7][44]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][44]$_DFFE_PP__28869}]\
+           [get_cells {u_ingress.storage[7][44]$_DFFE_PP__29208}]\
            [get_cells {u_ingress.storage[7][45]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][45]$_DFFE_PP__28870}]\
+           [get_cells {u_ingress.storage[7][45]$_DFFE_PP__29209}]\
            [get_cells {u_ingress.storage[7][46]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][46]$_DFFE_PP__28871}]\
+           [get_cells {u_ingress.storage[7][46]$_DFFE_PP__29210}]\
            [get_cells {u_ingress.storage[7][47]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][47]$_DFFE_PP__28872}]\
+           [get_cells {u_ingress.storage[7][47]$_DFFE_PP__29211}]\
            [get_cells {u_ingress.storage[7][48]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][48]$_DFFE_PP__28873}]\
+           [get_cells {u_ingress.storage[7][48]$_DFFE_PP__29212}]\
            [get_cells {u_ingress.storage[7][49]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][49]$_DFFE_PP__28874}]\
+           [get_cells {u_ingress.storage[7][49]$_DFFE_PP__29213}]\
            [get_cells {u_ingress.storage[7][4]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][4]$_DFFE_PP__28875}]\
+           [get_cells {u_ingress.storage[7][4]$_DFFE_PP__29214}]\
            [get_cells {u_ingress.storage[7][50]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][50]$_DFFE_PP__28876}]\
+           [get_cells {u_ingress.storage[7][50]$_DFFE_PP__29215}]\
            [get_cells {u_ingress.storage[7][51]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][51]$_DFFE_PP__28877}]\
+           [get_cells {u_ingress.storage[7][51]$_DFFE_PP__29216}]\
            [get_cells {u_ingress.storage[7][52]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][52]$_DFFE_PP__28878}]\
+           [get_cells {u_ingress.storage[7][52]$_DFFE_PP__29217}]\
            [get_cells {u_ingress.storage[7][53]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][53]$_DFFE_PP__28879}]\
+           [get_cells {u_ingress.storage[7][53]$_DFFE_PP__29218}]\
            [get_cells {u_ingress.storage[7][54]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][54]$_DFFE_PP__28880}]\
+           [get_cells {u_ingress.storage[7][54]$_DFFE_PP__29219}]\
            [get_cells {u_ingress.storage[7][55]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][55]$_DFFE_PP__28881}]\
+           [get_cells {u_ingress.storage[7][55]$_DFFE_PP__29220}]\
            [get_cells {u_ingress.storage[7][56]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][56]$_DFFE_PP__28882}]\
+           [get_cells {u_ingress.storage[7][56]$_DFFE_PP__29221}]\
            [get_cells {u_ingress.storage[7][57]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][57]$_DFFE_PP__28883}]\
+           [get_cells {u_ingress.storage[7][57]$_DFFE_PP__29222}]\
            [get_cells {u_ingress.storage[7][58]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][58]$_DFFE_PP__28884}]\
+           [get_cells {u_ingress.storage[7][58]$_DFFE_PP__29223}]\
            [get_cells {u_ingress.storage[7][59]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][59]$_DFFE_PP__28885}]\
+           [get_cells {u_ingress.storage[7][59]$_DFFE_PP__29224}]\
            [get_cells {u_ingress.storage[7][5]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][5]$_DFFE_PP__28886}]\
+           [get_cells {u_ingress.storage[7][5]$_DFFE_PP__29225}]\
            [get_cells {u_ingress.storage[7][60]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][60]$_DFFE_PP__28887}]\
+           [get_cells {u_ingress.storage[7][60]$_DFFE_PP__29226}]\
            [get_cells {u_ingress.storage[7][61]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][61]$_DFFE_PP__28888}]\
+           [get_cells {u_ingress.storage[7][61]$_DFFE_PP__29227}]\
            [get_cells {u_ingress.storage[7][62]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][62]$_DFFE_PP__28889}]\
+           [get_cells {u_ingress.storage[7][62]$_DFFE_PP__29228}]\
            [get_cells {u_ingress.storage[7][63]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][63]$_DFFE_PP__28890}]\
+           [get_cells {u_ingress.storage[7][63]$_DFFE_PP__29229}]\
            [get_cells {u_ingress.storage[7][64]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][64]$_DFFE_PP__28891}]\
+           [get_cells {u_ingress.storage[7][64]$_DFFE_PP__29230}]\
            [get_cells {u_ingress.storage[7][65]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][65]$_DFFE_PP__28892}]\
+           [get_cells {u_ingress.storage[7][65]$_DFFE_PP__29231}]\
            [get_cells {u_ingress.storage[7][66]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][66]$_DFFE_PP__28893}]\
+           [get_cells {u_ingress.storage[7][66]$_DFFE_PP__29232}]\
            [get_cells {u_ingress.storage[7][67]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][67]$_DFFE_PP__28894}]\
+           [get_cells {u_ingress.storage[7][67]$_DFFE_PP__29233}]\
            [get_cells {u_ingress.storage[7][68]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][68]$_DFFE_PP__28895}]\
+           [get_cells {u_ingress.storage[7][68]$_DFFE_PP__29234}]\
            [get_cells {u_ingress.storage[7][69]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][69]$_DFFE_PP__28896}]\
+           [get_cells {u_ingress.storage[7][69]$_DFFE_PP__29235}]\
            [get_cells {u_ingress.storage[7][6]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][6]$_DFFE_PP__28897}]\
+           [get_cells {u_ingress.storage[7][6]$_DFFE_PP__29236}]\
            [get_cells {u_ingress.storage[7][70]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][70]$_DFFE_PP__28898}]\
+           [get_cells {u_ingress.storage[7][70]$_DFFE_PP__29237}]\
            [get_cells {u_ingress.storage[7][71]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][71]$_DFFE_PP__28899}]\
+           [get_cells {u_ingress.storage[7][71]$_DFFE_PP__29238}]\
            [get_cells {u_ingress.storage[7][72]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][72]$_DFFE_PP__28900}]\
+           [get_cells {u_ingress.storage[7][72]$_DFFE_PP__29239}]\
            [get_cells {u_ingress.storage[7][73]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][73]$_DFFE_PP__28901}]\
+           [get_cells {u_ingress.storage[7][73]$_DFFE_PP__29240}]\
            [get_cells {u_ingress.storage[7][74]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][74]$_DFFE_PP__28902}]\
+           [get_cells {u_ingress.storage[7][74]$_DFFE_PP__29241}]\
            [get_cells {u_ingress.storage[7][75]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][75]$_DFFE_PP__28903}]\
+           [get_cells {u_ingress.storage[7][75]$_DFFE_PP__29242}]\
            [get_cells {u_ingress.storage[7][76]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][76]$_DFFE_PP__28904}]\
+           [get_cells {u_ingress.storage[7][76]$_DFFE_PP__29243}]\
            [get_cells {u_ingress.storage[7][77]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][77]$_DFFE_PP__28905}]\
+           [get_cells {u_ingress.storage[7][77]$_DFFE_PP__29244}]\
            [get_cells {u_ingress.storage[7][78]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][78]$_DFFE_PP__28906}]\
+           [get_cells {u_ingress.storage[7][78]$_DFFE_PP__29245}]\
            [get_cells {u_ingress.storage[7][79]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][79]$_DFFE_PP__28907}]\
+           [get_cells {u_ingress.storage[7][79]$_DFFE_PP__29246}]\
            [get_cells {u_ingress.storage[7][7]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][7]$_DFFE_PP__28908}]\
+           [get_cells {u_ingress.storage[7][7]$_DFFE_PP__29247}]\
            [get_cells {u_ingress.storage[7][80]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][80]$_DFFE_PP__28909}]\
+           [get_cells {u_ingress.storage[7][80]$_DFFE_PP__29248}]\
            [get_cells {u_ingress.storage[7][8]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][8]$_DFFE_PP__28910}]\
+           [get_cells {u_ingress.storage[7][8]$_DFFE_PP__29249}]\
            [get_cells {u_ingress.storage[7][9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.storage[7][9]$_DFFE_PP__28911}]]\
+           [get_cells {u_ingress.storage[7][9]$_DFFE_PP__29250}]]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
     -from [list [get_ports {axil_aresetn}]\
