@@ -113,6 +113,10 @@ step eco_release_12_rtl make eco-bench-release-1.2 \
 step eco_release_13_rtl make eco-bench-release-1.3 \
     ECO_RUNS='reference_identification reference_identification_unsmoothed reference_echo'
 step eco_model make eco-model
+# Mutant 102 of the three-lane mutant check survives as an equivalent mutant;
+# its proof must hold, and must fail with another bit of the count inverted.
+step survivor_102 bash -c 'python3 tests/survivors/survivor_102.py \
+    && { python3 tests/survivors/survivor_102.py --bit 0; [ $? -eq 1 ]; }'
 step xcheck tools/xcheck.sh
 step reset_order tools/reset_order.sh
 step eco_xcheck make eco-xcheck
