@@ -18,19 +18,19 @@ fallow_fac,wire_length_um,9.47169e+06
 fallow_fac_eco1,bench_cycles_per_sample,171
 fallow_fac_eco1,bench_fft_busy_cycles,13433
 fallow_fac_eco1,bench_updates_per_sample,128
-fallow_fac_eco1,cell_area_um2,2.26056e+06
+fallow_fac_eco1,cell_area_um2,2.29107e+06
 fallow_fac_eco1,core_area_um2,5.58375e+06
 fallow_fac_eco1,die_area_um2,5.7949e+06
-fallow_fac_eco1,excepted_endpoints,242
+fallow_fac_eco1,excepted_endpoints,244
 fallow_fac_eco1,exceptions,14
-fallow_fac_eco1,hold_slack_ns,0.052028
+fallow_fac_eco1,hold_slack_ns,0.064483
 fallow_fac_eco1,max_delays_ns,7.843
 fallow_fac_eco1,period_ns,7.843
-fallow_fac_eco1,power_mw,90.0043
-fallow_fac_eco1,setup_slack_ns,0.234571
-fallow_fac_eco1,synth_cells,116260
-fallow_fac_eco1,timed_endpoints,103021
-fallow_fac_eco1,wire_length_um,9.21912e+06
+fallow_fac_eco1,power_mw,92.3123
+fallow_fac_eco1,setup_slack_ns,0.186556
+fallow_fac_eco1,synth_cells,118266
+fallow_fac_eco1,timed_endpoints,103951
+fallow_fac_eco1,wire_length_um,9.46856e+06
 fallow_fac_l4,bench_cycles_per_sample,171
 fallow_fac_l4,bench_fft_busy_cycles,13433
 fallow_fac_l4,bench_updates_per_sample,128
