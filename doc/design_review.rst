@@ -987,21 +987,24 @@ did not run the benches, timing or equivalence.
        Estimates then follow ``-H`` until a core reset, where the old rule
        re-converged by smoothing.
      - high
-     - Mended in releases 1.3 and 2.2 (ECO 3): a symbol takes one sign from
-       all 30 references, which a move of one sample leaves on the right
-       side, and the estimates then follow the turned channel by smoothing
-       (run ``reference_move``). From a move of two samples the sum can
-       fall on the wrong side; every estimate then goes to ``-H`` together,
-       and the next block's sync turns them back. The held estimate is not
-       turned by the known move.
+     - Mended in releases 1.3 and 2.2 (ECO 3), with the rule of releases 1.4
+       and 2.3 (ECO 4): a symbol takes one sign for each reference
+       identification, from the sum over its references, which a move of
+       one sample leaves on the right side, and the estimates then follow
+       the turned channel by smoothing (run ``reference_move``). From a move
+       of two samples a sum can fall on the wrong side; the estimates around
+       that identification's references then go to ``-H``, and the next
+       block's frame turns them back. The held estimate is not turned by the
+       known move.
    * - F3
      - The soft symbols keep the global sign of the references of the first
        symbol after core reset, and the consumer is not told.
      - medium
-     - Mended in releases 1.3 and 2.2 (ECO 3): the sync of each block fixes
-       the sign (run ``reference_sync``). Until the first sync after core
-       reset, at most 38 symbols, the sign is the first symbol's, as the
-       chip integration notes state.
+     - Mended in releases 1.3 and 2.2 (ECO 3), with the rule of releases 1.4
+       and 2.3 (ECO 4): each block's sync and reference identifications fix
+       the sign (run ``reference_sync``). Until the first frame after core
+       reset, at most 43 symbols after the first, the sign is that of the
+       first symbol's references, as the chip integration notes state.
    * - F4
      - The reference decision takes bit 33 of the full sum of both antennas
        (a tie gives +1), the byte-wise negation matches a saturating one on

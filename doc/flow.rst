@@ -28,6 +28,7 @@ fill, detailed route         ``make route``     ``flow/droute.tcl``             
 ECO, final, GDS              ``make gds``       ``scripts/extract.tcl``,            ``flow/7_route_rc/`` (the misses),
                                                 ``flow/slew_list.tcl``,             ``flow/final`` (``.odb``, ``.def``, ``.v``,
                                                 ``flow/hold_list.tcl``,             ``.gds``)
+                                                ``flow/antenna_list.tcl``,
                                                 ``flow/final_eco.tcl``,
                                                 ``flow/finish.tcl``,
                                                 ``flow/gds.py``
@@ -42,11 +43,15 @@ stage's reports beside it (worst paths, hold paths, electrical misses). The
 placement stage also writes its netlist and the scan stitch report. The
 final stage extracts the routed layout with the kit's rules and times it as
 sign-off does, at the slow corner for slew and at the fast corner in both
-modes for hold. Each net with a pin over its slew limit gets an
-``sg13g2_buf_8`` at its driver, and each register data pin under zero hold
-slack an ``sg13g2_dlygate4sd2_1`` in front of it, in fill cells, and only
-the touched nets are routed again. With no such net or pin the final files
-are the routed ones. The placement stage
+modes for hold, and checks its antennas in OpenROAD as sign-off does (the
+router's own check passed an SRAM address pin fed on Metal4 that OpenROAD's
+fails). Each net with a pin over its slew limit gets an ``sg13g2_buf_8`` at
+its driver, each register data pin under zero hold slack an
+``sg13g2_dlygate4sd2_1`` in front of it, and each pin that breaks an antenna
+rule an ``sg13g2_antennanp`` diode on its net as near it as fill allows (in
+the fence of the site it takes), in fill cells, and only the touched nets
+are routed again. With no such net or pin the final files are the routed
+ones. The placement stage
 holds the output net of every synchronizer's first stage through global
 placement, whose timing-driven repair would otherwise buffer a long one and
 break the pair that the scan stitching shifts straight through. The
@@ -107,8 +112,8 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``lane_density``             0.62               0.65 (unused)
 ``lanes_set_height``         1 (default)        0
 ``die_area_max``             5,800,000 um2      6,530,000 um2
-``planned_utilization_max``  (0.623)            0.626
-``routed_utilization_max``   (0.623)            0.630
+``planned_utilization_max``  (0.623)            0.630
+``routed_utilization_max``   (0.623)            0.635
 ``west_lane_reach``          0 (default)        120 um
 ``lane_sram_ends``           east for each      west, middle, east, west
 ``lane_channel``             0                  40 um
@@ -116,8 +121,8 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``error_region_at``          (none)             ``fft_channel``
 ``equalizer_pattern``        (none)             ``u_equalizer.*``,
                                                 ``u_egress.*``
-``equalizer_region_density`` (none)             0.61
-``equalizer_reach``          0 (default)        300 um
+``equalizer_region_density`` (none)             0.67
+``equalizer_reach``          0 (default)        700 um
 ``adopt_subtrees``           (none)             1
 ``cts_repair_design``        1                  0
 ``clock_gates_to_loads``     (none)             1
@@ -125,6 +130,11 @@ setting                      ``fallow_fac``     ``fallow_fac_l4``
 ``sram_input_slew``          (none)             0.45 ns
 ``sram_output_load``         (none)             0.045 pF
 ============================ ================== ========================
+
+The three-lane block's ECO build (``BLOCK_DESIGN=eco/design.json``) reads
+``flow/blocks/fallow_fac_eco1.tcl``, which sources the block's settings and
+sets ``planned_utilization_max`` 0.627 and ``routed_utilization_max`` 0.632;
+the frozen design keeps the values in brackets.
 
 A setting that a block leaves out keeps the behaviour that the three-lane
 block was released with, so its final DEF and views stay byte for byte those

@@ -500,15 +500,15 @@ The least slack between two clocks, +0.210 ns in ``func`` and +0.042 ns in
 ``shift``, is over the 25 ps of skew that the Clocks section allows, so its
 rules hold unchanged.
 
-Releases 1.3 and 2.2
+Releases 1.4 and 2.3
 --------------------
 
-Release 1.3 is the three-lane block and release 2.2 the four-lane one, each
-with the function changes of ECO 1, ECO 2 and ECO 3, laid out anew from the
-patched copy (Fallow-FAC design plan, sections ECO 1 to ECO 3). Ports, clock
+Release 1.4 is the three-lane block and release 2.3 the four-lane one, each
+with the function changes of ECO 1 to ECO 4, laid out anew from the patched
+copy (Fallow-FAC design plan, sections ECO 1 to ECO 4). Ports, clock
 frequencies, port budgets, the rules of shift and the supply voltage are as
-before. A chip takes ``views/fallow_fac_eco1*`` for release 1.3 and
-``views/fallow_fac_l4*`` for release 2.2, which ``make eco-views`` and
+before. A chip takes ``views/fallow_fac_eco1*`` for release 1.4 and
+``views/fallow_fac_l4*`` for release 2.3, which ``make eco-views`` and
 ``make l4-views`` write. The figures above this section are those of
 releases 1.0.1, 1.1 and 2.0, and this section gives the ones that changed.
 
@@ -524,64 +524,67 @@ What a chip sees of ECO 2:
 - ``fe_aresetn`` may be released at any time after the core has opened. The
   first sample is then the first beat sent.
 
-What a chip sees of ECO 3:
+What a chip sees of ECO 3 and ECO 4:
 
 - The estimates follow the references as sent, on ``+-(1 + j) / sqrt 2``,
-  so the soft symbols' real and imaginary parts carry the I and Q bits once
-  the first sync after core reset has passed: from the symbol after it, at
-  most 38 symbols after the first. Before it, the soft symbols carry the
-  sign of the first symbol's references, negated if those were sent as
+  each reference with its own identification, so the soft symbols' real and
+  imaginary parts carry the I and Q bits once the first frame after core
+  reset has passed: from the symbol after block position 12, at most 43
+  symbols after the first. Before it, the soft symbols carry the sign that
+  the first symbol's references had, negated where those were sent as
   ``-(1 + j)``.
-- A symbol whose references sum to the wrong sign, as after a window move
-  of two samples or more, or the first boundary after ``fe_aresetn``, turns
-  every soft symbol's sign together, and the next block's sync turns it
-  back (Fallow-FAC design plan, section Equalizer and soft symbols).
+- An identification whose references sum to the wrong sign, as after a
+  window move of two samples or more, or the first boundary after
+  ``fe_aresetn``, turns the soft symbols around its references, and the next
+  block's frame turns them back (Fallow-FAC design plan, section Equalizer
+  and soft symbols).
 - Reference words 267 to 281 read back ``X (1 - j) / sqrt 2`` of the last
   symbol, before its sign is applied.
 
-Release 1.3's abstract is 2,948.16 x 1,965.60 um (5.79 mm2, 508 rows), 3:2
+Release 1.4's abstract is 2,948.16 x 1,965.60 um (5.79 mm2, 508 rows), 3:2
 to within one site, with the same 265 signal pins on the same edges and
-layers:
+layers, at these positions (pin shape centers in ``views/fallow_fac_eco1.lef``):
 
 ========== ======= ============================================== ====== ========================
 edge       layer   ports                                          pins   position (um)
 ========== ======= ============================================== ====== ========================
-west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 846.3 to 1,194.1
-east       Metal3  ``sym_*``                                      36     y 818.6 to 903.4
+west       Metal3  ``fe_*``, with ``fe_aclk`` and ``fe_aresetn``  85     y 847.1 to 1,283.9
+east       Metal3  ``sym_*``                                      36     y 815.2 to 881.6
 north      Metal2  ``axil_*`` but ``axil_aclk``                   107    x 845.3 to 1,237.9
-south      Metal2  ``core_clk``, ``axil_aclk``, ``core_rst_n``    3      x 127.2, 164.6, 163.7
+south      Metal2  ``core_clk``, ``core_rst_n``, ``axil_aclk``    3      x 96.5, 163.7, 164.6
 south      Metal2  ``scan_*``                                     34     x 949.9 to 2,927.5
 ========== ======= ============================================== ====== ========================
 
-Release 2.2 keeps release 2.0's outline, 3,124.32 x 2,082.78 um (539 rows),
-and its 265 signal pins on the same edges and layers, at these positions:
-``fe_*`` y 389.3 to 1,206.7 um (``fe_aclk`` at 824.5), ``sym_*`` y 1,025.2
-to 1,121.0, ``axil_*`` x 845.3 to 1,414.6, ``core_clk``, ``core_rst_n`` and
-``axil_aclk`` at x 96.5, 179.0 and 180.0, and ``scan_*`` x 965.3 to 3,103.2.
-Release 1.3's ``fe_aclk`` is at y 1,017.7.
+Release 2.3 keeps release 2.0's outline, 3,124.32 x 2,082.78 um (539 rows),
+and its 265 signal pins on the same edges and layers, at these positions
+(``views/fallow_fac_l4.lef``): ``fe_*`` y 462.4 to 1,262.1 um (``fe_aclk``
+at 876.5), ``sym_*`` y 963.9 to 1,115.1, ``axil_*`` x 845.3 to 1,414.6,
+``core_clk``, ``core_rst_n`` and ``axil_aclk`` at x 96.5, 179.0 and 180.0,
+and ``scan_*`` x 965.3 to 3,103.2. Release 1.4's ``fe_aclk`` is at y
+1,044.5.
 
 Figures of each layout, from its own checks (``make eco-check-clocks``,
 ``make l4-check-clocks``, slow corner, extracted) and its sign-off (Sign-off
-runs, section Releases 1.3 and 2.2):
+runs, section Releases 1.4 and 2.3):
 
 =================================== ======================= =======================
-figure                              release 1.3             release 2.2
+figure                              release 1.4             release 2.3
 =================================== ======================= =======================
-setup slack, slow corner            +0.235 ns               +0.385 ns
-least hold slack                    +0.052 ns               +0.021 ns
-``core_clk`` insertion, mean        2.416 ns                2.463 ns
-earliest to latest sink             2.302 to 2.525 ns       2.160 to 2.595 ns
-skew over every sink                0.222 ns                0.436 ns
-``fe_aclk`` insertion, mean         2.346 ns                2.654 ns
-power, bench workload               90.0 mW                 111.4 mW
-static IR drop, ideal supplies      0.12% VDD, 0.14% VSS    0.17% VDD, 0.13% VSS
+setup slack, slow corner            +0.187 ns               +0.397 ns
+least hold slack                    +0.064 ns               +0.023 ns
+``core_clk`` insertion, mean        2.371 ns                2.483 ns
+earliest to latest sink             2.182 to 2.455 ns       2.186 to 2.616 ns
+skew over every sink                0.273 ns                0.430 ns
+``fe_aclk`` insertion, mean         2.390 ns                2.592 ns
+power, bench workload               92.3 mW                 114.2 mW
+static IR drop, ideal supplies      0.13% VDD, 0.11% VSS    0.13% VDD, 0.14% VSS
 =================================== ======================= =======================
 
 The view-budget and cross-clock checks passed on both layouts (``make
 eco-view-budgets``, ``make eco-cross-clock`` and the derivative's), so their
 models meet the port budgets below. The figures of that table, and of the
 sections above, are those of releases 1.0.1 and 2.0, and were not written out
-again for 1.3 and 2.2.
+again for 1.4 and 2.3.
 
 Views
 -----

@@ -1,6 +1,64 @@
 Fallow-FAC release notes
 ========================
 
+1.4 and 2.3
+-----------
+
+Releases 1.4 (``fallow_fac``, configuration ``fallow_fac_eco1``) and 2.3
+(``fallow_fac_l4``) carry ECO 4 on top of ECO 1 to ECO 3, in ``eco4/``
+(Fallow-FAC design plan, sections Equalizer and soft symbols and ECO 4):
+
+- References carry their identification, ``r mod 4``, in block positions 10
+  to 12, so a symbol takes one sign for each identification, from the sum
+  over its references, and no reference enters its estimate negated there.
+- The frame is found when the last thirteen signs of every identification
+  read its own (the sync, positions 7 to 9 and its three), as sent or
+  negated, which happens at block position 12 alone; until the first frame
+  after core reset, at most 43 symbols after the first, the soft symbols
+  carry the sign that the first symbol's references had.
+
+Three bench runs, one for each case of the defect, fail on release 1.3's
+RTL and pass on the patched copy (``make eco-bench-release-1.3``, ``make
+eco-bench``), and ECO 3's ``reference_sync`` now sends a block's first 15
+symbols with each reference's identification. Both blocks are laid out
+anew. Both miss the 62% utilization target at their die bounds (62.6% and
+63.0% routed). The three-lane ECO build has settings of its own; the
+derivative's equalizer region is sized on its rows less its holes (2,389 um
+wide, 68.0% routed) and its synthesis margin is 0.50 ns. Scan chains open on
+the port domain in every column, and the final stage also mends antenna
+misses that OpenROAD's check finds: one diode on 1.4, none on 2.3. Pins moved
+on both blocks (Integration notes, section Releases 1.4 and 2.3).
+
+Figures, from each block's sign-off after every own check passed (Sign-off
+runs, section Releases 1.4 and 2.3):
+
+=================================== ======================= =======================
+figure                              1.4                     2.3
+=================================== ======================= =======================
+cells                               118,266 synthesized     138,472 synthesized
+die                                 2,948.16 x 1,965.60 um  3,124.32 x 2,082.78 um
+utilization, routed                 62.6%                   63.0%
+setup slack, slow corner            +0.187 ns               +0.397 ns
+least hold slack                    +0.064 ns               +0.023 ns
+clock insertion, slow corner        2.18 to 2.46 ns         2.19 to 2.62 ns
+power, bench workload               92.3 mW                 114.2 mW
+static IR drop, ideal supplies      0.13%                   0.14%
+=================================== ======================= =======================
+
+Release 1.4's sign-off ended in ``SIGNOFF PASS`` after every own check
+passed (d35c927, 31 checks). Release 2.3's first whole run (d33e4ee) passed
+30 checks and failed one planted fault's clean run, on a clock report that a
+by-hand fault test had left in the build; the 2.3 figures are those of that
+run. A second whole run was started, and was running when this was written.
+
+Open in 1.4 and 2.3: review finding F1, the rule's limits and the test gaps
+that the README lists, the 62% utilization target missed on both blocks, the
+``tool:`` rows (extra DRC rules not run on the new GDS files, reset-domain
+crossings left to ``make reset-crossings``), global-route overflow that the
+detailed router clears (21 tracks on 1.4, 8 on 2.3), two mutant survivors
+outside ECO 3's and ECO 4's logic and one proven equivalent in ECO 4's, and
+no ``--release`` run of either.
+
 1.3 and 2.2
 -----------
 

@@ -238,6 +238,21 @@ release 1.3, sign-off          extracted    +0.235    0         +0.052     --   
 D5 with the final stage's      routed       +0.424    0         +0.043     33         0       6.51
 hold ECO (621c266)
 release 2.2, sign-off          extracted    +0.385    0         +0.021     --         0       6.51
+ECO 4, three lanes (E1,        routed       +0.203    0         +0.081     21         0       5.79
+03980d1)
+same layout, first sign-off    extracted    +0.187    0         +0.064     --         0       5.79
+(antenna miss)
+E1 with one antenna diode,     extracted    +0.187    0         +0.064     --         0       5.79
+release 1.4 sign-off
+ECO 4, four lanes, reach 300   placement    -0.498    -6.313    --         --         --      6.51
+um (L0)
+reach 440 um (L0b)             placement    -5.608    -24.126   --         --         --      6.51
+region on its rows, 2,389 um   routed       +0.470    0         +0.068     32         0       6.51
+(L1)
+synthesis margin 0.50 ns (L2,  routed       +0.426    0         +0.041     8          0       6.51
+0844a26)
+release 2.3, first sign-off    extracted    +0.397    0         +0.023     --         0       6.51
+(one fault's clean run)
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 The first four-lane try planned 62.60% under the die bound and stopped in
@@ -259,3 +274,14 @@ kit-Liberty check by 7 ps of shift-mode hold at the fast corner, which the
 final stage's ECO now mends. The three-lane layout with the case routed at
 65.2% and missed the correlation check; with its own clock-tree margin it
 passed every own check.
+
+ECO 4 synthesized the three-lane block 1.16% and the derivative 0.71% larger
+(``runs/eco4.rst``), and both dies stood at their bounds. E1 passed every own
+check; its first sign-off failed its antenna check on one SRAM address pin,
+which the final stage now mends with a diode, and a planted fault that named
+a buffer of the old tree. On the derivative the equalizer region, capped by
+its reach, placed at 72.4% (L0) and 70.1% (L0b, where the scan stitching also
+opened a chain with ``fe_aclk`` and missed by 5.6 ns); sized on its rows less
+its holes it placed at 65.6% (L1), but synthesis lost 0.487 ns to placement
+against its 0.40 ns margin. With the margin at 0.50 ns (L2) synthesis lost
+0.298 ns and every own check passed.
