@@ -45,11 +45,11 @@ power, bench workload               92.3 mW                 114.2 mW
 static IR drop, ideal supplies      0.13%                   0.14%
 =================================== ======================= =======================
 
-Release 1.4's sign-off ended in ``SIGNOFF PASS`` after every own check
-passed (d35c927, 31 checks). Release 2.3's first whole run (d33e4ee) passed
-30 checks and failed one planted fault's clean run, on a clock report that a
-by-hand fault test had left in the build; the 2.3 figures are those of that
-run. A second whole run was started, and was running when this was written.
+Both sign-offs ended in ``SIGNOFF PASS`` after every own check passed (1.4
+at d35c927, 2.3 at d33e4ee; 31 checks each). Release 2.3's first whole run
+there had failed one planted fault's clean run, on a clock report that a
+by-hand fault test had left in the build; the report was made again, and the
+second run's figures equal the first's.
 
 Open in 1.4 and 2.3: review finding F1, the rule's limits and the test gaps
 that the README lists, the 62% utilization target missed on both blocks, the

@@ -216,5 +216,6 @@ Release layouts and sign-off
   since ``checks/clocks_func.log`` held the by-hand clock-driver fault test's
   report, made after the own checks, with ``fe_aclk`` as a miss. Setup
   +0.397 ns, hold +0.023 ns, 114.2 mW, IR 0.14%. The report was made again
-  and a second whole run started: it was running when this record was written.
+  and the second whole run ended in ``SIGNOFF PASS`` (31 checks, 72 minutes,
+  the same figures).
 - CI: a clean clone of de11c6f with an empty environment passed all 43 steps in 90 minutes, beside both sign-offs, and rebuilt both final DEFs and netlists byte for byte those signed off.

@@ -34,16 +34,16 @@ fallow_fac_eco1,wire_length_um,9.46856e+06
 fallow_fac_l4,bench_cycles_per_sample,171
 fallow_fac_l4,bench_fft_busy_cycles,13433
 fallow_fac_l4,bench_updates_per_sample,128
-fallow_fac_l4,cell_area_um2,2.6741e+06
+fallow_fac_l4,cell_area_um2,2.70382e+06
 fallow_fac_l4,core_area_um2,6.2834e+06
 fallow_fac_l4,die_area_um2,6.50727e+06
-fallow_fac_l4,excepted_endpoints,242
+fallow_fac_l4,excepted_endpoints,240
 fallow_fac_l4,exceptions,14
-fallow_fac_l4,hold_slack_ns,0.021298
+fallow_fac_l4,hold_slack_ns,0.022872
 fallow_fac_l4,max_delays_ns,7.843
 fallow_fac_l4,period_ns,7.843
-fallow_fac_l4,power_mw,111.385
-fallow_fac_l4,setup_slack_ns,0.385254
-fallow_fac_l4,synth_cells,137707
-fallow_fac_l4,timed_endpoints,123665
-fallow_fac_l4,wire_length_um,1.01279e+07
+fallow_fac_l4,power_mw,114.181
+fallow_fac_l4,setup_slack_ns,0.396988
+fallow_fac_l4,synth_cells,138472
+fallow_fac_l4,timed_endpoints,124595
+fallow_fac_l4,wire_length_um,1.01178e+07
