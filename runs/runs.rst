@@ -253,6 +253,7 @@ synthesis margin 0.50 ns (L2,  routed       +0.426    0         +0.041     8    
 0844a26)
 release 2.3, first sign-off    extracted    +0.397    0         +0.023     --         0       6.51
 (one fault's clean run)
+release 2.3, sign-off          extracted    +0.397    0         +0.023     --         0       6.51
 ============================== ============ ========= ========= ========== ========== ======= ==========
 
 The first four-lane try planned 62.60% under the die bound and stopped in
